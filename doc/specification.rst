@@ -207,6 +207,10 @@ Clocks and resets
 - In mode ``shift`` both clocks run at 25 MHz, ``test_mode`` bypasses both reset synchronizers and enables every clock
   gate, and ``scan_en`` holds every SRAM's ``A_MEN`` low. Chains 0 to 18 hold the ``clk`` flops and chain 19 the
   ``time_clk`` flops, at most 1,000 a chain.
+- Each clock gate of the RTL drives up to 176 registers. Placed that way, a gate heads three or four levels of tree and
+  its clock arrives 1.6 to 2.0 ns before its registers' clock, which the enable path loses. The placement stage
+  therefore copies every gate until no copy drives more than eight registers, splits the registers by position and
+  puts each copy among its own. All copies share the enable and test enable of the original.
 
 Memories
 --------
@@ -233,8 +237,17 @@ replacement and before any buffering, plus the SRAM area, over the core area. Th
 from the synthesized netlist.
 
 - The eight SRAMs stand as vertical strips (R90 and its mirror, 191 x 784 um) in a band along the south edge, in four
-  face-to-face pairs. Each pair's pin edges face a shared channel of about 70 um that holds both capture registers, the
-  hold delay cells and the first level of the read mux.
+  face-to-face pairs. Each pair's pin edges face a shared channel of 120 um that holds both wrappers with their access
+  and capture registers, and the hold delay cells. About 290 nets leave a channel northward on Metal2 and Metal4
+  (two read buses, the write bus split by hold repair at each SRAM, addresses, controls and clock), and 70 um gives
+  only 290 such tracks before the router's adjustments.
+- The pairs stand side by side, 10 um apart, in the middle of the south edge. The corners beside the band are ordinary
+  placement area. Between the pairs there are no rows, because a cell there reaches the rest of the block only over
+  Metal5 or through a channel.
+- During global placement each channel is a fence for its own pair's wrappers and the tie cells at their pins. Without
+  it the placer put the walker's read multiplexer into one channel, and the other pairs' read buses crossed the strips
+  on Metal5. The fences are removed after global placement, so that repair and the clock tree can buffer inside the
+  channels.
 - A 150 x 150 um keep-out for the chip's temperature and process monitor is centred at 35% of the width and 60% of the
   height. It takes no cells and no Metal1 to Metal3 routing.
 - The active table, gate cycle units, check and pick sit north of the band and east of the keep-out, below the time pins.

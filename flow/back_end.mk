@@ -1,6 +1,7 @@
 # BACK END
-# Clock tree to hand-off views, on the placed database. Pinned to its own thread count because it shares the machine.
-BACK_END_THREADS ?= 4
+# Clock tree to hand-off views, on the placed database. Pinned to its own thread count, since results repeat only
+# at a fixed count.
+BACK_END_THREADS ?= 8
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
 CORNERS := slow fast
@@ -36,10 +37,10 @@ define back_end_stamp
 endef
 
 $(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call back_end_stamp,flow/cts.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,CLOCK TREE HOLD REPAIR)
+	$(call back_end_stamp,flow/cts.tcl flow/repair.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES,CLOCK TREE HOLD REPAIR)
 
 $(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
+	$(call back_end_stamp,flow/grt.tcl flow/repair.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
 
 $(STAMPS)/drt.hash: $(BUILD)/grt.odb FORCE
 	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl $(SDC) $<,PARASITICS,ROUTING)

@@ -1,6 +1,6 @@
 # COMMON
 # The back end runs beside other jobs, so its thread count is pinned apart from the front end's.
-set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 4}]
+set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 8}]
 if {[info commands set_thread_count] ne ""} {
   set_thread_count $threads
 }
@@ -28,14 +28,15 @@ set clock_trim_delays {0.26 0.19 0.15}  ;# ns assumed for one trim buffer, a pas
 set clock_trim_percentile 1.0           ;# of the register arrivals, as the trim target
 
 set clock_ndr none                      ;# a tree with rules stopped repair_timing with ODB-0445 on this kit
-set clock_gate_master sg13g2_slgcp_1
 set sram_clock_pin A_CLK
 set sram_read_pin A_DOUT
 set setup_margin_cts 0.10
 
 # ROUTING
-# Metal2 carries most pin access, so it is kept least crowded, which shortens detailed routing.
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Adjustments of 0.65 and 0.50 on Metal2 and Metal3 shorten detailed routing on lighter blocks, but here they left
+# 97,378 overflow after three passes on the placed database, against 46,026 at 0.30, which also cleared most of the
+# logic area. The band's overflow does not depend on them.
+set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set congestion_iterations 100

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/tech.tcl
 source flow/back_end_settings.tcl
+source flow/repair.tcl
 
 read_db $build_dir/place.odb
 apply_dont_use
@@ -238,7 +239,9 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # SETUP REPAIR
-repair_timing -setup -setup_margin $setup_margin_cts
+# As at placement, repair follows the worst endpoint only. The clock tree run of commit 44c6a5b repaired all 8,407
+# failing endpoints, and the stage took an hour.
+repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent
 detailed_placement -max_displacement $legalize_displacement
 
 # HOLD REPAIR
@@ -248,7 +251,12 @@ estimate_parasitics -placement
 repair_hold $hold_margin
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent
+if {[remove_rebuffer_chains]} {
+  repair_design
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent -skip_buffering
+}
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 global_connect

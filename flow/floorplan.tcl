@@ -100,9 +100,9 @@ set sram_master_db [[lindex $srams 0] getMaster]
 set strip_width [expr {double([$sram_master_db getHeight]) / $dbu}]
 set strip_height [expr {double([$sram_master_db getWidth]) / $dbu}]
 set pair_width [expr {2 * $strip_width + $sram_channel}]
-set slot_width [expr {$core_width / 4.0}]
-if {$slot_width < $pair_width} {
-  error "core width $core_width um leaves no room for four SRAM pairs of $pair_width um"
+set band_width [expr {4 * $pair_width + 3 * $sram_pair_gap}]
+if {$band_width > $core_width} {
+  error "core width $core_width um leaves no room for a band of $band_width um"
 }
 proc place_strip {inst orientation x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -113,30 +113,19 @@ proc place_strip {inst orientation x y} {
   $inst setPlacementStatus FIRM
 }
 
+# The pairs stand side by side in one band in the middle of the south edge, so that the read buses leave the
+# channels close to the walker.
+set band_start [expr {$site_width * round(($margin_x + ($core_width - $band_width) / 2) / $site_width)}]
+set band_end [expr {$band_start + $band_width}]
+set band_top [expr {$margin_y + $strip_height}]
+if {$band_top + $sram_keepout_clearance > $keepout_y1 && $band_end + $sram_keepout_clearance > $keepout_x1
+    && $band_start - $sram_keepout_clearance < $keepout_x2} {
+  error "the SRAM band comes within $sram_keepout_clearance um of the keep-out"
+}
 set pair_starts {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set start [expr {$margin_x + $pair * $slot_width + ($slot_width - $pair_width) / 2}]
-  set end [expr {$start + $pair_width}]
-  set band_top [expr {$margin_y + $strip_height}]
-
-  # A pair that comes within the clearance of the keep-out moves sideways, away from its centre.
-  if {$band_top + $sram_keepout_clearance > $keepout_y1 && $end + $sram_keepout_clearance > $keepout_x1
-      && $start - $sram_keepout_clearance < $keepout_x2} {
-    if {$start + $pair_width / 2 < ($keepout_x1 + $keepout_x2) / 2} {
-      set start [expr {$keepout_x1 - $sram_keepout_clearance - $pair_width}]
-    } else {
-      set start [expr {$keepout_x2 + $sram_keepout_clearance}]
-    }
-    puts "SRAM pair $pair moved sideways to x = [format %.2f $start] um, clear of the keep-out"
-  }
-  lappend pair_starts [expr {$site_width * round($start / $site_width)}]
-}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set start [lindex $pair_starts $pair]
-  set previous_end [expr {$pair == 0 ? $margin_x : [lindex $pair_starts $pair-1] + $pair_width}]
-  if {$start < $previous_end || $start + $pair_width > $core_x} {
-    error "SRAM pair $pair at x = $start um overlaps its neighbour or leaves the core"
-  }
+  set start [expr {$site_width * round(($band_start + $pair * ($pair_width + $sram_pair_gap)) / $site_width)}]
+  lappend pair_starts $start
   set west [lindex $srams [expr {2 * $pair}]]
   set east [lindex $srams [expr {2 * $pair + 1}]]
   place_strip $west [lindex $sram_orientations 0] $start $margin_y
@@ -144,32 +133,34 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# The strips block Metal1 to Metal4, so a cell beside them in the band reaches the rest of the design only over
-# Metal5 or through the channels. The first global route overflowed only there, on horizontal layers, so the band
-# outside the pairs takes no cells. The channels stay open for the wrappers' registers at the pins.
-set band_edges [list $margin_x]
+# The strips block Metal1 to Metal4, so a cell in the band outside the channels reaches the rest of the block only
+# over Metal5. Global route overflowed there, first between the pairs and then over the outer strips from cells in
+# the corners beside the band, so the band has rows only in the channels. Rows rather than blockages are removed,
+# because global placement counts every blockage against each fence below.
+set channel_boxes {}
 foreach start $pair_starts {
-  lappend band_edges $start [expr {$start + $pair_width}]
+  lappend channel_boxes [list [expr {$start + $strip_width}] [expr {$start + $strip_width + $sram_channel}]]
 }
-lappend band_edges [expr {$margin_x + $core_width}]
-foreach {gap_x1 gap_x2} $band_edges {
-  if {$gap_x2 - $gap_x1 < $site_width} continue
-  odb::dbBlockage_create $block {*}[lmap value [list $gap_x1 $margin_y $gap_x2 [expr {$margin_y + $strip_height}]] {
-    expr {round($value * $dbu)}
-  }]
-  puts "band blockage from x = [format %.2f $gap_x1] to [format %.2f $gap_x2] um"
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($band_top * $dbu)} continue
+  set in_channel 0
+  foreach channel $channel_boxes {
+    lassign $channel channel_x1 channel_x2
+    if {[$box xMin] >= round($channel_x1 * $dbu) && [$box xMax] <= round($channel_x2 * $dbu)} {
+      set in_channel 1
+    }
+  }
+  if {!$in_channel} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
 }
+puts "$removed_rows row segments removed from the band outside the channels"
 
 # PINS
-# West and east pins stay north of the SRAM band, the test pins go into the gap between pairs nearest the middle.
-set band_top [expr {$margin_y + $strip_height}]
-set gaps {}
-for {set pair 0} {$pair < 3} {incr pair} {
-  set gap_start [expr {[lindex $pair_starts $pair] + $pair_width}]
-  set gap_end [lindex $pair_starts $pair+1]
-  lappend gaps [list [expr {abs(($gap_start + $gap_end) / 2 - $margin_x - $core_width / 2)}] $gap_start $gap_end]
-}
-lassign [lindex [lsort -real -index 0 $gaps] 0] offset gap_start gap_end
+# West and east pins stay north of the SRAM band, the test pins go to the south edge east of it.
 set die_x [expr {$core_x + $margin_x}]
 set die_y [expr {$core_y + $margin_y}]
 foreach {patterns side span} $pin_groups {
@@ -181,7 +172,7 @@ foreach {patterns side span} $pin_groups {
       set height [expr {$die_y - $band_top}]
       set region "$edge:[expr {$band_top + $low * $height}]-[expr {$band_top + $high * $height}]"
     }
-    south {set region "bottom:[expr {$gap_start + 5}]-[expr {$gap_end - 5}]"}
+    south {set region "bottom:[expr {$band_end + 5}]-[expr {$core_x - 5}]"}
   }
   set_io_pin_constraint -pin_names [get_ports $patterns] -region $region
 }
@@ -233,6 +224,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CHANNEL FENCES
+# Each channel holds only its own pair's wrappers and the tie cells at their pins during global placement. Left
+# open, a channel drew the walker's read multiplexer, whose inputs then crossed the band from every other pair on
+# Metal5. The placement stage removes the fences again, so that repair and the clock tree can buffer the channel.
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [lindex $channel_boxes $pair] channel_x1 channel_x2
+  set region [odb::dbRegion_create $block channel_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $channel_x1 $margin_y $channel_x2 $band_top] {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region channel_${pair}_cells]
+  set pair_srams [lrange $srams [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  set prefixes [lmap sram $pair_srams {
+    string map {\\ ""} [regsub {memory$} [$sram getName] ""]
+  }]
+  set members 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set member 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set member 1
+      }
+    }
+    if {!$member && [$master getName] in $tie_masters} {
+      set net [[$inst getFirstOutput] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] in $pair_srams} {
+          set member 1
+        }
+      }
+    }
+    if {$member} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "channel $pair fence holds $members cells"
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
@@ -247,6 +279,7 @@ puts $report "die                        [format %.2f $die_x] x [format %.2f $di
 puts $report "utilization estimate       [format %.1f [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]] %"
 puts $report "keep-out                   [format %.2f $keepout_x1] [format %.2f $keepout_y1] [format %.2f $keepout_x2] [format %.2f $keepout_y2]"
 puts $report "SRAM pairs start at        [join [lmap start $pair_starts {format %.2f $start}] {, }]"
+puts $report "SRAM band                  [format %.2f $band_start] to [format %.2f $band_end] um"
 close $report
 puts [exec cat $report_dir/floorplan.txt]
 

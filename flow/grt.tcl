@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/tech.tcl
 source flow/back_end_settings.tcl
+source flow/repair.tcl
 
 read_db $build_dir/cts.odb
 apply_dont_use
@@ -51,7 +52,11 @@ global_route -end_incremental -congestion_report_file $backend_reports/grt_conge
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_grt
+repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent -skip_buffering
+}
 repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement

@@ -32,9 +32,12 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # Turned R90, the SRAM supply pins run east to west on Metal4, parallel to Metal5, so they join only by via stacks
-# from the TopMetal1 straps above them.
+# from the TopMetal1 straps above them. A pin every 5.6 um meets a strap every 17.1 um. Full via arrays left Metal5
+# pads of 2.2 x 2.8 um at every crossing, which took more than half the Metal5 tracks over the strips, the only
+# layer that signals can cross them on. Single cuts leave pads of about 0.6 um and still give each SRAM several
+# hundred cuts a net.
 define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
 
 pdngen
 

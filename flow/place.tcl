@@ -1,11 +1,87 @@
 source flow/settings.tcl
 source flow/tech.tcl
+source flow/repair.tcl
 
 read_db $build_dir/gpl.odb
 apply_dont_use
 read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set block [ord::get_db_block]
+
+# CHANNEL FENCES
+# The fences kept other logic out of the SRAM channels during global placement. Repair and the clock tree may
+# buffer inside them, so they go now.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# CLOCK GATE CLONES
+# A gate in front of 66 to 176 registers heads a subtree of three or four levels, so its clock arrived 1.6 to
+# 2.0 ns before its registers' clock and its enable lost that time. Each gate is cloned until no copy drives more
+# than the fanout limit, with the registers split by position and every copy placed among its own registers.
+proc split_by_position {pins limit} {
+  set count [llength $pins]
+  if {$count <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_by_position [lrange $sorted 0 $first-1] $limit] \
+    [split_by_position [lrange $sorted $first end] $limit]]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $clock_gate_master ? $inst : [continue]}
+}]
+set clones 0
+foreach gate $gates {
+  set output_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_by_position $pins $clock_gate_fanout] {
+    set xs [lmap pin $group {lindex $pin 1}]
+    set ys [lmap pin $group {lindex $pin 2}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output_net getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "[llength $gates] clock gates, $clones copies added"
+global_connect
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -17,8 +93,15 @@ set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement -max_displacement $legalize_displacement
 
 # SETUP REPAIR
+# After the rebuffer chains are taken out, a second pass may size and swap but not buffer, so that it cannot
+# build them again.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_place -repair_tns $repair_tns_percent
+if {[remove_rebuffer_chains]} {
+  repair_design
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin_place -repair_tns $repair_tns_percent -skip_buffering
+}
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose

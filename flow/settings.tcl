@@ -26,8 +26,12 @@ set keepout_size 150.0
 set keepout_x_fraction 0.35
 set keepout_y_fraction 0.60
 set keepout_layers {Metal1 Metal2 Metal3}
-set sram_channel 70.0
+# Every read bus, write bus, address and clock of a pair leaves its channel northward on Metal2 and Metal4, about
+# 290 nets once hold repair splits the write bus at each SRAM. A 70 um channel has 290 such tracks before the
+# router's adjustments, so the channel is widened until the adjusted tracks carry them.
+set sram_channel 120.0
 set sram_keepout_clearance 20.0
+set sram_pair_gap 10.0                  ;# um between the back edges of neighbouring pairs
 set sram_orientations {R90 MXR90}
 set sram_halo 2.0
 set scan_twins {
@@ -80,3 +84,6 @@ set setup_margin_place 0.0
 # failing endpoint took three times as long on this block for the same WNS and a worse TNS.
 set repair_tns_percent 0
 
+# CLOCK GATES
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_fanout 8                 ;# registers behind one gate copy, the Liberty fanout limit
