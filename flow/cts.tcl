@@ -240,16 +240,22 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 # As at placement, repair follows the worst endpoint only. The clock tree run of commit 44c6a5b repaired all 8,407
-# failing endpoints, and the stage took an hour.
+# failing endpoints, and the stage took an hour. Setup is repaired in functional mode. With the test pins free,
+# scan_en's input budget counts from clk's mean arrival of 3.5 ns, and its paths into the time_clk flops then
+# became the worst endpoint (-3.9 ns) although shift runs at 25 MHz. Hold is repaired with the test pins free, so
+# that shift paths are covered.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent
 detailed_placement -max_displacement $legalize_displacement
 
 # HOLD REPAIR
 # Legalising the hold cells moves their neighbours, by hundreds of microns where rows are full, so setup is
 # repaired once more afterwards.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_hold $hold_margin
 detailed_placement -max_displacement $legalize_displacement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent
 if {[remove_rebuffer_chains]} {
@@ -257,6 +263,7 @@ if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent -skip_buffering
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 global_connect

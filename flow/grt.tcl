@@ -51,12 +51,15 @@ detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $backend_reports/grt_congestion_repair_design.rpt
 
 # TIMING REPAIR
+# Setup in functional mode and hold with the test pins free, as after the clock tree.
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent -skip_buffering
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement

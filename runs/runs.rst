@@ -129,3 +129,36 @@ routing exists.
      - not routed
      - design 3,300,644 (61%)
      - Global route on the second clock tree
+   * - band A, corners open
+     - aa27395 (earlier settings)
+     - 3
+     - place, grt probe
+     - -1.564
+     - -930.8
+     - -0.367
+     - 103,557 after three passes (probe)
+     - not routed
+     - design 3,149,120 (59%)
+     - SRAM band: channels, rows and supply vias
+   * - band B, single-cut SRAM vias
+     - aa27395 (earlier settings)
+     - 3
+     - place, grt probe
+     - -1.209
+     - -651.6
+     - -0.367
+     - 97,378, 46,026 at lower adjustments (probe)
+     - not routed
+     - design 3,150,394 (59%)
+     - SRAM band: channels, rows and supply vias
+   * - band C, band rows only in channels
+     - aa27395
+     - 3
+     - place, grt probe
+     - -1.474
+     - -415.0
+     - -0.329
+     - 9,630 after three passes (probe)
+     - not routed
+     - design 3,153,206 (59%)
+     - SRAM band: channels, rows and supply vias
