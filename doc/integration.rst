@@ -91,7 +91,7 @@ of the edge above the SRAM band on the west and east edges.
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - 42
      - Metal2
-     - Gap between the SRAM pairs nearest the middle, 5 um in from each side
+     - East of the SRAM band, x = 2,455.6 to 2,845.7 um
 
 The pin placer puts each pin within its span near the logic that it serves, so the pins of an interface may sit close
 together rather than spread over the whole span.

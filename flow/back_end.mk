@@ -1,7 +1,7 @@
 # BACK END
 # Clock tree to hand-off views, on the placed database. Pinned to its own thread count, since results repeat only
-# at a fixed count.
-BACK_END_THREADS ?= 8
+# at a fixed count, and kept below the machine's cores so that probes and sign-off can run beside it.
+BACK_END_THREADS ?= 6
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
 CORNERS := slow fast

@@ -1,6 +1,6 @@
 # COMMON
 # The back end runs beside other jobs, so its thread count is pinned apart from the front end's.
-set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 8}]
+set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 6}]
 if {[info commands set_thread_count] ne ""} {
   set_thread_count $threads
 }

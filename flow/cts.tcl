@@ -114,14 +114,16 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# Dummy loads are left out, because the builder makes them of inverters that are not on the clock list.
+# Dummy loads are left out, because the builder makes them of inverters that are not on the clock list. The tree is
+# built on the root nets only, so that each clock gate copy drives its registers directly. Left to itself, the
+# builder put three buffers in two levels under every copy, 5,200 in all, and the gates' clock arrived 1.2 ns early.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -clk_nets {clk time_clk}
 
 # Leaves of the free-running tree are nets driven by a clock buffer that reach register clock pins without a
 # gate. Each SRAM joins the nearest leaf that still has room under the fanout limit.

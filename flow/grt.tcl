@@ -32,7 +32,7 @@ proc route_overflow {log} {
 # GLOBAL ROUTE
 # The route may end congested, so that the congestion report is written; the stage then stops on any overflow.
 pin_access
-tee -variable route_log "global_route -congestion_iterations $congestion_iterations -allow_congestion \
+tee -variable route_log "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $backend_reports/grt_congestion.rpt"
 set overflow [route_overflow $route_log]
 set report [open $backend_reports/grt_overflow.txt w]

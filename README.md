@@ -7,9 +7,10 @@ MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level
 
 ![Placed design: SRAM pairs along the south edge, keep-out left of centre](runs/images/placed.png)
 
-The picture shows the placement of commit 5068dea (runs/global_route_band.rst): the eight SRAMs stand in four
-face-to-face pairs along the south edge, their wrappers fill the channels between the strips of each pair, the band
-outside the pairs is blocked, and the empty square is the keep-out of the chip's temperature and process monitor.
+The picture shows the placement of commit aa27395 (runs/band_channels.rst): the eight SRAMs stand in four
+face-to-face pairs side by side in the middle of the south edge, their wrappers sit in the 120 um channels between
+the strips of each pair, the band has no rows outside the channels, and the empty square is the keep-out of the
+chip's temperature and process monitor.
 
 ## Targets and measured results
 
@@ -17,22 +18,22 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -2.291 ns, TNS -507.1 ns (clock gate enables); placed -0.978 ns with the SRAM band blocked (-0.040 ns before) | 44c6a5b | runs/clock_tree_trim.rst |
-| hold at fast, 50 ps uncertainty | +0.020 ns after the clock tree's hold repair (margin 0.05 ns), estimated parasitics | 44c6a5b | runs/clock_tree_trim.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -3.161 ns, TNS -1,154.3 ns (active table staging, 10.0 ns of logic); placed -1.474 ns | d8ce205 | runs/clock_tree_copies.rst |
+| hold at fast, 50 ps uncertainty | +0.032 ns after the clock tree's hold repair (margin 0.05 ns), estimated parasitics | d8ce205 | runs/clock_tree_copies.rst |
 | time clock 125 MHz, scan shift 25 MHz | constrained (func.sdc, shift.sdc); time_clk met after the clock tree in mode func; shift mode not timed yet | 44c6a5b | runs/clock_tree_trim.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
 | about 31,000 cells, 62,000 ceiling | 71,465 logic cells, 17,137 flip-flops at ENTRIES = 3 (65,164 before the timing pass) | a305d95 | runs/placement_timing_pass.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
-| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.00% | a305d95 | runs/placement_timing_pass.rst |
-| keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | 44c6a5b | make check-floorplan (CI, clean clone) |
-| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25; 19 chains of 894 or 895 flops on clk, 135 on time_clk | 44c6a5b | make check-floorplan (CI, clean clone) |
+| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
+| keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
+| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25; 20 chains, longest 895 flops | d8ce205 | make check-floorplan (CI, clean clone) |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; global route overflows in the SRAM band (15,312 after three passes on the trimmed tree), detailed route not run | 44c6a5b | runs/global_route_band.rst |
 | static IR drop within 36 mV per rail | not measured; feed points where an assumed chip TopMetal2 grid crosses the block's straps (doc/integration.rst) | 2f801f6 | |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass, ENTRIES = 3 | a305d95 | signoff --only bench |
 | mutants 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (pass) | d32130d | signoff --only mutants (CI) |
 | coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | d32130d | signoff --only coverage (CI) |
-| clock skew at the registers | 0.68 ns at slow after the clock tree, latency 2.71 to 3.39 ns (1.44 ns before the trim) | 44c6a5b | runs/clock_tree_trim.rst |
+| clock skew at the registers | trimmed to 3.516 ns at the latest register; clock gates' clock up to 1.2 ns earlier (report_clock_skew) | d8ce205 | runs/clock_tree_copies.rst |
 | RC and margin correlation | not measured (needs a routed run) | | |
 
 ## Status
