@@ -2,6 +2,8 @@
 # Clock tree to hand-off views, on the placed database. Pinned to its own thread count, since results repeat only
 # at a fixed count, and kept below the machine's cores so that probes and sign-off can run beside it.
 BACK_END_THREADS ?= 6
+# Detailed routing scales with threads and is most of the back end's time, so it gets more.
+ROUTE_THREADS ?= 12
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
 CORNERS := slow fast
@@ -65,6 +67,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 $(BUILD)/grt.odb: $(STAMPS)/grt.hash
 	$(call BACK_END_OPENROAD,grt,flow/grt.tcl)
 
+$(BUILD)/drt.odb: BACK_END_THREADS = $(ROUTE_THREADS)
 $(BUILD)/drt.odb: $(STAMPS)/drt.hash
 	$(call BACK_END_OPENROAD,drt,flow/drt.tcl)
 

@@ -27,6 +27,7 @@ set clock_trim_cell sg13g2_buf_4
 set clock_trim_delays {0.26 0.19 0.15}  ;# ns assumed for one trim buffer, a pass each
 set clock_trim_percentile 1.0           ;# of the register arrivals, as the trim target
 
+set clock_gate_buffer sg13g2_buf_8
 set clock_ndr none                      ;# a tree with rules stopped repair_timing with ODB-0445 on this kit
 set sram_clock_pin A_CLK
 set sram_read_pin A_DOUT

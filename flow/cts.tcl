@@ -167,6 +167,29 @@ foreach sram $srams {
   dict incr leaves $best
   puts "[$sram getName] clocked from [$best getName], [format %.0f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
 }
+
+# GATE BUFFERS
+# sg13g2_slgcp_1, the only gate with a test enable, took 1.3 ns to drive its eight registers directly, all of it
+# lost by the enable path. Each copy therefore drives one clock buffer placed beside it.
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_master} continue
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $clock_gate_buffer -load_pins $pins -location [list [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]] -buffer_name clkgatebuf -net_name clkgatebuf_net
+}
+foreach net [$block getNets] {
+  if {[string match clkgatebuf_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 repair_clock_nets
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement -max_displacement $legalize_displacement

@@ -107,12 +107,42 @@ The flow keeps the second form. Its worst path is again the active table's stagi
 ``sg13g2_slgcp_1``, the kit's only gate with a test enable, takes 1.3 ns to drive eight registers directly. The data
 path from ``view_select`` takes 9.1 ns, so even with the gate's clock on target the path would miss by about 1.2 ns.
 
+Gate buffers
+------------
+
+A third run (6 threads) put one ``sg13g2_buf_8`` beside each gate copy, between the gate and its registers, before the
+skew trim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - root nets only
+     - with gate buffers
+   * - Setup WNS / TNS at slow (ns)
+     - -2.827 / -840.5
+     - -2.000 / -686.4
+   * - Hold WNS at fast (ns), hold cells
+     - +0.042, 1,119
+     - +0.044, 861
+   * - Clock buffers (count, area), gate buffers included
+     - 4,555, 115,314 um2
+     - 4,726, 133,563 um2
+   * - Trim buffers, target for clk
+     - 2,954, 3.615 ns
+     - 1,393, 3.124 ns
+   * - Design area
+     - 3,290,190 um2 (61%)
+     - 3,304,729 um2 (61%)
+
+The worst path is the same staging path into ``staged_gate`` of port 8, entry 0. The gate's clock now arrives 0.71 ns
+before the launching register's (3.07 ns), and the data path takes 9.12 ns, so the miss is the logic's. The SRAM
+clocks are within 0.12 ns of their capture registers. The flow keeps this form.
+
 Next:
 
-- One clock buffer after each gate copy, so that the gate itself drives a single pin.
 - Shorten the active table's staging path and the swap check's port selection in the RTL, with these paths as the
   reason.
-
 
 Not checked
 -----------

@@ -39,3 +39,18 @@ The bench on the netlists and the comparison with the RTL ran on the same databa
            note: compared only with scan_en = 0, test_mode = 0
 
 These are partial results on a database before routing. The whole sign-off must repeat them on the final database.
+
+A third run used the database of the record Clock tree with copied clock gates, tree on the root nets only (flow of
+commit 7b68405), to see that copying the gates keeps the netlist equivalent:
+
+::
+
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  crossings    8 of 8 items passed, 200 s
+   PASS  equiv        6 of 6 items passed, 225 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  gatesim      24 of 24 items passed, 760 s
+   PASS  rtl          6 of 6 items passed, 1173 s
+   SIGNOFF PARTIAL cts_check (not signed off): 6 passed
+

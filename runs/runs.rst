@@ -162,3 +162,36 @@ routing exists.
      - not routed
      - design 3,153,206 (59%)
      - SRAM band: channels, rows and supply vias
+   * - clock tree, gate copies
+     - d8ce205
+     - 3
+     - cts, grt probe
+     - -3.161
+     - -1,154.3
+     - +0.032
+     - 62,805 after three passes (probe)
+     - not routed
+     - design 3,517,442 (65%)
+     - Clock tree with copied clock gates
+   * - clock tree, root nets only
+     - 7b68405
+     - 3
+     - cts, grt probe
+     - -2.827
+     - -840.5
+     - +0.042
+     - 12,978 after three passes (probe)
+     - not routed
+     - design 3,290,190 (61%)
+     - Clock tree with copied clock gates
+   * - clock tree, gate buffers
+     - this record's commit
+     - 3
+     - cts
+     - -2.000
+     - -686.4
+     - +0.044
+     - see the record
+     - not routed
+     - design 3,304,729 (61%)
+     - Clock tree with copied clock gates
