@@ -137,7 +137,7 @@ skew trim.
 
 The worst path is the same staging path into ``staged_gate`` of port 8, entry 0. The gate's clock now arrives 0.71 ns
 before the launching register's (3.07 ns), and the data path takes 9.12 ns, so the miss is the logic's. The SRAM
-clocks are within 0.12 ns of their capture registers. The flow keeps this form.
+clocks are within 0.12 ns of their capture registers. The flow keeps this form (commit 69b1023).
 
 Next:
 

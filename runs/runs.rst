@@ -185,7 +185,7 @@ routing exists.
      - design 3,290,190 (61%)
      - Clock tree with copied clock gates
    * - clock tree, gate buffers
-     - this record's commit
+     - 69b1023
      - 3
      - cts
      - -2.000
