@@ -211,6 +211,9 @@ Clocks and resets
   its clock arrives 1.6 to 2.0 ns before its registers' clock, which the enable path loses. The placement stage
   therefore copies every gate until no copy drives more than eight registers, splits the registers by position and
   puts each copy among its own. All copies share the enable and test enable of the original.
+- The clock tree is built on the two clock nets only. Each gate copy drives one ``sg13g2_buf_8`` beside it, which
+  drives the registers, because ``sg13g2_slgcp_1`` alone took 1.3 ns for eight registers. A gate's clock then arrives
+  about 0.7 ns before its registers' clock, and a skew trim delays early branches to the latest register.
 
 Memories
 --------

@@ -134,6 +134,9 @@ skew trim.
    * - Design area
      - 3,290,190 um2 (61%)
      - 3,304,729 um2 (61%)
+   * - Three-pass global route probe
+     - 12,978
+     - 13,490
 
 The worst path is the same staging path into ``staged_gate`` of port 8, entry 0. The gate's clock now arrives 0.71 ns
 before the launching register's (3.07 ns), and the data path takes 9.12 ns, so the miss is the logic's. The SRAM

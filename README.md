@@ -18,8 +18,8 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -3.161 ns, TNS -1,154.3 ns (active table staging, 10.0 ns of logic); placed -1.474 ns | d8ce205 | runs/clock_tree_copies.rst |
-| hold at fast, 50 ps uncertainty | +0.032 ns after the clock tree's hold repair (margin 0.05 ns), estimated parasitics | d8ce205 | runs/clock_tree_copies.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -2.000 ns, TNS -686.4 ns (active table staging, 9.1 ns of logic); placed -1.474 ns | 69b1023 | runs/clock_tree_copies.rst |
+| hold at fast, 50 ps uncertainty | +0.044 ns after the clock tree's hold repair (margin 0.05 ns), estimated parasitics | 69b1023 | runs/clock_tree_copies.rst |
 | time clock 125 MHz, scan shift 25 MHz | constrained (func.sdc, shift.sdc); time_clk met after the clock tree in mode func; shift mode not timed yet | 44c6a5b | runs/clock_tree_trim.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
 | about 31,000 cells, 62,000 ceiling | 71,465 logic cells, 17,137 flip-flops at ENTRIES = 3 (65,164 before the timing pass) | a305d95 | runs/placement_timing_pass.rst |
@@ -27,13 +27,13 @@ Figures come from the runs named in the last column. A figure without a run is n
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25; 20 chains, longest 895 flops | d8ce205 | make check-floorplan (CI, clean clone) |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; global route overflows in the SRAM band (15,312 after three passes on the trimmed tree), detailed route not run | 44c6a5b | runs/global_route_band.rst |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; three-pass global route probe 13,490 on the clock tree database, 88% horizontal, most of it above the band (was 62,805, and 15,312 in the band alone); full global route not finished, detailed route not run | 69b1023 | runs/clock_tree_copies.rst, runs/band_channels.rst |
 | static IR drop within 36 mV per rail | not measured; feed points where an assumed chip TopMetal2 grid crosses the block's straps (doc/integration.rst) | 2f801f6 | |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass, ENTRIES = 3 | a305d95 | signoff --only bench |
 | mutants 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (pass) | d32130d | signoff --only mutants (CI) |
 | coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | d32130d | signoff --only coverage (CI) |
-| clock skew at the registers | trimmed to 3.516 ns at the latest register; clock gates' clock up to 1.2 ns earlier (report_clock_skew) | d8ce205 | runs/clock_tree_copies.rst |
+| clock skew at the registers | registers trimmed to 3.124 ns (latest); clock gates' own clock 0.7 ns earlier; SRAM clocks within 0.12 ns of their capture registers | 69b1023 | runs/clock_tree_copies.rst |
 | RC and margin correlation | not measured (needs a routed run) | | |
 
 ## Status
@@ -46,26 +46,25 @@ Closed:
   and coverage bars are met and both run in CI.
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
   failing test.
-- Flow through placement with scan chains, the floorplan check, and `signoff --early` on the placed database
-  (SIGNOFF PARTIAL).
+- Flow through the clock tree with scan chains, the floorplan check, and `signoff --early` on the placed database
+  (SIGNOFF PARTIAL). On the clock tree database, sign-off's size, structure, equiv, rtl, crossings and gatesim
+  checks pass with the copied clock gates (runs/logic_checks_clock_tree.rst).
+- The SRAM band no longer holds foreign logic: fenced 120 um channels, no rows in the band outside them, and
+  single-cut supply vias over the strips (runs/band_channels.rst).
 - The project's own scan shift and four-state simulations, each seen to fail once on a damaged input
-  (runs/own_checks.rst). The four-state simulation passes on the synthesized netlist; the scan shift simulation
-  passed on a placed netlist with the tie net renamed, which the flow now does itself.
+  (runs/own_checks.rst).
 - `make signoff` runs every stage to the views, the whole sign-off and those checks.
 
 Open:
-- The design has about twice the planned cells (signoff/pending, cell_count).
-- Routing. The first global route overflowed in the SRAM band, where the placer had put logic beside the strips
-  (runs/global_route_band.rst). The band outside the pairs is now blocked, and placed timing went from -0.040 to
-  -0.978 ns. The read multiplexer of the walker still lands in a channel and pulls the other pairs' read buses across
-  the band on Metal5. A fence for each channel's wrappers made global placement diverge (target density -0.01 in
-  the fence), so it is not in the flow.
-- Clock tree: a buffer every 400 um and a skew trim replaced the deep tree of the first two runs
-  (runs/clock_tree_second.rst, runs/clock_tree_trim.rst). Clock gate enables remain the worst setup paths,
-  since the gates' clocks arrive 1.6 to 2.0 ns before their registers'.
+- Setup misses by 2.000 ns after the clock tree. The worst paths are logic: the active table's view of a port through
+  the walker's placement decision into the staging clock gates and `staged_valid` (9.1 ns), and the swap check's
+  selection of a port's operating list. Both need RTL changes, for which these reports are the reason.
+- Global route: the three-pass probe leaves 13,490 overflow on the clock tree database, mostly above the band in the
+  configuration lists and the active table. The full global route had not finished after 15 of its 100 passes (45
+  minutes) on the previous clock tree, and runs again on the current one.
 - Detailed route, GDS, the whole sign-off run in both modes, IR drop, the RC correlation and the margin table have
-  not run. On the clock tree database, sign-off's size, structure, equiv, rtl, crossings and gatesim checks pass
-  (runs/logic_checks_clock_tree.rst); they must be repeated on the final database.
+  not run.
+- The design has about twice the planned cells (signoff/pending, cell_count).
 - The LEF view is written with every layer bloated over the whole outline, so it does not show the keep-out's
   opening on Metal1 to Metal3 (doc/integration.rst).
 
