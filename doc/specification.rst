@@ -157,8 +157,8 @@ find the new list's first start and the walker must stage its first windows.
 
 - The divider takes 64 steps a port, and waits up to ten cycles for the port's slot in the shared swap check, so about
   77 cycles a port. With all ten ports deciding together the last is done after about 834 cycles.
-- The walker serves each port every ten cycles, and stages ``ENTRIES`` windows (at most 6) in 60 cycles plus a read
-  latency of five.
+- The walker serves each port every ten cycles, and stages ``ENTRIES`` windows (at most 6) in 60 cycles plus six
+  cycles from a read's issue to its staged write.
 
 The swap check and the divider work on one port at a time, and the walker stages a port's windows as soon as its start
 is known, so the two overlap. The last port is staged about 900 cycles after the decision point, against 983. The minimum cycle time of 16,384 ns keeps the decision point inside the cycle.
@@ -269,5 +269,15 @@ Timing budget
   ``close - LEAD - counted`` is formed at t+5. Cycle t+6 then holds one comparison of the offset with each slack (the
   fresh reply's slack is a three-operand sum), the pick over ``ENTRIES`` candidates by a precomputed order matrix, and
   the wire to the grant registers at the east edge.
+- Walker placement: the decision cycle selects the port's entries, compares their close offsets with the new window's
+  open offset, chooses the entry and ends in a register. The table takes the staged write, and the walker the new list
+  position, in the next cycle, so the clock gate enables behind them decode registers only. The port's next word is
+  decided ten cycles later at the earliest and sees both. A window of the ending cycle that meets the wrap in the
+  decision cycle is dropped by the walker, and one that meets it in the write cycle by the table.
+- Shared swap check: the port's need is selected a cycle ahead of its slot, like the configuration operands, so the
+  64-bit operand multiplexers are steered by registers and the divide request. A need that appears in the cycle before
+  the slot waits one more turn. Every result is checked against the port's state when it returns, so a need that has
+  gone by then is ignored. The divide request stays in the slot cycle, because the offset follows a newly loaded start
+  one cycle late.
 - Placed timing at the slow corner with scan flops, clock gates, 5% derate and 0.25 ns uncertainty must come within 5%
   of the period before routing starts, and meet it at sign-off.

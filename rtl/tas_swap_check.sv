@@ -80,6 +80,7 @@ module tas_swap_check
   // slot cycle reads local registers. The offset must be of the same cycle as the restart
   // time and is selected in the slot cycle.
   logic [PORTS-1:0] slot_select;
+  logic [2:0]       slot_need;
   logic [63:0]      slot_change;
   logic [63:0]      slot_oper_base;
   logic [63:0]      slot_admin_base;
@@ -90,10 +91,12 @@ module tas_swap_check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_select <= '0;
+      slot_need <= OP_NONE;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         slot_select[p] <= (slot_next == p[3:0]);
       end
+      slot_need <= need[slot_next];
     end
   end
 
@@ -107,27 +110,27 @@ module tas_swap_check
   end
 
   // OPERATION OF THE SLOT
-  // The divider is fed only when it is idle and no dividend is on its way.
+  // The divider is fed only when it is idle and no dividend is on its way. The port's
+  // need is one cycle old, which only delays a new need by one turn, since every result
+  // is checked against the port's state when it returns. The divide request must be of
+  // the slot cycle, because a start loaded just before leaves the offset one cycle behind.
   logic [2:0]  op;
   logic        divide_busy;
   logic        slot_divide;
   logic        slot_admin;
   logic        slot_add_cycle;
-  logic [2:0]  slot_need;
   logic [24:0] slot_offset;
 
   always_comb begin
     slot_divide = 1'b0;
     slot_admin = 1'b0;
     slot_add_cycle = 1'b0;
-    slot_need = OP_NONE;
     slot_offset = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (slot_select[p]) begin
         slot_divide = slot_divide | divide_request[p];
         slot_admin = slot_admin | use_admin[p];
         slot_add_cycle = slot_add_cycle | add_cycle[p];
-        slot_need = slot_need | need[p];
         slot_offset = slot_offset | offset[p];
       end
     end

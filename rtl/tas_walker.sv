@@ -175,6 +175,7 @@ module tas_walker
   logic        port_next;
   logic        port_tag;
   logic        port_running;
+  logic        port_wrap;
   logic [24:0] port_offset;
   logic        accept;
   logic [23:0] word_close;
@@ -193,6 +194,7 @@ module tas_walker
     port_next = 1'b0;
     port_tag = 1'b0;
     port_running = 1'b0;
+    port_wrap = 1'b0;
     port_offset = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (stage4_select[p]) begin
@@ -202,6 +204,7 @@ module tas_walker
         port_next = port_next | next[p];
         port_tag = port_tag | tag[p];
         port_running = port_running | running[p];
+        port_wrap = port_wrap | wrap[p];
         port_offset = port_offset | offset[p];
       end
     end
@@ -254,14 +257,42 @@ module tas_walker
   assign place = word_valid && !skip && found;
   assign advance = accept && (skip || place);
 
-  assign write_valid = accept && place;
-  assign write_port = stage_port[4];
-  assign write_entry = target;
-  assign write_tag = new_tag;
-  assign write_open = word_open;
-  assign write_close = word_close;
-  assign write_stream = word[15:4];
-  assign write_prio = word[3:1];
+  // PLACEMENT REGISTER
+  // The decision reaches the table and the list position one cycle late, so that neither
+  // the table view nor the close compare sits in front of a clock gate enable. The next
+  // word of the same port is decided at least ten cycles later and sees the result.
+  logic [PORTS-1:0] step;
+  logic [PORTS-1:0] step_q;      // list position of the port moves on
+  logic             step_open_q; // and takes the word's open offset
+  logic [11:0]      step_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_port <= '0;
+      write_entry <= '0;
+      write_tag <= 1'b0;
+      step_q <= '0;
+      step_open_q <= 1'b0;
+    end else begin
+      // A window of the ending cycle that meets the wrap here is dropped now, because
+      // the table sees it only after its tag has turned.
+      write_valid <= accept && place && !(port_wrap && !port_next);
+      write_port <= stage_port[4];
+      write_entry <= target;
+      write_tag <= new_tag;
+      step_q <= step;
+      step_open_q <= place || passed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_open <= word_open;
+    write_close <= word_close;
+    write_stream <= word[15:4];
+    write_prio <= word[3:1];
+    step_index <= port_index + 12'd1;
+  end
 
   // PORT UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,7 +321,7 @@ module tas_walker
           if (stage_next[p] && !active[p] && !next[p]) begin
             active[p] <= 1'b1;
             next[p] <= 1'b1;
-          end else if (slot_finish && (slot == p[3:0]) && !(advance && stage4_select[p])) begin
+          end else if (slot_finish && (slot == p[3:0]) && !step_q[p]) begin
             active[p] <= 1'b0;
           end
         end
@@ -306,23 +337,19 @@ module tas_walker
 
   // LIST POSITION
   // Only the port of the accepted word moves on, so one incrementer serves every port,
-  // and each port's position loads through its own clock gates.
-  logic [11:0] index_next;
-
-  assign index_next = port_index + 12'd1;
-
+  // and each port's position loads through its own clock gates. A list start wins over
+  // a step in its own cycle and cancels a step decided in the cycle before.
   for (genvar p = 0; p < PORTS; p++) begin : gen_position
     logic list_start;
-    logic step_here;
     logic index_load;
     logic open_load;
     logic index_clk;
     logic open_clk;
 
     assign list_start = !flush[p] && (restart[p] || (wrap[p] && !next[p]) || (stage_next[p] && !active[p] && !next[p]));
-    assign step_here = !flush[p] && !restart[p] && !(wrap[p] && !next[p]) && advance && stage4_select[p];
-    assign index_load = list_start || step_here;
-    assign open_load = list_start || (step_here && (place || passed));
+    assign step[p] = !flush[p] && !restart[p] && !(wrap[p] && !next[p]) && advance && stage4_select[p];
+    assign index_load = list_start || step_q[p];
+    assign open_load = list_start || (step_q[p] && step_open_q);
 
     tas_clock_gate index_gate (
       .clk       (clk),
@@ -342,7 +369,7 @@ module tas_walker
       if (!rst_n) begin
         index[p] <= '0;
       end else begin
-        index[p] <= list_start ? '0 : index_next;
+        index[p] <= list_start ? '0 : step_index;
       end
     end
 
@@ -350,7 +377,7 @@ module tas_walker
       if (!rst_n) begin
         last_open[p] <= '0;
       end else begin
-        last_open[p] <= list_start ? '0 : word_open;
+        last_open[p] <= list_start ? '0 : write_open;
       end
     end
   end
