@@ -45,7 +45,8 @@ Closed:
 - Full-size RTL of every unit, with the reference model and a self-checking bench whose twelve runs pass. The mutant
   and coverage bars are met and both run in CI.
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
-  failing test.
+  failing test. Commit 410c104 registers the walker's placement decision and the swap check's port need, with the
+  clock tree's worst path as the reason (runs/rtl_walker_write.rst).
 - Flow through the clock tree with scan chains, the floorplan check, and `signoff --early` on the placed database
   (SIGNOFF PARTIAL). On the clock tree database, sign-off's size, structure, equiv, rtl, crossings and gatesim
   checks pass with the copied clock gates (runs/logic_checks_clock_tree.rst).
@@ -56,9 +57,12 @@ Closed:
 - `make signoff` runs every stage to the views, the whole sign-off and those checks.
 
 Open:
-- Setup misses by 2.000 ns after the clock tree. The worst paths are logic: the active table's view of a port through
-  the walker's placement decision into the staging clock gates and `staged_valid` (9.1 ns), and the swap check's
-  selection of a port's operating list. Both need RTL changes, for which these reports are the reason.
+- Setup misses by 2.000 ns after the clock tree (RTL of a305d95). The worst paths are logic: the active table's view
+  of a port through the walker's placement decision into the staging clock gates (9.1 ns), and the swap check's
+  selection of a port's operating list. The RTL of commit 410c104 puts a register into both, which cuts the unplaced
+  depth to the staging gates from 20 to 7 levels; no layout has been made with it yet.
+- The bench does not reach a window placed in the wrap cycle, and one new mutant survives in the swap check
+  (runs/rtl_walker_write.rst).
 - Global route: the three-pass probe leaves 13,490 overflow on the clock tree database, mostly above the band in the
   configuration lists and the active table. The full global route had not finished after 15 of its 100 passes (45
   minutes) on the previous clock tree, and runs again on the current one.
