@@ -147,6 +147,14 @@ Next:
 - Shorten the active table's staging path and the swap check's port selection in the RTL, with these paths as the
   reason.
 
+Global route
+------------
+
+``make grt`` (100 congestion passes at most, 6 threads) ran twice on these databases and was stopped both times
+without a result: after 15 passes (45 minutes) on the root-net tree of commit 7b68405, and after 23 passes (83
+minutes) on the gate buffer tree. The router prints no overflow between passes, so neither run shows whether it was
+converging. Detailed routing has not started.
+
 Not checked
 -----------
 

@@ -86,6 +86,35 @@ cycles, not part of the repository) gave identical SRAM read addresses and list 
 identical window loads within one cycle. The only differences were 1,130 windows with 24 ns or less left. With the new
 drop term removed, the 16 seeds that reach the drop case failed, so the comparison can fail.
 
+Placement
+---------
+
+The flow ran through placement with this RTL (commit dc372db) in a separate build folder at 6 threads, so its figures
+differ slightly from a run at the front end's pinned 8 threads. The outline is unchanged (52.1% estimate, same core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL of a305d95 (run C, 8 threads)
+     - RTL of 410c104 (6 threads)
+   * - Placed setup WNS / TNS (ns)
+     - -1.474 / -415.0
+     - -1.325 / -297.1
+   * - Hold WNS before repair (ns)
+     - -0.329
+     - -0.242
+   * - Flip-flops
+     - 17,137
+     - 17,235
+   * - Design area
+     - 3,153,206 um2 (59%)
+     - 3,169,536 um2 (59%)
+
+The worst placed path is now inside the swap check, from ``slot_select[7]`` through the operand selection to
+``addend_q[18]`` (8.74 ns, two ``sg13g2_nand4_1`` of 1.49 and 1.27 ns on long nets). The clock tree stage, where the
+staging gates were worst, has not run with this RTL.
+
 Weaknesses
 ----------
 
@@ -93,4 +122,4 @@ Weaknesses
   runs still pass. A test for it is needed.
 - Mutant 0 of the new draw survives: ``slot_select`` stuck at 1 in ``swap_check.slot_add_cycle``, so the bench does
   not tell one port's cycle addition from another's in the shared slot.
-- Placement and clock tree timing with this RTL are not measured yet.
+- Clock tree timing with this RTL is not measured yet.

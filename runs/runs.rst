@@ -195,3 +195,14 @@ routing exists.
      - not routed
      - design 3,304,729 (61%)
      - Clock tree with copied clock gates
+   * - RTL walker register, placed
+     - dc372db (6 threads, separate build)
+     - 3
+     - place
+     - -1.325
+     - -297.1
+     - -0.242
+     - not probed
+     - not routed
+     - design 3,169,536 (59%)
+     - RTL change after freeze: walker write and swap check need

@@ -18,7 +18,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -2.000 ns, TNS -686.4 ns (active table staging, 9.1 ns of logic); placed -1.474 ns | 69b1023 | runs/clock_tree_copies.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -2.000 ns, TNS -686.4 ns (active table staging, 9.1 ns of logic), RTL of a305d95; placed -1.325 ns, TNS -297.1 ns with the RTL of 410c104 (swap check operands worst) | 69b1023, dc372db | runs/clock_tree_copies.rst, runs/rtl_walker_write.rst |
 | hold at fast, 50 ps uncertainty | +0.044 ns after the clock tree's hold repair (margin 0.05 ns), estimated parasitics | 69b1023 | runs/clock_tree_copies.rst |
 | time clock 125 MHz, scan shift 25 MHz | constrained (func.sdc, shift.sdc); time_clk met after the clock tree in mode func; shift mode not timed yet | 44c6a5b | runs/clock_tree_trim.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -30,9 +30,9 @@ Figures come from the runs named in the last column. A figure without a run is n
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; three-pass global route probe 13,490 on the clock tree database, 88% horizontal, most of it above the band (was 62,805, and 15,312 in the band alone); full global route not finished, detailed route not run | 69b1023 | runs/clock_tree_copies.rst, runs/band_channels.rst |
 | static IR drop within 36 mV per rail | not measured; feed points where an assumed chip TopMetal2 grid crosses the block's straps (doc/integration.rst) | 2f801f6 | |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
-| bench, twelve runs | 12 of 12 pass, ENTRIES = 3 | a305d95 | signoff --only bench |
-| mutants 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (pass) | d32130d | signoff --only mutants (CI) |
-| coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | d32130d | signoff --only coverage (CI) |
+| bench, twelve runs | 12 of 12 pass, ENTRIES = 3 | dc372db | signoff --only bench (CI, clean clone) |
+| mutants 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (pass) | dc372db | signoff --only mutants (CI, clean clone) |
+| coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | dc372db | signoff --only coverage (CI, clean clone) |
 | clock skew at the registers | registers trimmed to 3.124 ns (latest); clock gates' own clock 0.7 ns earlier; SRAM clocks within 0.12 ns of their capture registers | 69b1023 | runs/clock_tree_copies.rst |
 | RC and margin correlation | not measured (needs a routed run) | | |
 
@@ -60,12 +60,14 @@ Open:
 - Setup misses by 2.000 ns after the clock tree (RTL of a305d95). The worst paths are logic: the active table's view
   of a port through the walker's placement decision into the staging clock gates (9.1 ns), and the swap check's
   selection of a port's operating list. The RTL of commit 410c104 puts a register into both, which cuts the unplaced
-  depth to the staging gates from 20 to 7 levels; no layout has been made with it yet.
+  depth to the staging gates from 20 to 7 levels. With it, placed setup is -1.325 ns (was -1.474 ns), worst now in the
+  swap check's operand selection; the clock tree has not run with it.
 - The bench does not reach a window placed in the wrap cycle, and one new mutant survives in the swap check
   (runs/rtl_walker_write.rst).
 - Global route: the three-pass probe leaves 13,490 overflow on the clock tree database, mostly above the band in the
-  configuration lists and the active table. The full global route had not finished after 15 of its 100 passes (45
-  minutes) on the previous clock tree, and runs again on the current one.
+  configuration lists and the active table. The full global route (up to 100 passes) was stopped twice without a
+  result: after 15 passes (45 minutes) on the root-net tree, and after 23 passes (83 minutes) on the current tree. It
+  prints no overflow between passes, so neither run shows whether it was converging.
 - Detailed route, GDS, the whole sign-off run in both modes, IR drop, the RC correlation and the margin table have
   not run.
 - The design has about twice the planned cells (signoff/pending, cell_count).
