@@ -118,8 +118,22 @@ staging gates were worst, has not run with this RTL.
 Weaknesses
 ----------
 
-- The bench never places a window of the ending cycle in the wrap cycle: with the new drop term removed, all twelve
-  runs still pass. A test for it is needed.
-- Mutant 0 of the new draw survives: ``slot_select`` stuck at 1 in ``swap_check.slot_add_cycle``, so the bench does
-  not tell one port's cycle addition from another's in the shared slot.
-- Clock tree timing with this RTL is not measured yet.
+- The bench never placed a window of the ending cycle in the wrap cycle: with the new drop term removed, all twelve
+  runs still passed. The time jump run now uses a list whose last 24 ns windows are placed within a few cycles of the
+  wrap. A probe copy of the RTL counted, in that run, 6 window writes decided one cycle before
+  the wrap and 3 window words of the ending cycle decided in the wrap cycle; the original twelve runs had none.
+
+  - The active table's term (``!(wrap[p] && (write_tag == tag[p]))``) is now tested: with it removed from a copy of the
+    RTL, the time jump run fails with 23 failures, the first ``port 2: window 2 of gate cycle 1 was never granted``.
+  - The walker's term (``!(port_wrap && !port_next)``) still cannot be made to fail. In the probe, all 3 window words
+    decided in the wrap cycle were skipped as passed before the term is reached: in a running port's wrap cycle the
+    offset register already holds at least the cycle time. The term therefore looks redundant. This contradicts the
+    side-by-side comparison above, in which removing it failed 16 seeds; that comparison is not in the repository and
+    was not rerun, so the contradiction stands open.
+- Mutant 0 of the draw (``slot_select`` stuck at 1 in ``swap_check.slot_add_cycle``) survived. It changes a divide
+  for a port that is not running only where the base time lies exactly one cycle after the restart time. The time
+  jump run now ends with a phase that swaps each port to such a base and steps the time source through every
+  nanosecond of its 8 ns sample grid; mutant 0 then fails with ``offer after a restart one cycle (18176 ns) before its
+  base time``. The phase relies on the restart time falling within the ports' 72 ns range of bases, so a change to the
+  time synchronizer's latency could make it pass without testing anything.
+- Clock tree timing with this RTL: see the runs table.

@@ -819,6 +819,33 @@ module rebun_tas_tb;
   // ---------------------------------------------------------------------------------------------------------------
   // TIME JUMP RUN
   // Jitter across wraps, then steps by seconds.
+
+  // The windows that open together at 600 ns need every entry, and close 1,500 ns apart so that each gets a frame.
+  // At the cycle end one entry holds a window closing 48 ns before the wrap with a 24 ns window staged behind it, and
+  // every other entry a window closing at the wrap. The last 24 ns window then finds a place only after the first
+  // closes, which puts its placement within a few cycles of the wrap. Such a window must never reach the next cycle,
+  // where it would hold an entry and keep one of the first windows from opening.
+  function automatic window_q wrap_tail_list(longint ct, int s);
+    window_q q;
+    for (int j = 0; j < entries; j++)
+      q.push_back(w(600 + 100 * j, 5000 + 1500 * j, s + j, 4));
+    q.push_back(w(int'(ct) - 3000, int'(ct) - 48, s + entries, 5));
+    for (int j = 1; j < entries; j++)
+      q.push_back(w(int'(ct) - 3000, int'(ct), s + entries + j, 5));
+    q.push_back(w(int'(ct) - 48, int'(ct) - 24, s + 2 * entries, 5));
+    q.push_back(w(int'(ct) - 24, int'(ct), s + 2 * entries + 1, 5));
+    return q;
+  endfunction
+
+  // The first count windows, each in the gate cycles n_from to n_to.
+  task automatic expect_wrap_tail(longint n_from, longint n_to, int count);
+    int_q windows;
+    for (int j = 0; j < count; j++)
+      windows.push_back(j);
+    for (int p = 0; p < PORTS; p++)
+      expect_taken(p, windows, n_from, n_to);
+  endtask
+
   task automatic time_step(longint size);
     longint value;
     timer.step(size);
@@ -826,7 +853,7 @@ module rebun_tas_tb;
     wait_time_valid();
     read_register(GLOBAL_PORT, G_TIME_LO);
     read_register(GLOBAL_PORT, G_TIME_HI);
-    wait_network(network_now() + SWAP_LEAD + 16384 + 256 * 9 + 5000);
+    wait_network(network_now() + SWAP_LEAD + 16384 + 256 * 9 + 6000 + 1500 * entries);
   endtask
 
   task automatic run_time_jump();
@@ -839,27 +866,62 @@ module rebun_tas_tb;
       longint ct;
       int s;
       ct = 16384 + 256 * p;
-      s = 800 + 4 * p;
-      qm.stream(p, s, ints(200), flags(0), 3);
-      qm.stream(p, s + 1, ints(500), flags(0), 3);
-      qm.stream(p, s + 2, ints(100), flags(0), 3);
-      start_port(p, p % 2, 8 * p, '{w(0, 5000, s, 3), w(5000, int'(ct) - 3500, s + 1, 4), w(int'(ct) - 3000, int'(ct), s + 2, 5)},
-                 ct, 11 * p, network_now() + SWAP_LEAD + 1500, first);
+      s = 800 + 16 * p;
+      for (int j = 0; j < entries; j++)
+        qm.stream(p, s + j, ints(64), flags(0), 3);
+      qm.stream(p, s + entries, ints(100), flags(0), 3);
+      for (int j = 1; j < entries; j++)
+        qm.stream(p, s + entries + j, ints(64), flags(0), 0);
+      qm.stream(p, s + 2 * entries, ints(64), flags(0), 2);
+      qm.stream(p, s + 2 * entries + 1, ints(64), flags(0), 2);
+      start_port(p, p % 2, 16 * p, wrap_tail_list(ct, s), ct, 11 * p, network_now() + SWAP_LEAD + 1500, first);
       if (first > latest)
         latest = first;
     end
     wait_network(latest + 1000);
     timer.jitter = 1;
-    wait_network(latest + 2 * 16384 + 256 * 9 + 3000);
+    wait_network(latest + 3 * (16384 + 256 * 9) + 1000);
     timer.jitter = 0;
-    for (int p = 0; p < PORTS; p++)
-      expect_taken(p, ints(0, 1, 2), 0, 1);
+    expect_wrap_tail(0, 2, entries + 1);
     read_register(GLOBAL_PORT, G_TIME_LO);
     read_register(GLOBAL_PORT, G_TIME_HI);
     time_step(64'd3_000_000_000);
+    expect_wrap_tail(0, 0, entries);
     time_step(-64'd1_500_000_000);
-    for (int p = 0; p < PORTS; p++)
-      expect_taken(p, ints(0), 0, 0);
+    expect_wrap_tail(0, 0, entries);
+    restart_before_base();
+  endtask
+
+  // A restart must never start a list before its base time. Each port's base lies one cycle after a candidate restart
+  // time, 8 ns apart from port to port, because the samples of this time source lie on an 8 ns grid. Eight steps
+  // then move the restart time through every nanosecond of that grid, so one restart in the range falls exactly one
+  // cycle before some port's base. The block must wait for the base there, and no port may be offered anything.
+  task automatic restart_before_base();
+    longint target;
+    longint change;
+    longint size;
+    longint offers_before[PORTS];
+    target = network_now() + 100000;
+    change = network_now() + SWAP_LEAD + 3000;
+    for (int p = 0; p < PORTS; p++) begin
+      longint ct;
+      ct = 16384 + 256 * p;
+      set_admin(p, p % 2, 16 * p, 2 * entries + 3, ct, target + 8 * p + ct);
+      arm(p, change);
+    end
+    wait_network(change + 16384 + 256 * 9 + 1000);
+    for (int i = 0; i < 8; i++) begin
+      for (int p = 0; p < PORTS; p++)
+        offers_before[p] = model.offers[p];
+      size = target - SWAP_LEAD - 49 - i - timer.nominal;
+      timer.step(size);
+      model.time_step(timer.jump_time, size);
+      wait_time_valid();
+      wait_network(target + 1500);
+      for (int p = 0; p < PORTS; p++)
+        if (model.offers[p] != offers_before[p])
+          model.fail($sformatf("port %0d: offer after a restart one cycle (%0d ns) before its base time", p, 16384 + 256 * p));
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
