@@ -35,9 +35,10 @@ set setup_margin_cts 0.10
 
 # ROUTING
 # Adjustments of 0.65 and 0.50 on Metal2 and Metal3 shorten detailed routing on lighter blocks, but here they left
-# 97,378 overflow after three passes on the placed database, against 46,026 at 0.30, which also cleared most of the
-# logic area. The band's overflow does not depend on them.
-set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+# 97,378 overflow after three passes on the placed database. At 0.30, 0.30, 0.15 and 0.15 the router still held 815
+# overflow after 20 passes, 378 of it on edges the router gave no capacity at all (over the SRAMs), so it never
+# stopped early; at 0.15, 0.15, 0.05 and 0.05 it reached no overflow after 15 passes on the same database.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set congestion_iterations 100
