@@ -42,7 +42,7 @@ $(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
 	$(call back_end_stamp,flow/cts.tcl flow/repair.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES,CLOCK TREE HOLD REPAIR)
 
 $(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call back_end_stamp,flow/grt.tcl flow/repair.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
+	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
 
 $(STAMPS)/drt.hash: $(BUILD)/grt.odb FORCE
 	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl $(SDC) $<,PARASITICS,ROUTING)

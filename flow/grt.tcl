@@ -1,7 +1,6 @@
 source flow/settings.tcl
 source flow/tech.tcl
 source flow/back_end_settings.tcl
-source flow/repair.tcl
 
 read_db $build_dir/cts.odb
 apply_dont_use
@@ -51,14 +50,12 @@ detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $backend_reports/grt_congestion_repair_design.rpt
 
 # TIMING REPAIR
-# Setup in functional mode and hold with the test pins free, as after the clock tree.
+# Setup in functional mode and hold with the test pins free, as after the clock tree. Rebuffer chains stay here:
+# removing them merges their nets' global routes, and the next parasitics estimate stopped on such a net with
+# GRT-0267 (disconnected segments).
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent
-if {[remove_rebuffer_chains]} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent -skip_buffering
-}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold $hold_margin
 global_route -start_incremental
