@@ -206,3 +206,25 @@ routing exists.
      - not routed
      - design 3,169,536 (59%)
      - RTL change after freeze: walker write and swap check need
+   * - clock tree, RTL 410c104
+     - 4cefca5
+     - 3
+     - cts
+     - -1.990
+     - -342.6
+     - +0.031
+     - 2,305 after three passes on the placed database (probe)
+     - not routed
+     - design 3,314,474 (62%)
+     - Global route to the end
+   * - global route, adjustments 0.15 / 0.15 / 0.05 / 0.05
+     - 32c2d71
+     - 3
+     - grt
+     - -1.364
+     - -175.6
+     - +0.005
+     - 0 after 15 passes
+     - not routed
+     - design 3,332,371 (62%)
+     - Global route to the end

@@ -18,8 +18,8 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | after the clock tree: WNS -2.000 ns, TNS -686.4 ns (active table staging, 9.1 ns of logic), RTL of a305d95; placed -1.325 ns, TNS -297.1 ns with the RTL of 410c104 (swap check operands worst) | 69b1023, dc372db | runs/clock_tree_copies.rst, runs/rtl_walker_write.rst |
-| hold at fast, 50 ps uncertainty | +0.044 ns after the clock tree's hold repair (margin 0.05 ns), estimated parasitics | 69b1023 | runs/clock_tree_copies.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | after global route: WNS -1.364 ns, TNS -175.6 ns (walker.word to walker.step_q worst), global route parasitics; after the clock tree -1.990 ns, TNS -342.6 ns; RTL of 410c104 | 32c2d71, 4cefca5 | runs/global_route_first.rst |
+| hold at fast, 50 ps uncertainty | +0.005 ns after global route's hold repair (margin 0.05 ns), global route parasitics | 32c2d71 | runs/global_route_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | constrained (func.sdc, shift.sdc); time_clk met after the clock tree in mode func; shift mode not timed yet | 44c6a5b | runs/clock_tree_trim.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
 | about 31,000 cells, 62,000 ceiling | 71,465 logic cells, 17,137 flip-flops at ENTRIES = 3 (65,164 before the timing pass) | a305d95 | runs/placement_timing_pass.rst |
@@ -27,13 +27,13 @@ Figures come from the runs named in the last column. A figure without a run is n
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25; 20 chains, longest 895 flops | d8ce205 | make check-floorplan (CI, clean clone) |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; three-pass global route probe 13,490 on the clock tree database, 88% horizontal, most of it above the band (was 62,805, and 15,312 in the band alone); full global route not finished, detailed route not run | 69b1023 | runs/clock_tree_copies.rst, runs/band_channels.rst |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; global route of the clock tree database ends with no overflow after 15 passes (adjustments 0.15 / 0.15 / 0.05 / 0.05) | 32c2d71 | runs/global_route_first.rst |
 | static IR drop within 36 mV per rail | not measured; feed points where an assumed chip TopMetal2 grid crosses the block's straps (doc/integration.rst) | 2f801f6 | |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
-| bench, twelve runs | 12 of 12 pass, ENTRIES = 3 | dc372db | signoff --only bench (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (pass) | dc372db | signoff --only mutants (CI, clean clone) |
-| coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | dc372db | signoff --only coverage (CI, clean clone) |
-| clock skew at the registers | registers trimmed to 3.124 ns (latest); clock gates' own clock 0.7 ns earlier; SRAM clocks within 0.12 ns of their capture registers | 69b1023 | runs/clock_tree_copies.rst |
+| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 68af700 | signoff --only bench (CI, clean clone) |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (pass) | 68af700 | signoff --only mutants (CI, clean clone) |
+| coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | 68af700 | signoff --only coverage (CI, clean clone) |
+| clock skew at the registers | registers trimmed to 2.939 ns (latest); a staging clock gate's clock 0.86 ns before its launching register's; SRAM clocks within 0.17 ns of their capture registers | 4cefca5 | runs/global_route_first.rst |
 | RC and margin correlation | not measured (needs a routed run) | | |
 
 ## Status
@@ -55,19 +55,17 @@ Closed:
 - The project's own scan shift and four-state simulations, each seen to fail once on a damaged input
   (runs/own_checks.rst).
 - `make signoff` runs every stage to the views, the whole sign-off and those checks.
+- Global route of the full-size clock tree database ends with no overflow (runs/global_route_first.rst).
 
 Open:
-- Setup misses by 2.000 ns after the clock tree (RTL of a305d95). The worst paths are logic: the active table's view
-  of a port through the walker's placement decision into the staging clock gates (9.1 ns), and the swap check's
-  selection of a port's operating list. The RTL of commit 410c104 puts a register into both, which cuts the unplaced
-  depth to the staging gates from 20 to 7 levels. With it, placed setup is -1.325 ns (was -1.474 ns), worst now in the
-  swap check's operand selection; the clock tree has not run with it.
-- The bench does not reach a window placed in the wrap cycle, and one new mutant survives in the swap check
+- Setup misses by 1.364 ns after global route (TNS -175.6 ns) and by 1.990 ns after the clock tree, with the RTL of
+  commit 410c104. The worst paths are logic and long wires: the walker's step decision, the configuration unit's list
+  events and read-back data, the swap check's operands, the queue manager requests and the pick unit's grant clock
+  gates (runs/global_route_first.rst).
+- The walker's wrap drop term cannot be made to fail the bench and looks redundant; this contradicts an earlier
+  side-by-side comparison that is not in the repository. Mutants 5, 6, 28, 96 and 110 survive
   (runs/rtl_walker_write.rst).
-- Global route: the three-pass probe leaves 13,490 overflow on the clock tree database, mostly above the band in the
-  configuration lists and the active table. The full global route (up to 100 passes) was stopped twice without a
-  result: after 15 passes (45 minutes) on the root-net tree, and after 23 passes (83 minutes) on the current tree. It
-  prints no overflow between passes, so neither run shows whether it was converging.
+- Nine SRAM inputs break the SRAM's transition limit after global route (0.63 ns against 0.38 ns at worst).
 - Detailed route, GDS, the whole sign-off run in both modes, IR drop, the RC correlation and the margin table have
   not run.
 - The design has about twice the planned cells (signoff/pending, cell_count).
@@ -88,7 +86,7 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make gpl` | global placement with scan chains stitched |
 | `make place` | repaired and legalized placement, timing report |
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
-| `make cts`, `grt`, `drt`, `fill`, `final`, `views`, `eco` | clock tree to hand-off views (written; run through the clock tree only) |
+| `make cts`, `grt`, `drt`, `fill`, `final`, `views`, `eco` | clock tree to hand-off views (run through global route) |
 | `make power-sources` | the chip's feed points for the IR-drop check, from the final database |
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
 | `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks |
