@@ -14,8 +14,8 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-set route_arguments [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_end_iter $drt_end_iteration -output_drc $backend_reports/drt_violations.rpt \
+# The routing layers come from set_routing_layers above; the router no longer takes them as arguments (DRT-0509).
+set route_arguments [list -droute_end_iter $drt_end_iteration -output_drc $backend_reports/drt_violations.rpt \
   -output_maze $backend_reports/drt_maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
 

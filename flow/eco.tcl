@@ -133,7 +133,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -congestion_report_file $backend_reports/eco_congestion.rpt
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+detailed_route \
   -droute_end_iter $drt_end_iteration -output_drc $backend_reports/eco_violations.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
