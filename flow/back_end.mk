@@ -67,7 +67,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 $(BUILD)/grt.odb: $(STAMPS)/grt.hash
 	$(call BACK_END_OPENROAD,grt,flow/grt.tcl)
 
-$(BUILD)/drt.odb: BACK_END_THREADS = $(ROUTE_THREADS)
+$(BUILD)/drt.odb: private BACK_END_THREADS = $(ROUTE_THREADS)
 $(BUILD)/drt.odb: $(STAMPS)/drt.hash
 	$(call BACK_END_OPENROAD,drt,flow/drt.tcl)
 
