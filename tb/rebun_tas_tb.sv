@@ -594,7 +594,8 @@ module rebun_tas_tb;
 
   // ---------------------------------------------------------------------------------------------------------------
   // ABUTTING RUN
-  // Full tables at the cycle end, abutting windows, and a long window beside later ones.
+  // Full tables at the cycle end, abutting windows, and a long window beside later ones, then windows that wait for a
+  // staged place.
   // Of the windows that open together at the start of a cycle only one has frames. The block may take a lower
   // priority head whose reply comes first, and the one MAC would then hold the others past their closes.
   // The windows that fill a table close by 3,950 ns, or 3,500 ns beside the long window, whatever the entries, so
@@ -647,6 +648,52 @@ module rebun_tas_tb;
       if (model.express_holds[p] == 0)
         model.fail($sformatf("port %0d: no express head waited on a busy MAC, so the express hold went unchecked", p));
     end
+    staged_chain();
+  endtask
+
+  // One entry of each port runs a chain of groups while whole-cycle windows hold the others. In a group a host window
+  // has a short window staged behind it, and a third window finds no place until the host closes and the short window
+  // moves in. The walker comes back to the port every ten cycles and sees the short window in its entry from the cycle
+  // after the offset reaches the close. The offset is then at most 91 ns past the close, or 94 ns with the core time
+  // slewed fast, so the third window, which opens 95 ns after the close, must never be placed late. A walker that
+  // decides on a table view one cycle old waits a further turn in one phase out of ten, and then finds the offset 91 to
+  // 100 ns past the close. Groups repeat every 842 ns, one cycle more than ten turns, so the close meets every phase of
+  // the port's walker turn.
+  function automatic window_q chain_list(longint ct, int s);
+    window_q q;
+    for (int j = 0; j < entries - 1; j++)
+      q.push_back(w(0, int'(ct), s + j, 2));
+    for (int g = 0; g < 18; g++) begin
+      int host_open;
+      int host_close;
+      host_open = 500 + 842 * g;
+      host_close = host_open + 300;
+      q.push_back(w(host_open, host_close, s + 8, 2));
+      q.push_back(w(host_close, host_close + 40, s + 9, 2));
+      q.push_back(w(host_close + 95, host_close + 495, s + 10, 2));
+    end
+    return q;
+  endfunction
+
+  task automatic staged_chain();
+    window_q q;
+    longint ct;
+    longint change;
+    ct = 16384;
+    q = chain_list(ct, 1900);
+    load_list(1, 1200, q);
+    for (int p = 0; p < PORTS; p++)
+      set_admin(p, 1, 1200, q.size(), ct, 97 * p);
+    cfg.drain();
+    change = network_now() + SWAP_LEAD + 2500;
+    for (int p = 0; p < PORTS; p++)
+      arm(p, change);
+    wait_network(change + 3 * ct + 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_register(p, R_STATUS, 0, F_LATE, $sformatf("port %0d STATUS after windows that wait for a staged place", p));
+      read_register(p, R_ERROR_COUNT);
+    end
+    cfg.drain();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -926,7 +973,7 @@ module rebun_tas_tb;
 
   // ---------------------------------------------------------------------------------------------------------------
   // PREEMPT RUN
-  // Hold at the close, the MAC preempts and resumes.
+  // Hold at the close, the MAC preempts and resumes, then offsets that land exactly on a hold point.
   task automatic run_preempt();
     longint at_least;
     longint first;
@@ -1011,6 +1058,86 @@ module rebun_tas_tb;
         model.fail($sformatf("port %0d: no frame was preempted at a close", p));
       if (model.moved_releases[p] == 0)
         model.fail($sformatf("port %0d: no hold was released into a window with another close", p));
+    end
+    exact_hold_points();
+  endtask
+
+  // Every port then swaps to one list with one base time, so all ports see the same offsets, and HOLD_DELAY 64 + p puts
+  // their hold points on ten consecutive nanoseconds. The offset moves by 8 or 9 ns a cycle, so in every hold window the
+  // offset lands exactly on the hold point of at least one port. A 500-octet preemptable frame starts near the open of
+  // each hold window and is still on the wire at the hold point, which lies 1,208 + p ns ahead of the close. Without the
+  // hold it would run about 2,400 ns past the close. A 64-octet preemptable head in the following window then takes the
+  // suspended frame, whose remainder ends well ahead of that window's own hold point.
+  // The old lists end at different boundaries, and the new base time lies beyond all of them, so that no window is open
+  // while the hold settings change. A hold point that moved under a frame on the wire would have no stated outcome. A
+  // frame that the old list left suspended can only be released in the second window, so the first cycle of the new
+  // list is not judged.
+  function automatic window_q hold_point_list(int s);
+    return '{w(500, 2300, s, 3), w(2300, 8000, s + 1, 3), w(8696, 10496, s, 3), w(10496, 16192, s + 1, 3)};
+  endfunction
+
+  task automatic exact_hold_points();
+    window_q q;
+    longint change;
+    longint latest;
+    longint base;
+    longint boundary[PORTS];
+    longint preemptions[PORTS];
+    longint moved_releases[PORTS];
+    q = hold_point_list(1700);
+    for (int p = 0; p < PORTS; p++) begin
+      qm.stream(p, 1700, ints(500), flags(1), 3);
+      qm.stream(p, 1701, ints(64), flags(1), 3);
+    end
+    load_list(1, 512, q);
+    cfg.drain();
+
+    // swap at the first old boundary after the change time
+    // The 80 writes that set up and arm the ports take about 7,000 ns.
+    change = network_now() + SWAP_LEAD + 10000;
+    latest = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      tas_schedule r;
+      r = model.current_schedule(p);
+      boundary[p] = grid_after(longint'(r.first_start), r.cycle_time, change);
+      if (boundary[p] > latest)
+        latest = boundary[p];
+    end
+    base = latest + 8000;
+    for (int p = 0; p < PORTS; p++) begin
+      set_admin(p, 1, 512, q.size(), MIN_CYCLE, base);
+      arm(p, change);
+    end
+    cfg.drain();
+    if (network_now() > change - SWAP_LEAD)
+      model.fail($sformatf("hold point lists armed %0d ns after the decision point", network_now() - change + SWAP_LEAD));
+
+    // hold settings between the boundaries and the new base time
+    // The twenty writes take about 5,200 ns.
+    wait_network(latest + 20);
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(p, R_ADD_FRAG_SIZE, 0);
+      write_register(p, R_HOLD_DELAY, 64 + p);
+    end
+    cfg.drain();
+    if (network_now() >= base)
+      model.fail($sformatf("hold settings answered %0d ns after the hold point lists started", network_now() - base));
+
+    // three judged cycles
+    wait_network(base + MIN_CYCLE);
+    for (int p = 0; p < PORTS; p++) begin
+      preemptions[p] = model.preemptions[p];
+      moved_releases[p] = model.moved_releases[p];
+    end
+    wait_network(base + 4 * MIN_CYCLE + 500);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_taken(p, ints(0, 1, 2, 3), 1, 3);
+      if (model.preemptions[p] - preemptions[p] < 6)
+        model.fail($sformatf("port %0d: %0d of 6 frames preempted at a hold point", p,
+                             model.preemptions[p] - preemptions[p]));
+      if (model.moved_releases[p] - moved_releases[p] < 6)
+        model.fail($sformatf("port %0d: %0d of 6 holds released into the following window", p,
+                             model.moved_releases[p] - moved_releases[p]));
     end
   endtask
 
