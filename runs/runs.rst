@@ -228,3 +228,47 @@ routing exists.
      - not routed
      - design 3,332,371 (62%)
      - Global route to the end
+   * - clean build, clock tree (12 threads)
+     - 32dae7d
+     - 3
+     - cts
+     - -1.990
+     - -342.6
+     - +0.031
+     - not probed
+     - not routed
+     - design 3,314,474 (62%)
+     - First full pass from an empty build
+   * - clean build, global route (12 threads)
+     - 32dae7d
+     - 3
+     - grt
+     - -1.364
+     - -175.6
+     - +0.005
+     - 0 after 15 passes
+     - not routed
+     - design 3,332,371 (62%)
+     - First full pass from an empty build
+   * - proposed RTL timing changes, clock tree (4 threads, separate build)
+     - 29465d6 (branch, not merged)
+     - 3
+     - cts
+     - -1.475
+     - -63.3
+     - +0.043
+     - not probed
+     - not routed
+     - design 3,329,230 (62%)
+     - First full pass from an empty build
+   * - proposed RTL timing changes, global route (stopped)
+     - 29465d6 (branch, not merged)
+     - 3
+     - grt
+     - -
+     - -
+     - -
+     - 22 after 95 passes
+     - not routed
+     - -
+     - First full pass from an empty build
