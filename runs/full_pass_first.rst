@@ -2,8 +2,8 @@ First full pass from an empty build
 ===================================
 
 The build folder of the earlier runs was lost with its machine, so ``make signoff`` was started on commit 32dae7d
-from an empty build folder. This record covers how far that run got in one session, what it reproduced, and a
-second build of the proposed RTL timing changes (branch ``timing-after-cts``) beside it.
+from an empty build folder. This record covers how far that run got, what it reproduced, and a second build of the
+proposed RTL timing changes (branch ``timing-after-cts``) beside it.
 
 Reproduced stages
 -----------------
@@ -71,6 +71,45 @@ interrupted attempt, most of it shorts and spacing on Metal2 and Metal3:
 
 Wire length after that pass: Metal2 3.46 m, Metal3 4.78 m, Metal4 2.62 m, Metal5 3.03 m; 1,032,661 vias.
 
+The passes that followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time (min)
+   * - 1
+     - 158,587
+     - 45
+   * - 2
+     - 91,301
+     - 44
+   * - 3
+     - 88,614
+     - 42
+   * - 4
+     - 26,000
+     - 41
+   * - 5
+     - 15,415
+     - 26
+   * - 6
+     - 11,891
+     - 20
+   * - 7
+     - 9,551
+     - 22
+
+The run was stopped after the seventh pass, four hours in: the last passes removed about 2,000 violations each in
+20 minutes, so no routed database, GDS or whole sign-off run came of it.
+The report after the sixth pass (``drt_violations.rpt-5.rpt``) places 97% of the 11,891 violations between y = 800
+and 1,400 um, just north of the SRAM band, whose top edge is near y = 790 um. 82% lie in two 400 um wide windows over
+the outer pairs: x = 400 to 800 um (4,056 violations), where the configuration unit and the administrative list
+registers sit, and x = 1,950 to 2,350 um (5,744), where the active table and the fetch unit sit. Cells fill 64% and
+74% of those windows, and 68% of the window over the middle pairs, which has few violations. The cause there is
+the wiring that meets in those windows, where the pairs' buses leave their channels, more than the cell density.
+
 Proposed RTL timing changes, second build
 -----------------------------------------
 
@@ -110,8 +149,8 @@ by 5,918 sites.
      - pass (3 uncovered lines)
 
 After the clock tree the proposed RTL's worst path runs from ``time_sync.high_q[0]`` to ``time_sync.slower_q``
-through an ``sg13g2_o21ai_1`` that takes 1.70 ns, and the other failing groups are the configuration unit's read-back
-data and the swap check's addend. The global route stopped on its own overflow check:
+through an ``sg13g2_o21ai_1`` that takes 1.70 ns. Among the five worst paths, the others end at ``time_sync.faster_q``,
+``time_sync.addend_q`` and the configuration unit's read-back data. The global route stopped on its own overflow check:
 
 .. code-block:: text
 
@@ -188,7 +227,12 @@ comes from.
 - Cell density. Over 40 um tiles the cells fill a median of 62% of the area, and the signal pin density has a
   median of 0.11 and a maximum of 0.20 pins per um2.
 
-What to change first is not settled. The wire length points at the floorplan and the long buses. The supply stacks
-point at the grid: the kit's own platform grid puts its TopMetal1 straps 75.6 um apart, which would halve the stacks,
-but our pitch also places a strap pair in every SRAM channel and supply band, and the IR-drop limit has not been
-measured. Either change needs a new run from the stage it changes, judged at global route before detailed routing.
+What to change first is not settled. The violations that outlast the first passes lie in the two windows over the
+outer pairs, so the first candidates are local: room for the wiring where the pairs' buses meet the configuration
+unit and the active table, and the bus locality of those units. The supply stacks point at the grid: the flow
+platform's stock grid for this kit puts its TopMetal1 straps 75.6 um apart, which would halve the stacks, but our
+pitch also places a strap pair in every SRAM channel and supply band, and the IR-drop limit has not been measured.
+Rebuilt at 75.6 um on a copy of the clock tree database (probe), the grid stopped with ``[ERROR PDN-0179] Unable to
+repair all channels`` at a Metal1 channel at (1,427.52, 789.80) above the band, so that pitch needs the channel straps
+placed on their own. Each change needs a new run from the stage it changes, judged at global route and on the
+router's first passes before a full detailed route.

@@ -272,3 +272,14 @@ routing exists.
      - not routed
      - -
      - First full pass from an empty build
+   * - clean build, detailed route (12 threads, stopped unfinished)
+     - 32dae7d
+     - 3
+     - drt
+     - -
+     - -
+     - -
+     - 0 after 15 passes (global route)
+     - 9,551 router violations after 7 passes
+     - -
+     - First full pass from an empty build

@@ -27,7 +27,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25; 20 chains, longest 895 flops | d8ce205 | make check-floorplan (CI, clean clone) |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; global route ends with no overflow after 15 passes (adjustments 0.15 / 0.15 / 0.05 / 0.05); detailed route unfinished, 88,614 violations after three passes | 32c2d71, 32dae7d | runs/global_route_first.rst, runs/full_pass_first.rst |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; global route ends with no overflow after 15 passes (adjustments 0.15 / 0.15 / 0.05 / 0.05); detailed route unfinished, 9,551 violations after seven passes, stopped | 32c2d71, 32dae7d | runs/global_route_first.rst, runs/full_pass_first.rst |
 | static IR drop within 36 mV per rail | not measured; feed points where an assumed chip TopMetal2 grid crosses the block's straps (doc/integration.rst) | 2f801f6 | |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 99b95bb | signoff --only bench (CI, clean clone) |
@@ -59,9 +59,10 @@ Closed:
   from an empty folder repeats every figure up to global route exactly (runs/full_pass_first.rst).
 
 Open:
-- Detailed route has not finished. From the global route of commit 32dae7d it reported 158,587 violations after its
-  first pass and 91,301 after its second, about 45 minutes a pass at 12 threads, mostly shorts and spacing on
-  Metal2 and Metal3, and 88,614 after its third, so it is far from converging (runs/full_pass_first.rst).
+- Detailed route has not finished. From the global route of commit 32dae7d, at 12 threads, its passes left 158,587,
+  91,301, 88,614, 26,000, 15,415, 11,891 and 9,551 violations, mostly shorts and spacing on Metal2 and Metal3, after
+  about four hours; the run was stopped there. The violations that remain lie just north of the SRAM band, over the
+  outer pairs, where the pairs' buses meet the configuration unit and the active table (runs/full_pass_first.rst).
 - Setup misses by 1.364 ns after global route (TNS -175.6 ns) and by 1.990 ns after the clock tree, with the RTL of
   commit 410c104. The worst paths are logic and long wires: the walker's step decision, the configuration unit's list
   events and read-back data, the swap check's operands, the queue manager requests and the pick unit's grant clock
