@@ -4,6 +4,10 @@
 BACK_END_THREADS ?= 6
 # Detailed routing scales with threads and is most of the back end's time, so it gets more.
 ROUTE_THREADS ?= 12
+# Detailed route stops after this many router passes, with whatever violations remain, and then makes no antenna
+# rounds, so that a whole pass to sign-off fits in one working session; sign-off judges what is left. Left empty, the
+# router's own limit and the antenna rounds of flow/back_end_settings.tcl apply.
+ROUTE_PASSES ?= 6
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
 CORNERS := slow fast
@@ -45,7 +49,7 @@ $(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
 	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
 
 $(STAMPS)/drt.hash: $(BUILD)/grt.odb FORCE
-	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl $(SDC) $<,PARASITICS,ROUTING)
+	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl $(SDC) $<,PARASITICS,ROUTING,ROUTE_PASSES $(ROUTE_PASSES))
 
 $(STAMPS)/fill.hash: $(BUILD)/drt.odb FORCE
 	$(call back_end_stamp,flow/fill.tcl flow/tech.tcl $<,,FILL)
@@ -69,7 +73,7 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.hash
 
 $(BUILD)/drt.odb: private BACK_END_THREADS = $(ROUTE_THREADS)
 $(BUILD)/drt.odb: $(STAMPS)/drt.hash
-	$(call BACK_END_OPENROAD,drt,flow/drt.tcl)
+	env ROUTE_PASSES=$(ROUTE_PASSES) $(call BACK_END_OPENROAD,drt,flow/drt.tcl)
 
 $(BUILD)/fill.odb: $(STAMPS)/fill.hash
 	$(call BACK_END_OPENROAD,fill,flow/fill.tcl)

@@ -14,6 +14,11 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# A pass limit from make (ROUTE_PASSES) ends the route early, with its violations, and leaves out the antenna rounds.
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  set drt_end_iteration $::env(ROUTE_PASSES)
+  set drt_antenna_rounds 0
+}
 # The routing layers come from set_routing_layers above; the router no longer takes them as arguments (DRT-0509).
 set route_arguments [list -droute_end_iter $drt_end_iteration -output_drc $backend_reports/drt_violations.rpt \
   -output_maze $backend_reports/drt_maze.log -drc_report_iter_step 5 -verbose 1]
