@@ -7,6 +7,13 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# DECKS
+# The kit's extra rules are left out, as a release run leaves them out for a block of over 10,000 cells. On this
+# die one of their six parts took 22 minutes on one core and another had not ended after 35 (a trial on the layout
+# before detailed routing), the main deck aside.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
