@@ -131,7 +131,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_strip $west [lindex $sram_orientations 0] $start $margin_y
   place_strip $east [lindex $sram_orientations 1] [expr {$start + $strip_width + $sram_channel}] $margin_y
 }
-cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo
 
 # The strips block Metal1 to Metal4, so a cell in the band outside the channels reaches the rest of the block only
 # over Metal5. Global route overflowed there, first between the pairs and then over the outer strips from cells in

@@ -33,7 +33,11 @@ set sram_channel 120.0
 set sram_keepout_clearance 20.0
 set sram_pair_gap 10.0                  ;# um between the back edges of neighbouring pairs
 set sram_orientations {R90 MXR90}
+# Rows stop 2 um from a strip's top and 3 um from its sides. With 2 um at the sides the first site of a channel row
+# stood 2.10 to 2.22 um from the strip, which left 1.64 um of p-well between the SRAM's n-well and the cells', under
+# the 1.8 um of NW.b1 (832 markers, one per n-well row along each channel side, in a sign-off DRC trial).
 set sram_halo 2.0
+set sram_halo_x 3.0
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
