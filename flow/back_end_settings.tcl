@@ -38,7 +38,12 @@ set setup_margin_cts 0.10
 # 97,378 overflow after three passes on the placed database. At 0.30, 0.30, 0.15 and 0.15 the router still held 815
 # overflow after 20 passes, 378 of it on edges the router gave no capacity at all (over the SRAMs), so it never
 # stopped early; at 0.15, 0.15, 0.05 and 0.05 it reached no overflow after 15 passes on the same database.
-set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+# On the clock tree database of commit 32dae7d those last adjustments load Metal2 and Metal3 to 52% and 57% of their
+# tracks against 33% and 34% on Metal4 and Metal5, and detailed routing left most of its violations as shorts on
+# Metal2 and Metal3. At 0.30, 0.30, 0 and 0 the initial route of that database (a probe) ends with no overflow after
+# 20 passes, with 15% less demand on Metal2 and Metal3, 25% more on Metal4 and Metal5, 1.3% more wire and 4.6% more
+# vias.
+set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.0 Metal5 0.0}
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set congestion_iterations 100
