@@ -6,8 +6,9 @@ BACK_END_THREADS ?= 6
 ROUTE_THREADS ?= 12
 # Detailed route stops after this many router passes, with whatever violations remain, and then makes no antenna
 # rounds, so that a whole pass to sign-off fits in one working session; sign-off judges what is left. Left empty, the
-# router's own limit and the antenna rounds of flow/back_end_settings.tcl apply.
-ROUTE_PASSES ?= 6
+# router's own limit and the antenna rounds of flow/back_end_settings.tcl apply. The router numbers its passes from
+# zero and runs through the one it is given, so drt.tcl passes it one less.
+ROUTE_PASSES ?= 7
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
 CORNERS := slow fast

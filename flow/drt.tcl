@@ -16,7 +16,7 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # A pass limit from make (ROUTE_PASSES) ends the route early, with its violations, and leaves out the antenna rounds.
 if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
-  set drt_end_iteration $::env(ROUTE_PASSES)
+  set drt_end_iteration [expr {$::env(ROUTE_PASSES) - 1}]
   set drt_antenna_rounds 0
 }
 # The routing layers come from set_routing_layers above; the router no longer takes them as arguments (DRT-0509).
