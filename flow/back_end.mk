@@ -23,7 +23,7 @@ BACK_END_OPENROAD = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes
 	openroad -exit -no_init -threads $(BACK_END_THREADS) -log $(LOGS)/$(1).log $(2) > $(LOGS)/$(1).console 2>&1 \
 	|| { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: cts grt drt fill final views eco rc-correlation back-end
+.PHONY: cts grt drt fill final views eco rc-correlation layout-image back-end
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -100,3 +100,9 @@ rc-correlation: $(BUILD)/final.odb
 	env THREADS=$(BACK_END_THREADS) CORRELATION_DB=$< openroad -exit -no_init -threads $(BACK_END_THREADS) \
 	  -log $(LOGS)/rc_correlation.log scripts/rc_correlation.tcl > /dev/null \
 	  || { tail -n 30 $(LOGS)/rc_correlation.log; exit 1; }
+
+# LAYOUT PICTURE
+# runs/images/ holds a copy of the picture of the run that its record names.
+layout-image: $(BUILD)/final.odb
+	openroad -exit -no_init -threads 2 -log $(LOGS)/layout_image.log scripts/layout_image.tcl > /dev/null \
+	  || { tail -n 30 $(LOGS)/layout_image.log; exit 1; }

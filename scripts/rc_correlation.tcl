@@ -19,7 +19,8 @@ set scene [sta::find_scene slow]
 set layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getRoutingLevel] > 0 && [$layer getName] in $track_layers} {
-    lappend layers [$layer getRoutingLevel] [$layer getName]
+    # The routers' per-layer lengths are indexed by the technology's layer number, cut layers included.
+    lappend layers [$layer getNumber] [$layer getName]
   }
 }
 
@@ -62,6 +63,13 @@ proc fit_per_layer {rows targets} {
       }
     }
   }
+  # A layer that no net uses (Metal1 carries no signal wire here) has an empty row and column; it is fitted to 0.
+  for {set i 0} {$i < $size} {incr i} {
+    if {$matrix($i,$i) == 0.0} {
+      set matrix($i,$i) 1.0
+      set matrix($i,$size) 0.0
+    }
+  }
   for {set i 0} {$i < $size} {incr i} {
     if {abs($matrix($i,$i)) < 1e-30} {
       return [lrepeat $size 0.0]
@@ -84,7 +92,9 @@ proc fit_per_layer {rows targets} {
 # GLOBAL-ROUTE ESTIMATE
 estimate_parasitics -global_routing
 set endpoints {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count $correlation_paths -endpoint_path_count 1 -sort_by_slack] {
+# The path list holds the worst paths of every path group, so the worst endpoints over all groups are taken from it.
+foreach path_end [lrange [find_timing_paths -path_delay max -group_path_count $correlation_paths -endpoint_path_count 1 \
+    -sort_by_slack] 0 [expr {$correlation_paths - 1}]] {
   lappend endpoints [get_full_name [$path_end pin]] [$path_end pin]
 }
 set estimate [record_parasitics $nets $endpoints]
@@ -108,7 +118,7 @@ set rows {}
 set capacitances {}
 set two_pin_rows {}
 set resistances {}
-foreach {level name} $layers {
+foreach {number name} $layers {
   dict set global_lengths $name 0.0
   dict set routed_lengths $name 0.0
 }
@@ -117,11 +127,11 @@ foreach net $nets {
   set global [grt::route_layer_lengths $db_net]
   set routed [drt::route_layer_lengths [$db_net getWire]]
   set row {}
-  foreach {level name} $layers {
-    set length [ord::dbu_to_microns [lindex $global $level]]
+  foreach {number name} $layers {
+    set length [ord::dbu_to_microns [lindex $global $number]]
     lappend row $length
     dict set global_lengths $name [expr {[dict get $global_lengths $name] + $length}]
-    dict set routed_lengths $name [expr {[dict get $routed_lengths $name] + [ord::dbu_to_microns [lindex $routed $level]]}]
+    dict set routed_lengths $name [expr {[dict get $routed_lengths $name] + [ord::dbu_to_microns [lindex $routed $number]]}]
   }
   lassign [dict get $nominal net [get_full_name $net]] capacitance resistance
   lappend rows $row
@@ -156,7 +166,7 @@ puts $report "nets [llength $nets], two-pin nets in the resistance fit [llength 
 puts $report ""
 puts $report [format "%-8s %14s %14s %16s %16s %14s %14s" layer "global um" "routed um" "estimate pF/um" "fitted pF/um" "estimate ohm/um" "fitted ohm/um"]
 set index 0
-foreach {level name} $layers {
+foreach {number name} $layers {
   set estimate_capacitance 0.0
   set estimate_resistance 0.0
   regexp "set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $rc_text -> estimate_resistance estimate_capacitance
