@@ -53,10 +53,10 @@ $(STAMPS)/pdn.hash: $(BUILD)/scan.odb FORCE
 	$(call stamp,flow/pdn.tcl flow/tech.tcl $<,POWER GRID)
 
 $(STAMPS)/gpl.hash: $(BUILD)/pdn.odb FORCE
-	$(call stamp,flow/gpl.tcl flow/stitch.tcl flow/tech.tcl $(SDC) $<,PARASITICS FLOORPLAN SCAN PLACEMENT)
+	$(call stamp,flow/gpl.tcl flow/stitch.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS FLOORPLAN SCAN PLACEMENT)
 
 $(STAMPS)/place.hash: $(BUILD)/gpl.odb FORCE
-	$(call stamp,flow/place.tcl flow/repair.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES)
+	$(call stamp,flow/place.tcl flow/repair.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES)
 
 # STAGES
 $(BUILD)/synth.v: $(STAMPS)/synth.hash

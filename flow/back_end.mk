@@ -44,13 +44,13 @@ define back_end_stamp
 endef
 
 $(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call back_end_stamp,flow/cts.tcl flow/repair.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES,CLOCK TREE HOLD REPAIR)
+	$(call back_end_stamp,flow/cts.tcl flow/repair.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES,CLOCK TREE HOLD REPAIR)
 
 $(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
+	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
 
 $(STAMPS)/drt.hash: $(BUILD)/grt.odb FORCE
-	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl $(SDC) $<,PARASITICS,ROUTING,ROUTE_PASSES $(ROUTE_PASSES))
+	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS,ROUTING,ROUTE_PASSES $(ROUTE_PASSES))
 
 $(STAMPS)/fill.hash: $(BUILD)/drt.odb FORCE
 	$(call back_end_stamp,flow/fill.tcl flow/tech.tcl $<,,FILL)
@@ -63,7 +63,7 @@ $(STAMPS)/views.hash: $(BUILD)/final.odb FORCE
 
 # Sign-off's parasitics count when they exist, since the ECO then reads them.
 $(STAMPS)/eco.hash: $(BUILD)/fill.odb FORCE
-	$(call back_end_stamp,flow/eco.tcl flow/tech.tcl $(SDC) $< $(wildcard build/signoff/$(DESIGN_NAME)/parasitics/*.spef),PARASITICS PLACEMENT,ROUTING FILL ECO HOLD REPAIR)
+	$(call back_end_stamp,flow/eco.tcl flow/tech.tcl flow/rc.tcl $(SDC) $< $(wildcard build/signoff/$(DESIGN_NAME)/parasitics/*.spef),PARASITICS PLACEMENT,ROUTING FILL ECO HOLD REPAIR)
 
 # BACK-END STAGES
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash

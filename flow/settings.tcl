@@ -10,8 +10,8 @@ set signal_top_layer Metal5
 set supply_pin_layer TopMetal1
 
 # PARASITICS
-# The platform's per-layer values hold until the fit to OpenRCX on this block replaces them.
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Per-layer values fitted to OpenRCX on this block's first routed run; every stage that reads them counts the file.
+set rc_script flow/rc.tcl
 
 # SYNTHESIS
 set synth_period_ps 8333
