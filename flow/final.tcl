@@ -79,11 +79,18 @@ if {[dict exists $corner_libs $view]} {
     set applied $scale
     write_spef $build_dir/${design}_$corner.spef
 
-    # write_spef only logs a message when nothing was extracted, so an empty result is caught here.
+    # write_spef only logs a message when nothing was extracted, so an empty result is caught here. The name map
+    # ahead of the first net takes 11 MB at full size, so the file is read line by line up to that net.
     set channel [open $build_dir/${design}_$corner.spef]
-    set head [read $channel 1000000]
+    set found 0
+    while {[gets $channel line] >= 0} {
+      if {[string match {\*D_NET *} $line]} {
+        set found 1
+        break
+      }
+    }
     close $channel
-    if {![string match {*\*D_NET*} $head]} {
+    if {!$found} {
       error "$build_dir/${design}_$corner.spef holds no extracted net"
     }
   }
