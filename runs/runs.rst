@@ -283,3 +283,14 @@ routing exists.
      - 9,551 router violations after 7 passes
      - -
      - First full pass from an empty build
+   * - clean build, detailed route (12 threads, stopped after seven passes by ROUTE_PASSES) and whole sign-off
+     - 7e16aa3
+     - 3
+     - final, sign-off
+     - -4.771 (sign-off)
+     - -2,525 (sign-off)
+     - -0.029 (sign-off)
+     - 0 after 15 passes (global route)
+     - 9,551 router violations; sign-off 9,126 markers, 2,585 DRC markers, 364 LVS shorts
+     - design 3,332,371 (61.9%)
+     - First routed pass and whole sign-off
