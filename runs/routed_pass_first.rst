@@ -239,7 +239,18 @@ capacitance is 2.5 times under the fit. This comes from a route with 9,551 viola
 Project checks
 --------------
 
-@OWN@
+After the sign-off run, ``make signoff`` ran the project's own checks on the final database and netlist; 5 of its 6
+steps passed, the sign-off run being the one that failed.
+
+- Floorplan check on build/flow/final.odb: 25 items, 0 failed (channel straps, routing up to Metal5, supply pins on
+  TopMetal1 only, nothing on TopMetal2, 20 chains with the longest at 900 flops).
+- Scan shift on build/flow/final.v: pass in 332 s; 17,235 scan flops, all on chains; 20 chains (19 of 900 flops on
+  ``clk``, one of 135 on ``time_clk``), 2,894 cycles with three shifts and two captures, every shifted and captured
+  bit compared.
+- Four-state simulation on the final netlist and on the RTL: pass; 34 of 34 control bits unknown before reset, none
+  after.
+
+``make signoff`` took 3,459 s in all, from the routed database.
 
 What changes for the next run
 -----------------------------

@@ -62,8 +62,8 @@ Closed:
 - On the routed layout, sign-off's function checks (bench, coverage, mutants, gatesim on both netlists), logic
   checks (size, equiv, rtl, structure, crossings), placement, macros, grid, power, IR drop (0.755 mV), corners,
   parasitics, sdc, constrained, exceptions and goals pass (runs/routed_pass_first.rst).
-- The floorplan check passes 25 of 25 on the final database; the project's own scan shift and four-state
-  simulations run in `make signoff` (runs/own_checks.rst, runs/routed_pass_first.rst).
+- The floorplan check passes 25 of 25 on the final database, and the project's own scan shift and four-state
+  simulations pass on the final netlist in `make signoff` (runs/own_checks.rst, runs/routed_pass_first.rst).
 - The first data for the RC fit: the global-route estimate against OpenRCX per layer, in total wire capacitance and
   on the 200 worst setup endpoints (runs/routed_pass_first.rst).
 - The SRAM band holds no foreign logic: fenced 120 um channels, no rows in the band outside them, and single-cut
