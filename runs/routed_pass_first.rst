@@ -2,15 +2,15 @@ First routed pass and whole sign-off
 ====================================
 
 The record First full pass from an empty build ended with a detailed route that would not finish in a working
-session. This pass limits the router to six passes (``ROUTE_PASSES``, commit fed9077), takes what it leaves through
-fill, the final database, GDS and the views, and runs the whole sign-off on it with ``make signoff``. The layout is
-known to be dirty; the point is a complete pass whose failures are the next work.
+session. This pass limits the router's passes (``ROUTE_PASSES = 6``, commit fed9077, which gave seven), takes what it
+leaves through fill, the final database, GDS and the views, and runs the whole sign-off on it with ``make signoff``.
+The layout is known to be dirty; the point is a complete pass whose failures are the next work.
 
 Detailed route with a pass limit
 --------------------------------
 
 ``make drt`` resumed from the global route database of commit 32dae7d (the stamps of every earlier stage matched),
-at 12 threads, with the router stopped after its sixth pass and no antenna rounds.
+at 12 threads, with ``ROUTE_PASSES = 6`` and no antenna rounds.
 
 The router's first six passes gave exactly the counts of the earlier, interrupted run (158,587, 91,301, 88,614,
 26,000, 15,415, 11,891). The router numbers its passes from zero and runs through the one it is given, so
@@ -29,7 +29,7 @@ The router's first six passes gave exactly the counts of the earlier, interrupte
 
 Wire length 13.86 m (Metal2 3.15 m, Metal3 4.70 m, Metal4 2.90 m, Metal5 3.10 m), 1,103,362 vias. 98% of the
 violations lie between y = 800 and 1,400 um, and 83% in the two windows over the outer pairs (3,095 west, 4,806
-east), as after the sixth pass of the earlier run.
+east), much as after the sixth pass of the earlier run (97% and 82%).
 
 Fill took seconds. The final stage first stopped on its own check that a SPEF holds an extracted net: the check
 read the first 1 MB of the file, and at full size the name map ahead of the first net is 11 MB, so a good SPEF

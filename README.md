@@ -15,7 +15,7 @@ chip's temperature and process monitor.
 ![Routed design, supply grid and Metal1 hidden: Metal5 in red across the block and over the SRAMs](runs/images/routed_first.png)
 
 The second picture is the final layout of commit 7e16aa3 (runs/routed_pass_first.rst), drawn by
-`make layout-image`: detailed routing stopped after seven passes with 9,551 violations, most of them north of the
+scripts/layout_image.tcl (`make layout-image`): detailed routing stopped after seven passes with 9,551 violations, most of them north of the
 outer SRAM pairs.
 
 ## Targets and measured results
@@ -32,7 +32,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
-| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25; 20 chains, longest 895 flops | d8ce205 | make check-floorplan (CI, clean clone) |
+| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops | 7e16aa3 | runs/routed_pass_first.rst |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps | 7e16aa3 | runs/routed_pass_first.rst |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
