@@ -43,16 +43,10 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
-set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
-set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
-set core_x [expr {$margin_x + $core_width}]
-set core_y [expr {$margin_y + $core_height}]
-initialize_floorplan -site $row_site \
-  -die_area [list 0 0 [expr {$core_x + $margin_x}] [expr {$core_y + $margin_y}]] \
-  -core_area [list $margin_x $margin_y $core_x $core_y]
+lassign $core_box margin_x margin_y core_x core_y
+set core_width [expr {$core_x - $margin_x}]
+set core_height [expr {$core_y - $margin_y}]
+initialize_floorplan -site $row_site -die_area [list 0 0 {*}$die_size] -core_area $core_box
 
 foreach layer $track_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
@@ -161,8 +155,7 @@ puts "$removed_rows row segments removed from the band outside the channels"
 
 # PINS
 # West and east pins stay north of the SRAM band, the test pins go to the south edge east of it.
-set die_x [expr {$core_x + $margin_x}]
-set die_y [expr {$core_y + $margin_y}]
+lassign $die_size die_x die_y
 foreach {patterns side span} $pin_groups {
   lassign $span low high
   switch $side {

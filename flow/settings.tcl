@@ -18,9 +18,9 @@ set synth_period_ps 8333
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
 # FLOORPLAN
-set target_utilization 0.52
-set aspect_ratio 1.5                    ;# width over height
-set core_margin 10.0
+# The outline was fixed at RTL freeze from that netlist at 52% and 3:2, and stays when the netlist changes.
+set die_size {2860.80 1916.46}          ;# um
+set core_box {10.08 11.34 2850.72 1905.12}
 set row_site CoreSite
 set keepout_size 150.0
 set keepout_x_fraction 0.35

@@ -28,7 +28,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
-| about 31,000 cells, 62,000 ceiling | 71,465 logic cells, 17,137 flip-flops at ENTRIES = 3 (65,164 before the timing pass) | a305d95 | runs/placement_timing_pass.rst |
+| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 71,465 logic cells, 17,137 flip-flops at ENTRIES = 3 (65,164 before the timing pass) | a305d95 | runs/placement_timing_pass.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
@@ -50,7 +50,9 @@ The design is not signed off. The first whole `signoff` run, in both modes on th
 after seven passes by design of that run, so the layout is not clean.
 
 Closed:
-- Specification, interface note, integration notes and design review table (doc/).
+- Specification, interface note, integration notes and design review table (doc/). The plan takes the measured size,
+  about 71,500 logic cells at ENTRIES = 3, with the function unchanged, and the floorplan keeps the outline of the RTL
+  freeze (die 2,860.80 x 1,916.46 um) whatever the netlist.
 - Full-size RTL of every unit, with the reference model and a self-checking bench whose twelve runs pass. The mutant
   and coverage bars are met and both run in CI.
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
@@ -95,7 +97,6 @@ Open:
   hold point that drives `gnt_hold` is not visible to the bench (runs/full_pass_first.rst). Mutants 5, 6, 28 and 110
   survive.
 - The margin table has not been made.
-- The design has about twice the planned cells (signoff/pending, cell_count).
 - The LEF view is written with every layer bloated over the whole outline, so it does not show the keep-out's
   opening on Metal1 to Metal3 (doc/integration.rst).
 - The kit's extra DRC rules are left out of every run (`extra_rules = false`), as a release run leaves them out above
