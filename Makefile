@@ -19,7 +19,7 @@ OPENROAD = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt \
 	openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
 	|| { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan scan pdn gpl place check-floorplan clean-flow FORCE
+.PHONY: synth floorplan scan pdn gpl place check-floorplan unit-areas clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -80,6 +80,10 @@ $(BUILD)/place.odb: $(STAMPS)/place.hash
 # CHECKS
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Unit areas for the floorplan, from the synthesized netlist
+unit-areas: $(BUILD)/synth.v
+	python3 scripts/unit_areas.py $<
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -261,8 +261,36 @@ replacement. The floorplan script keeps it when the netlist changes and reports 
   The fetch unit and reply registers sit at the west edge, the grant registers at the east edge, and configuration in the
   north-west below its pins.
 - The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with block pins on TopMetal1.
-  Each SRAM channel and each strip's supply band gets a VDD and a VSS TopMetal1 strap, since the rotated SRAMs' Metal4
-  supply pins run parallel to Metal5.
+  Its sizing is derived in the next section.
+
+Power grid
+----------
+
+The static drop must stay within 36 mV per rail. The chip's grid between its pads and our feed points adds its own drop
+in series, so the block keeps at most a third of the budget, 12 mV, on the final layout. Sign-off feeds each net at the
+crossings of our TopMetal1 straps with the chip's TopMetal2 grid, 100 um apart along each strap (integration notes,
+Static IR drop).
+
+We take the 103 mW of the first routed run (86 mA at 1.2 V) as if it were spread evenly over the core, and estimate the
+three parts of the drop for a same-net TopMetal1 pitch ``D``:
+
+- Metal1 rail between two stacks: 0.135 ohm/sq over 0.44 um gives 0.31 ohm/um, and a rail carries about 60 nA/um, so
+  the drop is ``i r D^2 / 8``, 0.02 mV at ``D`` = 85 um.
+- Stack from Metal1 to TopMetal1: five cuts on each of Via1 to Via4 and two on TopVia1, about 18 ohm, carrying the
+  rail current of ``D``, 5 uA, or 0.09 mV.
+- TopMetal1 strap between feed points 100 um apart: 0.021 ohm/sq over 2.2 um, carrying 1.4 uA/um, 0.02 mV.
+
+The estimate comes to about 0.13 mV, two orders below the 12 mV share, so the pitch is set by the SRAMs and the
+channels, not by the drop. Turned R90, the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` Metal4 pins run east to west,
+parallel to Metal5, so they join the grid only through TopMetal1 stacks, and the channel rows reach the grid only
+inside their channel. ``VSS!`` and ``VDDARRAY!`` cross most of the strip, but 64 of the 68 ``VDD!`` pins only span a
+38.8 um band at the pin edge. The straps therefore repeat every 85.44 um (VDD to VDD), a sixth of the 512.64 um pair
+pitch, with VSS halfway. A VDD strap is centred on the ``VDD!`` band of each west strip, the next one falls in the
+channel and the one after on the east strip's band, with a VSS strap on either side in the channel. A seventh of the
+pair pitch or more loses one of these. The first routed run had straps every 34.2 um, with 26,780 stacks from Metal1
+to TopMetal1, and the present pitch has 12,752 (count on the power grid database of the closure run). Each stack's
+pads take Metal2 to Metal4 tracks, so the rest went back to signal routing. Metal5 straps of 2 um repeat every
+241.92 um (64 rows), each centred in a row, to tie the TopMetal1 straps together.
 
 Timing budget
 -------------

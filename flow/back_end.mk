@@ -4,11 +4,10 @@
 BACK_END_THREADS ?= 6
 # Detailed routing scales with threads and is most of the back end's time, so it gets more.
 ROUTE_THREADS ?= 12
-# Detailed route stops after this many router passes, with whatever violations remain, and then makes no antenna
-# rounds, so that a whole pass to sign-off fits in one working session; sign-off judges what is left. Left empty, the
-# router's own limit and the antenna rounds of flow/back_end_settings.tcl apply. The router numbers its passes from
-# zero and runs through the one it is given, so drt.tcl passes it one less.
-ROUTE_PASSES ?= 7
+# Detailed route runs to the router's own limit, with the antenna rounds of flow/back_end_settings.tcl. A probe may
+# stop it after ROUTE_PASSES router passes, with whatever violations remain and no antenna rounds. The router numbers
+# its passes from zero and runs through the one it is given, so drt.tcl passes it one less.
+ROUTE_PASSES ?=
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
 CORNERS := slow fast
@@ -52,7 +51,7 @@ $(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
 $(STAMPS)/drt.hash: $(BUILD)/grt.odb FORCE
 	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS,ROUTING,ROUTE_PASSES $(ROUTE_PASSES))
 
-$(STAMPS)/fill.hash: $(BUILD)/drt.odb FORCE
+$(STAMPS)/fill.hash: $(BUILD)/eco.odb FORCE
 	$(call back_end_stamp,flow/fill.tcl flow/tech.tcl $<,,FILL)
 
 $(STAMPS)/final.hash: $(FINAL_SOURCE) FORCE
@@ -61,9 +60,8 @@ $(STAMPS)/final.hash: $(FINAL_SOURCE) FORCE
 $(STAMPS)/views.hash: $(BUILD)/final.odb FORCE
 	$(call back_end_stamp,flow/final.tcl flow/tech.tcl $(SDC) $< $(BUILD)/final.v $(BUILD)/$(DESIGN_NAME)_*.spef,,EXTRACTION)
 
-# Sign-off's parasitics count when they exist, since the ECO then reads them.
-$(STAMPS)/eco.hash: $(BUILD)/fill.odb FORCE
-	$(call back_end_stamp,flow/eco.tcl flow/tech.tcl flow/rc.tcl $(SDC) $< $(wildcard build/signoff/$(DESIGN_NAME)/parasitics/*.spef),PARASITICS PLACEMENT,ROUTING FILL ECO HOLD REPAIR)
+$(STAMPS)/eco.hash: $(BUILD)/drt.odb FORCE
+	$(call back_end_stamp,flow/eco.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING EXTRACTION ECO HOLD REPAIR)
 
 # BACK-END STAGES
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash

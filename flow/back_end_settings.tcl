@@ -28,6 +28,9 @@ set clock_trim_delays {0.26 0.19 0.15}  ;# ns assumed for one trim buffer, a pas
 set clock_trim_percentile 1.0           ;# of the register arrivals, as the trim target
 
 set clock_gate_buffer sg13g2_buf_8
+# The slow corner's equivalent of 150 ps at typical. An sg13g2_buf_8's output slew is 1.53 to 1.55 times its
+# typical value at slow over the loads of its Liberty table.
+set clock_max_slew 0.23                 ;# ns
 set clock_ndr none                      ;# a tree with rules stopped repair_timing with ODB-0445 on this kit
 set sram_clock_pin A_CLK
 set sram_read_pin A_DOUT
@@ -48,6 +51,8 @@ set route_bottom_layer Metal1
 set route_top_layer Metal5
 set congestion_iterations 100
 set setup_margin_grt 0.05
+# Every failing endpoint is repaired from global route on, where the wire estimate is close to the routed one.
+set repair_tns_percent_grt 100
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
@@ -66,7 +71,6 @@ set rcx_capacitance_scale {slow 1.12 fast 0.88}
 set correlation_paths 200
 
 # ECO
-set signoff_parasitics build/signoff/rebun_tas/parasitics
 set eco_setup_margin 0.0
 set eco_hold_margin 0.05
 set eco_delay_cell sg13g2_dlygate4sd3_1

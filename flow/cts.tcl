@@ -190,7 +190,57 @@ foreach net [$block getNets] {
   }
 }
 
+# The sign-off limit on clock slew is 150 ps at the typical corner. The slow corner is held to its equivalent, so
+# that repair splits the long leaf wires that broke it (289 ps at 96 register pins on the first routed run).
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 repair_clock_nets
+
+# FANOUT
+# The builder's top level can drive more loads than the Liberty fanout limit (16 under the time_clk root on the
+# first routed run). The loads of such a net are split by position under buffers of the driver's own cell, before
+# the trim rebalances the tree.
+set tree_nets {}
+set pending [lmap port {clk time_clk} {[$block findBTerm $port] getNet}]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+      lappend pending [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+set split_nets 0
+foreach net $tree_nets {
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] $x $y]
+    }
+  }
+  if {[llength $loads] <= $clock_cluster_size} continue
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + $clock_cluster_size - 1) / $clock_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name clksplit -net_name clksplit_net
+  }
+  incr split_nets
+}
+foreach net [$block getNets] {
+  if {[string match clksplit_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "clock nets over the fanout limit split: $split_nets"
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement -max_displacement $legalize_displacement
 

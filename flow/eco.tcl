@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/tech.tcl
 source flow/back_end_settings.tcl
 
-read_db $build_dir/fill.odb
+read_db $build_dir/drt.odb
 apply_dont_use
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -15,38 +15,31 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction is used where it exists, so that the repair sees the slack that sign-off reports.
-# Its SPEF may use '|' as the divider, because the flat layout has slashes inside names.
-set signoff_spefs {}
-foreach corner [dict keys $corner_libs] {
-  set found [glob -nocomplain $signoff_parasitics/${corner}_*.spef]
-  if {[llength $found] == 1} {
-    dict set signoff_spefs $corner [lindex $found 0]
-  }
+# The routed database is extracted as the final stage extracts it, with the nominal rules scaled for each corner,
+# so that the repair sees the slack of the routed wires.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+set applied 1.0
+foreach {corner scale} $rcx_capacitance_scale {
+  adjust_rc -res_factor 1.0 -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
+  set applied $scale
+  write_spef $build_dir/eco_$corner.spef
 }
-if {[dict size $signoff_spefs] == [dict size $corner_libs]} {
-  dict for {corner spef} $signoff_spefs {
-    set channel [open $spef]
-    set divider /
-    while {[gets $channel line] >= 0 && ![string match "\*D_NET*" $line]} {
-      regexp {^\*DIVIDER\s+(\S)} $line -> divider
-    }
-    close $channel
-    sta::set_path_divider $divider
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-  set parasitics "sign-off SPEF [join [dict values $signoff_spefs] {, }]"
-} else {
-  estimate_parasitics -global_routing
-  set parasitics "global route estimate"
+foreach corner [dict keys $rcx_capacitance_scale] {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
 }
-puts "ECO parasitics: $parasitics"
+set parasitics "OpenRCX on the routed database"
 
-proc worst_slacks {} {
-  list [sta::worst_slack -max] [sta::worst_slack -min]
-}
-lassign [worst_slacks] setup_before hold_before
+# SLACK BEFORE THE EDITS
+# Setup in mode func, with the test pins held off as sign-off holds them. The failing endpoints are kept, so that
+# the setup margin of global route can be judged on extraction before any repair.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -format end \
+  > $backend_reports/eco_setup_failing_before.txt
+set setup_before [sta::worst_slack -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_before [sta::worst_slack -min]
+
 
 # The master and place of each instance, to find what the edits changed.
 proc placement_record {} {
@@ -70,12 +63,14 @@ proc connection_record {} {
 }
 
 # EDITS
-remove_fillers
 set placed_before [placement_record]
 set connected_before [connection_record]
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $eco_setup_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold $eco_hold_margin
 
 # repair_timing -hold can leave a few endpoints short (RSZ-0064). Each gets a delay cell at its own pin.
@@ -137,8 +132,6 @@ detailed_route \
   -droute_end_iter $drt_end_iteration -output_drc $backend_reports/eco_violations.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
-# FILL
-filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
@@ -147,7 +140,10 @@ write_db $build_dir/eco.odb
 # RECORD
 # Slack after the edits is read on global-route estimates for the changed nets; sign-off extracts it again.
 estimate_parasitics -global_routing
-lassign [worst_slacks] setup_after hold_after
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set setup_after [sta::worst_slack -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_after [sta::worst_slack -min]
 set report [open $backend_reports/eco_summary.txt w]
 puts $report "parasitics before the edits    $parasitics"
 puts $report "setup slack before             [format %.3f $setup_before] ns"

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/tech.tcl
 source flow/back_end_settings.tcl
 
-read_db $build_dir/drt.odb
+read_db $build_dir/eco.odb
 
 # FILLER CELLS
 filler_placement $filler_cells

@@ -139,6 +139,7 @@ set removed_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= round($band_top * $dbu)} continue
+  if {[$box xMax] <= round($band_start * $dbu) || [$box xMin] >= round($band_end * $dbu)} continue
   set in_channel 0
   foreach channel $channel_boxes {
     lassign $channel channel_x1 channel_x2
@@ -256,6 +257,26 @@ for {set pair 0} {$pair < 4} {incr pair} {
     }
   }
   puts "channel $pair fence holds $members cells"
+}
+
+# UNIT REGIONS
+foreach {prefix box} $unit_regions {
+  lassign $box west south east north
+  set box_dbu [lmap value [list [expr {$margin_x + $west * $core_width}] [expr {$margin_y + $south * $core_height}] \
+    [expr {$margin_x + $east * $core_width}] [expr {$margin_y + $north * $core_height}]] {expr {round($value * $dbu)}}]
+  set name [string trimright $prefix .]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box_dbu
+  set group [odb::dbGroup_create $region ${name}_cells]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$name region holds $members cells"
 }
 
 # ROUTING LAYERS

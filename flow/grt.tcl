@@ -55,7 +55,7 @@ global_route -end_incremental -congestion_report_file $backend_reports/grt_conge
 # GRT-0267 (disconnected segments).
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent_grt
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold $hold_margin
 global_route -start_incremental

@@ -21,6 +21,8 @@ set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize 
 # The outline was fixed at RTL freeze from that netlist at 52% and 3:2, and stays when the netlist changes.
 set die_size {2860.80 1916.46}          ;# um
 set core_box {10.08 11.34 2850.72 1905.12}
+set target_utilization 0.52             ;# checked on the placed database
+set aspect_ratio 1.5                    ;# width over height
 set row_site CoreSite
 set keepout_size 150.0
 set keepout_x_fraction 0.35
@@ -54,6 +56,13 @@ set pin_groups {
   {scan_en test_mode scan_in* scan_out*} south {0.0 1.0}
 }
 set pin_layer_horizontal Metal3
+
+# Units guided into the areas that the data flow gives them, as instance name prefix and box in core fractions
+# (west, south, east, north). The regions are inclusive and last for global placement only.
+set unit_regions [expr {[info exists ::env(UNIT_REGIONS)] ? $::env(UNIT_REGIONS) : {
+  fetch.       {0.0 0.44 0.11 0.70}
+  config_unit. {0.0 0.68 0.38 1.0}
+}}]
 set pin_layer_vertical Metal2
 
 # SCAN
@@ -63,12 +72,15 @@ set scan_time_chain 19
 set synchronizer_first_stage {*_sync.stage1_q* {*_reset_sync.stage_q*\[0*}}
 
 # POWER GRID
+# The grid is sized from the IR-drop budget of 36 mV per rail, of which this level keeps at most a third (12 mV) on
+# the final layout, so that the chip's own grid can take the rest. The TopMetal1 pitch is a sixth of the SRAM pair
+# pitch, the widest at which every channel and every strip's VDD! band keeps its own straps.
 set rail_width 0.44
 set metal5_strap_width 2.0
-set metal5_strap_pitch 60.48            ;# VDD to VDD, 16 rows
+set metal5_strap_pitch 241.92           ;# VDD to VDD, 64 rows
 set metal5_strap_offset 17.01           ;# strap centre, half a row above the fifth rail
 set topmetal1_strap_width 2.2
-set topmetal1_strap_pitch 34.2          ;# VDD to VDD
+set topmetal1_straps_per_sram_pair 6
 
 # PLACEMENT
 set place_density 0.62
