@@ -22,7 +22,7 @@ BACK_END_OPENROAD = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes
 	openroad -exit -no_init -threads $(BACK_END_THREADS) -log $(LOGS)/$(1).log $(2) > $(LOGS)/$(1).console 2>&1 \
 	|| { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: cts grt drt fill final views eco rc-correlation layout-image back-end
+.PHONY: cts grt drt fill final views eco rc-correlation margin-check layout-image back-end
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -98,6 +98,14 @@ rc-correlation: $(BUILD)/final.odb
 	env THREADS=$(BACK_END_THREADS) CORRELATION_DB=$< openroad -exit -no_init -threads $(BACK_END_THREADS) \
 	  -log $(LOGS)/rc_correlation.log scripts/rc_correlation.tcl > /dev/null \
 	  || { tail -n 30 $(LOGS)/rc_correlation.log; exit 1; }
+
+# SETUP MARGIN
+# Every endpoint that fails on extraction of the routed database, before the ECO, must have missed its global route
+# margin as well.
+margin-check: $(BUILD)/grt.odb $(BUILD)/eco.odb
+	env THREADS=$(BACK_END_THREADS) openroad -exit -no_init -threads $(BACK_END_THREADS) \
+	  -log $(LOGS)/margin_check.log scripts/margin_check.tcl > /dev/null \
+	  || { tail -n 30 $(LOGS)/margin_check.log; exit 1; }
 
 # LAYOUT PICTURE
 # runs/images/ holds a copy of the picture of the run that its record names.

@@ -64,10 +64,7 @@ set drt_end_iteration 64
 set filler_cells {sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # EXTRACTION
-# The rules are nominal. The slow and fast SPEF scale every capacitance by the spread that sign-off
-# extraction applies at its max and min corners.
 set rcx_rules $platform_dir/rcx_patterns.rules
-set rcx_capacitance_scale {slow 1.12 fast 0.88}
 set correlation_paths 200
 
 # ECO

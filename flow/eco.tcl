@@ -34,8 +34,11 @@ set parasitics "OpenRCX on the routed database"
 # Setup in mode func, with the test pins held off as sign-off holds them. The failing endpoints are kept, so that
 # the setup margin of global route can be judged on extraction before any repair.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -format end \
-  > $backend_reports/eco_setup_failing_before.txt
+set failing [open $backend_reports/eco_setup_failing_before.tsv w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+  puts $failing "[get_full_name [$path_end pin]]\t[format %.4f [sta::time_sta_ui [$path_end slack]]]"
+}
+close $failing
 set setup_before [sta::worst_slack -max]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_before [sta::worst_slack -min]

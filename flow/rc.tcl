@@ -6,17 +6,29 @@
 # and the global-route estimate of the total wire capacitance was 19.6% under the extraction. Metal1 carries no signal
 # wire; the vias and the clock wire keep the platform's values. The default signal wire is the fit averaged by
 # global-route length.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 1.538E-03 -capacitance 1.785E-04
-set_layer_rc -layer Metal3 -resistance 1.247E-03 -capacitance 2.142E-04
-set_layer_rc -layer Metal4 -resistance 6.853E-04 -capacitance 1.993E-04
-set_layer_rc -layer Metal5 -resistance 8.352E-04 -capacitance 2.173E-04
-set_wire_rc -signal -resistance 1.162E-03 -capacitance 2.011E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+set layer_rc {
+  Metal1 {8.54576E-03 1e-10}
+  Metal2 {1.538E-03 1.785E-04}
+  Metal3 {1.247E-03 2.142E-04}
+  Metal4 {6.853E-04 1.993E-04}
+  Metal5 {8.352E-04 2.173E-04}
+}
+set signal_wire_rc {1.162E-03 2.011E-04}
+set clock_wire_rc {2.48603E-03 1.44812E-04}
+set via_resistance {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
 
-set_layer_rc -via Via1 -resistance 2.0E-3
-set_layer_rc -via Via2 -resistance 2.0E-3
-set_layer_rc -via Via3 -resistance 2.0E-3
-set_layer_rc -via Via4 -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
+# Sign-off extracts each corner at the nominal rules with its own capacitance scale, so every corner's estimate
+# takes the same scale. An estimate at the slow corner then compares with the slow SPEF.
+foreach {corner scale} $rcx_capacitance_scale {
+  dict for {layer values} $layer_rc {
+    lassign $values resistance capacitance
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  lassign $signal_wire_rc resistance capacitance
+  set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  lassign $clock_wire_rc resistance capacitance
+  set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  dict for {via resistance} $via_resistance {
+    set_layer_rc -corner $corner -via $via -resistance $resistance
+  }
+}

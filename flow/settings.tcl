@@ -12,6 +12,9 @@ set supply_pin_layer TopMetal1
 # PARASITICS
 # Per-layer values fitted to OpenRCX on this block's first routed run; every stage that reads them counts the file.
 set rc_script flow/rc.tcl
+# The rules are nominal. The slow and fast SPEF scale every capacitance by the spread that sign-off extraction applies
+# at its max and min corners, and so do the estimates.
+set rcx_capacitance_scale {slow 1.12 fast 0.88}
 
 # SYNTHESIS
 set synth_period_ps 8333

@@ -154,10 +154,7 @@ proc totals {record} {
 }
 
 # TABLE
-# The estimate's per-layer values are those that the placement and routing stages read, in the library's units.
-set channel [open $rc_script]
-set rc_text [read $channel]
-close $channel
+# The estimate's per-layer values are those that the placement and routing stages read, at the nominal rules.
 set capacitance_unit [sta::capacitance_ui_sta 1.0]
 set resistance_unit [sta::resistance_ui_sta 1.0]
 set report [open $backend_reports/rc_correlation.txt w]
@@ -167,9 +164,7 @@ puts $report ""
 puts $report [format "%-8s %14s %14s %16s %16s %14s %14s" layer "global um" "routed um" "estimate pF/um" "fitted pF/um" "estimate ohm/um" "fitted ohm/um"]
 set index 0
 foreach {number name} $layers {
-  set estimate_capacitance 0.0
-  set estimate_resistance 0.0
-  regexp "set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $rc_text -> estimate_resistance estimate_capacitance
+  lassign [dict get $layer_rc $name] estimate_resistance estimate_capacitance
   puts $report [format "%-8s %14.0f %14.0f %16.3e %16.3e %14.3e %14.3e" $name [dict get $global_lengths $name] \
     [dict get $routed_lengths $name] [expr {$estimate_capacitance * $capacitance_unit * 1e12}] \
     [lindex $fitted_capacitance $index] [expr {$estimate_resistance * $resistance_unit}] [lindex $fitted_resistance $index]]
