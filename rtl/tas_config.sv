@@ -124,7 +124,7 @@ module tas_config #(
     SEQ_DERIVE   // rate terms of the port being written
   } sequence_t;
 
-  // Every per-port register as it reads, so that one port is selected for all of them at once.
+  // every per-port register as it reads
   typedef struct packed {
     logic [11:0]    admin_base;
     logic [11:0]    admin_length;
@@ -379,7 +379,9 @@ module tas_config #(
 
   // READ SELECT
   // The read multiplexer takes its select from these registers only. They follow the
-  // read sequence while it runs and hold the command's port and index otherwise.
+  // read sequence while it runs and hold the command's port and index otherwise. A
+  // register read takes them from the decode cycle on, one cycle ahead of its judgement,
+  // so that its word has passed the first read stage by the commit.
   logic [3:0]       read_port_q;
   logic [3:0]       read_port_next;
   logic [PORTS-1:0] read_port_select_q;   // one-hot copy of read_port_q
@@ -431,6 +433,9 @@ module tas_config #(
         sequence_q <= SEQ_LISTS;
         sequence_item_q <= 2'd0;
         read_index_q <= R_OPER_BASE;
+      end else if (opcode == OP_READ) begin
+        read_index_q <= index;
+        read_global_q <= global_access;
       end else if (arm_request) begin
         sequence_q <= SEQ_ARM;
         sequence_item_q <= 2'd2;
@@ -479,58 +484,105 @@ module tas_config #(
   end
 
   // READ MULTIPLEXER
-  // Port first, then register, with the response data register as the only stage. The
-  // port is chosen by and-or rather than by a binary tree, which maps to fewer cells.
-  port_view_t  view [PORTS];
-  port_view_t  selected;
-  logic [31:0] port_value;
-  logic [31:0] global_value;
-  logic [31:0] read_value;
+  // Two register stages, because the per-port registers lie across the die. Each port
+  // first selects its own register by index into a word register beside it, and the
+  // next cycle takes the selected port's word, or a global register, into the response
+  // data register. Global registers are read in the second stage, where TIME_LO is
+  // sampled in the cycle that TIME_HI is captured.
+  port_view_t       view [PORTS];
+  logic [31:0]      port_word [PORTS];
+  logic [31:0]      port_word_q [PORTS];
+  logic [PORTS-1:0] readback_select_q;   // read_port_select_q one cycle later
+  logic [4:0]       readback_index_q;
+  logic             readback_global_q;
+  logic [31:0]      port_value;
+  logic [31:0]      global_value;
+  logic [31:0]      read_value;
 
+  // first stage, index within each port
   always_comb begin
-    selected = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (read_port_select_q[p]) begin
-        selected = selected | view[p];
+      port_word[p] = '0;
+      case (read_index_q)
+        R_ADMIN_BASE: port_word[p][11:0] = view[p].admin_base;
+        R_ADMIN_LENGTH: port_word[p][11:0] = view[p].admin_length;
+        R_ADMIN_CYCLE_TIME: port_word[p][23:0] = view[p].admin_cycle;
+        R_ADMIN_BASE_TIME_LO: port_word[p] = view[p].admin_time_lo;
+        R_ADMIN_BASE_TIME_HI: port_word[p] = view[p].admin_time_hi;
+        R_CHANGE_TIME_LO: port_word[p] = view[p].change_lo;
+        R_CHANGE_TIME_HI: port_word[p] = view[p].change_hi;
+        R_SWAP_CONTROL: port_word[p][1:0] = view[p].swap_control;
+        R_OPER_BASE: port_word[p][11:0] = {view[p].oper.bank, view[p].oper.base};
+        R_OPER_LENGTH: port_word[p][11:0] = view[p].oper.length;
+        R_OPER_CYCLE_TIME: port_word[p][23:0] = view[p].oper.cycle_time;
+        R_OPER_BASE_TIME_LO: port_word[p] = view[p].oper.base_time[31:0];
+        R_OPER_BASE_TIME_HI: port_word[p] = view[p].oper.base_time[63:32];
+        R_SWAP_BOUNDARY_LO: port_word[p] = view[p].boundary[31:0];
+        R_SWAP_BOUNDARY_HI: port_word[p] = view[p].boundary[63:32];
+        R_STATUS: port_word[p][3:0] = view[p].flags;
+        R_ERROR_COUNT: port_word[p][15:0] = view[p].error_count;
+        R_OVERHEAD: port_word[p][7:0] = view[p].overhead;
+        R_RATE: port_word[p][7:0] = view[p].rate;
+        R_ADD_FRAG_SIZE: port_word[p][1:0] = view[p].add_frag;
+        R_LEAD: port_word[p][15:0] = view[p].lead;
+        R_HEAD_DELAY: port_word[p][7:0] = view[p].head_delay;
+        R_HOLD_DELAY: port_word[p][15:0] = view[p].hold_delay;
+        R_OVERHEAD_TIME: port_word[p][15:0] = view[p].overhead_time;
+        R_UNPREEMPTIBLE_TIME: port_word[p][17:0] = view[p].unpreemptible;
+        default: port_word[p] = '0;
+      endcase
+    end
+  end
+
+  // A port's word register is clocked only while the port is selected. The second stage
+  // takes the select that loaded the words, so the stale word of another port is never read.
+  for (genvar p = 0; p < PORTS; p++) begin : port_readback
+    logic [31:0] word_q;
+    logic        word_clk;
+
+    tas_clock_gate word_gate (
+      .clk       (clk),
+      .enable    (read_port_select_q[p]),
+      .test_en   (gate_open),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else begin
+        word_q <= port_word[p];
       end
+    end
+
+    assign port_word_q[p] = word_q;
+  end
+
+  // second stage, port and global
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_select_q <= '0;
+      readback_index_q <= '0;
+      readback_global_q <= 1'b0;
+    end else begin
+      readback_select_q <= read_port_select_q;
+      readback_index_q <= read_index_q;
+      readback_global_q <= read_global_q;
     end
   end
 
   always_comb begin
     port_value = '0;
-    case (read_index_q)
-      R_ADMIN_BASE: port_value[11:0] = selected.admin_base;
-      R_ADMIN_LENGTH: port_value[11:0] = selected.admin_length;
-      R_ADMIN_CYCLE_TIME: port_value[23:0] = selected.admin_cycle;
-      R_ADMIN_BASE_TIME_LO: port_value = selected.admin_time_lo;
-      R_ADMIN_BASE_TIME_HI: port_value = selected.admin_time_hi;
-      R_CHANGE_TIME_LO: port_value = selected.change_lo;
-      R_CHANGE_TIME_HI: port_value = selected.change_hi;
-      R_SWAP_CONTROL: port_value[1:0] = selected.swap_control;
-      R_OPER_BASE: port_value[11:0] = {selected.oper.bank, selected.oper.base};
-      R_OPER_LENGTH: port_value[11:0] = selected.oper.length;
-      R_OPER_CYCLE_TIME: port_value[23:0] = selected.oper.cycle_time;
-      R_OPER_BASE_TIME_LO: port_value = selected.oper.base_time[31:0];
-      R_OPER_BASE_TIME_HI: port_value = selected.oper.base_time[63:32];
-      R_SWAP_BOUNDARY_LO: port_value = selected.boundary[31:0];
-      R_SWAP_BOUNDARY_HI: port_value = selected.boundary[63:32];
-      R_STATUS: port_value[3:0] = selected.flags;
-      R_ERROR_COUNT: port_value[15:0] = selected.error_count;
-      R_OVERHEAD: port_value[7:0] = selected.overhead;
-      R_RATE: port_value[7:0] = selected.rate;
-      R_ADD_FRAG_SIZE: port_value[1:0] = selected.add_frag;
-      R_LEAD: port_value[15:0] = selected.lead;
-      R_HEAD_DELAY: port_value[7:0] = selected.head_delay;
-      R_HOLD_DELAY: port_value[15:0] = selected.hold_delay;
-      R_OVERHEAD_TIME: port_value[15:0] = selected.overhead_time;
-      R_UNPREEMPTIBLE_TIME: port_value[17:0] = selected.unpreemptible;
-      default: port_value = '0;
-    endcase
+    for (int p = 0; p < PORTS; p++) begin
+      if (readback_select_q[p]) begin
+        port_value = port_value | port_word_q[p];
+      end
+    end
   end
 
   always_comb begin
     global_value = '0;
-    case (read_index_q)
+    case (readback_index_q)
       G_CAPABILITY: global_value = CAPABILITY;
       G_TIME_INCREMENT: global_value = increment_q;
       G_TIME_STEP_BOUND: global_value[23:0] = step_bound_q;
@@ -542,9 +594,13 @@ module tas_config #(
     endcase
   end
 
-  assign read_value = read_global_q ? global_value : port_value;
+  assign read_value = readback_global_q ? global_value : port_value;
 
   // READ SEQUENCE
+  logic        issue_valid_q;
+  logic        issue_last_q;
+  logic [1:0]  issue_item_q;
+  logic [3:0]  issue_port_q;
   logic        item_valid_q;
   logic        item_last_q;
   logic [1:0]  item_q;
@@ -564,7 +620,22 @@ module tas_config #(
   logic [15:0] operand_hold_q;
   logic [1:0]  operand_add_frag_q;
 
-  // Each read lands in the response data register and is used the cycle after.
+  // A read issued in cycle t passes the port stage in t, lands in the response data
+  // register at the end of t+1 and is used in t+2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid_q <= 1'b0;
+      issue_last_q <= 1'b0;
+      issue_item_q <= '0;
+      issue_port_q <= '0;
+    end else begin
+      issue_valid_q <= state_q == S_SEQUENCE && sequence_issuing_q;
+      issue_last_q <= state_q == S_SEQUENCE && sequence_issuing_q && sequence_last;
+      issue_item_q <= sequence_item_q;
+      issue_port_q <= read_port_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid_q <= 1'b0;
@@ -573,11 +644,11 @@ module tas_config #(
       item_port_q <= '0;
       item_index_q <= '0;
     end else begin
-      item_valid_q <= state_q == S_SEQUENCE && sequence_issuing_q;
-      item_last_q <= state_q == S_SEQUENCE && sequence_issuing_q && sequence_last;
-      item_q <= sequence_item_q;
-      item_port_q <= read_port_q;
-      item_index_q <= read_index_q;
+      item_valid_q <= issue_valid_q;
+      item_last_q <= issue_last_q;
+      item_q <= issue_item_q;
+      item_port_q <= issue_port_q;
+      item_index_q <= readback_index_q;
     end
   end
 
