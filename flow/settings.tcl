@@ -60,12 +60,11 @@ set pin_groups {
 }
 set pin_layer_horizontal Metal3
 
-# Units guided into the areas that the data flow gives them, as instance name prefix and box in core fractions
-# (west, south, east, north). The regions are inclusive and last for global placement only.
-set unit_regions [expr {[info exists ::env(UNIT_REGIONS)] ? $::env(UNIT_REGIONS) : {
-  fetch.       {0.0 0.44 0.11 0.70}
-  config_unit. {0.0 0.68 0.38 1.0}
-}}]
+# The fetch unit is guided to the west edge by the queue manager pins during global placement, as an inclusive region
+# in core fractions (west, south, east, north). Left free, it joined the active table in the east window.
+set unit_regions {
+  fetch. {0.0 0.44 0.11 0.70}
+}
 set pin_layer_vertical Metal2
 
 # SCAN
