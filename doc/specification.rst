@@ -243,6 +243,66 @@ replacement and before any buffering, plus the SRAM area, over the core area. Th
 from that netlist: a die of 2,860.80 x 1,916.46 um and a core of 2,840.64 x 1,893.78 um at 52.28% after scan
 replacement. The floorplan script keeps it when the netlist changes and reports the utilization of the netlist at hand.
 
+The units' areas come from the synthesized netlist (``make unit-areas``). Each flop counts at its scan twin's area,
+each gate joins the unit of the first register that it drives, and synthesis buffers are left out, as the floorplan
+stage removes them. At commit d22b852, with the registered configuration read-back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Share
+   * - config_unit
+     - 13,863
+     - 425,548
+     - 26.4%
+   * - active_table
+     - 14,183
+     - 409,773
+     - 25.4%
+   * - pick
+     - 14,228
+     - 207,105
+     - 12.9%
+   * - gate_cycle (ten ports)
+     - 8,286
+     - 142,485
+     - 8.8%
+   * - swap_check
+     - 5,823
+     - 93,061
+     - 5.8%
+   * - walker
+     - 5,154
+     - 76,074
+     - 4.7%
+   * - calendar (SRAM wrappers)
+     - 1,905
+     - 64,526
+     - 4.0%
+   * - check
+     - 1,287
+     - 60,873
+     - 3.8%
+   * - time_sync
+     - 2,638
+     - 50,466
+     - 3.1%
+   * - fetch
+     - 2,394
+     - 49,214
+     - 3.1%
+   * - start_divider and others
+     - 973
+     - 31,464
+     - 2.0%
+   * - total
+     - 70,734
+     - 1,610,587
+     -
+
 - The eight SRAMs stand as vertical strips (R90 and its mirror, 191 x 784 um) in a band along the south edge, in four
   face-to-face pairs. Each pair's pin edges face a shared channel of 120 um that holds both wrappers with their access
   and capture registers, and the hold delay cells. About 290 nets leave a channel northward on Metal2 and Metal4

@@ -22,21 +22,23 @@ foreach region [$block getRegions] {
 # CLOCK GATE CLONES
 # A gate in front of 66 to 176 registers heads a subtree of three or four levels, so its clock arrived 1.6 to
 # 2.0 ns before its registers' clock and its enable lost that time. Each gate is cloned until no copy drives more
-# than the fanout limit, with the registers split by position and every copy placed among its own registers.
-proc split_by_position {pins limit} {
+# than the fanout limit or spans more than clock_gate_span, with the registers split by position and every copy
+# placed among its own registers. The copies of one gate held registers up to 900 um apart without the span limit,
+# and their clocks then broke the slew limit.
+proc split_by_position {pins limit span} {
   set count [llength $pins]
-  if {$count <= $limit} {
-    return [list $pins]
-  }
   set xs [lmap pin $pins {lindex $pin 1}]
   set ys [lmap pin $pins {lindex $pin 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $limit && max($width, $height) <= $span} {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
-  set groups [expr {($count + $limit - 1) / $limit}]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
   set first [expr {round(double($count) * ($groups / 2) / $groups)}]
-  return [concat [split_by_position [lrange $sorted 0 $first-1] $limit] \
-    [split_by_position [lrange $sorted $first end] $limit]]
+  return [concat [split_by_position [lrange $sorted 0 $first-1] $limit $span] \
+    [split_by_position [lrange $sorted $first end] $limit $span]]
 }
 
 set gates [lmap inst [$block getInsts] {
@@ -53,7 +55,7 @@ foreach gate $gates {
     }
   }
   set index 0
-  foreach group [split_by_position $pins $clock_gate_fanout] {
+  foreach group [split_by_position $pins $clock_gate_fanout [expr {round($clock_gate_span * [$block getDbUnitsPerMicron])}]] {
     set xs [lmap pin $group {lindex $pin 1}]
     set ys [lmap pin $group {lindex $pin 2}]
     set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]

@@ -105,3 +105,4 @@ set repair_tns_percent 0
 # CLOCK GATES
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_fanout 8                 ;# registers behind one gate copy, the Liberty fanout limit
+set clock_gate_span 100.0               ;# um, largest side of the registers' box under one gate copy
