@@ -604,7 +604,7 @@ module tas_config #(
   logic        item_valid_q;
   logic        item_last_q;
   logic [1:0]  item_q;
-  logic [3:0]  item_port_q;
+  logic        item_armed_q;   // armed bit of the item's port
   logic [4:0]  item_index_q;
   logic [63:0] response_data_q;
   logic [15:0] item_value;
@@ -621,7 +621,9 @@ module tas_config #(
   logic [1:0]  operand_add_frag_q;
 
   // A read issued in cycle t passes the port stage in t, lands in the response data
-  // register at the end of t+1 and is used in t+2.
+  // register at the end of t+1 and is used in t+2. The armed bit does not pass the read
+  // stages. It is sampled in t+1, where the item was used before the second stage, so a
+  // swap that meets a calendar write's sequence is judged as it was.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid_q <= 1'b0;
@@ -641,13 +643,13 @@ module tas_config #(
       item_valid_q <= 1'b0;
       item_last_q <= 1'b0;
       item_q <= '0;
-      item_port_q <= '0;
+      item_armed_q <= 1'b0;
       item_index_q <= '0;
     end else begin
       item_valid_q <= issue_valid_q;
       item_last_q <= issue_last_q;
       item_q <= issue_item_q;
-      item_port_q <= issue_port_q;
+      item_armed_q <= armed_q[issue_port_q];
       item_index_q <= readback_index_q;
     end
   end
@@ -672,7 +674,7 @@ module tas_config #(
       if (item_q == 2'd1 && in_list) begin
         live_hit_q <= 1'b1;
       end
-      if (item_q == 2'd3 && sequence_q == SEQ_LISTS && in_list && armed_q[item_port_q]) begin
+      if (item_q == 2'd3 && sequence_q == SEQ_LISTS && in_list && item_armed_q) begin
         armed_hit_q <= 1'b1;
       end
       if (item_q == 2'd3 && sequence_q == SEQ_ARM &&
