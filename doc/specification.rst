@@ -283,5 +283,11 @@ Timing budget
   the slot waits one more turn. Every result is checked against the port's state when it returns, so a need that has
   gone by then is ignored. The divide request stays in the slot cycle, because the offset follows a newly loaded start
   one cycle late.
+- Configuration read-back: the read-back is registered in two stages. Each port selects its own register by index
+  into a 32-bit word register, and the next cycle takes the selected port's word, or a global register, into the
+  response data register. In a single cycle the path crossed the die twice, out with the port select and back with
+  the selected bits, and it missed setup by 4.77 ns after the first routing (run record RTL change after freeze:
+  registered configuration read-back). A register read sets its select in the decode cycle, so its response keeps its
+  timing, and each read sequence ahead of a judgement takes one cycle more.
 - Placed timing at the slow corner with scan flops, clock gates, 5% derate and 0.25 ns uncertainty must come within 5%
   of the period before routing starts, and meet it at sign-off.

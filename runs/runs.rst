@@ -294,3 +294,14 @@ routing exists.
      - 9,551 router violations; sign-off 9,126 markers, 2,585 DRC markers, 364 LVS shorts
      - design 3,332,371 (61.9%)
      - First routed pass and whole sign-off
+   * - RTL configuration read-back, synthesis only
+     - 8d6f207
+     - 3
+     - synth
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - 3,273,065 incl. SRAMs (synthesis)
+     - RTL change after freeze: registered configuration read-back

@@ -58,6 +58,8 @@ Closed:
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
   failing test. Commit 410c104 registers the walker's placement decision and the swap check's port need, with the
   clock tree's worst path as the reason (runs/rtl_walker_write.rst).
+  Commit 8d6f207 registers the configuration read-back in two stages, with the routed worst path as the reason
+  (runs/rtl_config_readback.rst); it has not been placed or routed yet.
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing ends after `ROUTE_PASSES` router passes (seven) with what
   violations remain, so that a pass fits in a working session (runs/routed_pass_first.rst).
