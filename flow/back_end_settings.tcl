@@ -44,6 +44,7 @@ set setup_margin_cts 0.10
 # 20 passes, with 15% less demand on Metal2 and Metal3, 25% more on Metal4 and Metal5, 1.3% more wire and 4.6% more
 # vias.
 set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.0 Metal5 0.0}
+set route_ceiling_layer TopMetal1      ;# in the initial global route only, with no capacity
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set congestion_iterations 100

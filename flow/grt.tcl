@@ -31,8 +31,16 @@ proc route_overflow {log} {
 # GLOBAL ROUTE
 # The route may end congested, so that the congestion report is written; the stage then stops on any overflow.
 pin_access
+
+# The router copies a macro's obstructions from the layer below its top layer onto the top layer. With Metal5 on top,
+# each SRAM's Metal4 obstruction left Metal5 about 3 of 17 tracks an edge over the strips, and none in most rows
+# between the VDD! and VDDARRAY! pins. The initial route therefore also gets TopMetal1, with no capacity, and the
+# signal layers are set back after it, so that incremental routes and antenna jumpers stay on Metal2 to Metal5.
+set_routing_layers -signal [lindex $signal_layers 0]-$route_ceiling_layer -clock [join $signal_layers -]
+set_global_routing_layer_adjustment $route_ceiling_layer 1.0
 tee -variable route_log "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $backend_reports/grt_congestion.rpt"
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set overflow [route_overflow $route_log]
 set report [open $backend_reports/grt_overflow.txt w]
 puts $report "initial global route overflow $overflow"

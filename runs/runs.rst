@@ -294,3 +294,15 @@ routing exists.
      - 9,551 router violations; sign-off 9,126 markers, 2,585 DRC markers, 364 LVS shorts
      - design 3,332,371 (61.9%)
      - First routed pass and whole sign-off
+   * - SRAM route capacity, three-pass global route probe on the placed database (2 threads), before and after the
+       initial route takes TopMetal1 with no capacity
+     - 6f19873 and the change after it
+     - 3
+     - gpl (global route probe)
+     - -
+     - -
+     - -
+     - 96 before, 49 after (3 passes); 0 both, after 18 and 6 extra passes
+     - not routed
+     - -
+     - Global route capacity over the SRAM strips
