@@ -305,3 +305,15 @@ routing exists.
      - not routed
      - 3,273,065 incl. SRAMs (synthesis)
      - RTL change after freeze: registered configuration read-back
+   * - SRAM route capacity, three-pass global route probe on the placed database (2 threads), before and after the
+       initial route takes TopMetal1 with no capacity
+     - 6f19873 and the change after it
+     - 3
+     - gpl (global route probe)
+     - -
+     - -
+     - -
+     - 96 before, 49 after (3 passes); 0 both, after 18 and 6 extra passes
+     - not routed
+     - -
+     - Global route capacity over the SRAM strips
