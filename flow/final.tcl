@@ -31,7 +31,83 @@ if {[dict exists $corner_libs $view]} {
 } elseif {$view eq "lef"} {
   # LEF VIEW
   read_db $build_dir/final.odb
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  set lef_file $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # MONITOR KEEP-OUT
+  # The writer blocks every layer that the block uses over the whole outline, the keep-out included. Its Metal1 to
+  # Metal3 rectangles are cut around the keep-out, so that the chip can place its monitor there. The keep-out is the
+  # hard placement blockage that has an obstruction of the same box on each of those layers.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layers [lmap obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ne $corners} continue
+      [$shape getTechLayer] getName
+    }]
+    if {[lsort $layers] eq [lsort $keepout_layers]} {
+      lappend keepouts [lmap value $corners {expr {double($value) / $dbu}}]
+    }
+  }
+  if {[llength $keepouts] != 1} {
+    error "found [llength $keepouts] placement blockages with obstructions on $keepout_layers, expected one"
+  }
+  lassign [lindex $keepouts 0] hole_x1 hole_y1 hole_x2 hole_y2
+
+  set channel [open $lef_file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set rewritten {}
+  set in_obstructions 0
+  set layer ""
+  set opened {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {!$in_obstructions || $layer ni $keepout_layers || [regexp {^\s*(LAYER|END)\M} $line]} {
+      lappend rewritten $line
+      continue
+    }
+    if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+      error "cannot cut the keep-out from this $layer obstruction: $line"
+    }
+    if {$x1 >= $hole_x2 || $x2 <= $hole_x1 || $y1 >= $hole_y2 || $y2 <= $hole_y1} {
+      lappend rewritten $line
+      continue
+    }
+
+    # South, north, west and east of the keep-out
+    set pieces [list \
+      [list $x1 $y1 $x2 [expr {min($y2, $hole_y1)}]] \
+      [list $x1 [expr {max($y1, $hole_y2)}] $x2 $y2] \
+      [list $x1 [expr {max($y1, $hole_y1)}] [expr {min($x2, $hole_x1)}] [expr {min($y2, $hole_y2)}]] \
+      [list [expr {max($x1, $hole_x2)}] [expr {max($y1, $hole_y1)}] $x2 [expr {min($y2, $hole_y2)}]]]
+    foreach piece $pieces {
+      lassign $piece piece_x1 piece_y1 piece_x2 piece_y2
+      if {$piece_x2 > $piece_x1 && $piece_y2 > $piece_y1} {
+        lappend rewritten [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+      }
+    }
+    dict set opened $layer 1
+  }
+  foreach layer $keepout_layers {
+    if {![dict exists $opened $layer]} {
+      error "$lef_file has no $layer obstruction over the keep-out to open"
+    }
+  }
+  set channel [open $lef_file w]
+  puts $channel [join $rewritten \n]
+  close $channel
+  puts "keep-out [format {%.3f %.3f %.3f %.3f} $hole_x1 $hole_y1 $hole_x2 $hole_y2] opened on $keepout_layers"
 
 } elseif {$view ne ""} {
   error "FINAL_VIEW is '$view', not lef or one of [dict keys $corner_libs]"

@@ -58,6 +58,17 @@ copies outside the repository, so this record is the only trace of them.
    * - Scan shift simulation
      - One flip-flop's ``D`` left open
      - ``chain 9: 2 unknown after capture``, exit 1
+   * - LEF view check
+     - The LEF as ``write_abstract_lef -bloat_occupied_layers`` wrote it from a globally placed database, without the
+       keep-out cut
+     - ``keepout_Metal1`` to ``keepout_Metal3`` (one obstruction over the keep-out each) and ``blocked_Metal1`` to
+       ``blocked_Metal3`` (100.000% of the outline covered, 99.590% wanted), ``8 of 14 LEF checks pass``, exit 1
+   * - LEF view check
+     - Three copies of the cut LEF of the power grid database: one without the pin ``gnt_valid[3]``, one with
+       ``cfg_in_tdata[0]`` moved off the north edge onto Metal3 and a ``POLYGON`` among the Metal4 obstructions, one
+       without the Metal2 obstructions
+     - ``pins_present``, then ``pins_placed`` with ``lef_syntax``, then ``blocked_Metal2`` (0.000% covered), each
+       exit 1
 
 Limits that these runs showed:
 

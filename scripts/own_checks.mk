@@ -18,3 +18,12 @@ SCAN_SHIFT_WORK ?= $(CHECKS_DIR)/scan_shift
 .PHONY: scan-shift
 scan-shift: $(NETLIST)
 	tclsh scripts/scan_shift.tcl $(NETLIST) $(SCAN_SHIFT_WORK)
+
+# LEF VIEW
+CHECK_LEF ?= $(BUILD)/rebun_tas.lef
+CHECK_LEF_DB ?= $(BUILD)/final.odb
+
+.PHONY: check-lef
+check-lef: $(CHECK_LEF)
+	CHECK_LEF=$(CHECK_LEF) CHECK_DB=$(CHECK_LEF_DB) openroad -exit -no_init -threads 2 -log $(LOGS)/check_lef.log \
+	  scripts/check_lef.tcl
