@@ -9,15 +9,27 @@ the Rebun-TAS interface note, and the reasons for the floorplan in the Rebun-TAS
 Outline
 -------
 
-The outline is a 3:2 rectangle, width to height. Its size is not fixed by hand. The floorplan script sums the cell area
-of the synthesized netlist, counting every flip-flop at the area of its scan twin, adds the area of the eight SRAMs and
-sizes the core for 52% starting utilization. The core is rounded to whole rows (3.78 um) and sites (0.48 um). The die
-adds a margin of at least 10 um on each side, rounded the same way, which gives 10.08 um on the west and east edges and
-11.34 um on the south and north edges.
+The outline is a 3:2 rectangle, width to height, fixed at RTL freeze from that netlist at 52% starting utilization.
+It stays the same when the netlist changes.
 
-The outline therefore follows the netlist, and the chip must take it from the LEF view of the release that it
-integrates. The netlist of the run Placement after the timing pass gave a core of 2,840.64 x 1,893.78 um (run record
-Placement after the timing pass), so a die of 2,860.80 x 1,916.46 um.
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - (0, 0)
+     - (2,860.80, 1,916.46)
+     - 2,860.80 x 1,916.46
+   * - Core
+     - (10.08, 11.34)
+     - (2,850.72, 1,905.12)
+     - 2,840.64 x 1,893.78
+
+The core is a whole number of rows (3.78 um) and sites (0.48 um), and the margins of 10.08 um on the west and east
+edges and 11.34 um on the south and north edges are rounded the same way.
 
 The eight SRAMs stand as vertical strips in a band along the south edge of the core, 784.48 um high. The west and east
 pins are placed above this band.
@@ -26,19 +38,22 @@ Keep-out for the monitor
 ------------------------
 
 We leave a 150 x 150 um square for the chip's temperature and process monitor. Its centre is at 35% of the core width
-and 60% of the core height, measured from the core's south-west corner. In die coordinates its south-west corner is at
-(10.08 + 0.35 W - 75, 11.34 + 0.60 H - 75) um for a core of W x H um. At the outline of the run Placement after the
-timing pass it lies from (929.30, 1,072.61) to (1,079.30, 1,222.61) um.
+and 60% of the core height, measured from the core's south-west corner, so in die coordinates it lies from
+(929.304, 1,072.608) to (1,079.304, 1,222.608) um.
 
 - A hard placement blockage keeps every cell out, and the rows are cut at its edges, so no Metal1 rail enters it.
 - Obstructions on Metal1, Metal2 and Metal3 keep all routing on those layers out.
 - Metal4 and Metal5 are not blocked. Signal routes may cross the square on them, and the block's Metal5 and TopMetal1
   supply straps, with the TopVia1 arrays between them, cross it in the placed database.
 
-The block provides no pin or channel for the monitor's own signals and supply. Note that the LEF view is written with
-``write_abstract_lef -bloat_occupied_layers``, which covers every layer that the block uses, Metal1 to TopMetal1, over
-the whole outline. The opening on Metal1 to Metal3 is therefore not visible in the LEF, and the monitor must be placed
-from the coordinates above.
+The LEF view shows the opening. On Metal1, Metal2 and Metal3 its obstructions cover the outline except the keep-out,
+as four rectangles around it, so a chip placer that reads the LEF can put the monitor in the square. On Metal4, Metal5
+and TopMetal1 they still cover the whole outline, the square included, because the block's own wires and straps may
+cross it there.
+
+Note that the block provides no pin or channel for the monitor's own signals and supply. In the LEF every route into
+the square from outside the block is obstructed, so the chip cannot connect the monitor through this abstract as it
+stands.
 
 Pins
 ----
@@ -255,7 +270,8 @@ under ``build/flow``.
      - Streamed from ``final.def`` with the kit's standard-cell and SRAM GDS merged in, layers by the platform's map
    * - LEF
      - ``rebun_tas.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the keep-out then cut out of the
+       Metal1 to Metal3 obstructions
    * - Liberty
      - ``rebun_tas_slow.lib``, ``rebun_tas_fast.lib``
      - ``write_timing_model`` in ``sta``, one corner per session, from the final netlist and that corner's SPEF
@@ -276,8 +292,33 @@ The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C (the S
 
 The Liberty views carry no driving cell on the ports, because the chip counts its own drivers. They are written with
 the block's clock trees propagated and no source latency. They are written from the common constraints at the
-functional periods with ``test_mode`` and ``scan_en`` held at 0, so they describe functional use only. The common constraints read ``/opt/signoff/sdc.tcl`` for the clock
-arrival at the port registers, and a chip flow that reads them needs that file.
+functional periods with ``test_mode`` and ``scan_en`` held at 0, so they describe functional use only. The common
+constraints read ``/opt/signoff/sdc.tcl`` for the clock arrival at the port registers, and a chip flow that reads them
+needs that file.
+
+The LEF view is checked by ``make check-lef``, which reads the written file and the final database. It fails when
+an obstruction on Metal1, Metal2 or Metal3 overlaps the keep-out, when any layer from Metal1 to TopMetal1 is not
+covered over the rest of the outline, when ``SIZE`` differs from the die, or when a port has no pin, or a pin lies off
+its edge or layer in the table under Pins. A geometry statement that it cannot read fails it as well.
+
+SRAM Liberty views
+------------------
+
+The kit's Liberty views of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` use a capacitive load unit of 1 pF, but state the
+``max_capacitance`` of the read data bus ``A_DOUT`` as ``6.4e-14``, a value in farads. Read as written, the limit is
+6.4e-14 pF, which no load meets, so each of the 512 ``A_DOUT`` pins of the eight SRAMs fails its capacitance check, and
+OpenROAD's repair stops with RSZ-0169. The pin's delay tables reach 0.064 pF, and we take that as the intended limit.
+
+- The kit's files are never edited. Each OpenROAD session of the flow reads a copy of the slow and fast SRAM views,
+  written under the build folder at run time, in which the limit is 0.064 pF. The standard-cell views are read as
+  they are.
+- The sign-off configuration lists the ``A_DOUT`` pins as macro pins whose limit is in the wrong unit, so sign-off
+  holds their load to the range of their tables, 0.064 pF, in place of the stated limit.
+- The block's own Liberty views are written in ``sta`` from the kit's files unchanged. No signal port of the block
+  connects to an SRAM pin.
+
+A chip flow that times the block flat, from its netlist with the kit's SRAM views, will meet the same fault on the
+``A_DOUT`` pins and must correct or list them in the same way.
 
 Power connection
 ----------------
@@ -310,9 +351,11 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification limits the static IR drop to 36 mV (3% of 1.2 V) on each rail. Sign-off holds the block's grid to
-that limit, from its feed points to every cell and SRAM pin. The chip's grid adds its own static drop between the
-supply pads and the feed points on top of the block's, since drops in series add, so the chip must keep its own share
-and budget it on top of the block's 36 mV.
+that limit, from its feed points to every cell and SRAM pin. In the run First routed pass and whole sign-off the drop
+was 0.755 mV (0.06%) on each rail at 103.0 mW, fed at the 1,577 points of each net that the assumption below gives.
+
+The chip's grid adds its own static drop between the supply pads and the feed points, since drops in series add. The
+chip must therefore budget its own share on top of the block's 36 mV.
 
 The block's check assumes the following chip grid.
 
