@@ -259,26 +259,6 @@ for {set pair 0} {$pair < 4} {incr pair} {
   puts "channel $pair fence holds $members cells"
 }
 
-# UNIT REGIONS
-foreach {prefix box} $unit_regions {
-  lassign $box west south east north
-  set box_dbu [lmap value [list [expr {$margin_x + $west * $core_width}] [expr {$margin_y + $south * $core_height}] \
-    [expr {$margin_x + $east * $core_width}] [expr {$margin_y + $north * $core_height}]] {expr {round($value * $dbu)}}]
-  set name [string trimright $prefix .]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box_dbu
-  set group [odb::dbGroup_create $region ${name}_cells]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "$name region holds $members cells"
-}
-
 # ROUTING LAYERS
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 

@@ -97,17 +97,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 global_placement -density $place_density -timing_driven -routability_driven \
   -routability_target_rc_metric $routability_target -pad_left $place_pad -pad_right $place_pad
 
-# UNIT REGIONS
-# The unit regions guide global placement only. The legalizer crashed on an inclusive region (segmentation fault in
-# its padding check), so they go before it, and the channel fences stay.
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region ne "NULL" && [$region getRegionType] eq "INCLUSIVE"} {
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-  }
-}
-
 # SCAN STITCHING
 source flow/stitch.tcl
 

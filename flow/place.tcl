@@ -23,8 +23,9 @@ foreach region [$block getRegions] {
 # A gate in front of 66 to 176 registers heads a subtree of three or four levels, so its clock arrived 1.6 to
 # 2.0 ns before its registers' clock and its enable lost that time. Each gate is cloned until no copy drives more
 # than the fanout limit or spans more than clock_gate_span, with the registers split by position and every copy
-# placed among its own registers. The copies of one gate held registers up to 900 um apart without the span limit,
-# and their clocks then broke the slew limit.
+# placed among its own registers. Without the span limit the copies of one gate held registers up to 900 um apart,
+# and 59 register clock pins broke the slew limit. At 100 um there were 5,465 copies. At 200 um a copy's
+# wire comes to about 100 fF, which its sg13g2_buf_8 drives in about 0.12 ns at the slow corner.
 proc split_by_position {pins limit span} {
   set count [llength $pins]
   set xs [lmap pin $pins {lindex $pin 1}]

@@ -60,10 +60,6 @@ set pin_groups {
 }
 set pin_layer_horizontal Metal3
 
-# The fetch unit is guided to the west edge by the queue manager pins during global placement, as an inclusive region
-# in core fractions (west, south, east, north). Left free, it joined the active table in the east window.
-set unit_regions {
-  fetch. {0.0 0.44 0.11 0.70}
 }
 set pin_layer_vertical Metal2
 
@@ -105,4 +101,4 @@ set repair_tns_percent 0
 # CLOCK GATES
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_fanout 8                 ;# registers behind one gate copy, the Liberty fanout limit
-set clock_gate_span 100.0               ;# um, largest side of the registers' box under one gate copy
+set clock_gate_span 200.0               ;# um, largest side of the registers' box under one gate copy
