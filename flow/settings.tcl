@@ -59,8 +59,6 @@ set pin_groups {
   {scan_en test_mode scan_in* scan_out*} south {0.0 1.0}
 }
 set pin_layer_horizontal Metal3
-
-}
 set pin_layer_vertical Metal2
 
 # SCAN
