@@ -95,6 +95,11 @@ bench:
 early: $(BUILD)/gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/gpl.odb --out build/signoff/early -j $(THREADS)
 
+# Proofs of logic that no bench run reaches. Each proof has a changed copy that must fail.
+.PHONY: proofs
+proofs:
+	tests/cases/proofs/run.sh build/proofs
+
 # The chip's feed points follow the outline and the TopMetal1 straps, so they are generated from the final database.
 # The committed fragment is compared with a fresh one before the whole sign-off runs.
 POWER_SOURCES := signoff/rebun_tas.power.toml

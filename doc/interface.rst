@@ -644,6 +644,11 @@ Hold
   frame then counts against that window, whose close is used for the next hold.
 - The head that the pick would choose if both readies were high is express, and ``gnt_ready[p]`` is low.
 
+In the first case ``gnt_hold[p]`` rises in the second cycle after the first cycle whose core time, less the start of
+the gate cycle and in whole nanoseconds, is at least the hold point ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)``.
+Against the network time the rise therefore lies two to three ``clk`` periods after the hold point, moved either way
+by the error of the core time.
+
 Resets
 ------
 

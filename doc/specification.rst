@@ -152,6 +152,16 @@ frame with its overhead at the port's rate (1,144 ns at reset).
 Configuration precomputes ``OVERHEAD x RATE`` and ``UNPREEMPTIBLE_TIME`` for each port, so the reply cycle forms only
 ``length x RATE`` plus one of the two terms, or takes ``UNPREEMPTIBLE_TIME`` as it is for a long preemptable frame.
 
+Hold timing
+~~~~~~~~~~~
+
+The close hold compares each port's offset register with its hold point ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)``
+in every cycle, and ``gnt_hold`` is a register. The offset register holds the core time of the cycle before, less the
+cycle start, so ``gnt_hold`` rises exactly two cycles after the first cycle whose core time reaches the hold point.
+At the pins the core time is known only within its error against the network time (16.3 ns in the Lead table), so
+the testbench checks the rise within two to three periods of the hold point, widened by its own bound on that error.
+A hold point moved by a few nanoseconds is therefore not visible at the ports.
+
 Swap decision lead
 ~~~~~~~~~~~~~~~~~~
 
@@ -277,7 +287,11 @@ Timing budget
   open offset, chooses the entry and ends in a register. The table takes the staged write, and the walker the new list
   position, in the next cycle, so the clock gate enables behind them decode registers only. The port's next word is
   decided ten cycles later at the earliest and sees both. A window of the ending cycle that meets the wrap in the
-  decision cycle is dropped by the walker, and one that meets it in the write cycle by the table.
+  decision cycle is dropped by the walker, and one that meets it in the write cycle by the table. The walker's drop
+  never acts, and a proof on the walker and on the gate cycle unit shows it. At a running port's wrap the offset
+  register holds at least the cycle time, so a word of the ending cycle in its decision cycle is skipped as passed
+  before the drop is reached. At a disabled port's wrap the operating cycle time is zero, so the word fails the range
+  check. The term is kept as the walker's own guard, and no test can reach it.
 - Shared swap check: the port's need is selected a cycle ahead of its slot, like the configuration operands, so the
   64-bit operand multiplexers are steered by registers and the divide request. A need that appears in the cycle before
   the slot waits one more turn. Every result is checked against the port's state when it returns, so a need that has

@@ -1161,13 +1161,16 @@ module tas_model
       fail($sformatf("port %0d: gnt_hold high with both readies high and no preemptable frame on the wire", p));
     if (!hold_checks[p] || sim_of(g) < exempt_until[p] || p_close[p] > 1.0e29)
       return;
+    // gnt_hold rises two cycles after the first cycle whose core time reaches the hold point, and the
+    // core time is within TIME_ERROR of the network time, so the rise lies 2 to 3 periods after the
+    // hold point in network time, widened by TIME_ERROR either way.
     edge_time = p_close[p] - real'(unpreemptible(p) + hold_delay[p]);
     if (history_pframe[p][5:0] == 6'b111111 && g - p_close_cycle[p] > 5 &&
-        t >= edge_time + TIME_ERROR + PICK_LAG + 2.0 * period() && !history_hold[p][0] && !release_possible(p, t, sim_of(g)))
+        t >= edge_time + TIME_ERROR + 3.0 * period() && !history_hold[p][0] && !release_possible(p, t, sim_of(g)))
       fail($sformatf("port %0d: gnt_hold low %0.1f ns after the hold point of a window closing at %0.1f", p, t - edge_time,
                      p_close[p]));
     if (history_pframe[p][5:0] == 6'b111111 && g - p_close_cycle[p] > 5 && history_ready[p][3:1] == 3'b111 &&
-        t + TIME_ERROR + 2.0 * period() < edge_time && history_hold[p][0])
+        t + TIME_ERROR < edge_time + 2.0 * period() && history_hold[p][0])
       fail($sformatf("port %0d: gnt_hold high %0.1f ns before the hold point of a window closing at %0.1f", p, edge_time - t,
                      p_close[p]));
   endfunction

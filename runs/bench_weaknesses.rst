@@ -1,0 +1,157 @@
+Bench weaknesses: surviving mutants, hold timing and the walker's wrap drop
+==========================================================================
+
+Four mutants of the sign-off draw survived the bench at commit 99b95bb, the hold point behind ``gnt_hold`` had no
+cycle-exact relation to the offset, and the walker's wrap drop term could not be made to fail any bench run. This
+record covers what was found for each, on the RTL of commit 6f19873, which this work leaves unchanged.
+
+The draw is identified here by its content as well as its number, because a change elsewhere in the RTL can renumber
+it. The numbers are those of ``signoff run --only mutants`` on 6f19873.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Result
+   * - 5 (all)
+     - ``rtl/tas_gate_cycle.sv:139``, ``gen_port[9].gate_cycle.offset`` is never reset
+     - Equivalent, proof ``lost_reset``
+   * - 6 (all)
+     - ``rtl/tas_active_table.sv:155``, ``active_table.entry_valid`` is never reset
+     - Equivalent, proof ``lost_reset``
+   * - 28 (all)
+     - ``rtl/tas_gate_cycle.sv:89``, ``gen_port[3].gate_cycle.state[0]`` stuck at 1 in ``state == RUNNING`` of
+       ``wrap_now``
+     - Equivalent, proof ``gate_cycle_state``
+   * - 110 (control)
+     - ``rtl/tas_active_table.sv:140``, ``clear_mask[2]`` inverted in ``clear_here`` where it blocks ``load_head``
+     - Equivalent, proof ``turn_spacing``
+
+No bench run can kill any of the four, so each has a proof instead. The proofs are in ``tests/cases/proofs`` and run
+with ``make proofs`` (about 80 s). Each proof has a changed copy of the RTL, or a changed condition, that must fail,
+and the script reports an error unless it does.
+
+- Mutants 5 and 6 differ from the RTL only between the assertion of the core reset and the next clock edge. In that
+  time the offset and ``entry_valid`` reach no output port, and every register they reach is cleared by the same
+  reset, apart from the 60 clock gate latches of the table, the 10 grant gate latches of the pick and the swap check's
+  ``addend_q``. A Yosys SAT run on the whole flattened design (720,416 variables), with both registers stripped of their
+  reset at once and every other state free, shows that all 70 gate inputs and the swap check's operation are zero in
+  a reset cycle, and that both registers load zero there. The control asks the same with ``rst_n`` high and finds a
+  model. The structural part was also run once with ``addend_q`` left out of the allowed list, and it stopped with
+  ``Assertion failed: selection is not empty``.
+- Mutant 28 can only matter when ``wrap_q`` is set while the state is ``PENDING``. ``wrap_q`` is set only from
+  ``RUNNING``, which never moves to ``PENDING``. ABC's PDR proves the unit equal to the mutant at every output, from
+  a start of zeros, in 28 s. The control drops ``wrap_q`` from ``wrap_now`` and fails at step 11.
+- Mutant 110 needs a fresh head and a taken grant of the same port in one cycle. A take follows its turn by two
+  cycles and a port's turns are at least ten cycles apart, so this never happens. The proof runs k-induction on the
+  fetch, check and pick units together, with every other input free. The control takes the grant's port from the
+  current turn and fails at step 18.
+
+Sign-off's mutant check still counts all four as survivors, because its own prover did not settle them.
+
+Hold timing
+-----------
+
+The specification now gives the hold timing (section Hold timing under Sizes and margins) and the interface note
+states it under Scheduling rules, Hold. ``gnt_hold`` rises exactly two cycles after the first cycle whose core time,
+less the cycle start, reaches ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)``. The reference model checks the rise
+against the network time from that rule, within ``TIME_ERROR`` (24 ns) either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window for the rise, relative to the hold point
+     - Before
+     - After
+   * - Earliest allowed
+     - -40.7 ns (``TIME_ERROR`` + 2 periods early)
+     - -7.3 ns (2 periods, less ``TIME_ERROR``)
+   * - Latest allowed
+     - +65.7 ns (``TIME_ERROR`` + ``PICK_LAG`` + 2 periods)
+     - +49.0 ns (3 periods plus ``TIME_ERROR``)
+
+The new window was tried on scratch copies of the RTL (not kept) whose pick unit moves every port's hold point, and
+with the model before and after this change. Only the preempt run ever failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold point moved by
+     - Model before
+     - Model after
+   * - 1 ns later (``>`` for ``>=`` in the close hold compare)
+     - not run
+     - 16 of 16 pass
+   * - 16 ns or 24 ns, earlier or later
+     - not run
+     - 16 of 16 pass
+   * - 40 ns later
+     - 16 of 16 pass
+     - preempt fails: ``port 5: gnt_hold low 54.2 ns after the hold point``
+   * - 40 ns earlier
+     - 16 of 16 pass
+     - preempt fails: ``port 5: gnt_hold high 20.8 ns before the hold point``
+
+A shift of 1 ns stays invisible. The bench sees the core time only through the network time, and the two differ by
+up to ``TIME_ERROR``, so the window cannot be narrower than twice that error plus a period. Every output that depends
+on the core time carries the same unknown phase, and no register read gives the core time at a known cycle. A
+cycle-exact check would need such an observable at the ports, which is an interface change. This item is therefore
+only partly met: the bound is settled and checked, but a 1 ns shift is not caught.
+
+Walker wrap drop term
+---------------------
+
+The walker's term ``!(port_wrap && !port_next)`` in its placement register never acts, so it is redundant. Two proofs
+(k-induction with Yosys and Yices) show this.
+
+- ``walker_wrap_drop``: with the gate cycle's behaviour at a wrap taken as given, no accepted and placed word of the
+  ending cycle reaches the term. At a running port's wrap the offset register holds at least the cycle time, so such a
+  word is skipped as passed first. At a disabled port's wrap the operating cycle time is zero, so the word fails the
+  range check. The control, ``>`` for ``>=`` in the walker's passed compare, fails at step 9.
+- ``gate_cycle_wrap``: the gate cycle unit gives exactly that behaviour at every wrap. It assumes the configuration's
+  rule on cycle times (0, or 16,384 ns and more), a core time that adds less than 512 ns a cycle while the time stays
+  valid, and that a port waiting for its start has been found within 2^24 ns of it by the shared check. The last is
+  the shared check's job and is not proved here. The control raises ``flush`` while a swap is decided and fails at
+  step 7.
+
+The earlier side-by-side comparison in the record RTL change after freeze, in which removing the term failed 16 seeds,
+is not in the repository and was not rerun, so its inputs are not known. The walker proof with its gate cycle
+assumptions removed fails at step 9, so a walker driven with wraps that do not come from a gate cycle unit does reach
+the term. The specification's timing budget now says that the term never acts and
+is kept as the walker's own guard.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (99b95bb, CI)
+     - After
+   * - Bench
+     - 16 of 16 items
+     - 16 of 16 items (``function``)
+   * - Coverage, lines and branches
+     - 99.82% / 99.48%
+     - 99.82% / 99.48%
+   * - Mutants, all and control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20, the same four survivors
+   * - Proofs (``make proofs``)
+     - none
+     - 5 proofs pass, 5 controls fail
+
+The bench alone (``--only lock,design,bench``, folder ``run1``) passed 16 of 16 items in 44 s with the tighter hold
+window.
+
+Not done
+--------
+
+- A 1 ns shift of the hold point is not caught, as explained above.
+- The start-near behaviour of the shared check, assumed in ``gate_cycle_wrap``, has no proof.
+- The mutant check still lists mutants 5, 6, 28 and 110 as survivors.

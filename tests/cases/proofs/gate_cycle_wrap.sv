@@ -1,0 +1,140 @@
+// Wrap of one gate cycle unit, as the walker relies on it.
+module gate_cycle_wrap (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [25:0] core_low,
+  input  logic        time_valid,
+  input  logic [23:0] admin_cycle,
+  input  logic [25:0] base_low,
+  input  logic        swap_armed,
+  input  logic        check_valid,
+  input  logic [2:0]  check_op,
+  input  logic        change_before,
+  input  logic        change_not_after,
+  input  logic        change_in_cycle,
+  input  logic        change_due,
+  input  logic        start_near,
+  input  logic [63:0] value,
+  input  logic        divide_done,
+  input  logic        divide_use_base,
+  input  logic [23:0] divide_delta
+);
+
+  clock_toggle toggle (.clk);
+
+  logic [23:0] oper_cycle;
+  logic [2:0]  need;
+  logic        use_admin;
+  logic        add_cycle;
+  logic        divide_request;
+  logic [24:0] offset;
+  logic        tag;
+  logic        running;
+  logic        wrap;
+  logic        restart;
+  logic        flush;
+  logic        stage_next;
+  logic        next_admin;
+  logic        walk_hold;
+  logic        swap_take;
+  logic [63:0] swap_boundary;
+  logic        swap_decided;
+  logic        swap_late;
+
+  tas_gate_cycle gate_cycle (.test_mode(1'b0), .*);
+
+  // OPERATING CYCLE TIME
+  // Loaded from the administrative one at a swap, as the configuration unit does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oper_cycle <= '0;
+    end else if (swap_take) begin
+      oper_cycle <= admin_cycle;
+    end
+  end
+
+  // LAST CYCLE
+  logic        last_valid;
+  logic [25:0] last_core;
+  logic [23:0] last_oper_cycle;
+  logic        last_swap_take;
+  logic        last_restart;
+  logic        last_flush;
+  logic        last_wrap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_core <= '0;
+      last_oper_cycle <= '0;
+      last_swap_take <= 1'b0;
+      last_restart <= 1'b0;
+      last_flush <= 1'b0;
+      last_wrap <= 1'b0;
+    end else begin
+      last_valid <= time_valid;
+      last_core <= core_low;
+      last_oper_cycle <= oper_cycle;
+      last_swap_take <= swap_take;
+      last_restart <= restart;
+      last_flush <= flush;
+      last_wrap <= wrap;
+    end
+  end
+
+  // INPUTS
+  // The configuration refuses cycle times from 1 to 16,383 ns. While the time stays valid the
+  // core time only adds its increment, which is below 264 ns even when slewed faster.
+  logic [25:0] time_step;
+
+  assign time_step = core_low - last_core;
+
+  // A port waits for its start only once the shared check has found it less than 2^24 ns
+  // ahead of the core time, so the start is never reached from the far side of the 26-bit
+  // range.
+  logic [25:0] to_start;
+
+  assign to_start = gate_cycle.start_low - core_low;
+
+  always_comb begin
+    assume (admin_cycle == '0 || admin_cycle >= 24'd16384);
+    if (!clk && (gate_cycle.state == 3'd2) && gate_cycle.near_seen) begin
+      assume (to_start <= 26'(1 << 24) || to_start >= 26'(3 << 24));
+    end
+    if (!clk && last_valid && time_valid) begin
+      assume (time_step < 26'd512);
+    end
+  end
+
+  // INVARIANTS
+  // Proved with the guarantee. A disabled port with valid time has no operating cycle time,
+  // and a running port keeps its bound one cycle time after its start and its offset below
+  // 2^24 ns plus a few steps.
+  always_comb begin
+    if (!clk && rst_n) begin
+      assert (oper_cycle == '0 || oper_cycle >= 24'd16384);
+      if ((gate_cycle.state == 3'd0) && gate_cycle.valid_q) begin
+        assert (oper_cycle == '0);
+      end
+      if ((gate_cycle.state == 3'd2) || (gate_cycle.state == 3'd3)) begin
+        assert (gate_cycle.cycle_time == oper_cycle);
+        assert (oper_cycle != '0);
+      end
+      if (gate_cycle.state == 3'd3) begin
+        assert (gate_cycle.bound_low == gate_cycle.start_low + {2'b00, gate_cycle.cycle_time});
+        if (time_valid) begin
+          assert (gate_cycle.diff_start <= 26'(16779264));
+        end
+      end
+    end
+  end
+
+  // GUARANTEE
+  always_comb begin
+    if (!clk && rst_n && wrap) begin
+      assert (!last_swap_take && !last_restart && !last_flush && !last_wrap && !flush);
+      assert (running ? (offset >= {1'b0, last_oper_cycle}) : (last_oper_cycle == '0));
+    end
+  end
+
+endmodule

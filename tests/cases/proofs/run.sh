@@ -1,0 +1,131 @@
+#!/usr/bin/env bash
+set -u
+
+here=tests/cases/proofs
+out=${1:-build/proofs}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+failures=0
+
+# change NAME FILE COPY FROM TO [MODULE]: writes OUT/NAME.src/COPY, the RTL file with one line
+# replaced, and with MODULE renamed to the copy's name where given
+change() {
+  local name=$1 file=$2 copy=$3 from=$4 to=$5 module=${6:-}
+  mkdir -p "$out/$name.src"
+  if [ "$(grep -cF -- "$from" "$file")" != 1 ]; then
+    echo "PROOF ERROR: '$from' is not exactly once in $file"
+    exit 1
+  fi
+  FROM="$from" TO="$to" MODULE="$module" NEW="${copy%.sv}" perl -pe '
+    s/^module \Q$ENV{MODULE}\E$/module $ENV{NEW}/ if $ENV{MODULE} ne "";
+    s/\Q$ENV{FROM}\E/$ENV{TO}/;' "$file" > "$out/$name.src/$copy"
+  if cmp -s "$file" "$out/$name.src/$copy"; then
+    echo "PROOF ERROR: the copy for $name is unchanged"
+    exit 1
+  fi
+}
+
+# prove NAME SBY EXPECT: runs one proof, with the files of OUT/NAME.src in place of those of the
+# same name, and compares its result with PASS or FAIL
+prove() {
+  local name=$1 sby=$2 expect=$3 result copy
+  sed "s#^\.\./\.\./\.\./#$PWD/#; s#^\([a-z_0-9]*\.s\?v\)\$#$PWD/$here/\1#" "$here/$sby" > "$out/$name.sby"
+  for copy in "$out/$name.src"/*.sv; do
+    [ -e "$copy" ] || continue
+    sed -i "s#^.*/$(basename "$copy")\$#$copy#" "$out/$name.sby"
+  done
+  sby -f -d "$out/$name" "$out/$name.sby" > "$out/$name.log" 2>&1
+  result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$out/$name.log" | tail -n 1)
+  if [ "$result" = "$expect" ]; then
+    echo "ok    $name: $result as expected"
+  else
+    echo "WRONG $name: ${result:-no result} where $expect was expected ($out/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+# WALKER WRAP DROP
+prove walker_wrap_drop walker_wrap_drop.sby PASS
+change walker_wrap_drop_control rtl/tas_walker.sv tas_walker.sv \
+  "assign passed = late && (port_offset >= {1'b0, word_close});" \
+  "assign passed = late && (port_offset > {1'b0, word_close});"
+prove walker_wrap_drop_control walker_wrap_drop.sby FAIL
+
+prove gate_cycle_wrap gate_cycle_wrap.sby PASS
+change gate_cycle_wrap_control rtl/tas_gate_cycle.sv tas_gate_cycle.sv \
+  "assign flush = !time_valid;" \
+  "assign flush = !time_valid || decided;"
+prove gate_cycle_wrap_control gate_cycle_wrap.sby FAIL
+
+# GATE CYCLE STATE IN THE WRAP
+# state[0] stuck at 1 in the wrap's 'state == RUNNING', against the unit as written
+change gate_cycle_state rtl/tas_gate_cycle.sv tas_gate_cycle_changed.sv \
+  "assign wrap_now = (state == RUNNING) && wrap_q;" \
+  "assign wrap_now = ({state[2:1], 1'b1} == RUNNING) && wrap_q;" tas_gate_cycle
+prove gate_cycle_state gate_cycle_equal.sby PASS
+change gate_cycle_state_control rtl/tas_gate_cycle.sv tas_gate_cycle_changed.sv \
+  "assign wrap_now = (state == RUNNING) && wrap_q;" \
+  "assign wrap_now = (state == RUNNING);" tas_gate_cycle
+prove gate_cycle_state_control gate_cycle_equal.sby FAIL
+
+# TURN SPACING
+prove turn_spacing turn_spacing.sby PASS
+change turn_spacing_control rtl/tas_pick.sv tas_pick.sv \
+  "assign take_port = offer_port[8];" \
+  "assign take_port = port;"
+prove turn_spacing_control turn_spacing.sby FAIL
+
+# LOST RESETS
+# The gate cycle offset of port 9 and the table's entry_valid bits, all without their reset at once. In a core
+# reset cycle they reach no output, only registers cleared by the same reset and storage whose input is then
+# zero whatever they hold, and each loads zero itself. The control asks the same with the reset released.
+lost_reset() {
+  local name=$1 core=$2 result
+  {
+    echo "read_verilog -sv -lib $PWD/$here/sram_box.v"
+    echo "read_slang --top rebun_tas --ignore-assertions $PWD/tb/sg13g2_slgcp_1.v $(python3 -c "import json; print(' '.join('$PWD/' + f for f in json.load(open('design.json'))['files']))")"
+    echo "script $PWD/$here/lost_reset.ys"
+    echo "cd rebun_tas"
+    echo "connect -port \$driver\$gen_port[9].gate_cycle.offset ALOAD 1'1"
+    for p in 0 1 2 3 4 5 6 7 8 9; do
+      for e in 0 1 2; do
+        echo "connect -port \$driver\$active_table.entry_valid[$p][$e] ALOAD 1'1"
+      done
+    done
+    echo "async2sync"
+    echo "opt_clean"
+    echo "rename gen_port[9].gate_cycle.offset_next offset_next"
+    echo "rename active_table.next_valid next_valid"
+    echo "rename swap_check.op swap_op"
+    proofs="-prove offset_next 0 -prove next_valid 0 -prove swap_op 0"
+    for p in 0 1 2 3 4 5 6 7 8 9; do
+      for e in 0 1 2; do
+        for g in window head; do
+          echo "rename active_table.gen_port[$p].gen_entry[$e].${g}_gate.gate_cell.GATE ${g}_enable_${p}_${e}"
+          proofs="$proofs -prove ${g}_enable_${p}_${e} 0"
+        done
+      done
+      echo "rename pick.gen_port[$p].grant_gate.gate_cell.GATE grant_enable_$p"
+      proofs="$proofs -prove grant_enable_$p 0"
+    done
+    echo "cd .."
+    echo "sat -ignore_unknown_cells -seq 1 -set rst_n $core -set test_mode 0 $proofs"
+  } > "$out/$name.ys"
+  yosys -q -l "$out/$name.log" "$out/$name.ys" > /dev/null 2>&1
+  result=$(grep -q "SAT proof finished - no model found: SUCCESS" "$out/$name.log" && echo PASS || echo FAIL)
+  if grep -q "^ERROR" "$out/$name.log" && ! grep -q "SAT proof finished - model found: FAIL" "$out/$name.log"; then
+    result=ERROR
+  fi
+  echo "$result"
+}
+
+result=$(lost_reset lost_reset 0)
+[ "$result" = PASS ] && echo "ok    lost_reset: PASS as expected" || { echo "WRONG lost_reset: $result where PASS was expected ($out/lost_reset.log)"; failures=$((failures + 1)); }
+result=$(lost_reset lost_reset_control 1)
+[ "$result" = FAIL ] && echo "ok    lost_reset_control: FAIL as expected" || { echo "WRONG lost_reset_control: $result where FAIL was expected ($out/lost_reset_control.log)"; failures=$((failures + 1)); }
+
+if [ "$failures" -ne 0 ]; then
+  echo "PROOFS FAIL ($failures)"
+  exit 1
+fi
+echo "PROOFS PASS"

@@ -91,11 +91,12 @@ Open:
   is not found (runs/full_pass_first.rst).
 - A proposed set of RTL timing changes (branch `timing-after-cts`, not merged) reaches -1.475 ns after the clock tree,
   but its global route stopped with 22 overflow at the earlier adjustments (runs/full_pass_first.rst).
-- Bench weaknesses: the walker's wrap drop term cannot be made to fail the bench and looks redundant, which
-  contradicts an earlier side-by-side comparison that is not in the repository (runs/rtl_walker_write.rst). The pick
-  unit's close hold term of the pick cycle is redundant (proven equal with `>` for `>=`), and a 1 ns change of the
-  hold point that drives `gnt_hold` is not visible to the bench (runs/full_pass_first.rst). Mutants 5, 6, 28 and 110
-  survive.
+- Bench weaknesses: a 1 ns change of the hold point that drives `gnt_hold` is not visible to the bench, because the
+  bench knows the core time only within its stated error. The specification now fixes the hold timing to the cycle
+  and the bench checks it within that error (runs/bench_weaknesses.rst). Mutants 5, 6, 28 and 110 still count as
+  survivors in the mutant check, and each has a proof that it changes no output (`make proofs`). The walker's wrap
+  drop term is redundant by a proof that assumes the shared check's start-near result, which has no proof of its own.
+  The pick unit's close hold term of the pick cycle is redundant too (runs/full_pass_first.rst).
 - The margin table has not been made.
 - The LEF view is written with every layer bloated over the whole outline, so it does not show the keep-out's
   opening on Metal1 to Metal3 (doc/integration.rst).
@@ -122,6 +123,7 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
 | `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks |
 | `make bench` | lock, design and bench checks of `signoff` |
+| `make proofs` | proofs of logic that no bench run reaches, each with a changed copy that must fail |
 | `make ci` | what CI runs |
 
 The test command is `.ci/run`, which installs what it needs and calls `make ci`.
@@ -135,6 +137,7 @@ OpenROAD, Verilator, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT` with its pla
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and self-checking testbench |
+| `tests/cases/` | proofs and their wrappers, written for this project |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, common `rebun_tas.sdc`) |
 | `flow/` | technology set-up, settings by stage, one script per stage |
 | `scripts/` | the project's own checks |
