@@ -36,9 +36,9 @@ Figures come from the runs named in the last column. A figure without a run is n
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps | 7e16aa3 | runs/routed_pass_first.rst |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
-| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 99b95bb | signoff --only bench (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 28, 110 | 99b95bb | signoff --only mutants (CI, clean clone) |
-| coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | 99b95bb | signoff --only coverage (CI, clean clone) |
+| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 807c5ba | signoff --only lock,design,bench,coverage,mutants (runs/bench_weaknesses.rst) |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 28, 110, each proved to change no output | 807c5ba | signoff --only mutants, make proofs (runs/bench_weaknesses.rst) |
+| coverage 90% of lines and branches | 99.82% lines, 99.48% branches | 807c5ba | signoff --only coverage (runs/bench_weaknesses.rst) |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns | 7e16aa3 | runs/routed_pass_first.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance; margin table not made | 7e16aa3 | runs/routed_pass_first.rst |
 
