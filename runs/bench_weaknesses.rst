@@ -135,7 +135,7 @@ Runs
      - After
    * - Bench
      - 16 of 16 items
-     - 16 of 16 items (``function``)
+     - 16 of 16 items
    * - Coverage, lines and branches
      - 99.82% / 99.48%
      - 99.82% / 99.48%
@@ -146,7 +146,7 @@ Runs
      - none
      - 5 proofs pass, 5 controls fail
 
-The bench alone (``--only lock,design,bench``, folder ``run1``) passed 16 of 16 items in 44 s with the tighter hold
+The bench alone (``--only lock,design,bench``) passed 16 of 16 items in 44 s with the tighter hold
 window.
 
 Not done
