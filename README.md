@@ -36,9 +36,9 @@ Figures come from the runs named in the last column. A figure without a run is n
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps | 7e16aa3 | runs/routed_pass_first.rst |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
-| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 99b95bb | signoff --only bench (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 28, 110 | 99b95bb | signoff --only mutants (CI, clean clone) |
-| coverage 90% of lines and branches | 99.82% lines, 99.48% branches, in CI | 99b95bb | signoff --only coverage (CI, clean clone) |
+| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 807c5ba | signoff --only lock,design,bench,coverage,mutants (runs/bench_weaknesses.rst) |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 28, 110, each proved to change no output | 807c5ba | signoff --only mutants, make proofs (runs/bench_weaknesses.rst) |
+| coverage 90% of lines and branches | 99.82% lines, 99.48% branches | 807c5ba | signoff --only coverage (runs/bench_weaknesses.rst) |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns | 7e16aa3 | runs/routed_pass_first.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance; margin table not made | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -93,11 +93,12 @@ Open:
   is not found (runs/full_pass_first.rst).
 - A proposed set of RTL timing changes (branch `timing-after-cts`, not merged) reaches -1.475 ns after the clock tree,
   but its global route stopped with 22 overflow at the earlier adjustments (runs/full_pass_first.rst).
-- Bench weaknesses: the walker's wrap drop term cannot be made to fail the bench and looks redundant, which
-  contradicts an earlier side-by-side comparison that is not in the repository (runs/rtl_walker_write.rst). The pick
-  unit's close hold term of the pick cycle is redundant (proven equal with `>` for `>=`), and a 1 ns change of the
-  hold point that drives `gnt_hold` is not visible to the bench (runs/full_pass_first.rst). Mutants 5, 6, 28 and 110
-  survive.
+- Bench weaknesses: a 1 ns change of the hold point that drives `gnt_hold` is not visible to the bench, because the
+  bench knows the core time only within its stated error. The specification now fixes the hold timing to the cycle
+  and the bench checks it within that error (runs/bench_weaknesses.rst). Mutants 5, 6, 28 and 110 still count as
+  survivors in the mutant check, and each has a proof that it changes no output (`make proofs`). The walker's wrap
+  drop term is redundant by a proof that assumes the shared check's start-near result, which has no proof of its own.
+  The pick unit's close hold term of the pick cycle is redundant too (runs/full_pass_first.rst).
 - The margin table has not been made.
 - The LEF view is written with every layer bloated over the whole outline, so it does not show the keep-out's
   opening on Metal1 to Metal3 (doc/integration.rst).
@@ -124,6 +125,7 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
 | `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks |
 | `make bench` | lock, design and bench checks of `signoff` |
+| `make proofs` | proofs of logic that no bench run reaches, each with a changed copy that must fail |
 | `make ci` | what CI runs |
 
 The test command is `.ci/run`, which installs what it needs and calls `make ci`.
@@ -137,6 +139,7 @@ OpenROAD, Verilator, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT` with its pla
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and self-checking testbench |
+| `tests/cases/` | proofs and their wrappers, written for this project |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, common `rebun_tas.sdc`) |
 | `flow/` | technology set-up, settings by stage, one script per stage |
 | `scripts/` | the project's own checks |
