@@ -205,6 +205,27 @@ foreach label {nominal slow} {
   puts $report [format "against %-8s mean error %+6.2f %%, worst %+6.2f %%, within 5 %%: %d of %d" $label \
     [expr {$sum($label) / ([llength $endpoints] / 2)}] $worst($label) $within($label) [expr {[llength $endpoints] / 2}]]
 }
+
+# VERDICT
+# The requirement holds the global-route estimate to 5% of the extraction after detailed routing, on each of the
+# worst setup paths (arrival at the endpoint, slow corner, against the slow SPEF) and in total net capacitance.
+set slow_total [totals $extracted_slow]
+set capacitance_error [expr {100.0 * ($estimated_total - $slow_total) / $slow_total}]
+set paths [expr {[llength $endpoints] / 2}]
+set failures {}
+if {abs($capacitance_error) > 5.0} {
+  lappend failures [format "total capacitance %+.1f %%" $capacitance_error]
+}
+if {$within(slow) < $paths} {
+  lappend failures "[expr {$paths - $within(slow)}] of $paths paths outside 5 %"
+}
+set commit [string trim [exec git rev-parse --short HEAD]]
+puts $report ""
+puts $report [format "commit %s: total capacitance %+.1f %%, paths within 5 %%: %d of %d, worst %+.1f %%: %s" $commit \
+  $capacitance_error $within(slow) $paths $worst(slow) [expr {[llength $failures] ? "FAIL" : "PASS"}]]
 close $report
 puts [exec head -n 12 $backend_reports/rc_correlation.txt]
-puts [exec tail -n 2 $backend_reports/rc_correlation.txt]
+puts [exec tail -n 4 $backend_reports/rc_correlation.txt]
+if {[llength $failures]} {
+  error "RC correlation misses: [join $failures {, }]"
+}
