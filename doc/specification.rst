@@ -327,9 +327,12 @@ stage removes them. At commit d22b852, with the registered configuration read-ba
   channels.
 - A 150 x 150 um keep-out for the chip's temperature and process monitor is centred at 35% of the width and 60% of the
   height. It takes no cells and no Metal1 to Metal3 routing.
-- The active table, gate cycle units, check and pick sit north of the band and east of the keep-out, below the time pins.
-  The fetch unit and reply registers sit at the west edge, the grant registers at the east edge, and configuration in the
-  north-west below its pins.
+- Units are not placed by hand. Global placement puts the active table, pick and the grant registers in the east
+  half, by the grant pins, and the configuration unit and check in the west half. The fetch unit and its reply
+  registers stay beside the active table, and the queue manager's paths cross the die within their budgets. Guiding the
+  fetch unit to the west edge by the queue manager pins pulled the active table west, away from pick: placed setup went
+  from -1.68 to -3.04 ns on the active table to pick paths, and global route ended with overflow (run record, Closure
+  floorplan and grid).
 - The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with block pins on TopMetal1.
   Its sizing is derived in the next section.
 

@@ -68,6 +68,9 @@ proc connection_record {} {
 # EDITS
 set placed_before [placement_record]
 set connected_before [connection_record]
+# As in the global route stage, TopMetal1 with no capacity keeps the SRAMs' Metal4 obstruction off Metal5.
+set_routing_layers -signal [lindex $signal_layers 0]-$route_ceiling_layer -clock [join $signal_layers -]
+set_global_routing_layer_adjustment $route_ceiling_layer 1.0
 global_route -start_incremental
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -131,6 +134,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -congestion_report_file $backend_reports/eco_congestion.rpt
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 detailed_route \
   -droute_end_iter $drt_end_iteration -output_drc $backend_reports/eco_violations.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
