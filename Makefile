@@ -136,6 +136,7 @@ signoff: final views
 ci:
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)" \
+	            "$(MAKE) --no-print-directory proofs" \
 	            "$(MAKE) --no-print-directory gpl" \
 	            "$(MAKE) --no-print-directory early" \
 	            "$(MAKE) --no-print-directory check-floorplan"; do \
