@@ -255,7 +255,7 @@ replacement. The floorplan script keeps it when the netlist changes and reports 
 
 The units' areas come from the synthesized netlist (``make unit-areas``). Each flop counts at its scan twin's area,
 each gate joins the unit of the first register that it drives, and synthesis buffers are left out, as the floorplan
-stage removes them. At commit d22b852, with the registered configuration read-back:
+stage removes them. At commit 8b747f3, with the registered configuration read-back:
 
 .. list-table::
    :header-rows: 1
@@ -265,52 +265,52 @@ stage removes them. At commit d22b852, with the registered configuration read-ba
      - Area (um2)
      - Share
    * - config_unit
-     - 13,863
-     - 425,548
-     - 26.4%
+     - 13,685
+     - 423,994
+     - 26.3%
    * - active_table
-     - 14,183
-     - 409,773
-     - 25.4%
+     - 14,140
+     - 410,103
+     - 25.5%
    * - pick
-     - 14,228
-     - 207,105
+     - 14,255
+     - 207,716
      - 12.9%
    * - gate_cycle (ten ports)
-     - 8,286
-     - 142,485
+     - 8,339
+     - 142,581
      - 8.8%
    * - swap_check
-     - 5,823
-     - 93,061
-     - 5.8%
+     - 4,953
+     - 85,077
+     - 5.3%
    * - walker
-     - 5,154
-     - 76,074
-     - 4.7%
+     - 5,263
+     - 77,172
+     - 4.8%
    * - calendar (SRAM wrappers)
-     - 1,905
-     - 64,526
+     - 1,876
+     - 64,380
      - 4.0%
    * - check
-     - 1,287
-     - 60,873
+     - 1,286
+     - 60,879
      - 3.8%
    * - time_sync
-     - 2,638
-     - 50,466
-     - 3.1%
+     - 2,644
+     - 50,977
+     - 3.2%
    * - fetch
-     - 2,394
-     - 49,214
+     - 2,447
+     - 49,395
      - 3.1%
    * - start_divider and others
-     - 973
-     - 31,464
-     - 2.0%
+     - 1,736
+     - 39,017
+     - 2.4%
    * - total
-     - 70,734
-     - 1,610,587
+     - 70,624
+     - 1,611,292
      -
 
 - The eight SRAMs stand as vertical strips (R90 and its mirror, 191 x 784 um) in a band along the south edge, in four

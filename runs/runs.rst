@@ -317,3 +317,36 @@ routing exists.
      - not routed
      - -
      - Global route capacity over the SRAM strips
+   * - closure A, clean build (6 threads), no unit guide
+     - 063c369
+     - 3
+     - grt (stopped after 65 extra passes)
+     - -1.775 (clock tree)
+     - -496 (clock tree)
+     - 0.046 (clock tree)
+     - not ended
+     - not routed
+     - design 3,362,642 (63%)
+     - Closure floorplan and grid
+   * - closure B, clean build (6 threads), fetch unit held at the west edge
+     - 063c369 with a fetch region
+     - 3
+     - grt (stopped on overflow)
+     - -4.474 (clock tree)
+     - -1,553 (clock tree)
+     - 0.048 (clock tree)
+     - 99 after 100 extra passes
+     - not routed
+     - design 3,362,539 (63%)
+     - Closure floorplan and grid
+   * - closure C, clean build (7 threads), registered read-back, gate copies within 200 um
+     - 8b747f3
+     - 3
+     - cts (global route unfinished at hand-over)
+     - -4.023 (clock tree)
+     - -1,295 (clock tree)
+     - 0.035 (clock tree)
+     - initial route 17,543 (probe)
+     - not routed
+     - design 3,552,810 (66%)
+     - Closure floorplan and grid
