@@ -337,13 +337,14 @@ supply pair.
    * - Width
      - 2.2 um
    * - Pitch
-     - 34.2 um from a strap to the next strap of the same net
+     - 85.44 um from a strap to the next strap of the same net, a sixth of the SRAM pair pitch
    * - Spacing
-     - 17.1 um between a ``VDD`` and the next ``VSS`` strap, centre to centre
+     - 42.72 um between a ``VDD`` and the next ``VSS`` strap, centre to centre
    * - Offset
-     - The first strap, a ``VSS`` strap, is centred 8.55 um east of the core's west edge
+     - The first strap, a ``VDD`` strap, is centred at x = 69.22 um (59.14 um east of the core's west edge)
 
-At the core width of the run Placement after the timing pass this gives 83 straps of each net. The straps are the
+This gives 33 straps of each net (power grid database of the run closure C, record Closure floorplan and grid), and
+three short ``VSS`` pieces that pdngen adds at the top of the 10 um gaps between the SRAM pairs. The straps are the
 block's supply pins, and the chip joins them from its TopMetal2 grid by TopVia2 arrays wherever a chip strap crosses a
 block strap of the same net.
 
@@ -353,9 +354,12 @@ Static IR drop
 The specification limits the static IR drop to 36 mV (3% of 1.2 V) on each rail. Sign-off holds the block's grid to
 that limit, from its feed points to every cell and SRAM pin. In the run First routed pass and whole sign-off the drop
 was 0.755 mV (0.06%) on each rail at 103.0 mW, fed at the 1,577 points of each net that the assumption below gives.
+That grid had straps every 34.2 um. The present grid, every 85.44 um, is estimated at about 0.13 mV (specification,
+Power grid) and has not been through sign-off yet.
 
 The chip's grid adds its own static drop between the supply pads and the feed points, since drops in series add. The
-chip must therefore budget its own share on top of the block's 36 mV.
+block keeps at most a third of the 36 mV, 12 mV, on its final layout, so the chip may use the remaining 24 mV between
+its pads and the feed points.
 
 The block's check assumes the following chip grid.
 
