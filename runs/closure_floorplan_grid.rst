@@ -189,6 +189,25 @@ Lower layer adjustments on the same placement:
      - 8,033
      - 20
 
+Sign-off DRC on the placed layout
+---------------------------------
+
+The channel rows now stop 3 um from the strips (commit 7df47e9), where 2.10 to 2.22 um had given 832 NW.b1 markers.
+Before any routed run, the placed database of run C was filled with the flow's filler cells and written to GDS as the
+final stage writes it, and sign-off's DRC ran on it alone with a trial configuration that names those files
+(``signoff run ... --only drc``, 4 jobs):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 707 s
+         gds/wires    0 shapes of the database are missing from the GDS
+         deck         ran 590 KLayout rules
+         drc_violations 0
+
+So the cells, the channel rows, the fillers and the new supply grid (straps, stacks and the single cuts over the
+strips) are clean against the main deck. The layout has no signal wires, the SRAMs are black boxes to the check, and
+the kit's extra rules and density were not run.
+
 Open
 ----
 

@@ -5,12 +5,12 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Placed design: SRAM pairs along the south edge, keep-out left of centre](runs/images/placed.png)
+![Placed design of the closure run: SRAM pairs along the south edge, keep-out left of centre](runs/images/placed_closure.png)
 
-The picture shows the placement of commit aa27395 (runs/band_channels.rst): the eight SRAMs stand in four
-face-to-face pairs side by side in the middle of the south edge, their wrappers sit in the 120 um channels between
-the strips of each pair, the band has no rows outside the channels, and the empty square is the keep-out of the
-chip's temperature and process monitor.
+The picture shows the placement of the closure run C (commit 8b747f3, runs/closure_floorplan_grid.rst), drawn by the
+placement stage: the eight SRAMs stand in four face-to-face pairs side by side in the middle of the south edge, their
+wrappers sit in the 120 um channels between the strips of each pair, the corners beside the band hold ordinary logic,
+and the empty square is the keep-out of the chip's temperature and process monitor.
 
 ![Routed design, supply grid and Metal1 hidden: Metal5 in red across the block and over the SRAMs](runs/images/routed_first.png)
 
@@ -24,84 +24,84 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast; after global route -1.364 ns, TNS -175.6 ns | 7e16aa3, 32dae7d | runs/routed_pass_first.rst, runs/full_pass_first.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast; after global route -1.364 ns, TNS -175.6 ns. Closure run C after the clock tree, with every corner's estimate scaled as its extraction: -4.023 ns, TNS -1,295 ns, pick's turn selection worst | 7e16aa3, 32dae7d; 8b747f3 | runs/routed_pass_first.rst, runs/full_pass_first.rst; runs/closure_floorplan_grid.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
-| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 71,465 logic cells, 17,137 flip-flops at ENTRIES = 3 (65,164 before the timing pass) | a305d95 | runs/placement_timing_pass.rst |
+| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 70,630 logic cells, 17,576 flip-flops at ENTRIES = 3 with the registered read-back (71,712 and 17,235 before it; 65,164 cells before the timing pass) | 8d6f207 | runs/rtl_config_readback.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
-| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, 52.28% after scan replacement | d8ce205 | make check-floorplan (CI, clean clone) |
-| keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d8ce205 | make check-floorplan (CI, clean clone) |
-| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops | 7e16aa3 | runs/routed_pass_first.rst |
+| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, fixed at RTL freeze (52.28%); 52.57% after scan replacement with the present netlist | d5394c1 | make check-floorplan (CI, clean clone) |
+| keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d5394c1 | make check-floorplan (CI, clean clone) |
+| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops. 25 of 25 on the globally placed database of the present netlist, longest chain 918 flops | 7e16aa3; d5394c1 | runs/routed_pass_first.rst; make check-floorplan (CI, clean clone) |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
-| static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps | 7e16aa3 | runs/routed_pass_first.rst |
+| static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.44 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
-| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | 807c5ba | signoff --only lock,design,bench,coverage,mutants (runs/bench_weaknesses.rst) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 28, 110, each proved to change no output | 807c5ba | signoff --only mutants, make proofs (runs/bench_weaknesses.rst) |
-| coverage 90% of lines and branches | 99.82% lines, 99.48% branches | 807c5ba | signoff --only coverage (runs/bench_weaknesses.rst) |
-| clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns | 7e16aa3 | runs/routed_pass_first.rst |
-| RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance; margin table not made | 7e16aa3 | runs/routed_pass_first.rst |
+| bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 29 and 110 of this draw, each proved to change no output (`make proofs`, 5 proofs pass and their 5 changed copies fail) | d5394c1 | make ci (CI, clean clone), runs/bench_weaknesses.rst |
+| coverage 90% of lines and branches | 99.82% lines, 99.48% branches | d5394c1 | make ci (CI, clean clone) |
+| clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns. Closure run C after the tree (placement estimate): 4 register clock pins over 0.23 ns at slow, the equivalent of 150 ps at typical, against 59 without the span limit on gate copies; no tree net over 8 loads | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst |
+| RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` judge both results on a routed run; no routed run has had them, and the margin table is not derived yet | 7e16aa3 | runs/routed_pass_first.rst |
 
 ## Status
 
-The design is not signed off. The first whole `signoff` run, in both modes on the routed full-size layout of commit
+The design is not signed off. The last whole `signoff` run, in both modes on the routed full-size layout of commit
 7e16aa3, ends SIGNOFF FAIL: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks, electrical and record fail
-(runs/routed_pass_first.rst; every miss stands in signoff/pending with its figure). Detailed routing was stopped
-after seven passes by design of that run, so the layout is not clean.
+(runs/routed_pass_first.rst; every miss stands in signoff/pending with its figure). No later run has reached detailed
+routing. The closure work since then changed the RTL, the grid, the floorplan, the clock tree and global route, and
+its runs reached the clock tree and global route (runs/closure_floorplan_grid.rst).
 
 Closed:
 - Specification, interface note, integration notes and design review table (doc/). The plan takes the measured size,
   about 71,500 logic cells at ENTRIES = 3, with the function unchanged, and the floorplan keeps the outline of the RTL
   freeze (die 2,860.80 x 1,916.46 um) whatever the netlist.
 - Full-size RTL of every unit, with the reference model and a self-checking bench whose twelve runs pass. The mutant
-  and coverage bars are met and both run in CI.
+  and coverage bars are met and run in CI, and the four surviving mutants have proofs that they change no output
+  (`make proofs`, in CI; runs/bench_weaknesses.rst).
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
   failing test. Commit 410c104 registers the walker's placement decision and the swap check's port need, with the
-  clock tree's worst path as the reason (runs/rtl_walker_write.rst).
-  Commit 8d6f207 registers the configuration read-back in two stages, with the routed worst path as the reason
-  (runs/rtl_config_readback.rst); it has not been placed or routed yet.
+  clock tree's worst path as the reason (runs/rtl_walker_write.rst). Commits a40fcca and 8d6f207 register the
+  configuration read-back in two stages, with the routed worst path as the reason (runs/rtl_config_readback.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
-  sign-off and the project's own checks. Detailed routing ends after `ROUTE_PASSES` router passes (seven) with what
-  violations remain, so that a pass fits in a working session (runs/routed_pass_first.rst).
-- On the routed layout, sign-off's function checks (bench, coverage, mutants, gatesim on both netlists), logic
-  checks (size, equiv, rtl, structure, crossings), placement, macros, grid, power, IR drop (0.755 mV), corners,
-  parasitics, sdc, constrained, exceptions and goals pass (runs/routed_pass_first.rst).
-- The floorplan check passes 25 of 25 on the final database, and the project's own scan shift and four-state
-  simulations pass on the final netlist in `make signoff` (runs/own_checks.rst, runs/routed_pass_first.rst).
-- The first data for the RC fit: the global-route estimate against OpenRCX per layer, in total wire capacitance and
-  on the 200 worst setup endpoints (runs/routed_pass_first.rst).
-- The SRAM band holds no foreign logic: fenced 120 um channels, no rows in the band outside them, and single-cut
-  supply vias over the strips (runs/band_channels.rst).
+  sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
+  `ROUTE_PASSES` stops it early in a probe only. An ECO stage repairs setup, hold and electrical limits on the routed
+  database from its own extraction, and lists the endpoints that fail before it for `make margin-check`.
+- The supply grid is sized from the IR budget and the band geometry (specification, Power grid): TopMetal1 straps every
+  85.44 um instead of 34.2 um, 12,752 stacks to Metal1 instead of 26,780, 9 to 10% more Metal2, Metal4 and Metal5
+  tracks, and half the initial global route overflow on the same placement (runs/closure_floorplan_grid.rst).
+- The corners beside the SRAM band are placement area again, as the specification says. A guide for the fetch unit to
+  the west edge was tried and dropped, as it pulled the active table away from pick.
+- The zero-capacity global route edges inside every SRAM strip came from the router copying the SRAMs' Metal4
+  obstruction onto Metal5, its top layer. The initial route now also takes TopMetal1 with no capacity, and Metal5 over
+  a strip has 12.7 free tracks an edge instead of 3.0 (runs/sram_route_capacity.rst).
+- Clock tree: gate copies are split by span as well as by count, and the tree's nets keep to eight loads. After the
+  tree, 4 register clock pins exceed the slow-corner equivalent of the 150 ps limit, against 59 before.
+- On the routed layout of 7e16aa3, sign-off's function checks, logic checks, placement, macros, grid, power, IR drop,
+  corners, parasitics, sdc, constrained, exceptions and goals pass (runs/routed_pass_first.rst).
+- The LEF view opens the keep-out on Metal1 to Metal3, and `make check-lef` checks it (runs/own_checks.rst).
+- The SRAM band holds no foreign logic: fenced 120 um channels during global placement, and single-cut supply vias
+  over the strips (runs/band_channels.rst).
 
 Open:
-- Routing: 9,551 router violations after seven passes, 83% of them in two windows north of the outer SRAM pairs,
-  where 28% more wiring passes than over the middle pairs (runs/routed_pass_first.rst); hence the routing, drc (1,753
-  metal markers), lvs (364 shorts) and antenna (298 nets) misses.
-- DRC NW.b1 (832 markers): the channel rows began 2.10 to 2.22 um from the SRAM strips. The floorplan now stops them
-  3 um away (commit 7df47e9); no routed run has this floorplan yet.
-- Setup misses by 4.771 ns at sign-off (TNS -2,525 ns), against 1.364 ns after global route: the routed wires of the
-  congested windows carry far more load than estimated, and no timing repair runs after detailed routing yet. Hold
-  misses by 0.029 ns at fast on 3 endpoints. 399 pins break their slew limit and 404 their capacitance limit at slow;
-  clock slew is 289 ps at typical against 150 ps; one time_clk buffer drives 16 loads against 8; two SRAM data
-  inputs break their slew limit at typical and fast.
-- Changes for the next run, committed after this run and not yet built to a routed layout: global-route adjustments
-  0.30, 0.30, 0 and 0, which move 15% of the Metal2 and Metal3 demand up with no overflow in a probe (commit
-  08b4abb), and the per-layer RC values fitted on this run (flow/rc.tcl, commit e3ae34e).
-- Sign-off's record check has no runs/signoff.csv to compare with; the first routed run is not recorded while its
-  figures still move.
-- Every SRAM strip has a column of global route edges with no capacity, 32 to 51 um inside its pin edge, whose cause
-  is not found (runs/full_pass_first.rst).
-- A proposed set of RTL timing changes (branch `timing-after-cts`, not merged) reaches -1.475 ns after the clock tree,
-  but its global route stopped with 22 overflow at the earlier adjustments (runs/full_pass_first.rst).
+- Global route of the closure runs: run C's initial route overflowed around the keep-out and west of it, where the
+  configuration unit and check stand (70% of 17,543), and its extra passes had not removed it at hand-over. Lower
+  layer adjustments on Metal2 and Metal3 halve the initial overflow in a probe and were being judged in two more
+  routes (runs/closure_floorplan_grid.rst).
+- Setup: -4.023 ns after the clock tree in run C, with every corner's estimate scaled as its extraction, and about
+  1,400 failing endpoints in pick, the active table, the configuration unit, the swap check, the walker and fetch. The
+  worst is pick's turn selection, a chain of ten-way and-or over the die. The repair at the clock tree follows the
+  worst endpoint only; every failing endpoint is repaired from global route on.
+- Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
+  in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
+  clock skew, IR drop on the new grid, and runs/signoff.csv.
+- The margin table per stage has not been derived: it needs the shift from global route to extraction on a routed run
+  of the present flow, which `make margin-check` and `make rc-correlation` then judge.
 - Bench weaknesses: a 1 ns change of the hold point that drives `gnt_hold` is not visible to the bench, because the
-  bench knows the core time only within its stated error. The specification now fixes the hold timing to the cycle
-  and the bench checks it within that error (runs/bench_weaknesses.rst). Mutants 5, 6, 28 and 110 still count as
-  survivors in the mutant check, and each has a proof that it changes no output (`make proofs`). The walker's wrap
-  drop term is redundant by a proof that assumes the shared check's start-near result, which has no proof of its own.
-  The pick unit's close hold term of the pick cycle is redundant too (runs/full_pass_first.rst).
-- The margin table has not been made.
-- The LEF view is written with every layer bloated over the whole outline, so it does not show the keep-out's
-  opening on Metal1 to Metal3 (doc/integration.rst).
+  bench knows the core time only within its stated error. The specification fixes the hold timing to the cycle and
+  the bench checks it within that error (runs/bench_weaknesses.rst). The walker's wrap drop term is redundant by a
+  proof that assumes the shared check's start-near result, which has no proof of its own. The pick unit's close hold
+  term of the pick cycle is redundant too (runs/full_pass_first.rst).
+- The LEF view keeps Metal4 to TopMetal1 covered over the keep-out, so the monitor's own connections need a decision
+  at chip level (doc/integration.rst).
 - The kit's extra DRC rules are left out of every run (`extra_rules = false`), as a release run leaves them out above
   10,000 cells.
 
@@ -119,8 +119,10 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make gpl` | global placement with scan chains stitched |
 | `make place` | repaired and legalized placement, timing report |
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
-| `make cts`, `grt`, `drt`, `fill`, `final`, `views`, `eco` | clock tree to hand-off views; `drt` stops after `ROUTE_PASSES` passes |
-| `make rc-correlation`, `layout-image` | global-route estimate against extraction; picture of the final layout |
+| `make cts`, `grt`, `drt`, `eco`, `fill`, `final`, `views` | clock tree to hand-off views; the ECO stage repairs the routed database before fill |
+| `make rc-correlation`, `margin-check`, `layout-image` | global-route estimate against extraction, the setup margin of global route against extraction before the ECO, picture of the final layout |
+| `make unit-areas` | area of each unit in the synthesized netlist |
+| `make check-lef` | the LEF view against the outline, the keep-out and the pins |
 | `make power-sources` | the chip's feed points for the IR-drop check, from the final database |
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
 | `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks |
