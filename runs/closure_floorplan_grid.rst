@@ -213,7 +213,16 @@ Open
 
 - Run C has no global route, so the setup figures with the fitted estimates at global route, the per-window demand,
   the repair of every failing endpoint and the margin table are not measured on it.
-- The congestion around the keep-out is a placement matter: lower adjustments halve the overflow but leave its peak.
+- The congestion around the keep-out is mostly horizontal (4,739 of the 5,003 overflowed edges in the 800 um square
+  around it). Among the named nets on those edges, the configuration unit's own nets and the ``admin_list`` buses
+  are about equal (17,489 and 17,295 mentions). The administrative and operating lists of all ten ports, 1,120 bits
+  each, leave the configuration unit for the walker, the swap check and the gate cycle units, which each select one
+  port at a time, and they cross the keep-out's rows, where Metal5 is the only horizontal layer. Lower adjustments
+  halve the overflow but leave its peak, so the next step is where those selections happen, not the router settings.
 - Timing after the clock tree is 4 ns short on the paths from the active table to pick, on weak cells that the repair
-  at the clock tree stage, which follows the worst endpoint only, did not size.
+  at the clock tree stage, which follows the worst endpoint only, did not size. A change that registers pick's turn
+  terms a cycle early was tried on the RTL (bench, coverage, mutants and a k-induction proof of equality passed). On
+  the unplaced netlist it moved the worst ``view_pending`` path only from 7.28 to 7.14 ns, because the fanout of the
+  one-hot turn select into the active table's turn view stays in the path, and it added grant terms that can never
+  act (coverage 99.59% and 98.81%). It was not taken; the turn select's fanout is the next cause to work on.
 - The IR drop, clock skew and every routed figure wait for a routed run.
