@@ -46,7 +46,10 @@ set setup_margin_cts 0.10
 # Metal2 and Metal3. At 0.30, 0.30, 0 and 0 the initial route of that database (a probe) ends with no overflow after
 # 20 passes, with 15% less demand on Metal2 and Metal3, 25% more on Metal4 and Metal5, 1.3% more wire and 4.6% more
 # vias.
-set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.0 Metal5 0.0}
+# On the clock tree database of the closure run C, with the present grid and TopMetal1 as the initial route's ceiling,
+# 0.30, 0.30, 0 and 0 still overflowed after 62 extra passes (86 minutes, stopped), while 0.15, 0.15, 0 and 0 ended
+# with no overflow after 30 (15 minutes). Before extra passes they gave 17,543 and 8,033 on its placed database.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0}
 set route_ceiling_layer TopMetal1      ;# in the initial global route only, with no capacity
 set route_bottom_layer Metal1
 set route_top_layer Metal5
