@@ -156,9 +156,9 @@ within 200 um, and estimates at each corner scaled as that corner's extraction (
      - ``active_table.turn_select[2]`` to ``pick.view_pending[0]``, a chain of four ``sg13g2_a221oi_1`` at 0.7 to
        1.45 ns each
 
-Its global route had not ended after 37 extra passes (about 75 minutes), and 70% of the overflow of its initial
-route lay in the 800 um square around the keep-out and west of it, where the configuration unit and check stand
-(overflow by 400 um tile, probe on the placed database):
+Its global route still overflowed after 62 extra passes (86 minutes) and was stopped. 70% of the overflow of its
+initial route lay in the 800 um square around the keep-out and west of it, where the configuration unit and check
+stand (overflow by 400 um tile, probe on the placed database):
 
 .. code-block:: text
 
@@ -169,7 +169,7 @@ route lay in the 800 um square around the keep-out and west of it, where the con
     400     51    865    962    264    316    236     35      0
       0      0     69     21    171    167    171      4      0
 
-Two changes were probed on that placement. Extra padding for the configuration unit's cells in global placement
+Three changes were tried on that placement. Extra padding for the configuration unit's cells in global placement
 changed nothing (17,644, the placement came out the same, since global placement does not read per-instance padding).
 Lower layer adjustments on the same placement:
 
@@ -208,11 +208,28 @@ So the cells, the channel rows, the fillers and the new supply grid (straps, sta
 strips) are clean against the main deck. The layout has no signal wires, the SRAMs are black boxes to the check, and
 the kit's extra rules and density were not run.
 
+Two more global routes of run C's clock tree database ran with lower adjustments (4 threads each). With 0.15,
+0.15, 0 and 0 (run C3) the initial route ended with no overflow after 30 extra passes (14 minutes 54 seconds), with
+20.83 m of wire; with 0.30, 0.15, 0 and 0 (run C2) it still overflowed after 34. The flow now uses 0.15, 0.15, 0
+and 0. At those adjustments an earlier, more congested design left most of its detailed routing violations as shorts
+on Metal2 and Metal3 (commit 32dae7d), so the first detailed route at them must be watched for that.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          938098        547761           58.39%             0 /  0 /  0
+   Metal3         1144249        710512           62.09%             0 /  0 /  0
+   Metal4         1174633        471977           40.18%             0 /  0 /  0
+   Metal5         1657649        704835           42.52%             0 /  0 /  0
+
+A guide for the configuration unit to the north-west, away from the keep-out's rows, stopped timing-driven global
+placement twice with ``RSZ-2008`` on the reset net of the active table, once with its driver's reset nets held
+untouched, so it could not be judged.
+
 Open
 ----
 
-- Run C has no global route, so the setup figures with the fitted estimates at global route, the per-window demand,
-  the repair of every failing endpoint and the margin table are not measured on it.
+- No run of this record reached detailed routing, so the margin table and every routed figure are not measured.
 - The congestion around the keep-out is mostly horizontal (4,739 of the 5,003 overflowed edges in the 800 um square
   around it). Among the named nets on those edges, the configuration unit's own nets and the ``admin_list`` buses
   are about equal (17,489 and 17,295 mentions). The administrative and operating lists of all ten ports, 1,120 bits
