@@ -222,6 +222,15 @@ on Metal2 and Metal3 (commit 32dae7d), so the first detailed route at them must 
    Metal4         1174633        471977           40.18%             0 /  0 /  0
    Metal5         1657649        704835           42.52%             0 /  0 /  0
 
+With the global route's wires and the slow corner's scale, setup repair in run C3 began at -8.048 ns, TNS -4,368 ns
+and 3,987 failing endpoints, worst again ``pick.view_pending[0]`` (-4.023 ns after the clock tree on placement
+estimates). The repair of every failing endpoint was still running at hand-over.
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 3987 out of 3987 (100.00%) violating endpoints...
+      0* | ... |   -8.048 |    -4367.9 |    -3421.7 |   3987 | pick.view_pending\[0\]$_DFF_PN0_/D
+
 A guide for the configuration unit to the north-west, away from the keep-out's rows, stopped timing-driven global
 placement twice with ``RSZ-2008`` on the reset net of the active table, once with its driver's reset nets held
 untouched, so it could not be judged.
@@ -235,11 +244,14 @@ Open
   are about equal (17,489 and 17,295 mentions). The administrative and operating lists of all ten ports, 1,120 bits
   each, leave the configuration unit for the walker, the swap check and the gate cycle units, which each select one
   port at a time, and they cross the keep-out's rows, where Metal5 is the only horizontal layer. Lower adjustments
-  halve the overflow but leave its peak, so the next step is where those selections happen, not the router settings.
-- Timing after the clock tree is 4 ns short on the paths from the active table to pick, on weak cells that the repair
-  at the clock tree stage, which follows the worst endpoint only, did not size. A change that registers pick's turn
-  terms a cycle early was tried on the RTL (bench, coverage, mutants and a k-induction proof of equality passed). On
-  the unplaced netlist it moved the worst ``view_pending`` path only from 7.28 to 7.14 ns, because the fanout of the
-  one-hot turn select into the active table's turn view stays in the path, and it added grant terms that can never
-  act (coverage 99.59% and 98.81%). It was not taken; the turn select's fanout is the next cause to work on.
+  let the route end without overflow, but the demand there stays the highest of the die.
+- Setup at global route is 8 ns short before repair, and 4 ns after the clock tree, on the paths from the active
+  table to pick. The one-hot turn select fans out over the active table's ten ports of entries in the east half, so
+  the select itself takes 2 ns of buffering before the and-or chain. After the clock tree these paths ran through
+  weak cells that the repair at the clock tree stage, which follows the worst endpoint only, did not size.
+- A change that registers pick's turn terms a cycle early was tried on the RTL (bench, coverage, mutants and a
+  k-induction proof of equality passed). On the unplaced netlist it moved the worst ``view_pending`` path only from
+  7.28 to 7.14 ns, because the fanout of the one-hot turn select into the active table's turn view stays in the path,
+  and it added grant terms that can never act (coverage 99.59% and 98.81%). It was not taken. The turn select's
+  fanout is the next cause to work on.
 - The IR drop, clock skew and every routed figure wait for a routed run.
