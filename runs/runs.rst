@@ -350,3 +350,14 @@ routing exists.
      - not routed
      - design 3,552,810 (66%)
      - Closure floorplan and grid
+   * - closure C3, global route of run C's clock tree database at adjustments 0.15, 0.15, 0, 0 (4 threads)
+     - 8b747f3 with those adjustments
+     - 3
+     - grt (repair running at hand-over)
+     - -8.048 (global route, before repair)
+     - -4,368 (global route, before repair)
+     - -
+     - 0 after 30 extra passes
+     - not routed
+     - -
+     - Closure floorplan and grid

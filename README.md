@@ -82,14 +82,15 @@ Closed:
   over the strips (runs/band_channels.rst).
 
 Open:
-- Global route of the closure runs: run C's initial route overflowed around the keep-out and west of it, where the
-  configuration unit and check stand (70% of 17,543), and its extra passes had not removed it at hand-over. Lower
-  layer adjustments on Metal2 and Metal3 halve the initial overflow in a probe and were being judged in two more
-  routes (runs/closure_floorplan_grid.rst).
-- Setup: -4.023 ns after the clock tree in run C, with every corner's estimate scaled as its extraction, and about
-  1,400 failing endpoints in pick, the active table, the configuration unit, the swap check, the walker and fetch. The
-  worst is pick's turn selection, a chain of ten-way and-or over the die. The repair at the clock tree follows the
-  worst endpoint only; every failing endpoint is repaired from global route on.
+- Global route: run C's initial route overflowed around the keep-out and west of it, where the configuration unit
+  and check stand and the ten ports' list buses cross the keep-out's rows (70% of 17,543 before extra passes), and
+  it still overflowed after 62 extra passes. At adjustments 0.15, 0.15, 0 and 0, now the flow's, the same database
+  routed with no overflow after 30 (run C3, runs/closure_floorplan_grid.rst).
+- Setup: -4.023 ns after the clock tree in run C, with every corner's estimate scaled as its extraction, and -8.048 ns
+  (TNS -4,368 ns, 3,987 endpoints) on global route wires before repair in run C3, worst in pick's turn selection,
+  whose one-hot select fans out over the active table before a ten-way and-or. Endpoints fail in pick, the active
+  table, the configuration unit, the swap check, the walker and fetch. The repair of every failing endpoint at global
+  route had not ended at hand-over. Closing this needs RTL and floorplan work on those paths, not repair alone.
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
