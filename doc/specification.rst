@@ -329,9 +329,9 @@ stage removes them. At commit 8b747f3, with the registered configuration read-ba
   height. It takes no cells and no Metal1 to Metal3 routing.
 - Units are not placed by hand. Global placement puts the active table, pick and the grant registers in the east
   half, by the grant pins, and the configuration unit and check in the west half. The fetch unit and its reply
-  registers stay beside the active table, and the queue manager's paths cross the die within their budgets. Guiding the
-  fetch unit to the west edge by the queue manager pins pulled the active table west, away from pick: placed setup went
-  from -1.68 to -3.04 ns on the active table to pick paths, and global route ended with overflow (run record, Closure
+  registers stay beside the active table, so the queue manager's paths cross the die to the west edge. Guiding the
+  fetch unit to the west edge by the queue manager pins pulled the active table west, away from pick. At the same
+  commit placed setup went from -1.68 to -4.27 ns, and global route ended with 99 overflow (run record, Closure
   floorplan and grid).
 - The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with block pins on TopMetal1.
   Its sizing is derived in the next section.
