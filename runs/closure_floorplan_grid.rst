@@ -25,15 +25,15 @@ straps were then cut over the strips, the strip straps met no core strap or Meta
 was left unconnected (``PSM-0069 Check connectivity failed on VDD``), so the pitch was taken from the band geometry
 instead.
 
-The stacks from Metal1 to TopMetal1 went from 26,780 to 12,752 (count of Via1 arrays on the power grid database).
+The stacks from Metal1 to TopMetal1 went from 26,780 to 12,752 (count of Via1 arrays on the power grid database of run A).
 The same placed database (closure run, commit 8b747f3, before clock tree) was probed with both grids:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Tracks, grid of the first routed pass
-     - Tracks, present grid
+     - Router resource before adjustment, grid of the first routed pass
+     - Same, present grid
      - Gain
    * - Metal2
      - 1,057,280
@@ -64,7 +64,7 @@ Only the 4 um row pieces between neighbouring pairs are removed (624 segments). 
 record the west corner took 4,130 instances, almost all of them unnamed logic, and the east corner 6,757.
 
 The specification put the fetch unit at the west edge by the queue manager pins, while the placer had put it beside
-the active table in the east. Three global placements compared the two, at the same settings:
+the active table in the east. Three global placements compared the two, at the same flow settings:
 
 .. list-table::
    :header-rows: 1
@@ -105,14 +105,14 @@ Global route over the SRAM strips
 ---------------------------------
 
 The cause of the zero-capacity edges inside every strip and its fix are in the record Global route capacity over the
-SRAM strips. The fix is in every global route of this record.
+SRAM strips. Runs A and B ran without it, and every global route from run C on has it.
 
 Clock gate copies
 -----------------
 
 After the clock tree of run A, 59 register clock pins had a slew over 0.23 ns at the slow corner (the equivalent of
-the 150 ps sign-off limit at typical), worst 0.387 ns at ``config_unit.increment_q[10]``. All of them were behind
-the clock buffer of a gate copy whose eight registers spread over up to 900 um. Copies are now also split by span:
+the 150 ps sign-off limit at typical), worst 0.387 ns at ``config_unit.increment_q[10]``. All but one of them were
+behind the clock buffer of a gate copy whose eight registers spread over up to 900 um. Copies are now also split by span:
 
 .. list-table::
    :header-rows: 1
