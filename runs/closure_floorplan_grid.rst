@@ -224,12 +224,18 @@ on Metal2 and Metal3 (commit 32dae7d), so the first detailed route at them must 
 
 With the global route's wires and the slow corner's scale, setup repair in run C3 began at -8.048 ns, TNS -4,368 ns
 and 3,987 failing endpoints, worst again ``pick.view_pending[0]`` (-4.023 ns after the clock tree on placement
-estimates). The repair of every failing endpoint was still running at hand-over.
+estimates). Repairing every failing endpoint took 1,400 passes and left -6.039 ns, TNS -3,685 ns and 3,863 failing
+endpoints, with 309 cells sized up, 132 buffers added and 86 pin swaps:
 
 .. code-block:: text
 
    [INFO RSZ-0099] Repairing 3987 out of 3987 (100.00%) violating endpoints...
       0* | ... |   -8.048 |    -4367.9 |    -3421.7 |   3987 | pick.view_pending\[0\]$_DFF_PN0_/D
+   final | ... |   -6.039 |    -3684.6 |    -2944.4 |   3863 | pick.view_pending\[0\]$_DFF_PN0_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Repair cannot close a gap of this size. It is the paths themselves: a select that fans out across a unit of
+0.4 mm2 before a ten-way and-or, and the compares behind it, in one cycle.
 
 A guide for the configuration unit to the north-west, away from the keep-out's rows, stopped timing-driven global
 placement twice with ``RSZ-2008`` on the reset net of the active table, once with its driver's reset nets held

@@ -353,9 +353,9 @@ routing exists.
    * - closure C3, global route of run C's clock tree database at adjustments 0.15, 0.15, 0, 0 (4 threads)
      - 8b747f3 with those adjustments
      - 3
-     - grt (repair running at hand-over)
-     - -8.048 (global route, before repair)
-     - -4,368 (global route, before repair)
+     - grt (setup repair done, hold repair running at hand-over)
+     - -8.048 before repair, -6.039 after (global route)
+     - -4,368 before repair, -3,685 after (global route)
      - -
      - 0 after 30 extra passes
      - not routed

@@ -89,8 +89,8 @@ Open:
 - Setup: -4.023 ns after the clock tree in run C, with every corner's estimate scaled as its extraction, and -8.048 ns
   (TNS -4,368 ns, 3,987 endpoints) on global route wires before repair in run C3, worst in pick's turn selection,
   whose one-hot select fans out over the active table before a ten-way and-or. Endpoints fail in pick, the active
-  table, the configuration unit, the swap check, the walker and fetch. The repair of every failing endpoint at global
-  route had not ended at hand-over. Closing this needs RTL and floorplan work on those paths, not repair alone.
+  table, the configuration unit, the swap check, the walker and fetch. Repairing every failing endpoint at global route
+  left -6.039 ns and 3,863 endpoints. Closing this needs RTL and floorplan work on those paths, not repair alone.
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
