@@ -24,7 +24,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast; after global route -1.364 ns, TNS -175.6 ns. Closure run C after the clock tree, with every corner's estimate scaled as its extraction: -4.023 ns, TNS -1,295 ns, pick's turn selection worst | 7e16aa3, 32dae7d; 8b747f3 | runs/routed_pass_first.rst, runs/full_pass_first.rst; runs/closure_floorplan_grid.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast; after global route -1.364 ns, TNS -175.6 ns. Closure run C after the clock tree, with every corner's estimate scaled as its extraction: -4.023 ns, TNS -1,295 ns, pick's turn selection worst; on global route wires (run C3) -8.048 ns before repair and -6.039 ns, 3,863 endpoints after it | 7e16aa3, 32dae7d; 8b747f3 | runs/routed_pass_first.rst, runs/full_pass_first.rst; runs/closure_floorplan_grid.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
