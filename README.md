@@ -63,8 +63,7 @@ Closed:
   configuration read-back in two stages, with the routed worst path as the reason (runs/rtl_config_readback.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
-  `ROUTE_PASSES` stops it early in a probe only. An ECO stage repairs setup, hold and electrical limits on the routed
-  database from its own extraction, and lists the endpoints that fail before it for `make margin-check`.
+  `ROUTE_PASSES` stops it early in a probe only.
 - The supply grid is sized from the IR budget and the band geometry (specification, Power grid): TopMetal1 straps every
   85.44 um instead of 34.2 um, 12,752 stacks to Metal1 instead of 26,780, 9 to 10% more Metal2, Metal4 and Metal5
   tracks, and half the initial global route overflow on the same placement (runs/closure_floorplan_grid.rst).
@@ -94,6 +93,10 @@ Open:
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
+- The ECO stage (flow/eco.tcl: its own extraction of the routed database, the list of endpoints that fail before it
+  for `make margin-check`, then setup, hold and electrical repair and an incremental route) is written but has not
+  run, since no routed database exists for the present flow. The same holds for `make margin-check` and the verdict
+  of `make rc-correlation`.
 - The margin table per stage has not been derived: it needs the shift from global route to extraction on a routed run
   of the present flow, which `make margin-check` and `make rc-correlation` then judge.
 - Bench weaknesses: a 1 ns change of the hold point that drives `gnt_hold` is not visible to the bench, because the
