@@ -76,7 +76,8 @@ Closed:
   tree, 4 register clock pins exceed the slow-corner equivalent of the 150 ps limit, against 59 before.
 - On the routed layout of 7e16aa3, sign-off's function checks, logic checks, placement, macros, grid, power, IR drop,
   corners, parasitics, sdc, constrained, exceptions and goals pass (runs/routed_pass_first.rst).
-- The LEF view opens the keep-out on Metal1 to Metal3, and `make check-lef` checks it (runs/own_checks.rst).
+- The LEF view opens the keep-out on Metal1 to Metal3, and `make check-lef` checks it, so far on a LEF written from the
+  globally placed database, since no final database of the present flow exists (runs/own_checks.rst).
 - The SRAM band holds no foreign logic: fenced 120 um channels during global placement, and single-cut supply vias
   over the strips (runs/band_channels.rst).
 
