@@ -29,19 +29,22 @@ proc route_overflow {log} {
 }
 
 # GLOBAL ROUTE
-# The route may end congested, so that the congestion report is written; the stage then stops on any overflow.
-pin_access
-
 # The router copies a macro's obstructions from the layer below its top layer onto the top layer. With Metal5 on top,
 # each SRAM's Metal4 obstruction left Metal5 about 3 of 17 tracks an edge over the strips, and none in most rows
-# between the VDD! and VDDARRAY! pins. The initial route therefore also gets TopMetal1, with no capacity, and the
-# signal layers are set back after it, so that incremental routes and antenna jumpers stay on Metal2 to Metal5.
-set_routing_layers -signal [lindex $signal_layers 0]-$route_ceiling_layer -clock [join $signal_layers -]
-set_global_routing_layer_adjustment $route_ceiling_layer 1.0
-tee -variable route_log "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $backend_reports/grt_congestion.rpt"
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set overflow [route_overflow $route_log]
+# between the VDD! and VDDARRAY! pins. A whole route therefore also gets TopMetal1, with no capacity, and the signal
+# layers are set back after it, so that incremental routes and antenna jumpers stay on Metal2 to Metal5. The route
+# may end congested, so that the congestion report is written; the stage then stops on any overflow.
+proc full_route {report} {
+  set_routing_layers -signal [lindex $::signal_layers 0]-$::route_ceiling_layer -clock [join $::signal_layers -]
+  set_global_routing_layer_adjustment $::route_ceiling_layer 1.0
+  tee -variable log "global_route -congestion_iterations $::congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $report"
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+  return [route_overflow $log]
+}
+
+pin_access
+set overflow [full_route $backend_reports/grt_congestion.rpt]
 set report [open $backend_reports/grt_overflow.txt w]
 puts $report "initial global route overflow $overflow"
 close $report
@@ -53,9 +56,9 @@ if {$overflow > 0} {
 # ELECTRICAL REPAIR
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -congestion_report_file $backend_reports/grt_congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $backend_reports/grt_congestion_repair_design.rpt
 
 # TIMING REPAIR
 # Setup in functional mode and hold with the test pins free, as after the clock tree. Rebuffer chains stay here:
@@ -66,9 +69,22 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns $repair_tns_percent_grt
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold $hold_margin
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -congestion_report_file $backend_reports/grt_congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $backend_reports/grt_congestion_repair_timing.rpt
+
+# REPAIRED ROUTE
+# The incremental route after setup and hold repair stopped the stage once with GRT-0232, although the whole route
+# before it had no overflow. Incremental routes therefore may pass through congestion, and the repaired netlist is
+# routed whole again and held to no overflow.
+set overflow [full_route $backend_reports/grt_congestion_repaired.rpt]
+set report [open $backend_reports/grt_overflow.txt a]
+puts $report "repaired global route overflow $overflow"
+close $report
+if {$overflow > 0} {
+  write_db $build_dir/grt_congested.odb
+  error "global route after repair ends with an overflow of $overflow, see $backend_reports/grt_congestion_repaired.rpt"
+}
 
 # ANTENNAS
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

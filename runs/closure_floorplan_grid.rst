@@ -234,6 +234,18 @@ endpoints, with 309 cells sized up, 132 buffers added and 86 pin swaps:
    final | ... |   -6.039 |    -3684.6 |    -2944.4 |   3863 | pick.view_pending\[0\]$_DFF_PN0_/D
    [WARNING RSZ-0062] Unable to repair all setup violations.
 
+After that repair and the hold repair (376 endpoints at either corner), the incremental global route that follows
+stopped run C3's stage, so no global route database was written:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The whole route before the repairs had ended with no overflow, so the cells that repair put in, and the detailed
+placement that made room for them, pushed a few edges over. The stage now lets its incremental routes pass through
+congestion and routes the repaired netlist whole again, holding that route to no overflow (flow/grt.tcl, repaired
+route). That version has not run yet.
+
 Repair cannot close a gap of this size. It is the paths themselves: a select that fans out across a unit of
 0.4 mm2 before a ten-way and-or, and the compares behind it, in one cycle.
 

@@ -353,7 +353,7 @@ routing exists.
    * - closure C3, global route of run C's clock tree database at adjustments 0.15, 0.15, 0, 0 (4 threads)
      - 8b747f3 with those adjustments
      - 3
-     - grt (setup repair done, hold repair running at hand-over)
+     - grt (stopped after hold repair on GRT-0232 in the incremental route)
      - -8.048 before repair, -6.039 after (global route)
      - -4,368 before repair, -3,685 after (global route)
      - -

@@ -85,7 +85,10 @@ Open:
 - Global route: run C's initial route overflowed around the keep-out and west of it, where the configuration unit
   and check stand and the ten ports' list buses cross the keep-out's rows (70% of 17,543 before extra passes), and
   it still overflowed after 62 extra passes. At adjustments 0.15, 0.15, 0 and 0, now the flow's, the same database
-  routed with no overflow after 30 (run C3, runs/closure_floorplan_grid.rst).
+  routed with no overflow after 30 (run C3, runs/closure_floorplan_grid.rst). After setup and hold repair, the
+  incremental route of run C3 stopped the stage with GRT-0232 (congestion too high), so no global route database
+  exists. The stage now lets incremental routes pass through congestion and routes the repaired netlist whole again,
+  held to no overflow; that version has not run yet.
 - Setup: -4.023 ns after the clock tree in run C, with every corner's estimate scaled as its extraction, and -8.048 ns
   (TNS -4,368 ns, 3,987 endpoints) on global route wires before repair in run C3, worst in pick's turn selection,
   whose one-hot select fans out over the active table before a ten-way and-or. Endpoints fail in pick, the active
