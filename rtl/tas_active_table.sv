@@ -42,7 +42,7 @@ module tas_active_table
   input  logic [ENTRIES-1:0] clear_mask,
 
   // WALKER VIEW
-  input  logic [PORTS-1:0]   view_select,
+  input  logic [PORTS-1:0]   view_select,     // port of the walker's stage 3
   output logic [ENTRIES-1:0] view_valid,
   output logic [ENTRIES-1:0] view_tag,
   output logic [ENTRIES-1:0] view_staged,
@@ -98,6 +98,7 @@ module tas_active_table
   // STAGED WINDOWS
   logic        staged_valid [PORTS][ENTRIES];
   logic        staged_tag [PORTS][ENTRIES];
+  logic [23:0] staged_close [PORTS][ENTRIES];
 
   // CLOSE COMPARISON
   // Every entry compares its close each cycle, because a staged window must move in
@@ -273,6 +274,7 @@ module tas_active_table
       assign entry_prio[p][e] = window_prio;
       assign entry_generation[p][e] = window_generation;
       assign staged_tag[p][e] = behind_tag;
+      assign staged_close[p][e] = behind_close;
       assign head_empty[p][e] = cached_empty;
       assign head_preempt[p][e] = cached_preempt;
       assign head_long[p][e] = cached_long;
@@ -281,6 +283,8 @@ module tas_active_table
   end
 
   // VIEWS
+  // The walker registers its view, so it gets each entry's next state. Entry data loads
+  // at every edge in test mode, because its clock gates are then open.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       view_valid[e] = 1'b0;
@@ -288,11 +292,14 @@ module tas_active_table
       view_staged[e] = 1'b0;
       view_close[e] = '0;
       for (int p = 0; p < PORTS; p++) begin
+        logic moved;
+
+        moved = load_window[p][e] || test_mode;
         if (view_select[p]) begin
-          view_valid[e] = view_valid[e] | entry_valid[p][e];
-          view_tag[e] = view_tag[e] | entry_tag[p][e];
-          view_staged[e] = view_staged[e] | staged_valid[p][e];
-          view_close[e] = view_close[e] | entry_close[p][e];
+          view_valid[e] = view_valid[e] | next_valid[p][e];
+          view_tag[e] = view_tag[e] | (moved ? staged_tag[p][e] : entry_tag[p][e]);
+          view_staged[e] = view_staged[e] | next_staged[p][e];
+          view_close[e] = view_close[e] | (moved ? staged_close[p][e] : entry_close[p][e]);
         end
       end
 

@@ -32,6 +32,7 @@ module tas_walker
   input  logic [63:0]           walk_rdata,
 
   // TABLE VIEW
+  // Entries of the stage 3 port as they stand after the coming edge.
   output logic [PORTS-1:0]      view_select,
   input  logic [ENTRIES-1:0]    view_valid,
   input  logic [ENTRIES-1:0]    view_tag,
@@ -220,18 +221,42 @@ module tas_walker
   assign late = !range_bad && !order_bad && !port_next && port_running && (port_offset > {1'b0, word_open});
   assign passed = late && (port_offset >= {1'b0, word_close});
 
+  // TABLE VIEW REGISTER
+  // The view is taken one stage early from the entries' next state, so the placement
+  // starts from registers that equal the port's entries in stage 4.
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_tag;
+  logic [ENTRIES-1:0] entry_staged;
+  logic [23:0]        entry_close [ENTRIES];
+
+  assign view_select = stage3_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_tag <= '0;
+      entry_staged <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_close[e] <= '0;
+      end
+    end else begin
+      entry_valid <= view_valid;
+      entry_tag <= view_tag;
+      entry_staged <= view_staged;
+      entry_close <= view_close;
+    end
+  end
+
   // PLACEMENT
   logic [ENTRIES-1:0] empty;
   logic [ENTRIES-1:0] behind;
   logic               found;
   logic [ENTRY_W-1:0] target;
 
-  assign view_select = stage4_select;
-
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      empty[e] = !view_valid[e] && !view_staged[e];
-      behind[e] = view_valid[e] && !view_staged[e] && ((view_tag[e] != new_tag) || (view_close[e] <= word_open));
+      empty[e] = !entry_valid[e] && !entry_staged[e];
+      behind[e] = entry_valid[e] && !entry_staged[e] && ((entry_tag[e] != new_tag) || (entry_close[e] <= word_open));
     end
     found = 1'b0;
     target = '0;
