@@ -374,15 +374,19 @@ Timing budget
   ``close - LEAD - counted`` is formed at t+5. Cycle t+6 then holds one comparison of the offset with each slack (the
   fresh reply's slack is a three-operand sum), the pick over ``ENTRIES`` candidates by a precomputed order matrix, and
   the wire to the grant registers at the east edge.
-- Walker placement: the decision cycle selects the port's entries, compares their close offsets with the new window's
-  open offset, chooses the entry and ends in a register. The table takes the staged write, and the walker the new list
-  position, in the next cycle, so the clock gate enables behind them decode registers only. The port's next word is
-  decided ten cycles later at the earliest and sees both. A window of the ending cycle that meets the wrap in the
-  decision cycle is dropped by the walker, and one that meets it in the write cycle by the table. The walker's drop
-  never acts, and a proof on the walker and on the gate cycle unit shows it. At a running port's wrap the offset
-  register holds at least the cycle time, so a word of the ending cycle in its decision cycle is skipped as passed
-  before the drop is reached. At a disabled port's wrap the operating cycle time is zero, so the word fails the range
-  check. The term is kept as the walker's own guard, and no test can reach it.
+- Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
+  in the walker. The table supplies each entry's next state for it: valid and staged as they will load, and the staged
+  window's tag and close where the window moves into its entry at that edge (at every edge in test mode, where the clock
+  gates are open). The registered view therefore equals the port's entries in the decision cycle, including a flush or
+  restart, a wrap and the walker's own staged write at the edge before. The decision cycle starts from these registers,
+  compares their close offsets with the new window's open offset, chooses the entry and ends in a register. The table
+  takes the staged write, and the walker the new list position, in the next cycle, so the clock gate enables behind them
+  decode registers only. The port's next word is decided ten cycles later at the earliest and sees both. A window of the
+  ending cycle that meets the wrap in the decision cycle is dropped by the walker, and one that meets it in the write
+  cycle by the table. The walker's drop never acts, and a proof on the walker and on the gate cycle unit shows it. At a
+  running port's wrap the offset register holds at least the cycle time, so a word of the ending cycle in its decision
+  cycle is skipped as passed before the drop is reached. At a disabled port's wrap the operating cycle time is zero, so
+  the word fails the range check. The term is kept as the walker's own guard, and no test can reach it.
 - Shared swap check: the port's need is selected a cycle ahead of its slot, like the configuration operands, so the
   64-bit operand multiplexers are steered by registers and the divide request. A need that appears in the cycle before
   the slot waits one more turn. Every result is checked against the port's state when it returns, so a need that has
