@@ -283,25 +283,37 @@ module tas_active_table
   end
 
   // VIEWS
-  // The walker registers its view, so it gets each entry's next state. Entry data loads
-  // at every edge in test mode, because its clock gates are then open.
+  // The walker registers its view, so it gets each entry's next state. The staged or the
+  // present window is chosen after the port select, to keep the load decisions' fanout
+  // low. Entry data loads at every edge in test mode, because its clock gates are then open.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      view_valid[e] = 1'b0;
-      view_tag[e] = 1'b0;
-      view_staged[e] = 1'b0;
-      view_close[e] = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        logic moved;
+      logic        moved;
+      logic        kept_tag;
+      logic        moved_tag;
+      logic [23:0] kept_close;
+      logic [23:0] moved_close;
 
-        moved = load_window[p][e] || test_mode;
+      view_valid[e] = 1'b0;
+      view_staged[e] = 1'b0;
+      moved = test_mode;
+      kept_tag = 1'b0;
+      moved_tag = 1'b0;
+      kept_close = '0;
+      moved_close = '0;
+      for (int p = 0; p < PORTS; p++) begin
         if (view_select[p]) begin
           view_valid[e] = view_valid[e] | next_valid[p][e];
-          view_tag[e] = view_tag[e] | (moved ? staged_tag[p][e] : entry_tag[p][e]);
           view_staged[e] = view_staged[e] | next_staged[p][e];
-          view_close[e] = view_close[e] | (moved ? staged_close[p][e] : entry_close[p][e]);
+          moved = moved | load_window[p][e];
+          kept_tag = kept_tag | entry_tag[p][e];
+          moved_tag = moved_tag | staged_tag[p][e];
+          kept_close = kept_close | entry_close[p][e];
+          moved_close = moved_close | staged_close[p][e];
         end
       end
+      view_tag[e] = moved ? moved_tag : kept_tag;
+      view_close[e] = moved ? moved_close : kept_close;
 
       fetch_live[e] = current[fetch_port][e] && !(running[fetch_port] && closed[fetch_port][e]);
       fetch_next[e] = entry_valid[fetch_port][e] && (entry_tag[fetch_port][e] != tag[fetch_port]);
