@@ -78,11 +78,12 @@ Pipeline of one turn
    * - t
      - Request transfers (``qm_req_valid`` and ``qm_req_ready``). The tag (port, entry, generation) enters the tag pipeline
    * - t+4
-     - Reply at the pins
+     - Reply at the pins. The turn's entries and cached heads are selected into the pick's turn registers, each
+       entry as it will stand at t+5
    * - t+5
-     - Reply in its input register. Counted time formed as ``length x RATE`` plus one precomputed term. The turn's
-       entries are selected into the pick's view register, and each cached head's slack ``close - LEAD - counted``
-       and the priority and close order are formed
+     - Reply in its input register. Counted time formed as ``length x RATE`` plus one precomputed term. Each cached
+       head's slack ``close - LEAD - counted`` and the priority and close order are formed from the turn registers
+       into the pick's view registers
    * - t+6
      - Counted time written to the entry. Each entry's slack compared with the offset, then the pick. Grant register
        loads at the end of the cycle
@@ -370,10 +371,19 @@ Timing budget
 
 - Reply cycle: reply flop, ``length x RATE`` as an 14 x 8 product plus one addend. The architecture estimate leaves
   about 0.9 ns of the period. A long preemptable frame selects the precomputed term instead of the sum.
-- Check and pick: the turn's port is known a cycle ahead, so its entries are selected and each cached head's slack
-  ``close - LEAD - counted`` is formed at t+5. Cycle t+6 then holds one comparison of the offset with each slack (the
-  fresh reply's slack is a three-operand sum), the pick over ``ENTRIES`` candidates by a precomputed order matrix, and
-  the wire to the grant registers at the east edge.
+- Check and pick: the turn's port is known two cycles ahead, from the third stage of the tag pipeline, which never
+  stalls. The active table registers it as an early one-hot select, and at t+4 it selects the port's entry and head
+  data across the table into the pick's turn registers. An entry that loads a staged window at the end of t+4 is
+  taken with the staged data and the next generation, so the registers hold the table as it stands at t+5. The
+  cached heads are taken as they stand, because a port's heads are written only at its own turns, ten cycles apart.
+  The turn spacing proof shows that no head write meets the early select. At t+5 each cached head's slack
+  ``close - LEAD - counted`` and the order matrix are formed from those local registers. The valid, moved and cached
+  bits, whether a preemptable frame is on the wire and the pending streams depend on the end of t+5, so they are
+  selected in t+5 with the late select from the fourth tag stage. They are few bits. The wire bit chooses between two
+  finished slacks rather than steering the subtraction. Cycle t+6 then holds one comparison of the offset with each
+  slack (the fresh reply's slack is a three-operand sum), the pick over ``ENTRIES`` candidates by the order matrix,
+  and the wire to the grant registers at the east edge. Before this split the selection across the table and the
+  slack subtraction shared t+5, and that path was the worst of the placed design.
 - Walker placement: the decision cycle selects the port's entries, compares their close offsets with the new window's
   open offset, chooses the entry and ends in a register. The table takes the staged write, and the walker the new list
   position, in the next cycle, so the clock gate enables behind them decode registers only. The port's next word is

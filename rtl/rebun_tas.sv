@@ -349,17 +349,18 @@ module rebun_tas
   logic [ENTRIES-1:0] turn_valid;
   logic [ENTRIES-1:0] turn_moved;
   logic [ENTRIES-1:0] turn_cached;
-  logic [ENTRIES-1:0] turn_empty;
-  logic [ENTRIES-1:0] turn_preempt;
-  logic [ENTRIES-1:0] turn_long;
-  logic [22:0]        turn_full [ENTRIES];
-  logic [11:0]        turn_stream [ENTRIES];
-  logic [2:0]         turn_prio [ENTRIES];
-  logic [23:0]        turn_open [ENTRIES];
-  logic [23:0]        turn_close [ENTRIES];
-  logic [1:0]         turn_generation [ENTRIES];
+  logic [ENTRIES-1:0] early_empty;
+  logic [ENTRIES-1:0] early_preempt;
+  logic [ENTRIES-1:0] early_long;
+  logic [22:0]        early_full [ENTRIES];
+  logic [11:0]        early_stream [ENTRIES];
+  logic [2:0]         early_prio [ENTRIES];
+  logic [23:0]        early_open [ENTRIES];
+  logic [23:0]        early_close [ENTRIES];
+  logic [1:0]         early_generation [ENTRIES];
   logic [PORTS-1:0]   check_select;
   logic [ENTRIES-1:0] check_live;
+  logic [3:0]         early_port;
   logic [3:0]         lookahead_port;
   logic               head_write;
   logic [3:0]         head_port;
@@ -419,20 +420,21 @@ module rebun_tas
     .fetch_cached     (fetch_cached),
     .fetch_stream     (fetch_stream),
     .fetch_generation (fetch_generation),
+    .early_port       (early_port),
     .turn_port        (lookahead_port),
     .turn_select      (turn_select),
     .turn_valid       (turn_valid),
     .turn_moved       (turn_moved),
     .turn_cached      (turn_cached),
-    .turn_empty       (turn_empty),
-    .turn_preempt     (turn_preempt),
-    .turn_long        (turn_long),
-    .turn_full        (turn_full),
-    .turn_stream      (turn_stream),
-    .turn_prio        (turn_prio),
-    .turn_open        (turn_open),
-    .turn_close       (turn_close),
-    .turn_generation  (turn_generation),
+    .early_empty      (early_empty),
+    .early_preempt    (early_preempt),
+    .early_long       (early_long),
+    .early_full       (early_full),
+    .early_stream     (early_stream),
+    .early_prio       (early_prio),
+    .early_open       (early_open),
+    .early_close      (early_close),
+    .early_generation (early_generation),
     .check_select     (check_select),
     .check_live       (check_live)
   );
@@ -473,6 +475,7 @@ module rebun_tas
     .pending_preempt_stream (pending_preempt_stream),
     .pending_express_next   (pending_express_next),
     .pending_preempt_next   (pending_preempt_next),
+    .early_port             (early_port),
     .lookahead_port         (lookahead_port),
     .tag_turn               (tag_turn),
     .tag_request            (tag_request),
@@ -555,15 +558,15 @@ module rebun_tas
     .turn_valid             (turn_valid),
     .turn_moved             (turn_moved),
     .turn_cached            (turn_cached),
-    .turn_empty             (turn_empty),
-    .turn_preempt           (turn_preempt),
-    .turn_long              (turn_long),
-    .turn_full              (turn_full),
-    .turn_stream            (turn_stream),
-    .turn_prio              (turn_prio),
-    .turn_open              (turn_open),
-    .turn_close             (turn_close),
-    .turn_generation        (turn_generation),
+    .early_empty            (early_empty),
+    .early_preempt          (early_preempt),
+    .early_long             (early_long),
+    .early_full             (early_full),
+    .early_stream           (early_stream),
+    .early_prio             (early_prio),
+    .early_open             (early_open),
+    .early_close            (early_close),
+    .early_generation       (early_generation),
     .check_select           (check_select),
     .check_live             (check_live),
     .head_write             (head_write),

@@ -57,22 +57,24 @@ module tas_active_table
   output logic [1:0]         fetch_generation [ENTRIES],
 
   // TURN VIEW
-  // The port of the next turn is known from the lookahead stage, so its entries are
-  // selected one cycle before the pick with a registered one-hot select.
+  // The port of the next turn is known from the tag pipeline two cycles before the pick. Its
+  // entry and head data are selected with an early one-hot select, and its control bits with
+  // a late one a cycle later.
+  input  logic [3:0]         early_port,
   input  logic [3:0]         turn_port,
   output logic [PORTS-1:0]   turn_select,
   output logic [ENTRIES-1:0] turn_valid,      // valid in the pick cycle
   output logic [ENTRIES-1:0] turn_moved,      // a staged window moves in for the pick cycle
   output logic [ENTRIES-1:0] turn_cached,     // head cached in the pick cycle
-  output logic [ENTRIES-1:0] turn_empty,
-  output logic [ENTRIES-1:0] turn_preempt,
-  output logic [ENTRIES-1:0] turn_long,
-  output logic [22:0]        turn_full [ENTRIES],
-  output logic [11:0]        turn_stream [ENTRIES],
-  output logic [2:0]         turn_prio [ENTRIES],
-  output logic [23:0]        turn_open [ENTRIES],
-  output logic [23:0]        turn_close [ENTRIES],
-  output logic [1:0]         turn_generation [ENTRIES],
+  output logic [ENTRIES-1:0] early_empty,
+  output logic [ENTRIES-1:0] early_preempt,
+  output logic [ENTRIES-1:0] early_long,
+  output logic [22:0]        early_full [ENTRIES],
+  output logic [11:0]        early_stream [ENTRIES],
+  output logic [2:0]         early_prio [ENTRIES],
+  output logic [23:0]        early_open [ENTRIES],
+  output logic [23:0]        early_close [ENTRIES],
+  output logic [1:0]         early_generation [ENTRIES],
 
   // PICK CYCLE
   input  logic [PORTS-1:0]   check_select,
@@ -98,6 +100,10 @@ module tas_active_table
   // STAGED WINDOWS
   logic        staged_valid [PORTS][ENTRIES];
   logic        staged_tag [PORTS][ENTRIES];
+  logic [23:0] staged_open [PORTS][ENTRIES];
+  logic [23:0] staged_close [PORTS][ENTRIES];
+  logic [11:0] staged_stream [PORTS][ENTRIES];
+  logic [2:0]  staged_prio [PORTS][ENTRIES];
 
   // CLOSE COMPARISON
   // Every entry compares its close each cycle, because a staged window must move in
@@ -273,6 +279,10 @@ module tas_active_table
       assign entry_prio[p][e] = window_prio;
       assign entry_generation[p][e] = window_generation;
       assign staged_tag[p][e] = behind_tag;
+      assign staged_open[p][e] = behind_open;
+      assign staged_close[p][e] = behind_close;
+      assign staged_stream[p][e] = behind_stream;
+      assign staged_prio[p][e] = behind_prio;
       assign head_empty[p][e] = cached_empty;
       assign head_preempt[p][e] = cached_preempt;
       assign head_long[p][e] = cached_long;
@@ -305,51 +315,94 @@ module tas_active_table
   end
 
   // TURN SELECT
+  logic [PORTS-1:0] early_select;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      early_select <= '0;
       turn_select <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
+        early_select[p] <= (early_port == p[3:0]);
         turn_select[p] <= (turn_port == p[3:0]);
       end
     end
   end
 
   // TURN VIEW
-  // Entry data is taken as it stands. An entry that loads a staged window at this edge has
-  // no cached head in the pick cycle, so the pick only needs to know that it moved. Heads
-  // of the next turn's port are written only at that port's own turns, at least ten cycles
-  // apart, so the cached head data cannot change at this edge.
+  // Entry data is taken as it will stand after the coming edge, with a staged window that moves
+  // in at that edge in place of the old one, so the pick can register it. Heads of the next
+  // turn's port are written only at that port's own turns, at least ten cycles apart, so the
+  // cached head data cannot change at that edge. A proof on the fetch and pick units holds the
+  // head writes to this. Valid, moved and cached bits depend on the edge after, and stay on the
+  // late select.
+  logic [ENTRIES-1:0] early_load;
+  logic [23:0]        early_window_open [ENTRIES];
+  logic [23:0]        early_window_close [ENTRIES];
+  logic [11:0]        early_window_stream [ENTRIES];
+  logic [2:0]         early_window_prio [ENTRIES];
+  logic [1:0]         early_window_generation [ENTRIES];
+  logic [23:0]        early_staged_open [ENTRIES];
+  logic [23:0]        early_staged_close [ENTRIES];
+  logic [11:0]        early_staged_stream [ENTRIES];
+  logic [2:0]         early_staged_prio [ENTRIES];
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       turn_valid[e] = 1'b0;
       turn_moved[e] = 1'b0;
       turn_cached[e] = 1'b0;
-      turn_empty[e] = 1'b0;
-      turn_preempt[e] = 1'b0;
-      turn_long[e] = 1'b0;
-      turn_full[e] = '0;
-      turn_stream[e] = '0;
-      turn_prio[e] = '0;
-      turn_open[e] = '0;
-      turn_close[e] = '0;
-      turn_generation[e] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (turn_select[p]) begin
           turn_valid[e] = turn_valid[e] | next_valid[p][e];
           turn_moved[e] = turn_moved[e] | load_window[p][e];
           turn_cached[e] = turn_cached[e] | next_cached[p][e];
-          turn_empty[e] = turn_empty[e] | head_empty[p][e];
-          turn_preempt[e] = turn_preempt[e] | head_preempt[p][e];
-          turn_long[e] = turn_long[e] | head_long[p][e];
-          turn_full[e] = turn_full[e] | head_full[p][e];
-          turn_stream[e] = turn_stream[e] | entry_stream[p][e];
-          turn_prio[e] = turn_prio[e] | entry_prio[p][e];
-          turn_open[e] = turn_open[e] | entry_open[p][e];
-          turn_close[e] = turn_close[e] | entry_close[p][e];
-          turn_generation[e] = turn_generation[e] | entry_generation[p][e];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      early_load[e] = 1'b0;
+      early_empty[e] = 1'b0;
+      early_preempt[e] = 1'b0;
+      early_long[e] = 1'b0;
+      early_full[e] = '0;
+      early_window_open[e] = '0;
+      early_window_close[e] = '0;
+      early_window_stream[e] = '0;
+      early_window_prio[e] = '0;
+      early_window_generation[e] = '0;
+      early_staged_open[e] = '0;
+      early_staged_close[e] = '0;
+      early_staged_stream[e] = '0;
+      early_staged_prio[e] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (early_select[p]) begin
+          early_load[e] = early_load[e] | load_window[p][e];
+          early_empty[e] = early_empty[e] | head_empty[p][e];
+          early_preempt[e] = early_preempt[e] | head_preempt[p][e];
+          early_long[e] = early_long[e] | head_long[p][e];
+          early_full[e] = early_full[e] | head_full[p][e];
+          early_window_open[e] = early_window_open[e] | entry_open[p][e];
+          early_window_close[e] = early_window_close[e] | entry_close[p][e];
+          early_window_stream[e] = early_window_stream[e] | entry_stream[p][e];
+          early_window_prio[e] = early_window_prio[e] | entry_prio[p][e];
+          early_window_generation[e] = early_window_generation[e] | entry_generation[p][e];
+          early_staged_open[e] = early_staged_open[e] | staged_open[p][e];
+          early_staged_close[e] = early_staged_close[e] | staged_close[p][e];
+          early_staged_stream[e] = early_staged_stream[e] | staged_stream[p][e];
+          early_staged_prio[e] = early_staged_prio[e] | staged_prio[p][e];
+        end
+      end
+
+      // The load bit steers only the last multiplexer, so the selection trees do not wait for it.
+      early_open[e] = early_load[e] ? early_staged_open[e] : early_window_open[e];
+      early_close[e] = early_load[e] ? early_staged_close[e] : early_window_close[e];
+      early_stream[e] = early_load[e] ? early_staged_stream[e] : early_window_stream[e];
+      early_prio[e] = early_load[e] ? early_staged_prio[e] : early_window_prio[e];
+      early_generation[e] = early_window_generation[e] + {1'b0, early_load[e]};
     end
   end
 

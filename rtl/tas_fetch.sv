@@ -35,6 +35,7 @@ module tas_fetch
   output logic [PORTS-1:0]   pending_preempt_next,
 
   // TAG PIPELINE
+  output logic [3:0]         early_port,       // port of the reply two cycles ahead
   output logic [3:0]         lookahead_port,   // port of the reply one cycle ahead
   output logic               tag_turn,
   output logic               tag_request,
@@ -253,6 +254,7 @@ module tas_fetch
     end
   end
 
+  assign early_port = stage_port[3];
   assign lookahead_port = stage_port[4];
   assign tag_turn = stage_turn[5];
   assign tag_request = stage_request[5];

@@ -46,15 +46,15 @@ module tas_pick
   input  logic [ENTRIES-1:0] turn_valid,
   input  logic [ENTRIES-1:0] turn_moved,
   input  logic [ENTRIES-1:0] turn_cached,
-  input  logic [ENTRIES-1:0] turn_empty,
-  input  logic [ENTRIES-1:0] turn_preempt,
-  input  logic [ENTRIES-1:0] turn_long,
-  input  logic [22:0]        turn_full [ENTRIES],
-  input  logic [11:0]        turn_stream [ENTRIES],
-  input  logic [2:0]         turn_prio [ENTRIES],
-  input  logic [23:0]        turn_open [ENTRIES],
-  input  logic [23:0]        turn_close [ENTRIES],
-  input  logic [1:0]         turn_generation [ENTRIES],
+  input  logic [ENTRIES-1:0] early_empty,
+  input  logic [ENTRIES-1:0] early_preempt,
+  input  logic [ENTRIES-1:0] early_long,
+  input  logic [22:0]        early_full [ENTRIES],
+  input  logic [11:0]        early_stream [ENTRIES],
+  input  logic [2:0]         early_prio [ENTRIES],
+  input  logic [23:0]        early_open [ENTRIES],
+  input  logic [23:0]        early_close [ENTRIES],
+  input  logic [1:0]         early_generation [ENTRIES],
 
   // TABLE IN THE PICK CYCLE
   output logic [PORTS-1:0]   check_select,
@@ -126,10 +126,51 @@ module tas_pick
     end
   end
 
+  // ENTRIES OF THE NEXT TURN
+  // Loaded from the table's early view, so they hold the entry and head data of the cycle
+  // before the pick.
+  logic [ENTRIES-1:0] turn_empty;
+  logic [ENTRIES-1:0] turn_preempt;
+  logic [ENTRIES-1:0] turn_long;
+  logic [22:0]        turn_full [ENTRIES];
+  logic [11:0]        turn_stream [ENTRIES];
+  logic [2:0]         turn_prio [ENTRIES];
+  logic [23:0]        turn_open [ENTRIES];
+  logic [23:0]        turn_close [ENTRIES];
+  logic [1:0]         turn_generation [ENTRIES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_empty <= '0;
+      turn_preempt <= '0;
+      turn_long <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        turn_full[e] <= '0;
+        turn_stream[e] <= '0;
+        turn_prio[e] <= '0;
+        turn_open[e] <= '0;
+        turn_close[e] <= '0;
+        turn_generation[e] <= '0;
+      end
+    end else begin
+      turn_empty <= early_empty;
+      turn_preempt <= early_preempt;
+      turn_long <= early_long;
+      for (int e = 0; e < ENTRIES; e++) begin
+        turn_full[e] <= early_full[e];
+        turn_stream[e] <= early_stream[e];
+        turn_prio[e] <= early_prio[e];
+        turn_open[e] <= early_open[e];
+        turn_close[e] <= early_close[e];
+        turn_generation[e] <= early_generation[e];
+      end
+    end
+  end
+
   // TURN PREPARATION
   // Everything of the pick that does not depend on the offset or the fresh reply is formed
-  // in the cycle before, from the table view of the next turn. Each slack is the window's
-  // close less lead and counted time, and the pick cycle only subtracts the offset.
+  // in the cycle before, from the registers above. Each slack is the window's close less
+  // lead and counted time, and the pick cycle only subtracts the offset.
   logic               turn_wire;
   logic               turn_express_pending;
   logic               turn_preempt_pending;
@@ -140,6 +181,8 @@ module tas_pick
   logic [26:0]        turn_resumed [ENTRIES];
   logic [ENTRIES-1:0] turn_better [ENTRIES];
   logic [23:0]        turn_fresh_close;
+  logic [26:0]        fresh_lead;
+  logic [26:0]        fresh_wire;
 
   always_comb begin
     turn_wire = 1'b0;
@@ -159,12 +202,17 @@ module tas_pick
 
     for (int e = 0; e < ENTRIES; e++) begin
       logic [22:0] counted;
-      logic [18:0] lead_part;
+      logic [26:0] remaining;
+      logic [26:0] slack_lead;
+      logic [26:0] slack_wire;
       counted = turn_long[e] ? {5'd0, turn_unpreemptible} : turn_full[e];
-      // An express frame also waits for the unpreemptible part of a frame on the wire.
-      lead_part = (!turn_preempt[e] && turn_wire) ? turn_lead_unpreemptible : {3'd0, turn_lead};
-      turn_slack[e] = {3'd0, turn_close[e]} - {4'd0, counted} - {8'd0, lead_part};
-      turn_resumed[e] = {3'd0, turn_close[e]} - {4'd0, counted} - {3'd0, turn_lead_suspended};
+      remaining = {3'd0, turn_close[e]} - {4'd0, counted};
+      slack_lead = remaining - {11'd0, turn_lead};
+      slack_wire = remaining - {8'd0, turn_lead_unpreemptible};
+      // An express frame also waits for the unpreemptible part of a frame on the wire. The
+      // wire bit is late, so it chooses between finished slacks.
+      turn_slack[e] = (!turn_preempt[e] && turn_wire) ? slack_wire : slack_lead;
+      turn_resumed[e] = remaining - {3'd0, turn_lead_suspended};
       turn_pending[e] = (turn_express_pending && (turn_stream[e] == turn_express_stream))
                      || (turn_preempt_pending && (turn_stream[e] == turn_preempt_stream));
     end
@@ -184,6 +232,8 @@ module tas_pick
     end
 
     turn_fresh_close = turn_close[tag_entry];
+    fresh_lead = {3'd0, turn_fresh_close} - {11'd0, turn_lead};
+    fresh_wire = {3'd0, turn_fresh_close} - {8'd0, turn_lead_unpreemptible};
   end
 
   // PICK VIEW REGISTERS
@@ -249,8 +299,8 @@ module tas_pick
         view_resumed[e] <= turn_resumed[e];
         view_better[e] <= turn_better[e];
       end
-      fresh_base <= {3'd0, turn_fresh_close} - {11'd0, turn_lead};
-      fresh_base_express <= {3'd0, turn_fresh_close} - {8'd0, (turn_wire ? turn_lead_unpreemptible : {3'd0, turn_lead})};
+      fresh_base <= fresh_lead;
+      fresh_base_express <= turn_wire ? fresh_wire : fresh_lead;
       fresh_base_resumed <= {3'd0, turn_fresh_close} - {3'd0, turn_lead_suspended};
       unpreemptible_time <= turn_unpreemptible;
       hold_advance <= turn_hold_advance;

@@ -74,6 +74,11 @@ change turn_spacing_control rtl/tas_pick.sv tas_pick.sv \
   "assign take_port = offer_port[8];" \
   "assign take_port = port;"
 prove turn_spacing_control turn_spacing.sby FAIL
+# The early port taken two stages late names the port being checked, whose head writes the early view must not see.
+change turn_spacing_early_control rtl/tas_fetch.sv tas_fetch.sv \
+  "assign early_port = stage_port[3];" \
+  "assign early_port = stage_port[5];"
+prove turn_spacing_early_control turn_spacing.sby FAIL
 
 # LOST RESETS
 # The gate cycle offset of port 9 and the table's entry_valid bits, all without their reset at once. In a core

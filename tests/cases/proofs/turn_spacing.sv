@@ -1,4 +1,4 @@
-// A port's fresh head and its own taken grant never meet in one cycle.
+// A port's fresh head meets neither its own taken grant nor the early view of its next turn.
 module turn_spacing
   import tas_pkg::*;
 (
@@ -23,15 +23,15 @@ module turn_spacing
   input  logic [2:0]         turn_valid,
   input  logic [2:0]         turn_moved,
   input  logic [2:0]         turn_cached,
-  input  logic [2:0]         turn_empty,
-  input  logic [2:0]         turn_preempt,
-  input  logic [2:0]         turn_long,
-  input  logic [22:0]        turn_full [3],
-  input  logic [11:0]        turn_stream [3],
-  input  logic [2:0]         turn_prio [3],
-  input  logic [23:0]        turn_open [3],
-  input  logic [23:0]        turn_close [3],
-  input  logic [1:0]         turn_generation [3],
+  input  logic [2:0]         early_empty,
+  input  logic [2:0]         early_preempt,
+  input  logic [2:0]         early_long,
+  input  logic [22:0]        early_full [3],
+  input  logic [11:0]        early_stream [3],
+  input  logic [2:0]         early_prio [3],
+  input  logic [23:0]        early_open [3],
+  input  logic [23:0]        early_close [3],
+  input  logic [1:0]         early_generation [3],
   input  logic [2:0]         check_live
 );
 
@@ -51,6 +51,7 @@ module turn_spacing
   logic [11:0]        pending_preempt_stream [PORTS];
   logic [PORTS-1:0]   pending_express_next;
   logic [PORTS-1:0]   pending_preempt_next;
+  logic [3:0]         early_port;
   logic [3:0]         lookahead_port;
   logic               tag_turn;
   logic               tag_request;
@@ -102,6 +103,25 @@ module turn_spacing
   // of that port could load, so the two must never meet.
   always_comb begin
     assert (!(head_write && take_valid && (head_port == take_port)));
+  end
+
+  // The table's early select, registered from the fetch unit's early port as the table does.
+  // The table takes the next turn's cached heads with it as they stand, so no head of that
+  // port may be written at the same edge.
+  logic [PORTS-1:0] early_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_select <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        early_select[p] <= (early_port == p[3:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    assert (!(head_write && early_select[head_port]));
   end
 
 endmodule
