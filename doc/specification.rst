@@ -382,7 +382,9 @@ Timing budget
   selected in t+5 with the late select from the fourth tag stage. They are few bits. The wire bit chooses between two
   finished slacks rather than steering the subtraction. Cycle t+6 then holds one comparison of the offset with each
   slack (the fresh reply's slack is a three-operand sum), the pick over ``ENTRIES`` candidates by the order matrix,
-  and the wire to the grant registers at the east edge. Before this split the selection across the table and the
+  and the wire to the grant registers at the east edge. The offset that t+6 compares is a pick register too. At t+5
+  the late select takes each gate cycle unit's next offset, which is its offset register's input, so the register
+  holds at t+6 exactly the port's offset register. Both are zero after a core reset. Before this split the selection across the table and the
   slack subtraction shared t+5, and that path was the worst of the placed design.
 - Walker placement: the decision cycle selects the port's entries, compares their close offsets with the new window's
   open offset, chooses the entry and ends in a register. The table takes the staged write, and the walker the new list

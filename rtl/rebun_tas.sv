@@ -183,6 +183,7 @@ module rebun_tas
   logic             divide_use_base;
   logic [23:0]      divide_delta;
   logic [24:0]      offset [PORTS];
+  logic [24:0]      next_offset [PORTS];
   logic [PORTS-1:0] tag;
   logic [PORTS-1:0] running;
   logic [PORTS-1:0] wrap;
@@ -219,6 +220,7 @@ module rebun_tas
       .divide_use_base  (divide_use_base),
       .divide_delta     (divide_delta),
       .offset           (offset[p]),
+      .next_offset      (next_offset[p]),
       .tag              (tag[p]),
       .running          (running[p]),
       .wrap             (wrap[p]),
@@ -547,6 +549,7 @@ module rebun_tas
     .check_full             (check_full),
     .param                  (param),
     .offset                 (offset),
+    .next_offset            (next_offset),
     .running                (running),
     .pending_express_next   (pending_express_next),
     .pending_express_stream (pending_express_stream),

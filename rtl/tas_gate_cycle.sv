@@ -37,6 +37,7 @@ module tas_gate_cycle
 
   // TABLE AND WALKER
   output logic [24:0] offset,
+  output logic [24:0] next_offset,   // offset of the next cycle
   output logic        tag,
   output logic        running,
   output logic        wrap,
@@ -379,6 +380,7 @@ module tas_gate_cycle
   assign use_admin = decided;
   assign add_cycle = (state == RUNNING);
 
+  assign next_offset = offset_next[24:0];
   assign running = (state == RUNNING) && time_valid;
   assign wrap = time_valid && !time_rise && (wrap_now || ((state == OFF) && decided && off_reached));
   assign restart = time_rise && enabled;

@@ -31,6 +31,7 @@ module tas_pick
   // PORT STATE
   input  port_param_t        param [PORTS],
   input  logic [24:0]        offset [PORTS],
+  input  logic [24:0]        next_offset [PORTS],
   input  logic [PORTS-1:0]   running,
   input  logic [PORTS-1:0]   pending_express_next,
   input  logic [11:0]        pending_express_stream [PORTS],
@@ -318,8 +319,28 @@ module tas_pick
 
   assign port = check_port;
 
+  // The late select is the pick cycle's select one cycle early, and each gate cycle unit's
+  // next offset is its offset register's input, so this register holds the selected offset.
+  logic [24:0] turn_offset;
+
   always_comb begin
-    port_offset = '0;
+    turn_offset = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (turn_select[p]) begin
+        turn_offset = turn_offset | next_offset[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_offset <= '0;
+    end else begin
+      port_offset <= turn_offset;
+    end
+  end
+
+  always_comb begin
     port_ready = 1'b0;
     port_pready = 1'b0;
     port_hold = 1'b0;
@@ -327,7 +348,6 @@ module tas_pick
     port_holding = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       if (check_select[p]) begin
-        port_offset = port_offset | offset[p];
         port_ready = port_ready | ready_q[p];
         port_pready = port_pready | pready_q[p];
         port_hold = port_hold | gnt_hold[p];

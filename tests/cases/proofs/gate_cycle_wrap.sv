@@ -28,6 +28,7 @@ module gate_cycle_wrap (
   logic        add_cycle;
   logic        divide_request;
   logic [24:0] offset;
+  logic [24:0] next_offset;
   logic        tag;
   logic        running;
   logic        wrap;

@@ -18,6 +18,7 @@ module turn_spacing
   input  logic [PORTS-1:0]   gnt_ready,
   input  logic [PORTS-1:0]   gnt_pready,
   input  logic [24:0]        offset [PORTS],
+  input  logic [24:0]        next_offset [PORTS],
   input  logic [PORTS-1:0]   running,
   input  logic [PORTS-1:0]   turn_select,
   input  logic [2:0]         turn_valid,
