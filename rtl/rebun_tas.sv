@@ -252,7 +252,7 @@ module rebun_tas
     .admin_list       (admin_list),
     .oper_list        (oper_list),
     .need             (need),
-    .offset           (offset),
+    .next_offset      (next_offset),
     .add_cycle        (add_cycle),
     .use_admin        (use_admin),
     .divide_request   (divide_request),

@@ -12,7 +12,7 @@ module tas_swap_check
 
   // PORT REQUESTS
   input  logic [2:0]       need [PORTS],
-  input  logic [24:0]      offset [PORTS],
+  input  logic [24:0]      next_offset [PORTS],
   input  logic [PORTS-1:0] add_cycle,         // divide from the end of the running cycle
   input  logic [PORTS-1:0] use_admin,
   input  logic [PORTS-1:0] divide_request,
@@ -78,7 +78,8 @@ module tas_swap_check
   // SLOT OPERANDS
   // The configuration operands of the coming slot are selected one cycle ahead, so the
   // slot cycle reads local registers. The offset must be of the same cycle as the restart
-  // time and is selected in the slot cycle.
+  // time, so the slot's offset is taken from the gate cycle unit's next offset, which its
+  // offset register loads at the same edge.
   logic [PORTS-1:0] slot_select;
   logic [2:0]       slot_need;
   logic [63:0]      slot_change;
@@ -87,16 +88,19 @@ module tas_swap_check
   logic [23:0]      slot_cycle;
   logic [23:0]      slot_admin_cycle;
   logic [26:0]      slot_cycle_lead;    // cycle time less the decision lead, signed
+  logic [24:0]      slot_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_select <= '0;
       slot_need <= OP_NONE;
+      slot_offset <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         slot_select[p] <= (slot_next == p[3:0]);
       end
       slot_need <= need[slot_next];
+      slot_offset <= next_offset[slot_next];
     end
   end
 
@@ -119,19 +123,16 @@ module tas_swap_check
   logic        slot_divide;
   logic        slot_admin;
   logic        slot_add_cycle;
-  logic [24:0] slot_offset;
 
   always_comb begin
     slot_divide = 1'b0;
     slot_admin = 1'b0;
     slot_add_cycle = 1'b0;
-    slot_offset = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (slot_select[p]) begin
         slot_divide = slot_divide | divide_request[p];
         slot_admin = slot_admin | use_admin[p];
         slot_add_cycle = slot_add_cycle | add_cycle[p];
-        slot_offset = slot_offset | offset[p];
       end
     end
   end
