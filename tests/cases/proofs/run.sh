@@ -80,6 +80,15 @@ change turn_spacing_early_control rtl/tas_fetch.sv tas_fetch.sv \
   "assign early_port = stage_port[5];"
 prove turn_spacing_early_control turn_spacing.sby FAIL
 
+# SWAP CHECK OFFSET
+# The slot's offset register against the reference unit, which selects the offset in the slot cycle. The control
+# takes the next offset of the present slot instead of the coming one.
+prove swap_check_offset swap_check_offset.sby PASS
+change swap_check_offset_control rtl/tas_swap_check.sv tas_swap_check.sv \
+  "slot_offset <= next_offset[slot_next];" \
+  "slot_offset <= next_offset[slot];"
+prove swap_check_offset_control swap_check_offset.sby FAIL
+
 # LOST RESETS
 # The gate cycle offset of port 9 and the table's entry_valid bits, all without their reset at once. In a core
 # reset cycle they reach no output, only registers cleared by the same reset and storage whose input is then
