@@ -43,10 +43,10 @@ define back_end_stamp
 endef
 
 $(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call back_end_stamp,flow/cts.tcl flow/repair.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT CLOCK GATES,CLOCK TREE HOLD REPAIR)
+	$(call back_end_stamp,flow/cts.tcl flow/repair.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT REPAIR CLOCK GATES,CLOCK TREE HOLD REPAIR)
 
 $(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING HOLD REPAIR)
+	$(call back_end_stamp,flow/grt.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT REPAIR,ROUTING HOLD REPAIR)
 
 $(STAMPS)/drt.hash: $(BUILD)/grt.odb FORCE
 	$(call back_end_stamp,flow/drt.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS,ROUTING,ROUTE_PASSES $(ROUTE_PASSES))
@@ -61,7 +61,7 @@ $(STAMPS)/views.hash: $(BUILD)/final.odb FORCE
 	$(call back_end_stamp,flow/final.tcl flow/tech.tcl $(SDC) $< $(BUILD)/final.v $(BUILD)/$(DESIGN_NAME)_*.spef,,EXTRACTION)
 
 $(STAMPS)/eco.hash: $(BUILD)/drt.odb FORCE
-	$(call back_end_stamp,flow/eco.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT,ROUTING EXTRACTION ECO HOLD REPAIR)
+	$(call back_end_stamp,flow/eco.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT REPAIR,ROUTING EXTRACTION ECO HOLD REPAIR)
 
 # BACK-END STAGES
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash

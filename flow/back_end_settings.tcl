@@ -35,6 +35,10 @@ set clock_ndr none                      ;# a tree with rules stopped repair_timi
 set sram_clock_pin A_CLK
 set sram_read_pin A_DOUT
 set setup_margin_cts 0.10
+# Following the worst endpoint only left weak drivers on every other failing path, such as an sg13g2_nand4_1 taking
+# 2.1 ns into 0.13 pF four levels from a register. The clock tree run of commit 44c6a5b repaired all of its 8,407
+# failing endpoints in an hour; the retimed RTL, with the scan paths bounded by the shift period, has about a fifth.
+set repair_tns_percent_cts 100
 
 # ROUTING
 # Adjustments of 0.65 and 0.50 on Metal2 and Metal3 shorten detailed routing on lighter blocks, but here they left

@@ -6,6 +6,7 @@ source flow/repair.tcl
 read_db $build_dir/place.odb
 apply_dont_use
 read_sdc $sdc_file
+set_max_transition $data_max_slew [current_design]
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set block [ord::get_db_block]
@@ -251,6 +252,7 @@ detailed_placement -max_displacement $legalize_displacement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_max_transition $data_max_slew [current_design]
 set trim_targets {}
 foreach delay $clock_trim_delays {
   estimate_parasitics -placement
@@ -311,16 +313,16 @@ if {[llength $stray]} {
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the mean register arrival, which the trim has moved, so it is read again.
 read_sdc $sdc_file
+set_max_transition $data_max_slew [current_design]
 estimate_parasitics -placement
 
 # SETUP REPAIR
-# As at placement, repair follows the worst endpoint only. The clock tree run of commit 44c6a5b repaired all 8,407
-# failing endpoints, and the stage took an hour. Setup is repaired in functional mode. With the test pins free,
+# Repair covers every failing endpoint (back-end settings). Setup is repaired in functional mode. With the test pins free,
 # scan_en's input budget counts from clk's mean arrival of 3.5 ns, and its paths into the time_clk flops then
 # became the worst endpoint (-3.9 ns) although shift runs at 25 MHz. Hold is repaired with the test pins free, so
 # that shift paths are covered.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent_cts
 detailed_placement -max_displacement $legalize_displacement
 
 # HOLD REPAIR
@@ -332,11 +334,11 @@ repair_hold $hold_margin
 detailed_placement -max_displacement $legalize_displacement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent_cts
 if {[remove_rebuffer_chains]} {
   repair_design
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin_cts -repair_tns $repair_tns_percent_cts -skip_buffering
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement $legalize_displacement

@@ -100,3 +100,11 @@ set repair_tns_percent 0
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_fanout 8                 ;# registers behind one gate copy, the Liberty fanout limit
 set clock_gate_span 200.0               ;# um, largest side of the registers' box under one gate copy
+
+# REPAIR
+# Synthesis leaves many single-strength gates (a221oi_1, o21ai_1, nand4_1) that placement puts at the end of long
+# wires. On the placed database of the retimed RTL such gates drove 0.1 pF with 1.6 to 2.3 ns slews and took 1.3 to
+# 2.1 ns each on the worst paths. Liberty's own limit allows that, so the flow sets this one before every electrical
+# repair. 4,804 pins were over 1.5 ns and 19,009 over 1.0 ns; at 1.0 ns the placement stage's electrical repair had
+# not ended after 23 minutes (one thread), where it takes about two without the limit.
+set data_max_slew 1.5                   ;# ns, slow corner
