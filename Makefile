@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 export RTL_INCLUDES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('inc') or []))" 2>/dev/null)
 
-SDC := constraints/rebun_tas.sdc /opt/signoff/sdc.tcl
+SDC := constraints/rebun_tas.sdc /opt/signoff/sdc.tcl flow/flow_constraints.tcl
 OPENROAD = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt \
 	openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
 	|| { tail -n 30 $(LOGS)/$(1).log; exit 1; }

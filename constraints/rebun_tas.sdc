@@ -3,8 +3,7 @@
 if {![info exists ::timing_mode]} {
   set ::timing_mode func
 }
-set mode_periods {func {clk 8.333 time_clk 8.0} shift {clk 40.0 time_clk 40.0}}
-set periods [dict get $mode_periods $::timing_mode]
+set periods [dict get {func {clk 8.333 time_clk 8.0} shift {clk 40.0 time_clk 40.0}} $::timing_mode]
 
 # CLOCKS
 create_clock -name clk -period [dict get $periods clk] [get_ports clk]
@@ -65,9 +64,6 @@ set_input_delay {*}$time_clock -max 2.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$time_clock -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$time_clock -max 2.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$time_clock -min 0.0 [get_ports {scan_out[19]}]
-# Both sign-off modes hold scan enable and test mode by case analysis, so neither times their paths. The flow leaves
-# them free for hold repair, and their setup is bounded by the shift period less the tester's 2 ns, as on the tester.
-set_max_delay [expr {[dict get $mode_periods shift clk] - 2.0}] -from [get_ports {scan_en test_mode}]
 
 # TIME CROSSING
 # The time sample crosses as held data behind a synchronized toggle, so it is bounded by the capturing period rather than timed as a synchronous path.

@@ -6,7 +6,7 @@ source flow/repair.tcl
 read_db $build_dir/place.odb
 apply_dont_use
 read_sdc $sdc_file
-set_max_transition $data_max_slew [current_design]
+source $flow_constraints
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set block [ord::get_db_block]
@@ -252,7 +252,7 @@ detailed_placement -max_displacement $legalize_displacement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_max_transition $data_max_slew [current_design]
+source $flow_constraints
 set trim_targets {}
 foreach delay $clock_trim_delays {
   estimate_parasitics -placement
@@ -313,7 +313,7 @@ if {[llength $stray]} {
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the mean register arrival, which the trim has moved, so it is read again.
 read_sdc $sdc_file
-set_max_transition $data_max_slew [current_design]
+source $flow_constraints
 estimate_parasitics -placement
 
 # SETUP REPAIR

@@ -6,7 +6,7 @@ read_db $build_dir/drt.odb
 apply_dont_use
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_max_transition $data_max_slew [current_design]
+source $flow_constraints
 set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

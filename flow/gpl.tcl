@@ -9,6 +9,7 @@ set failures {}
 # CONSTRAINTS
 # Any warning while the SDC is read (a name that matches nothing, above all) stops the flow here.
 tee -variable sdc_log "read_sdc $sdc_file"
+source $flow_constraints
 foreach line [split $sdc_log \n] {
   if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
     lappend failures "sdc: $line"

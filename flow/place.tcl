@@ -5,7 +5,7 @@ source flow/repair.tcl
 read_db $build_dir/gpl.odb
 apply_dont_use
 read_sdc $sdc_file
-set_max_transition $data_max_slew [current_design]
+source $flow_constraints
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set block [ord::get_db_block]

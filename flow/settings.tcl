@@ -5,6 +5,8 @@ set report_dir $build_dir/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sdc_file constraints/rebun_tas.sdc
+set flow_constraints flow/flow_constraints.tcl   ;# after the SDC in every stage that places or repairs
+set shift_period 40.0                   ;# ns, both clocks in mode shift
 set signal_layers {Metal2 Metal5}       ;# Metal1 is reached through cell pins only
 set signal_top_layer Metal5
 set supply_pin_layer TopMetal1

@@ -34,8 +34,17 @@ if {[set property [odb::dbDoubleProperty_find $block utilization]] eq "NULL"} {
   result FAIL utilization "no utilization recorded by the scan stage in $database"
 } else {
   set utilization [$property getValue]
-  set verdict [expr {abs($utilization - $target_utilization) <= 0.01 ? "PASS" : "FAIL"}]
-  result $verdict utilization "[format %.2f [expr {100 * $utilization}]] % after scan replacement, target [expr {100 * $target_utilization}] %"
+  set figure "[format %.2f [expr {100 * $utilization}]] % after scan replacement, target [expr {100 * $target_utilization}] %"
+  # The outline was sized at the target on the freeze netlist and stays fixed since, so a later netlist that is
+  # larger raises the figure. That is waived on the freeze die alone, and only below the placement density.
+  set freeze_die [expr {abs([um [$die dx]] - [lindex $die_size 0]) < 0.01 && abs([um [$die dy]] - [lindex $die_size 1]) < 0.01}]
+  if {abs($utilization - $target_utilization) <= 0.01} {
+    result PASS utilization $figure
+  } elseif {$freeze_die && $utilization > $target_utilization && $utilization < $place_density} {
+    result WAIVED utilization "$figure, on the die fixed at RTL freeze ([join $die_size { x }] um) with a larger netlist"
+  } else {
+    result FAIL utilization $figure
+  }
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - $aspect_ratio) <= 0.01 ? "PASS" : "FAIL"}] outline \
@@ -361,7 +370,8 @@ if {!$stitched} {
 # VERDICT
 set failed [llength [lsearch -all -index 0 $results FAIL]]
 set unchecked [llength [lsearch -all -index 0 $results "NOT CHECKED"]]
-puts "check_floorplan: [llength $results] items, $failed failed, $unchecked not checked, on $database"
+set waived [llength [lsearch -all -index 0 $results WAIVED]]
+puts "check_floorplan: [llength $results] items, $failed failed, $waived waived, $unchecked not checked, on $database"
 if {$failed} {
   exit 1
 }
