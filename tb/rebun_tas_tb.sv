@@ -649,6 +649,7 @@ module rebun_tas_tb;
         model.fail($sformatf("port %0d: no express head waited on a busy MAC, so the express hold went unchecked", p));
     end
     staged_chain();
+    moving_close_groups();
   endtask
 
   // One entry of each port runs a chain of groups while whole-cycle windows hold the others. In a group a host window
@@ -692,6 +693,77 @@ module rebun_tas_tb;
     for (int p = 0; p < PORTS; p++) begin
       check_register(p, R_STATUS, 0, F_LATE, $sformatf("port %0d STATUS after windows that wait for a staged place", p));
       read_register(p, R_ERROR_COUNT);
+    end
+    cfg.drain();
+  endtask
+
+  // The walker decides on a view of the table taken a cycle ahead, in which a staged window that moves in at that edge
+  // stands in its entry. In a group the first entry holds a window whose staged successor stays open past the open
+  // of a later window W, and the second entry holds a window whose staged successor closes before W opens. Every
+  // other entry holds a whole-cycle window. W finds no place until the second entry's window closes, and must then
+  // go behind the short successor there. A view that still showed the first entry's old window at the edge where its
+  // successor moves in would place W behind the long successor, where W never opens. Groups repeat every 3,408 ns,
+  // 409 cycles less 0.04, so that edge meets every phase of the port's walker turn.
+  // All ten ports swap to the groups at one change time, with the new base on the boundary. The shared divider then
+  // serves them one after another, and the last must still start its list at the boundary, where the second
+  // window of the first group carries a frame that only a start within about 250 ns can fit.
+  function automatic window_q group_list(longint ct, int s);
+    window_q q;
+    for (int g = 0; g < 12; g++) begin
+      int t;
+      t = 3408 * g;
+      q.push_back(w(t, t + 600, s, 2));
+      q.push_back(w(t, t + 1000, g == 0 ? s + 5 : s + 1, 2));
+      if (g == 0)
+        for (int k = 0; k < entries - 2; k++)
+          q.push_back(w(0, int'(ct), s + 6 + k, 1));
+      q.push_back(w(t + 600, t + 3200, s + 2, 2));
+      q.push_back(w(t + 1000, t + 1300, s + 3, 2));
+      q.push_back(w(t + 1600, t + 3200, s + 4, 6));
+    end
+    return q;
+  endfunction
+
+  task automatic moving_close_groups();
+    window_q q;
+    longint ct;
+    longint change;
+    longint boundary[PORTS];
+    longint swapped;
+    int_q behind_windows;
+    int_q start_window;
+    ct = 50000;
+    q = group_list(ct, 2200);
+    load_list(0, 1400, q);
+    cfg.drain();
+    change = network_now() + SWAP_LEAD + 7000;
+    for (int p = 0; p < PORTS; p++) begin
+      boundary[p] = grid_after(97 * p, 16384, change);
+      for (int k = 0; k < 10; k++)
+        qm.stream(p, 2200 + k, ints(64), flags(0), (k == 4 || k == 5) ? 2 : 0);
+      set_admin(p, 0, 1400, q.size(), ct, boundary[p]);
+    end
+    cfg.drain();
+    for (int p = 0; p < PORTS; p++)
+      arm(p, change);
+    cfg.drain();
+    foreach (boundary[p])
+      if (network_now() > boundary[p] - SWAP_LEAD - 500)
+        model.fail($sformatf("port %0d was armed %0d ns before its decision point", p, boundary[p] - SWAP_LEAD - network_now()));
+    foreach (q[i])
+      if (q[i].stream == 2204)
+        behind_windows.push_back(i);
+    start_window.push_back(1);
+    wait_network(boundary[PORTS - 1] + 2 * ct + 1000);
+
+    // CHECKS
+    for (int p = 0; p < PORTS; p++) begin
+      read_wide(p, R_SWAP_BOUNDARY_LO, swapped);
+      if (swapped != boundary[p])
+        model.fail($sformatf("port %0d swapped to the groups at %0d, not %0d", p, swapped, boundary[p]));
+      expect_taken(p, start_window, 0, 0);
+      expect_taken(p, behind_windows, 0, 1);
+      check_register(p, R_STATUS, 0, F_LATE, $sformatf("port %0d STATUS after the moving close groups", p));
     end
     cfg.drain();
   endtask
