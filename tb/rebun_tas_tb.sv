@@ -650,6 +650,7 @@ module rebun_tas_tb;
     end
     staged_chain();
     moving_close_groups();
+    write_at_wrap();
   endtask
 
   // One entry of each port runs a chain of groups while whole-cycle windows hold the others. In a group a host window
@@ -764,6 +765,51 @@ module rebun_tas_tb;
       expect_taken(p, start_window, 0, 0);
       expect_taken(p, behind_windows, 0, 1);
       check_register(p, R_STATUS, 0, F_LATE, $sformatf("port %0d STATUS after the moving close groups", p));
+    end
+    cfg.drain();
+  endtask
+
+  // A window W of the next cycle waits for the staged place of the second entry, whose window of the ending cycle
+  // closes 50 ns before the wrap. W is then written in the cycle of the wrap in one phase of the walker turn out of
+  // ten, and the table must keep it, since only windows of the ending cycle are dropped there. With this bench's time
+  // source a cycle time of 16,421 ns moves the wrap against the walker turn by about half a period each cycle, so
+  // every port meets the phase in two or three cycles in a row, with both tag values, within 22 cycles.
+  task automatic write_at_wrap();
+    window_q q;
+    longint ct;
+    longint change;
+    longint stop;
+    int wait_index;
+    ct = 16421;
+    q.push_back(w(0, int'(ct), 2230, 1));
+    q.push_back(w(0, 2000, 2231, 2));
+    for (int k = 0; k < entries - 2; k++)
+      q.push_back(w(0, int'(ct), 2232 + k, 1));
+    wait_index = q.size();
+    q.push_back(w(12000, int'(ct) - 50, 2239, 4));
+    load_list(1, 1600, q);
+    for (int p = 0; p < PORTS; p++) begin
+      qm.stream(p, 2239, ints(64), flags(0), 2);
+      set_admin(p, 1, 1600, q.size(), ct, 0);
+    end
+    cfg.drain();
+    change = network_now() + SWAP_LEAD + 2500;
+    for (int p = 0; p < PORTS; p++)
+      arm(p, change);
+    wait_network(change + 50000 + 2 * ct);
+    stop = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      tas_schedule r;
+      r = model.current_schedule(p);
+      if (r.cycle_time != ct)
+        model.fail($sformatf("port %0d did not swap to the list with the write at the wrap", p));
+      else if (longint'(r.first_start) > stop)
+        stop = longint'(r.first_start);
+    end
+    wait_network(stop + 26 * ct + 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_taken(p, ints(wait_index), 0, 25);
+      check_register(p, R_STATUS, 0, F_LATE, $sformatf("port %0d STATUS after the writes at the wrap", p));
     end
     cfg.drain();
   endtask
