@@ -772,8 +772,8 @@ module rebun_tas_tb;
   // A window W of the next cycle waits for the staged place of the second entry, whose window of the ending cycle
   // closes 50 ns before the wrap. W is then written in the cycle of the wrap in one phase of the walker turn out of
   // ten, and the table must keep it, since only windows of the ending cycle are dropped there. With this bench's time
-  // source a cycle time of 16,421 ns moves the wrap against the walker turn by about half a period each cycle, so
-  // every port meets the phase in two or three cycles in a row, with both tag values, within 22 cycles.
+  // source a cycle time of 16,421 ns moves the wrap against the walker turn by a little under half a period each
+  // cycle, so every port meets the phase in two or three cycles in a row, with both tag values, within 30 cycles.
   task automatic write_at_wrap();
     window_q q;
     longint ct;
@@ -806,9 +806,9 @@ module rebun_tas_tb;
       else if (longint'(r.first_start) > stop)
         stop = longint'(r.first_start);
     end
-    wait_network(stop + 26 * ct + 1000);
+    wait_network(stop + 30 * ct + 1000);
     for (int p = 0; p < PORTS; p++) begin
-      expect_taken(p, ints(wait_index), 0, 25);
+      expect_taken(p, ints(wait_index), 0, 29);
       check_register(p, R_STATUS, 0, F_LATE, $sformatf("port %0d STATUS after the writes at the wrap", p));
     end
     cfg.drain();
