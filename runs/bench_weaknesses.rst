@@ -155,3 +155,133 @@ Not done
 - A 1 ns shift of the hold point is not caught, as explained above.
 - The start-near behaviour of the shared check, assumed in ``gate_cycle_wrap``, has no proof.
 - The mutant check still lists mutants 5, 6, 28 and 110 as survivors.
+
+Draw after the view and offset retiming
+---------------------------------------
+
+The retiming of the walker's table view, the turn view and the pick offset (commits 6b1124f to 7fce320) left the RTL's
+function unchanged, but the draw follows the RTL. ``signoff run --only lock,design,bench,coverage,mutants`` on 7fce320
+passed its bars with seven survivors. The port and entry of each drawn cell were read from the run's mutated netlist,
+since the mutant list names only the source line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Result
+   * - 5 (all)
+     - ``rtl/tas_gate_cycle.sv:140``, ``gen_port[9].gate_cycle.offset`` is never reset
+     - Equivalent, proof ``lost_reset``, which strips that register by name
+   * - 6 (all)
+     - ``rtl/tas_active_table.sv:161``, ``active_table.entry_valid`` is never reset
+     - Equivalent, proof ``lost_reset``, which strips all 30 bits by name
+   * - 31 (all)
+     - ``rtl/tas_gate_cycle.sv:90``, ``gen_port[3].gate_cycle.state[0]`` stuck at 1 in ``state == RUNNING`` of
+       ``wrap_now``
+     - Equivalent, proof ``gate_cycle_state``, whose changed line is line 90 exactly
+   * - 30 (all)
+     - ``rtl/tas_active_table.sv:313``, the select between staged and present window inverted in the walker view of
+       port 7, entry 0
+     - Killed by the moving close groups of the abutting run
+   * - 110 (control)
+     - ``rtl/tas_active_table.sv:144``, ``write_tag`` stuck at 0 in the wrap drop of port 0, entry 1
+     - Killed by the writes at the wrap of the abutting run
+   * - 109 (control)
+     - ``rtl/tas_active_table.sv:146``, ``clear_mask[2]`` inverted in ``clear_here`` of port 4
+     - Survives, only partly covered by ``turn_spacing``
+   * - 111 (control)
+     - ``rtl/tas_gate_cycle.sv:323``, the ``RUNNING`` case match stuck at 0 for ``boundary_ready`` of port 1, which
+       then never sets
+     - Survives
+
+New bench checks
+~~~~~~~~~~~~~~~~
+
+Both are tasks at the end of the abutting run, on every port, and both swap all ports to their lists at one change
+time.
+
+- Moving close groups. Each group has a window W whose only correct place is behind a short staged window that closes
+  before W opens. At the edge where the first entry's staged window moves in, the walker's view must show the new
+  window and not the old one. Mutant 30 showed the old window's close there, so W went behind a staged window that was still
+  open and never opened itself. Twelve groups repeat every 3,408 ns so the edge meets every phase of the walker turn.
+  The swap also makes all ten ports need the divider together, and the second window of the first group carries a
+  frame that only a start within about 250 ns of the boundary can fit.
+- Writes at the wrap. A window of the next cycle waits for the staged place of an entry whose window closes 50 ns before
+  the wrap, so it is written in the wrap cycle in one walker phase out of ten. The table must keep it. Mutant 110
+  dropped it when the ending cycle's tag was 0. A cycle time of 16,421 ns moves the wrap against the walker turn by
+  a little under half a period a cycle with the bench's time source, so each port meets that phase in two or three
+  cycles in a row, and a full turn of the phase takes about 27 cycles. The run checks 30. In a scratch build with
+  prints in the table, every port met the phase with tag 0 within those cycles.
+
+Each check was run against the mutant in two ways: the function run's mutated netlist with ``+signoff_mutant=N``, and a
+scratch copy of the RTL with the change made by hand for that port and entry only. Both fail, and the unchanged RTL
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First lines of the abutting run
+   * - 30
+     - ``port 7: an eligible head waited 56 cycles without an offer``, then
+       ``port 7: window 25 of gate cycle 1 was never granted``
+   * - 110
+     - ``port 0: an eligible head waited 56 cycles without an offer``, then
+       ``port 0: window 3 of gate cycle 4 was never granted``
+
+The abutting run grows from 24,772 to 109,820 cycles (2.2 s to 5.8 s). All twelve runs pass on the unchanged RTL.
+
+Mutant 109
+~~~~~~~~~~
+
+The ``turn_spacing`` proof shows that a head write and a taken grant of the same port never meet, so the inverted
+mask bit cannot block a head write. In this draw's netlist, however, the mutated ``clear_here`` of port 4, entry 2 also
+drives the next state of that entry's cached bit. The mutant therefore clears the cached head of entry 2 at a take of
+another stream, and keeps it at a take of its own stream. The first only costs a fetch. The second leaves the head of
+the frame just taken in the cache. We expect the fetch to refresh it before any offer, because the port asks for
+cached heads in turn and the MAC is busy with the taken frame for at least 80 cycles, but this is not proved. The
+mutant stays a survivor.
+
+We tried a probe in the head delay run that filled every entry of every port with a stream of express and
+preemptable frames in turn. With whole-cycle windows and ``HEAD_DELAY`` at 24 or 14 cycles it passed on the RTL and on
+the mutant. With a window in each half cycle and ``HEAD_DELAY`` changed in the gaps between 40 and 50 cycles (or 100
+and 110), it failed on the unchanged RTL with ``request for port 9 stream 514 33 cycles after its take, head delay
+50``, so it could not judge the mutant. We did not find out whether the bench or the RTL is at fault, and the probe is
+not part of the bench.
+
+Mutant 111
+~~~~~~~~~~
+
+With ``boundary_ready`` held at 0, a running port with a decided swap asks the shared check for its boundary at every
+slot until the wrap. It loads the same value into ``SWAP_BOUNDARY`` each time and raises its divide request again, so
+the divider repeats the same division for port 1 until the wrap. Only the other ports' divisions can be delayed. In
+the moving close groups all ten ports decide together. A scratch build of the mutant with prints showed port 1 taking
+three extra divisions, and the last other port finished 1,775 ns before its own wrap, so every list started on time.
+The specification's lead budget leaves this margin by design, and we found no legal input that uses it up. A proof
+would need the swap check, the divider and all ten gate cycle units, and was not attempted.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (7fce320)
+     - After
+   * - Bench
+     - 16 of 16 items
+     - 16 of 16 items
+   * - Mutants, all and control
+     - 26 of 30 / 17 of 20, survivors 5, 6, 30, 31, 109, 110, 111
+     - 27 of 30 / 18 of 20, survivors 5, 6, 31, 109, 111
+   * - Proofs (``make proofs``)
+     - not run here
+     - 6 proofs pass, 7 controls fail (126 s)
+
+Not done:
+
+- Mutants 109 and 111 have neither a killing test nor a proof.
+- The probe failure with changing frame classes is not diagnosed.
+- The phase sweep of the writes at the wrap depends on the bench's time source, and another seed would move it.
