@@ -247,8 +247,10 @@ We tried a probe in the head delay run that filled every entry of every port wit
 preemptable frames in turn. With whole-cycle windows and ``HEAD_DELAY`` at 24 or 14 cycles it passed on the RTL and on
 the mutant. With a window in each half cycle and ``HEAD_DELAY`` changed in the gaps between 40 and 50 cycles (or 100
 and 110), it failed on the unchanged RTL with ``request for port 9 stream 514 33 cycles after its take, head delay
-50``, so it could not judge the mutant. We did not find out whether the bench or the RTL is at fault, and the probe is
-not part of the bench.
+50``, so it could not judge the mutant. The same probe fails in the same way on the RTL of commit 1fe3b1f, before the
+retiming (``BENCH FAIL cycle 31854 ... request for port 9 stream 514 33 cycles after its take, head delay 50``), so the
+retiming did not cause it. We did not find out whether the bench or the RTL is at fault, and the probe is not part of
+the bench.
 
 Mutant 111
 ~~~~~~~~~~
