@@ -74,3 +74,37 @@ Hold after the tree is +0.040 ns (598 hold buffers for 650 endpoints). Clock lat
 After the tree the worst endpoints are the walker's step and list event registers, from its stage 4 select through
 the port state multiplexer (``walker.step_q[1]``, -1.529 ns), then the pick's early view, where the offset compare
 that decides a window's move steers the selected data (``pick.turn_open``).
+
+Global route
+------------
+
+The clock tree database went to global route with the flow's adjustments (0.15, 0.15, 0, 0). Before extra passes the
+route of that database (a probe at 3 threads) overflowed by 16,949, against 8,033 on run C's placed database with the
+same adjustments. The stage's route then ran all 100 extra passes in 50 minutes and stopped with 290 left, so the
+stage wrote grt_congested.odb and no repair ran::
+
+   Metal3          1144249        746889           65.27%             1 /  0 /  3
+   Metal4          1174633        479994           40.86%             0 /  1 / 180
+   Metal5          1657649        741061           44.71%             2 /  1 / 107
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Every remaining overflowed edge lies between x = 400 and 800 um and below y = 1,200 um, the corner west of the
+first SRAM pair and its channel (270 markers, 251 of them below y = 800 um). Run C's initial congestion was around
+the keep-out instead. The corner beside the band is placement area since the closure floorplan, and it now holds more
+cells: the slew repair put in 7,090 buffers and the clock tree stage's repair more.
+
+Setup on the congested route's wires, read on grt_congested.odb with the slow corner's scale (outside the flow): WNS
+-5.802 ns, TNS -4,062 ns, 3,495 failing endpoints, worst ``pick.turn_open[18]``, against -8.048 ns, -4,368 ns and 3,987
+in run C3. The move from the clock tree estimate (-1.529 ns) to global route wires is still about 4 ns on the same
+paths, far more than the 0.6 ns the kit's notes give for a block of this kind, so either the placement estimate or
+the fitted global route parasitics are off on this die. Only an extraction of a routed run can say which.
+
+Open
+----
+
+- Global route does not converge at these adjustments: the west corner beside the band needs fewer cells or more
+  room (a partial blockage there, or the slew repair's buffers kept out of it).
+- Setup on global route wires is -5.8 ns. The remaining families are the pick's early view, where the offset compare
+  that decides a window's move steers the selected data, and the walker's stage 4 port state multiplexer. Both can
+  take the move decision from registers a cycle early as the views now do.
+- The gap between the clock tree estimate and global route wires needs the routed extraction to settle.

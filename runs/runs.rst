@@ -361,3 +361,25 @@ routing exists.
      - not routed
      - -
      - Closure floorplan and grid
+   * - closure C rebuilt from an empty cache (7 threads), global route with the repaired route step
+     - 1fe3b1f
+     - 3
+     - grt (stopped during setup repair, -9.133 ns before it on global route wires)
+     - -4.023 (clock tree)
+     - -1,295 (clock tree)
+     - 0.035 (clock tree)
+     - 0 after 30 extra passes
+     - not routed
+     - design 3,552,810 (66%)
+     - Closure run D
+   * - closure D, registered views and offsets, test pins bounded, 1.5 ns data slew limit (8 threads)
+     - 3e0817d
+     - 3
+     - grt (initial route stopped with overflow after 100 extra passes; -5.802 ns, TNS -4,062 ns on its wires before repair)
+     - -1.529 (clock tree); -1.294 (place)
+     - -148 (clock tree); -257 (place)
+     - 0.040 (clock tree)
+     - 290 after 100 extra passes (16,949 before them, probe)
+     - not routed
+     - design 3,575,034 (66%)
+     - Closure run D

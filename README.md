@@ -5,12 +5,13 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Placed design of the closure run: SRAM pairs along the south edge, keep-out left of centre](runs/images/placed_closure.png)
+![Placed design of closure run D: SRAM pairs along the south edge, keep-out left of centre](runs/images/placed_run_d.png)
 
-The picture shows the placement of the closure run C (commit 8b747f3, runs/closure_floorplan_grid.rst), drawn by the
-placement stage: the eight SRAMs stand in four face-to-face pairs side by side in the middle of the south edge, their
-wrappers sit in the 120 um channels between the strips of each pair, the corners beside the band hold ordinary logic,
-and the empty square is the keep-out of the chip's temperature and process monitor.
+The picture shows the placement of closure run D (commit 3e0817d, runs/closure_run_d.rst), drawn by the placement
+stage: the eight SRAMs stand in four face-to-face pairs side by side in the middle of the south edge, their wrappers
+sit in the 120 um channels between the strips of each pair, the corners beside the band hold ordinary logic, and the
+empty square is the keep-out of the chip's temperature and process monitor. The dense corner west of the first pair
+is where run D's global route kept its last 290 overflow.
 
 ![Routed design, supply grid and Metal1 hidden: Metal5 in red across the block and over the SRAMs](runs/images/routed_first.png)
 
@@ -24,21 +25,21 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast; after global route -1.364 ns, TNS -175.6 ns. Closure run C after the clock tree, with every corner's estimate scaled as its extraction: -4.023 ns, TNS -1,295 ns, pick's turn selection worst; on global route wires (run C3) -8.048 ns before repair and -6.039 ns, 3,863 endpoints after it | 7e16aa3, 32dae7d; 8b747f3 | runs/routed_pass_first.rst, runs/full_pass_first.rst; runs/closure_floorplan_grid.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run C after the clock tree: -4.023 ns, TNS -1,295 ns; on global route wires (run C3) -8.048 ns before repair. Closure run D (registered views and offsets, test pins bounded by the shift period, 1.5 ns data slew limit): -1.294 ns, TNS -257 ns after placement; -1.529 ns, TNS -148 ns, 416 endpoints after the clock tree, walker stage 4 worst; -5.802 ns, TNS -4,062 ns on the wires of its unfinished global route (290 overflow), before repair | 7e16aa3; 8b747f3; 3e0817d | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst; runs/closure_run_d.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
-| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 70,630 logic cells, 17,576 flip-flops at ENTRIES = 3 with the registered read-back (71,712 and 17,235 before it; 65,164 cells before the timing pass) | 8d6f207 | runs/rtl_config_readback.rst |
+| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 73,905 logic cells and 17,990 flip-flops at ENTRIES = 3 after the registered views and offsets (70,624 and 17,576 before, counted the same way: every cell but the synthesis buffers) | 7fce320 | runs/rtl_retiming_views.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
-| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um, fixed at RTL freeze (52.28%); 52.57% after scan replacement with the present netlist | d5394c1 | make check-floorplan (CI, clean clone) |
+| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist). With the retimed netlist 53.61% after scan replacement, which the floorplan check reports as waived on the freeze die (it fails outside 52 +/- 1% on any other die, and at the placement density) | d5394c1; 699020f | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d5394c1 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops. 25 of 25 on the globally placed database of the present netlist, longest chain 918 flops | 7e16aa3; d5394c1 | runs/routed_pass_first.rst; make check-floorplan (CI, clean clone) |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.44 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass); survivors 5, 6, 29 and 110 of this draw, each proved to change no output (`make proofs`, 5 proofs pass and their 5 changed copies fail) | d5394c1 | make ci (CI, clean clone), runs/bench_weaknesses.rst |
-| coverage 90% of lines and branches | 99.82% lines, 99.48% branches | d5394c1 | make ci (CI, clean clone) |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (pass) on the draw of the retimed RTL. Survivors 5, 6 and 31 are proved to change no output (`make proofs`); 109 is covered by a proof only in part, and 111 has neither a test nor a proof (runs/bench_weaknesses.rst) | e5244e9 | signoff --only lock,design,bench,coverage,mutants |
+| coverage 90% of lines and branches | 99.83% lines, 99.50% branches | 7fce320 | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns. Closure run C after the tree (placement estimate): 4 register clock pins over 0.23 ns at slow, the equivalent of 150 ps at typical, against 59 without the span limit on gate copies; no tree net over 8 loads | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` judge both results on a routed run; no routed run has had them, and the margin table is not derived yet | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -48,19 +49,22 @@ The design is not signed off. The last whole `signoff` run, in both modes on the
 7e16aa3, ends SIGNOFF FAIL: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks, electrical and record fail
 (runs/routed_pass_first.rst; every miss stands in signoff/pending with its figure). No later run has reached detailed
 routing. The closure work since then changed the RTL, the grid, the floorplan, the clock tree and global route, and
-its runs reached the clock tree and global route (runs/closure_floorplan_grid.rst).
+its runs reached the clock tree and global route (runs/closure_floorplan_grid.rst, runs/closure_run_d.rst).
 
 Closed:
 - Specification, interface note, integration notes and design review table (doc/). The plan takes the measured size,
   about 71,500 logic cells at ENTRIES = 3, with the function unchanged, and the floorplan keeps the outline of the RTL
   freeze (die 2,860.80 x 1,916.46 um) whatever the netlist.
 - Full-size RTL of every unit, with the reference model and a self-checking bench whose twelve runs pass. The mutant
-  and coverage bars are met and run in CI, and the four surviving mutants have proofs that they change no output
-  (`make proofs`, in CI; runs/bench_weaknesses.rst).
+  and coverage bars are met and run in CI. Of the five survivors of the present draw, three have proofs that they
+  change no output (`make proofs`, in CI); 109 and 111 are open (runs/bench_weaknesses.rst).
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
   failing test. Commit 410c104 registers the walker's placement decision and the swap check's port need, with the
   clock tree's worst path as the reason (runs/rtl_walker_write.rst). Commits a40fcca and 8d6f207 register the
   configuration read-back in two stages, with the routed worst path as the reason (runs/rtl_config_readback.rst).
+  Commits 6b1124f to 64bdb55 register the walker's table view, the pick's turn view and pick-cycle offset, and the
+  swap check's slot offset a cycle early, each an exact retiming, with the placed and clock tree worst paths as the
+  reason (runs/rtl_retiming_views.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
   `ROUTE_PASSES` stops it early in a probe only.
@@ -88,12 +92,18 @@ Open:
   routed with no overflow after 30 (run C3, runs/closure_floorplan_grid.rst). After setup and hold repair, the
   incremental route of run C3 stopped the stage with GRT-0232 (congestion too high), so no global route database
   exists. The stage now lets incremental routes pass through congestion and routes the repaired netlist whole again,
-  held to no overflow; that version has not run yet.
-- Setup: -4.023 ns after the clock tree in run C, with every corner's estimate scaled as its extraction, and -8.048 ns
-  (TNS -4,368 ns, 3,987 endpoints) on global route wires before repair in run C3, worst in pick's turn selection,
-  whose one-hot select fans out over the active table before a ten-way and-or. Endpoints fail in pick, the active
-  table, the configuration unit, the swap check, the walker and fetch. Repairing every failing endpoint at global route
-  left -6.039 ns and 3,863 endpoints. Closing this needs RTL and floorplan work on those paths, not repair alone.
+  held to no overflow. In run D the initial route stopped with 290 overflow after 100 extra passes (16,949 before them),
+  all of it in the corner west of the first SRAM pair, which the slew repair and clock tree repair filled further, so
+  the repaired route step has still not run (runs/closure_run_d.rst).
+- Setup: run C missed by -4.023 ns after the clock tree and -8.048 ns on global route wires (run C3), with the table
+  views' one-hot selects fanning out across the active table before a ten-way and-or and a compare. Run D registers
+  those views and the offsets a cycle early (exact retimings), bounds the test pins by the shift period as sign-off's
+  modes do, and sets a 1.5 ns data slew limit: -1.294 ns after placement and -1.529 ns (TNS -148 ns, 416 endpoints)
+  after the clock tree (runs/closure_run_d.rst). The rest is the walker's stage 4 port state multiplexer into its
+  step and list event registers, the pick's early view where a window's move steers the selected data, the fetch
+  choice and the calendar's read-back. On global route
+  wires run D is -5.802 ns (TNS -4,062 ns, 3,495 endpoints) before any repair, about 4 ns below the clock tree
+  estimate on the same paths; only a routed extraction can say which estimate is off.
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
