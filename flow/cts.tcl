@@ -242,7 +242,7 @@ foreach net [$block getNets] {
   }
 }
 puts "clock nets over the fanout limit split: $split_nets"
-set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -global -left $legalize_pad -right $legalize_pad
 detailed_placement -max_displacement $legalize_displacement
 
 # SKEW TRIM

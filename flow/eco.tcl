@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -global -left $legalize_pad -right $legalize_pad
 detailed_placement -max_displacement $legalize_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -104,7 +104,7 @@ source flow/stitch.tcl
 # LEGALIZATION
 # Global placement leaves cells overlapping each other and the keep-out's edges, so the stage hands on a legal
 # database that the floorplan check and the early sign-off can read.
-set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -global -left $legalize_pad -right $legalize_pad
 if {[catch {detailed_placement -max_displacement $legalize_displacement} message]} {
   write_db $build_dir/gpl_unlegalized.odb
   error "$message; the globally placed database is $build_dir/gpl_unlegalized.odb"

@@ -13,7 +13,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -global -left $legalize_pad -right $legalize_pad
 
 # Total overflow from the router's last congestion table, which global_route prints at its end.
 proc route_overflow {log} {

@@ -93,7 +93,7 @@ buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
 repair_design
-set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -global -left $legalize_pad -right $legalize_pad
 detailed_placement -max_displacement $legalize_displacement
 
 # SETUP REPAIR

@@ -82,7 +82,13 @@ set topmetal1_straps_per_sram_pair 6
 
 # PLACEMENT
 set place_density 0.62
-set place_pad 1                         ;# sites each side while legalising
+set place_pad 1                         ;# sites each side in global placement
+
+# Legalisation packs cells without padding, so that the padding of global placement stays free for the cells that
+# repair, the clock tree and hold repair add later. With the same padding in every legalisation, the rows above the
+# SRAM band were 90 to 100% full (padding counted, 200 um tiles) after the clock tree of run H, and its legalisation
+# moved 9,239 cells more than 50 um, up to 655 um.
+set legalize_pad 0
 
 # Global placement leaves a few cells inside the blocked band beside the SRAMs, and port buffers of the south pins
 # start there too. With no rows in the corners the nearest free row is up to 800 um above a south pin, beyond the
