@@ -44,9 +44,12 @@ module tas_active_table
   // WALKER VIEW
   input  logic [PORTS-1:0]   view_select,     // port of the walker's stage 3
   output logic [ENTRIES-1:0] view_valid,
-  output logic [ENTRIES-1:0] view_tag,
   output logic [ENTRIES-1:0] view_staged,
-  output logic [23:0]        view_close [ENTRIES],
+  output logic [ENTRIES-1:0] view_moved,      // the staged window moves in at the coming edge
+  output logic [ENTRIES-1:0] view_window_tag,
+  output logic [ENTRIES-1:0] view_staged_tag,
+  output logic [23:0]        view_window_close [ENTRIES],
+  output logic [23:0]        view_staged_close [ENTRIES],
 
   // FETCH VIEW
   input  logic [3:0]         fetch_port,
@@ -70,11 +73,16 @@ module tas_active_table
   output logic [ENTRIES-1:0] early_preempt,
   output logic [ENTRIES-1:0] early_long,
   output logic [22:0]        early_full [ENTRIES],
-  output logic [11:0]        early_stream [ENTRIES],
-  output logic [2:0]         early_prio [ENTRIES],
-  output logic [23:0]        early_open [ENTRIES],
-  output logic [23:0]        early_close [ENTRIES],
-  output logic [1:0]         early_generation [ENTRIES],
+  output logic [ENTRIES-1:0] early_load,      // the staged window moves in at the coming edge
+  output logic [11:0]        early_window_stream [ENTRIES],
+  output logic [2:0]         early_window_prio [ENTRIES],
+  output logic [23:0]        early_window_open [ENTRIES],
+  output logic [23:0]        early_window_close [ENTRIES],
+  output logic [1:0]         early_window_generation [ENTRIES],
+  output logic [11:0]        early_staged_stream [ENTRIES],
+  output logic [2:0]         early_staged_prio [ENTRIES],
+  output logic [23:0]        early_staged_open [ENTRIES],
+  output logic [23:0]        early_staged_close [ENTRIES],
 
   // PICK CYCLE
   input  logic [PORTS-1:0]   check_select,
@@ -291,37 +299,30 @@ module tas_active_table
   end
 
   // VIEWS
-  // The walker registers its view, so it gets each entry's next state. The staged or the
-  // present window is chosen after the port select, to keep the load decisions' fanout
-  // low. Entry data loads at every edge in test mode, because its clock gates are then open.
+  // The walker registers its view, so it gets each entry's next state. The present and the
+  // staged window go out side by side with the load bit, and the walker chooses after its
+  // compares, so the load decision reaches one register per entry. Entry data loads at every
+  // edge in test mode, because its clock gates are then open.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic        moved;
-      logic        kept_tag;
-      logic        moved_tag;
-      logic [23:0] kept_close;
-      logic [23:0] moved_close;
-
       view_valid[e] = 1'b0;
       view_staged[e] = 1'b0;
-      moved = test_mode;
-      kept_tag = 1'b0;
-      moved_tag = 1'b0;
-      kept_close = '0;
-      moved_close = '0;
+      view_moved[e] = test_mode;
+      view_window_tag[e] = 1'b0;
+      view_staged_tag[e] = 1'b0;
+      view_window_close[e] = '0;
+      view_staged_close[e] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (view_select[p]) begin
           view_valid[e] = view_valid[e] | next_valid[p][e];
           view_staged[e] = view_staged[e] | next_staged[p][e];
-          moved = moved | load_window[p][e];
-          kept_tag = kept_tag | entry_tag[p][e];
-          moved_tag = moved_tag | staged_tag[p][e];
-          kept_close = kept_close | entry_close[p][e];
-          moved_close = moved_close | staged_close[p][e];
+          view_moved[e] = view_moved[e] | load_window[p][e];
+          view_window_tag[e] = view_window_tag[e] | entry_tag[p][e];
+          view_staged_tag[e] = view_staged_tag[e] | staged_tag[p][e];
+          view_window_close[e] = view_window_close[e] | entry_close[p][e];
+          view_staged_close[e] = view_staged_close[e] | staged_close[p][e];
         end
       end
-      view_tag[e] = moved ? moved_tag : kept_tag;
-      view_close[e] = moved ? moved_close : kept_close;
 
       fetch_live[e] = current[fetch_port][e] && !(running[fetch_port] && closed[fetch_port][e]);
       fetch_next[e] = entry_valid[fetch_port][e] && (entry_tag[fetch_port][e] != tag[fetch_port]);
@@ -347,23 +348,12 @@ module tas_active_table
   end
 
   // TURN VIEW
-  // Entry data is taken as it will stand after the coming edge, with a staged window that moves
-  // in at that edge in place of the old one, so the pick can register it. Heads of the next
-  // turn's port are written only at that port's own turns, at least ten cycles apart, so the
-  // cached head data cannot change at that edge. A proof on the fetch and pick units holds the
-  // head writes to this. Valid, moved and cached bits depend on the edge after, and stay on the
-  // late select.
-  logic [ENTRIES-1:0] early_load;
-  logic [23:0]        early_window_open [ENTRIES];
-  logic [23:0]        early_window_close [ENTRIES];
-  logic [11:0]        early_window_stream [ENTRIES];
-  logic [2:0]         early_window_prio [ENTRIES];
-  logic [1:0]         early_window_generation [ENTRIES];
-  logic [23:0]        early_staged_open [ENTRIES];
-  logic [23:0]        early_staged_close [ENTRIES];
-  logic [11:0]        early_staged_stream [ENTRIES];
-  logic [2:0]         early_staged_prio [ENTRIES];
-
+  // Entry data goes to the pick as the present and the staged window with the load bit of the
+  // coming edge, and the pick registers all three, so the load decision ends in one register
+  // per entry instead of steering every data bit. Heads of the next turn's port are written
+  // only at that port's own turns, at least ten cycles apart, so the cached head data cannot
+  // change at that edge. A proof on the fetch and pick units holds the head writes to this.
+  // Valid, moved and cached bits depend on the edge after, and stay on the late select.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       turn_valid[e] = 1'b0;
@@ -413,13 +403,6 @@ module tas_active_table
           early_staged_prio[e] = early_staged_prio[e] | staged_prio[p][e];
         end
       end
-
-      // The load bit steers only the last multiplexer, so the selection trees do not wait for it.
-      early_open[e] = early_load[e] ? early_staged_open[e] : early_window_open[e];
-      early_close[e] = early_load[e] ? early_staged_close[e] : early_window_close[e];
-      early_stream[e] = early_load[e] ? early_staged_stream[e] : early_window_stream[e];
-      early_prio[e] = early_load[e] ? early_staged_prio[e] : early_window_prio[e];
-      early_generation[e] = early_window_generation[e] + {1'b0, early_load[e]};
     end
   end
 

@@ -51,11 +51,16 @@ module tas_pick
   input  logic [ENTRIES-1:0] early_preempt,
   input  logic [ENTRIES-1:0] early_long,
   input  logic [22:0]        early_full [ENTRIES],
-  input  logic [11:0]        early_stream [ENTRIES],
-  input  logic [2:0]         early_prio [ENTRIES],
-  input  logic [23:0]        early_open [ENTRIES],
-  input  logic [23:0]        early_close [ENTRIES],
-  input  logic [1:0]         early_generation [ENTRIES],
+  input  logic [ENTRIES-1:0] early_load,
+  input  logic [11:0]        early_window_stream [ENTRIES],
+  input  logic [2:0]         early_window_prio [ENTRIES],
+  input  logic [23:0]        early_window_open [ENTRIES],
+  input  logic [23:0]        early_window_close [ENTRIES],
+  input  logic [1:0]         early_window_generation [ENTRIES],
+  input  logic [11:0]        early_staged_stream [ENTRIES],
+  input  logic [2:0]         early_staged_prio [ENTRIES],
+  input  logic [23:0]        early_staged_open [ENTRIES],
+  input  logic [23:0]        early_staged_close [ENTRIES],
 
   // TABLE IN THE PICK CYCLE
   output logic [PORTS-1:0]   check_select,
@@ -129,42 +134,75 @@ module tas_pick
 
   // ENTRIES OF THE NEXT TURN
   // Loaded from the table's early view, so they hold the entry and head data of the cycle
-  // before the pick.
+  // before the pick. The present and the staged window are registered apart from the load
+  // bit, which chooses between them after the registers.
   logic [ENTRIES-1:0] turn_empty;
   logic [ENTRIES-1:0] turn_preempt;
   logic [ENTRIES-1:0] turn_long;
   logic [22:0]        turn_full [ENTRIES];
-  logic [11:0]        turn_stream [ENTRIES];
-  logic [2:0]         turn_prio [ENTRIES];
-  logic [23:0]        turn_open [ENTRIES];
-  logic [23:0]        turn_close [ENTRIES];
-  logic [1:0]         turn_generation [ENTRIES];
+  logic [ENTRIES-1:0] turn_load;
+  logic [11:0]        turn_window_stream [ENTRIES];
+  logic [2:0]         turn_window_prio [ENTRIES];
+  logic [23:0]        turn_window_open [ENTRIES];
+  logic [23:0]        turn_window_close [ENTRIES];
+  logic [1:0]         turn_window_generation [ENTRIES];
+  logic [11:0]        turn_staged_stream [ENTRIES];
+  logic [2:0]         turn_staged_prio [ENTRIES];
+  logic [23:0]        turn_staged_open [ENTRIES];
+  logic [23:0]        turn_staged_close [ENTRIES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_empty <= '0;
       turn_preempt <= '0;
       turn_long <= '0;
+      turn_load <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         turn_full[e] <= '0;
-        turn_stream[e] <= '0;
-        turn_prio[e] <= '0;
-        turn_open[e] <= '0;
-        turn_close[e] <= '0;
-        turn_generation[e] <= '0;
+        turn_window_stream[e] <= '0;
+        turn_window_prio[e] <= '0;
+        turn_window_open[e] <= '0;
+        turn_window_close[e] <= '0;
+        turn_window_generation[e] <= '0;
+        turn_staged_stream[e] <= '0;
+        turn_staged_prio[e] <= '0;
+        turn_staged_open[e] <= '0;
+        turn_staged_close[e] <= '0;
       end
     end else begin
       turn_empty <= early_empty;
       turn_preempt <= early_preempt;
       turn_long <= early_long;
+      turn_load <= early_load;
       for (int e = 0; e < ENTRIES; e++) begin
         turn_full[e] <= early_full[e];
-        turn_stream[e] <= early_stream[e];
-        turn_prio[e] <= early_prio[e];
-        turn_open[e] <= early_open[e];
-        turn_close[e] <= early_close[e];
-        turn_generation[e] <= early_generation[e];
+        turn_window_stream[e] <= early_window_stream[e];
+        turn_window_prio[e] <= early_window_prio[e];
+        turn_window_open[e] <= early_window_open[e];
+        turn_window_close[e] <= early_window_close[e];
+        turn_window_generation[e] <= early_window_generation[e];
+        turn_staged_stream[e] <= early_staged_stream[e];
+        turn_staged_prio[e] <= early_staged_prio[e];
+        turn_staged_open[e] <= early_staged_open[e];
+        turn_staged_close[e] <= early_staged_close[e];
       end
+    end
+  end
+
+  // ENTRIES AS THEY STAND IN THE PICK CYCLE
+  logic [11:0] turn_stream [ENTRIES];
+  logic [2:0]  turn_prio [ENTRIES];
+  logic [23:0] turn_open [ENTRIES];
+  logic [23:0] turn_close [ENTRIES];
+  logic [1:0]  turn_generation [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      turn_stream[e] = turn_load[e] ? turn_staged_stream[e] : turn_window_stream[e];
+      turn_prio[e] = turn_load[e] ? turn_staged_prio[e] : turn_window_prio[e];
+      turn_open[e] = turn_load[e] ? turn_staged_open[e] : turn_window_open[e];
+      turn_close[e] = turn_load[e] ? turn_staged_close[e] : turn_window_close[e];
+      turn_generation[e] = turn_window_generation[e] + {1'b0, turn_load[e]};
     end
   end
 
@@ -181,9 +219,12 @@ module tas_pick
   logic [26:0]        turn_slack [ENTRIES];
   logic [26:0]        turn_resumed [ENTRIES];
   logic [ENTRIES-1:0] turn_better [ENTRIES];
-  logic [23:0]        turn_fresh_close;
+  logic               fresh_load;
+  logic [23:0]        fresh_window_close;
+  logic [23:0]        fresh_staged_close;
   logic [26:0]        fresh_lead;
   logic [26:0]        fresh_wire;
+  logic [26:0]        fresh_suspended;
 
   always_comb begin
     turn_wire = 1'b0;
@@ -232,9 +273,21 @@ module tas_pick
       end
     end
 
-    turn_fresh_close = turn_close[tag_entry];
-    fresh_lead = {3'd0, turn_fresh_close} - {11'd0, turn_lead};
-    fresh_wire = {3'd0, turn_fresh_close} - {8'd0, turn_lead_unpreemptible};
+    // The fresh entry's terms are formed from both windows, and its load bit chooses the
+    // results, because the tag entry select and the subtraction leave no room for a
+    // multiplexer in front.
+    fresh_load = turn_load[tag_entry];
+    fresh_window_close = turn_window_close[tag_entry];
+    fresh_staged_close = turn_staged_close[tag_entry];
+    if (fresh_load) begin
+      fresh_lead = {3'd0, fresh_staged_close} - {11'd0, turn_lead};
+      fresh_wire = {3'd0, fresh_staged_close} - {8'd0, turn_lead_unpreemptible};
+      fresh_suspended = {3'd0, fresh_staged_close} - {3'd0, turn_lead_suspended};
+    end else begin
+      fresh_lead = {3'd0, fresh_window_close} - {11'd0, turn_lead};
+      fresh_wire = {3'd0, fresh_window_close} - {8'd0, turn_lead_unpreemptible};
+      fresh_suspended = {3'd0, fresh_window_close} - {3'd0, turn_lead_suspended};
+    end
   end
 
   // PICK VIEW REGISTERS
@@ -302,7 +355,7 @@ module tas_pick
       end
       fresh_base <= fresh_lead;
       fresh_base_express <= turn_wire ? fresh_wire : fresh_lead;
-      fresh_base_resumed <= {3'd0, turn_fresh_close} - {3'd0, turn_lead_suspended};
+      fresh_base_resumed <= fresh_suspended;
       unpreemptible_time <= turn_unpreemptible;
       hold_advance <= turn_hold_advance;
     end

@@ -34,12 +34,16 @@ module tas_walker
   input  logic [63:0]           walk_rdata,
 
   // TABLE VIEW
-  // Entries of the stage 3 port as they stand after the coming edge.
+  // Entries of the stage 3 port as they stand after the coming edge, with the present and
+  // the staged window side by side and the bit that chooses between them.
   output logic [PORTS-1:0]      view_select,
   input  logic [ENTRIES-1:0]    view_valid,
-  input  logic [ENTRIES-1:0]    view_tag,
   input  logic [ENTRIES-1:0]    view_staged,
-  input  logic [23:0]           view_close [ENTRIES],
+  input  logic [ENTRIES-1:0]    view_moved,
+  input  logic [ENTRIES-1:0]    view_window_tag,
+  input  logic [ENTRIES-1:0]    view_staged_tag,
+  input  logic [23:0]           view_window_close [ENTRIES],
+  input  logic [23:0]           view_staged_close [ENTRIES],
 
   // TABLE WRITE
   output logic                  write_valid,
@@ -245,27 +249,37 @@ module tas_walker
 
   // TABLE VIEW REGISTER
   // The view is taken one stage early from the entries' next state, so the placement
-  // starts from registers that equal the port's entries in stage 4.
+  // starts from registers that equal the port's entries in stage 4. The present and the
+  // staged window are both kept, with the load bit, and the placement compares both.
   logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_tag;
   logic [ENTRIES-1:0] entry_staged;
-  logic [23:0]        entry_close [ENTRIES];
+  logic [ENTRIES-1:0] entry_moved;
+  logic [ENTRIES-1:0] entry_window_tag;
+  logic [ENTRIES-1:0] entry_staged_tag;
+  logic [23:0]        entry_window_close [ENTRIES];
+  logic [23:0]        entry_staged_close [ENTRIES];
 
   assign view_select = stage3_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_tag <= '0;
       entry_staged <= '0;
+      entry_moved <= '0;
+      entry_window_tag <= '0;
+      entry_staged_tag <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_close[e] <= '0;
+        entry_window_close[e] <= '0;
+        entry_staged_close[e] <= '0;
       end
     end else begin
       entry_valid <= view_valid;
-      entry_tag <= view_tag;
       entry_staged <= view_staged;
-      entry_close <= view_close;
+      entry_moved <= view_moved;
+      entry_window_tag <= view_window_tag;
+      entry_staged_tag <= view_staged_tag;
+      entry_window_close <= view_window_close;
+      entry_staged_close <= view_staged_close;
     end
   end
 
@@ -277,8 +291,12 @@ module tas_walker
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      logic window_behind;
+      logic staged_behind;
+      window_behind = (entry_window_tag[e] != new_tag) || (entry_window_close[e] <= word_open);
+      staged_behind = (entry_staged_tag[e] != new_tag) || (entry_staged_close[e] <= word_open);
       empty[e] = !entry_valid[e] && !entry_staged[e];
-      behind[e] = entry_valid[e] && !entry_staged[e] && ((entry_tag[e] != new_tag) || (entry_close[e] <= word_open));
+      behind[e] = entry_valid[e] && !entry_staged[e] && (entry_moved[e] ? staged_behind : window_behind);
     end
     found = 1'b0;
     target = '0;

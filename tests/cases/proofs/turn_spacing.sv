@@ -28,11 +28,16 @@ module turn_spacing
   input  logic [2:0]         early_preempt,
   input  logic [2:0]         early_long,
   input  logic [22:0]        early_full [3],
-  input  logic [11:0]        early_stream [3],
-  input  logic [2:0]         early_prio [3],
-  input  logic [23:0]        early_open [3],
-  input  logic [23:0]        early_close [3],
-  input  logic [1:0]         early_generation [3],
+  input  logic [2:0]         early_load,
+  input  logic [11:0]        early_window_stream [3],
+  input  logic [2:0]         early_window_prio [3],
+  input  logic [23:0]        early_window_open [3],
+  input  logic [23:0]        early_window_close [3],
+  input  logic [1:0]         early_window_generation [3],
+  input  logic [11:0]        early_staged_stream [3],
+  input  logic [2:0]         early_staged_prio [3],
+  input  logic [23:0]        early_staged_open [3],
+  input  logic [23:0]        early_staged_close [3],
   input  logic [2:0]         check_live
 );
 

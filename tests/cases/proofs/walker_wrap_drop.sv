@@ -19,9 +19,12 @@ module walker_wrap_drop
   input  logic                  walk_grant,
   input  logic [63:0]           walk_rdata,
   input  logic [2:0]            view_valid,
-  input  logic [2:0]            view_tag,
   input  logic [2:0]            view_staged,
-  input  logic [23:0]           view_close [3]
+  input  logic [2:0]            view_moved,
+  input  logic [2:0]            view_window_tag,
+  input  logic [2:0]            view_staged_tag,
+  input  logic [23:0]           view_window_close [3],
+  input  logic [23:0]           view_staged_close [3]
 );
 
   clock_toggle toggle (.clk);
