@@ -79,7 +79,7 @@ Pipeline of one turn
      - Request transfers (``qm_req_valid`` and ``qm_req_ready``). The tag (port, entry, generation) enters the tag pipeline
    * - t+4
      - Reply at the pins. The turn's entries and cached heads are selected into the pick's turn registers, each
-       entry as it will stand at t+5
+       entry with its present and staged window and whether the staged window moves in at the end of t+4
    * - t+5
      - Reply in its input register. Counted time formed as ``length x RATE`` plus one precomputed term. Each cached
        head's slack ``close - LEAD - counted`` and the priority and close order are formed from the turn registers
@@ -376,10 +376,11 @@ Timing budget
   about 0.9 ns of the period. A long preemptable frame selects the precomputed term instead of the sum.
 - Check and pick: the turn's port is known two cycles ahead, from the third stage of the tag pipeline, which never
   stalls. The active table registers it as an early one-hot select, and at t+4 it selects the port's entry and head
-  data across the table into the pick's turn registers. An entry that loads a staged window at the end of t+4 is
-  taken with the staged data and the next generation, so the registers hold the table as it stands at t+5. The
-  cached heads are taken as they stand, because a port's heads are written only at its own turns, ten cycles apart.
-  The turn spacing proof shows that no head write meets the early select. At t+5 each cached head's slack
+  data across the table into the pick's turn registers. Each entry's present and staged window are registered side
+  by side, and whether the staged window moves in at the end of t+4 goes into a register of its own. At t+5 that
+  load bit chooses the window and adds one to the generation, so the pick works on the table as it stands at t+5.
+  The cached heads are taken as they stand, because a port's heads are written only at its own turns, ten cycles
+  apart. The turn spacing proof shows that no head write meets the early select. At t+5 each cached head's slack
   ``close - LEAD - counted`` and the order matrix are formed from those local registers. The valid, moved and cached
   bits, whether a preemptable frame is on the wire and the pending streams depend on the end of t+5, so they are
   selected in t+5 with the late select from the fourth tag stage. They are few bits. The wire bit chooses between two
@@ -389,12 +390,26 @@ Timing budget
   the late select takes each gate cycle unit's next offset, which is its offset register's input, so the register
   holds at t+6 exactly the port's offset register. Both are zero after a core reset. Before this split the selection across the table and the
   slack subtraction shared t+5, and that path was the worst of the placed design.
+- Load bit of the turn view: the load decision runs from each entry's close register through its close compare, the
+  retire and load terms and the OR across ports. While it also chose the window in front of the turn registers, it
+  drove about 65 multiplexer selects per entry through a buffer chain, and on the clock tree database of closure run
+  H (placement parasitics) these were the worst paths, at -2.60 ns on 258 endpoints. It now ends in one register per
+  entry. Open, stream, priority and generation have over 5 ns to spare after the turn registers and are chosen
+  there. The close feeds subtractions that had 0.22 ns to spare, so every close term of t+5 is formed from both
+  windows and the load bit chooses the results. These are each entry's slack and resumed slack and the fresh
+  entry's close less ``LEAD``, less ``LEAD`` and the unpreemptible time, and less ``LEAD`` and the suspended frame.
+  The order matrix compares the chosen close. The choice is an AND-OR, because synthesis shares two subtractions
+  that feed one multiplexer and moves the multiplexer in front of them. In the flow's synthesis the change adds 270
+  flip-flops, about 2,660 logic gates and 3,470 buffers, 90,800 um2 in all or 2.7% of the synthesized area, most of
+  it in the doubled close subtractions.
 - Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
-  in the walker. The table supplies each entry's next state for it: valid and staged as they will load, and the staged
-  window's tag and close where the window moves into its entry at that edge (at every edge in test mode, where the clock
-  gates are open). The registered view therefore equals the port's entries in the decision cycle, including a flush or
-  restart, a wrap and the walker's own staged write at the edge before. The decision cycle starts from these registers,
-  compares their close offsets with the new window's open offset, chooses the entry and ends in a register. The table
+  in the walker. The table supplies each entry's next state for it: valid and staged as they will load, the present
+  and the staged window's tag and close, and whether the staged window moves into its entry at that edge (at every
+  edge in test mode, where the clock gates are open). The walker registers all of them, so the load decision ends in
+  one register per entry there too. The registered view therefore holds the port's entries in the decision cycle,
+  including a flush or restart, a wrap and the walker's own staged write at the edge before. The decision cycle starts
+  from these registers, compares both close offsets of each entry with the new window's open offset and both tags
+  with the new tag, lets the registered load bit choose the results, chooses the entry and ends in a register. The table
   takes the staged write, and the walker the new list position, in the next cycle, so the clock gate enables behind them
   decode registers only. The port's next word is decided ten cycles later at the earliest and sees both. A window of the
   ending cycle that meets the wrap in the decision cycle is dropped by the walker, and one that meets it in the write

@@ -209,7 +209,16 @@ module tas_pick
   // TURN PREPARATION
   // Everything of the pick that does not depend on the offset or the fresh reply is formed
   // in the cycle before, from the registers above. Each slack is the window's close less
-  // lead and counted time, and the pick cycle only subtracts the offset.
+  // lead and counted time, and the pick cycle only subtracts the offset. The close terms
+  // are formed from the present and the staged window alike, and the load bit chooses the
+  // results, so that it stays out of the subtractions.
+
+  // The choice is an AND-OR, because synthesis shares two subtractions that feed one
+  // multiplexer and moves the multiplexer in front, back onto the load bit's path.
+  function automatic logic [26:0] choose(input logic load, input logic [26:0] staged, input logic [26:0] window);
+    return ({27{load}} & staged) | ({27{!load}} & window);
+  endfunction
+
   logic               turn_wire;
   logic               turn_express_pending;
   logic               turn_preempt_pending;
@@ -244,17 +253,21 @@ module tas_pick
 
     for (int e = 0; e < ENTRIES; e++) begin
       logic [22:0] counted;
-      logic [26:0] remaining;
-      logic [26:0] slack_lead;
-      logic [26:0] slack_wire;
+      logic        wire_wait;
+      logic [26:0] window_remaining;
+      logic [26:0] staged_remaining;
+      logic [26:0] window_slack;
+      logic [26:0] staged_slack;
       counted = turn_long[e] ? {5'd0, turn_unpreemptible} : turn_full[e];
-      remaining = {3'd0, turn_close[e]} - {4'd0, counted};
-      slack_lead = remaining - {11'd0, turn_lead};
-      slack_wire = remaining - {8'd0, turn_lead_unpreemptible};
       // An express frame also waits for the unpreemptible part of a frame on the wire. The
       // wire bit is late, so it chooses between finished slacks.
-      turn_slack[e] = (!turn_preempt[e] && turn_wire) ? slack_wire : slack_lead;
-      turn_resumed[e] = remaining - {3'd0, turn_lead_suspended};
+      wire_wait = !turn_preempt[e] && turn_wire;
+      window_remaining = {3'd0, turn_window_close[e]} - {4'd0, counted};
+      staged_remaining = {3'd0, turn_staged_close[e]} - {4'd0, counted};
+      window_slack = wire_wait ? window_remaining - {8'd0, turn_lead_unpreemptible} : window_remaining - {11'd0, turn_lead};
+      staged_slack = wire_wait ? staged_remaining - {8'd0, turn_lead_unpreemptible} : staged_remaining - {11'd0, turn_lead};
+      turn_slack[e] = choose(turn_load[e], staged_slack, window_slack);
+      turn_resumed[e] = choose(turn_load[e], staged_remaining - {3'd0, turn_lead_suspended}, window_remaining - {3'd0, turn_lead_suspended});
       turn_pending[e] = (turn_express_pending && (turn_stream[e] == turn_express_stream))
                      || (turn_preempt_pending && (turn_stream[e] == turn_preempt_stream));
     end
@@ -273,21 +286,12 @@ module tas_pick
       end
     end
 
-    // The fresh entry's terms are formed from both windows, and its load bit chooses the
-    // results, because the tag entry select and the subtraction leave no room for a
-    // multiplexer in front.
     fresh_load = turn_load[tag_entry];
     fresh_window_close = turn_window_close[tag_entry];
     fresh_staged_close = turn_staged_close[tag_entry];
-    if (fresh_load) begin
-      fresh_lead = {3'd0, fresh_staged_close} - {11'd0, turn_lead};
-      fresh_wire = {3'd0, fresh_staged_close} - {8'd0, turn_lead_unpreemptible};
-      fresh_suspended = {3'd0, fresh_staged_close} - {3'd0, turn_lead_suspended};
-    end else begin
-      fresh_lead = {3'd0, fresh_window_close} - {11'd0, turn_lead};
-      fresh_wire = {3'd0, fresh_window_close} - {8'd0, turn_lead_unpreemptible};
-      fresh_suspended = {3'd0, fresh_window_close} - {3'd0, turn_lead_suspended};
-    end
+    fresh_lead = choose(fresh_load, {3'd0, fresh_staged_close} - {11'd0, turn_lead}, {3'd0, fresh_window_close} - {11'd0, turn_lead});
+    fresh_wire = choose(fresh_load, {3'd0, fresh_staged_close} - {8'd0, turn_lead_unpreemptible}, {3'd0, fresh_window_close} - {8'd0, turn_lead_unpreemptible});
+    fresh_suspended = choose(fresh_load, {3'd0, fresh_staged_close} - {3'd0, turn_lead_suspended}, {3'd0, fresh_window_close} - {3'd0, turn_lead_suspended});
   end
 
   // PICK VIEW REGISTERS
