@@ -400,8 +400,7 @@ Timing budget
   entry's close less ``LEAD``, less ``LEAD`` and the unpreemptible time, and less ``LEAD`` and the suspended frame.
   The order matrix compares the chosen close. The choice is an AND-OR, because synthesis shares two subtractions
   that feed one multiplexer and moves the multiplexer in front of them. In the flow's synthesis the change adds 270
-  flip-flops, about 2,660 logic gates and 3,470 buffers, 90,800 um2 in all or 2.7% of the synthesized area, most of
-  it in the doubled close subtractions.
+  flip-flops, about 2,660 logic gates and 3,470 buffers, 90,800 um2 in all or 2.7% of the synthesized area.
 - Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
   in the walker. The table supplies each entry's next state for it: valid and staged as they will load, the present
   and the staged window's tag and close, and whether the staged window moves into its entry at that edge (at every
