@@ -495,8 +495,8 @@ module rebun_tas
   );
 
   // CHECK
+  logic               tag_reply;
   logic               check_turn;
-  logic               check_reply;
   logic [3:0]         check_port;
   logic [ENTRY_W-1:0] check_entry;
   logic [1:0]         check_generation;
@@ -521,8 +521,8 @@ module rebun_tas
     .tag_port         (tag_port),
     .tag_entry        (tag_entry),
     .tag_generation   (tag_generation),
+    .tag_reply        (tag_reply),
     .check_turn       (check_turn),
-    .check_reply      (check_reply),
     .check_port       (check_port),
     .check_entry      (check_entry),
     .check_generation (check_generation),
@@ -547,7 +547,6 @@ module rebun_tas
     .gnt_express            (gnt_express),
     .gnt_hold               (gnt_hold),
     .check_turn             (check_turn),
-    .check_reply            (check_reply),
     .check_port             (check_port),
     .check_entry            (check_entry),
     .check_generation       (check_generation),
@@ -564,7 +563,10 @@ module rebun_tas
     .pending_preempt_next   (pending_preempt_next),
     .pending_preempt_stream (pending_preempt_stream),
     .lookahead_port         (lookahead_port),
+    .tag_turn               (tag_turn),
+    .tag_reply              (tag_reply),
     .tag_entry              (tag_entry),
+    .tag_generation         (tag_generation),
     .turn_select            (turn_select),
     .turn_valid             (turn_valid),
     .turn_moved             (turn_moved),

@@ -22,10 +22,10 @@ module tas_check
   input  logic [3:0]          tag_port,
   input  logic [ENTRY_W-1:0]  tag_entry,
   input  logic [1:0]          tag_generation,
+  output logic                tag_reply,       // a reply for the tag's request
 
   // CHECKED REPLY
   output logic                check_turn,
-  output logic                check_reply,     // a reply for a request of this turn
   output logic [3:0]          check_port,
   output logic [ENTRY_W-1:0]  check_entry,
   output logic [1:0]          check_generation,
@@ -80,11 +80,11 @@ module tas_check
 
   assign full = ({9'd0, rsp_length_q} * {15'd0, rate_q}) + {7'd0, overhead_time_q};
   assign long_frame = rsp_preempt_q && (rsp_length_q > {5'd0, unpreemptible_len_q});
+  assign tag_reply = tag_request && rsp_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_turn <= 1'b0;
-      check_reply <= 1'b0;
       check_port <= '0;
       check_entry <= '0;
       check_generation <= '0;
@@ -95,7 +95,6 @@ module tas_check
       qm_protocol <= 1'b0;
     end else begin
       check_turn <= tag_turn;
-      check_reply <= tag_request && rsp_valid_q;
       check_port <= tag_port;
       check_entry <= tag_entry;
       check_generation <= tag_generation;

@@ -19,7 +19,6 @@ module tas_pick
 
   // CHECKED REPLY
   input  logic               check_turn,
-  input  logic               check_reply,
   input  logic [3:0]         check_port,
   input  logic [ENTRY_W-1:0] check_entry,
   input  logic [1:0]         check_generation,
@@ -40,7 +39,10 @@ module tas_pick
 
   // NEXT TURN
   input  logic [3:0]         lookahead_port,
+  input  logic               tag_turn,
+  input  logic               tag_reply,
   input  logic [ENTRY_W-1:0] tag_entry,
+  input  logic [1:0]         tag_generation,
 
   // TABLE VIEW OF THE NEXT TURN
   input  logic [PORTS-1:0]   turn_select,
@@ -357,9 +359,31 @@ module tas_pick
     end
   end
 
-  // HEADS WITH THE FRESH REPLY
+  // FRESH ENTRY
   // Replies for a stream whose grant was taken since the request carry the old head. An
   // entry that moved has a new generation, so no reply of an earlier request matches it.
+  // The match is made a cycle early from the inputs of the check and view registers, so
+  // the pick cycle starts from a one-hot register.
+  logic [ENTRIES-1:0] fresh_entry_next;
+  logic [ENTRIES-1:0] fresh_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      fresh_entry_next[e] = tag_turn && tag_reply && (tag_entry == e[ENTRY_W-1:0]) && turn_valid[e]
+                         && ((turn_generation[e] + {1'b0, turn_moved[e]}) == tag_generation)
+                         && !turn_pending[e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_entry <= '0;
+    end else begin
+      fresh_entry <= fresh_entry_next;
+    end
+  end
+
+  // HEADS WITH THE FRESH REPLY
   logic               fresh;
   logic [22:0]        fresh_counted;
   logic [26:0]        fresh_slack;
@@ -369,9 +393,7 @@ module tas_pick
   logic [ENTRIES-1:0] preempt;
   logic [22:0]        full [ENTRIES];
 
-  assign fresh = check_turn && check_reply && view_valid[check_entry]
-              && ((view_generation[check_entry] + {1'b0, view_moved[check_entry]}) == check_generation)
-              && !view_pending[check_entry];
+  assign fresh = |fresh_entry;
   assign fresh_counted = check_long ? {5'd0, unpreemptible_time} : check_full;
   assign fresh_slack = (check_preempt ? fresh_base : fresh_base_express)
                      - {2'd0, port_offset} - {4'd0, fresh_counted};
@@ -380,7 +402,7 @@ module tas_pick
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic here;
-      here = fresh && (check_entry == e[ENTRY_W-1:0]);
+      here = fresh_entry[e];
       cached[e] = here || view_cached[e];
       empty[e] = here ? check_empty : view_empty[e];
       preempt[e] = here ? check_preempt : view_preempt[e];
@@ -408,7 +430,7 @@ module tas_pick
       logic        open;
       logic [26:0] slack;
       logic [26:0] slack_resumed;
-      here = fresh && (check_entry == e[ENTRY_W-1:0]);
+      here = fresh_entry[e];
       open = check_live[e] && ({1'b0, view_open[e]} <= port_offset);
       slack = view_slack[e] - {2'd0, port_offset};
       slack_resumed = view_resumed[e] - {2'd0, port_offset};

@@ -59,8 +59,8 @@ module turn_spacing
   logic [3:0]         tag_port;
   logic [1:0]         tag_entry;
   logic [1:0]         tag_generation;
+  logic               tag_reply;
   logic               check_turn;
-  logic               check_reply;
   logic [3:0]         check_port;
   logic [1:0]         check_entry;
   logic [1:0]         check_generation;
