@@ -462,57 +462,83 @@ module tas_pick
   end
 
   // CHOICE
-  // A preemptable grant must also see the hold low in the cycle it is offered.
+  // A preemptable grant must also see the hold low in the cycle it is offered. The hold
+  // follows from the choice with both readies high, so the choice and its grant data are
+  // formed for either value of the hold, and the hold selects between them at the end.
   logic               hold_ahead;
-  logic [ENTRIES-1:0] eligible;
-  logic [ENTRIES-1:0] winner;
+  logic [ENTRIES-1:0] eligible [2];    // by value of hold_ahead
+  logic [ENTRIES-1:0] winner [2];
 
   assign hold_ahead = port_hold || port_close_hold || (idle_express && !port_ready);
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      eligible[e] = candidate[e] && fits[e] && (preempt[e] ? (port_pready && !hold_ahead) : port_ready);
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      winner[e] = eligible[e];
-      for (int f = 0; f < ENTRIES; f++) begin
-        if (f != e) begin
-          winner[e] = winner[e] && !(eligible[f] && view_better[f][e]);
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        eligible[h][e] = candidate[e] && fits[e] && (preempt[e] ? (port_pready && (h == 0)) : port_ready);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        winner[h][e] = eligible[h][e];
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (f != e) begin
+            winner[h][e] = winner[h][e] && !(eligible[h][f] && view_better[f][e]);
+          end
         end
       end
     end
   end
 
-  logic [ENTRIES-1:0] same_stream;
+  // GRANT DATA BY HOLD
+  logic               choice_granted [2];
+  logic [11:0]        choice_stream [2];
+  logic               choice_express [2];
+  logic [22:0]        choice_full [2];
+  logic [23:0]        choice_close [2];
+  logic [ENTRIES-1:0] choice_same [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      choice_granted[h] = |winner[h];
+      choice_stream[h] = '0;
+      choice_express[h] = 1'b0;
+      choice_full[h] = '0;
+      choice_close[h] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        choice_stream[h] = choice_stream[h] | (winner[h][e] ? view_stream[e] : '0);
+        choice_express[h] = choice_express[h] | (winner[h][e] && !preempt[e]);
+        choice_full[h] = choice_full[h] | (winner[h][e] ? full[e] : '0);
+        choice_close[h] = choice_close[h] | (winner[h][e] ? view_close[e] : '0);
+      end
+
+      // Entries of the granted stream lose their cached head when the grant is taken.
+      for (int e = 0; e < ENTRIES; e++) begin
+        choice_same[h][e] = 1'b0;
+        for (int f = 0; f < ENTRIES; f++) begin
+          choice_same[h][e] = choice_same[h][e] || (winner[h][f] && (view_stream[f] == view_stream[e]));
+        end
+      end
+    end
+  end
+
+  // GRANT
   logic               granted;
   logic [11:0]        grant_stream;
   logic               grant_express;
   logic [22:0]        grant_full;
   logic [23:0]        grant_close;
+  logic [ENTRIES-1:0] same_stream;
+
+  assign granted = choice_granted[hold_ahead];
+  assign grant_stream = choice_stream[hold_ahead];
+  assign grant_express = choice_express[hold_ahead];
+  assign grant_full = choice_full[hold_ahead];
+  assign grant_close = choice_close[hold_ahead];
+  assign same_stream = choice_same[hold_ahead];
+
+  // RELEASE
   logic               release_found;
   logic [23:0]        release_close;
 
   always_comb begin
-    granted = |winner;
-    grant_stream = '0;
-    grant_express = 1'b0;
-    grant_full = '0;
-    grant_close = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      grant_stream = grant_stream | (winner[e] ? view_stream[e] : '0);
-      grant_express = grant_express | (winner[e] && !preempt[e]);
-      grant_full = grant_full | (winner[e] ? full[e] : '0);
-      grant_close = grant_close | (winner[e] ? view_close[e] : '0);
-    end
-
-    // Entries of the granted stream lose their cached head when the grant is taken.
-    for (int e = 0; e < ENTRIES; e++) begin
-      same_stream[e] = 1'b0;
-      for (int f = 0; f < ENTRIES; f++) begin
-        same_stream[e] = same_stream[e] || (winner[f] && (view_stream[f] == view_stream[e]));
-      end
-    end
-
     release_found = 1'b0;
     release_close = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
