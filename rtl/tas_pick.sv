@@ -420,9 +420,15 @@ module tas_pick
   assign head_full = check_full;
 
   // FIT
+  // The fresh entry's fit ends a three-operand sum, so everything that follows from the fits is
+  // formed for either value of it, and the sign selects at the end.
   logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] fits;
+  logic [ENTRIES-1:0] cached_fits;     // fit of every entry but the fresh one
+  logic               fresh_fits;
+  logic [ENTRIES-1:0] fits [2];        // by value of fresh_fits
   logic [ENTRIES-1:0] releases;
+
+  assign fresh_fits = !fresh_slack[26];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -435,55 +441,69 @@ module tas_pick
       slack = view_slack[e] - {2'd0, port_offset};
       slack_resumed = view_resumed[e] - {2'd0, port_offset};
       candidate[e] = check_turn && open && cached[e] && !empty[e] && !view_pending[e];
-      fits[e] = here ? !fresh_slack[26] : !slack[26];
+      cached_fits[e] = !slack[26];
+      fits[0][e] = !here && cached_fits[e];
+      fits[1][e] = here || cached_fits[e];
       releases[e] = candidate[e] && preempt[e] && (here ? !fresh_resumed[26] : !slack_resumed[26]);
     end
   end
 
   // CHOICE WITH BOTH READIES HIGH
-  logic [ENTRIES-1:0] eligible_idle;
-  logic [ENTRIES-1:0] winner_idle;
+  logic [ENTRIES-1:0] eligible_idle [2];
+  logic [ENTRIES-1:0] winner_idle [2];
+  logic               fit_idle_express [2];
   logic               idle_express;
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      eligible_idle[e] = candidate[e] && fits[e] && !(preempt[e] && port_hold);
-    end
-    idle_express = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      winner_idle[e] = eligible_idle[e];
-      for (int f = 0; f < ENTRIES; f++) begin
-        if (f != e) begin
-          winner_idle[e] = winner_idle[e] && !(eligible_idle[f] && view_better[f][e]);
-        end
+    for (int k = 0; k < 2; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        eligible_idle[k][e] = candidate[e] && fits[k][e] && !(preempt[e] && port_hold);
       end
-      idle_express = idle_express | (winner_idle[e] && !preempt[e]);
+      fit_idle_express[k] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        winner_idle[k][e] = eligible_idle[k][e];
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (f != e) begin
+            winner_idle[k][e] = winner_idle[k][e] && !(eligible_idle[k][f] && view_better[f][e]);
+          end
+        end
+        fit_idle_express[k] = fit_idle_express[k] | (winner_idle[k][e] && !preempt[e]);
+      end
     end
   end
+
+  assign idle_express = fit_idle_express[fresh_fits];
 
   // CHOICE
   // A preemptable grant must also see the hold low in the cycle it is offered. The hold
   // follows from the choice with both readies high, so the choice and its grant data are
   // formed for either value of the hold, and the hold selects between them at the end.
   logic               hold_ahead;
-  logic [ENTRIES-1:0] eligible [2];    // by value of hold_ahead
-  logic [ENTRIES-1:0] winner [2];
+  logic [ENTRIES-1:0] eligible [2][2];    // by fresh_fits, then by hold_ahead
+  logic [ENTRIES-1:0] fit_winner [2][2];
+  logic [ENTRIES-1:0] winner [2];         // by hold_ahead
 
   assign hold_ahead = port_hold || port_close_hold || (idle_express && !port_ready);
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        eligible[h][e] = candidate[e] && fits[e] && (preempt[e] ? (port_pready && (h == 0)) : port_ready);
-      end
-      for (int e = 0; e < ENTRIES; e++) begin
-        winner[h][e] = eligible[h][e];
-        for (int f = 0; f < ENTRIES; f++) begin
-          if (f != e) begin
-            winner[h][e] = winner[h][e] && !(eligible[h][f] && view_better[f][e]);
+    for (int k = 0; k < 2; k++) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          eligible[k][h][e] = candidate[e] && fits[k][e] && (preempt[e] ? (port_pready && (h == 0)) : port_ready);
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+          fit_winner[k][h][e] = eligible[k][h][e];
+          for (int f = 0; f < ENTRIES; f++) begin
+            if (f != e) begin
+              fit_winner[k][h][e] = fit_winner[k][h][e] && !(eligible[k][h][f] && view_better[f][e]);
+            end
           end
         end
       end
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      winner[h] = fit_winner[fresh_fits][h];
     end
   end
 
