@@ -389,6 +389,16 @@ Timing budget
   the late select takes each gate cycle unit's next offset, which is its offset register's input, so the register
   holds at t+6 exactly the port's offset register. Both are zero after a core reset. Before this split the selection across the table and the
   slack subtraction shared t+5, and that path was the worst of the placed design.
+- Pick cycle: the reply is matched to its entry one cycle early. The match takes the turn, entry and generation at
+  the end of the tag pipeline, ``tag_reply`` (the tag's request with its registered reply) and the turn view's valid,
+  moved, generation and pending bits. These are the inputs of the check and view registers of the pick cycle, so the
+  match registered as a one-hot fresh entry equals the match over those registers in every cycle. All are zero after a
+  core reset. The pick cycle then starts from that register, and two late terms select finished results just ahead of
+  the grant registers instead of steering the choice. The fresh entry's fit is the sign of the three-operand sum, so
+  the choice is formed for both values of it. The hold ahead follows from the choice with both readies high, so the
+  grant data (stream, express flag, counted time, close and stream mask) are formed for both values of the hold. In
+  synthesis with unplaced timing (commit 4acefeb against e558de5) the worst path into the grant stream registers went
+  from 27 logic cells to 21 and its slack from 0.04 to 1.17 ns, for 756 more cells and 11,300 um2 more area.
 - Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
   in the walker. The table supplies each entry's next state for it: valid and staged as they will load, and the staged
   window's tag and close where the window moves into its entry at that edge (at every edge in test mode, where the clock
