@@ -19,7 +19,6 @@ module tas_pick
 
   // CHECKED REPLY
   input  logic               check_turn,
-  input  logic               check_reply,
   input  logic [3:0]         check_port,
   input  logic [ENTRY_W-1:0] check_entry,
   input  logic [1:0]         check_generation,
@@ -40,7 +39,10 @@ module tas_pick
 
   // NEXT TURN
   input  logic [3:0]         lookahead_port,
+  input  logic               tag_turn,
+  input  logic               tag_reply,
   input  logic [ENTRY_W-1:0] tag_entry,
+  input  logic [1:0]         tag_generation,
 
   // TABLE VIEW OF THE NEXT TURN
   input  logic [PORTS-1:0]   turn_select,
@@ -295,8 +297,6 @@ module tas_pick
   end
 
   // PICK VIEW REGISTERS
-  logic [ENTRIES-1:0] view_valid;
-  logic [ENTRIES-1:0] view_moved;
   logic [ENTRIES-1:0] view_cached;
   logic [ENTRIES-1:0] view_empty;
   logic [ENTRIES-1:0] view_preempt;
@@ -305,7 +305,6 @@ module tas_pick
   logic [11:0]        view_stream [ENTRIES];
   logic [23:0]        view_open [ENTRIES];
   logic [23:0]        view_close [ENTRIES];
-  logic [1:0]         view_generation [ENTRIES];
   logic [26:0]        view_slack [ENTRIES];
   logic [26:0]        view_resumed [ENTRIES];
   logic [ENTRIES-1:0] view_better [ENTRIES];
@@ -318,8 +317,6 @@ module tas_pick
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_select <= '0;
-      view_valid <= '0;
-      view_moved <= '0;
       view_cached <= '0;
       view_empty <= '0;
       view_preempt <= '0;
@@ -329,7 +326,6 @@ module tas_pick
         view_stream[e] <= '0;
         view_open[e] <= '0;
         view_close[e] <= '0;
-        view_generation[e] <= '0;
         view_slack[e] <= '0;
         view_resumed[e] <= '0;
         view_better[e] <= '0;
@@ -341,8 +337,6 @@ module tas_pick
       hold_advance <= '0;
     end else begin
       check_select <= turn_select;
-      view_valid <= turn_valid;
-      view_moved <= turn_moved;
       view_cached <= turn_cached;
       view_empty <= turn_empty;
       view_preempt <= turn_preempt;
@@ -352,7 +346,6 @@ module tas_pick
         view_stream[e] <= turn_stream[e];
         view_open[e] <= turn_open[e];
         view_close[e] <= turn_close[e];
-        view_generation[e] <= turn_generation[e];
         view_slack[e] <= turn_slack[e];
         view_resumed[e] <= turn_resumed[e];
         view_better[e] <= turn_better[e];
@@ -414,9 +407,31 @@ module tas_pick
     end
   end
 
-  // HEADS WITH THE FRESH REPLY
+  // FRESH ENTRY
   // Replies for a stream whose grant was taken since the request carry the old head. An
   // entry that moved has a new generation, so no reply of an earlier request matches it.
+  // The match is made a cycle early from the inputs of the check and view registers, so
+  // the pick cycle starts from a one-hot register.
+  logic [ENTRIES-1:0] fresh_entry_next;
+  logic [ENTRIES-1:0] fresh_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      fresh_entry_next[e] = tag_turn && tag_reply && (tag_entry == e[ENTRY_W-1:0]) && turn_valid[e]
+                         && ((turn_generation[e] + {1'b0, turn_moved[e]}) == tag_generation)
+                         && !turn_pending[e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_entry <= '0;
+    end else begin
+      fresh_entry <= fresh_entry_next;
+    end
+  end
+
+  // HEADS WITH THE FRESH REPLY
   logic               fresh;
   logic [22:0]        fresh_counted;
   logic [26:0]        fresh_slack;
@@ -426,9 +441,7 @@ module tas_pick
   logic [ENTRIES-1:0] preempt;
   logic [22:0]        full [ENTRIES];
 
-  assign fresh = check_turn && check_reply && view_valid[check_entry]
-              && ((view_generation[check_entry] + {1'b0, view_moved[check_entry]}) == check_generation)
-              && !view_pending[check_entry];
+  assign fresh = |fresh_entry;
   assign fresh_counted = check_long ? {5'd0, unpreemptible_time} : check_full;
   assign fresh_slack = (check_preempt ? fresh_base : fresh_base_express)
                      - {2'd0, port_offset} - {4'd0, fresh_counted};
@@ -437,7 +450,7 @@ module tas_pick
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic here;
-      here = fresh && (check_entry == e[ENTRY_W-1:0]);
+      here = fresh_entry[e];
       cached[e] = here || view_cached[e];
       empty[e] = here ? check_empty : view_empty[e];
       preempt[e] = here ? check_preempt : view_preempt[e];
@@ -455,9 +468,15 @@ module tas_pick
   assign head_full = check_full;
 
   // FIT
+  // The fresh entry's fit ends a three-operand sum, so everything that follows from the fits is
+  // formed for either value of it, and the sign selects at the end.
   logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] fits;
+  logic [ENTRIES-1:0] cached_fits;     // fit of every entry but the fresh one
+  logic               fresh_fits;
+  logic [ENTRIES-1:0] fits [2];        // by value of fresh_fits
   logic [ENTRIES-1:0] releases;
+
+  assign fresh_fits = !fresh_slack[26];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -465,89 +484,129 @@ module tas_pick
       logic        open;
       logic [26:0] slack;
       logic [26:0] slack_resumed;
-      here = fresh && (check_entry == e[ENTRY_W-1:0]);
+      here = fresh_entry[e];
       open = check_live[e] && ({1'b0, view_open[e]} <= port_offset);
       slack = view_slack[e] - {2'd0, port_offset};
       slack_resumed = view_resumed[e] - {2'd0, port_offset};
       candidate[e] = check_turn && open && cached[e] && !empty[e] && !view_pending[e];
-      fits[e] = here ? !fresh_slack[26] : !slack[26];
+      cached_fits[e] = !slack[26];
+      fits[0][e] = !here && cached_fits[e];
+      fits[1][e] = here || cached_fits[e];
       releases[e] = candidate[e] && preempt[e] && (here ? !fresh_resumed[26] : !slack_resumed[26]);
     end
   end
 
   // CHOICE WITH BOTH READIES HIGH
-  logic [ENTRIES-1:0] eligible_idle;
-  logic [ENTRIES-1:0] winner_idle;
+  logic [ENTRIES-1:0] eligible_idle [2];
+  logic [ENTRIES-1:0] winner_idle [2];
+  logic               fit_idle_express [2];
   logic               idle_express;
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      eligible_idle[e] = candidate[e] && fits[e] && !(preempt[e] && port_hold);
-    end
-    idle_express = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      winner_idle[e] = eligible_idle[e];
-      for (int f = 0; f < ENTRIES; f++) begin
-        if (f != e) begin
-          winner_idle[e] = winner_idle[e] && !(eligible_idle[f] && view_better[f][e]);
-        end
+    for (int k = 0; k < 2; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        eligible_idle[k][e] = candidate[e] && fits[k][e] && !(preempt[e] && port_hold);
       end
-      idle_express = idle_express | (winner_idle[e] && !preempt[e]);
+      fit_idle_express[k] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        winner_idle[k][e] = eligible_idle[k][e];
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (f != e) begin
+            winner_idle[k][e] = winner_idle[k][e] && !(eligible_idle[k][f] && view_better[f][e]);
+          end
+        end
+        fit_idle_express[k] = fit_idle_express[k] | (winner_idle[k][e] && !preempt[e]);
+      end
     end
   end
 
+  assign idle_express = fit_idle_express[fresh_fits];
+
   // CHOICE
-  // A preemptable grant must also see the hold low in the cycle it is offered.
+  // A preemptable grant must also see the hold low in the cycle it is offered. The hold
+  // follows from the choice with both readies high, so the choice and its grant data are
+  // formed for either value of the hold, and the hold selects between them at the end.
   logic               hold_ahead;
-  logic [ENTRIES-1:0] eligible;
-  logic [ENTRIES-1:0] winner;
+  logic [ENTRIES-1:0] eligible [2][2];    // by fresh_fits, then by hold_ahead
+  logic [ENTRIES-1:0] fit_winner [2][2];
+  logic [ENTRIES-1:0] winner [2];         // by hold_ahead
 
   assign hold_ahead = port_hold || port_close_hold || (idle_express && !port_ready);
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      eligible[e] = candidate[e] && fits[e] && (preempt[e] ? (port_pready && !hold_ahead) : port_ready);
+    for (int k = 0; k < 2; k++) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          eligible[k][h][e] = candidate[e] && fits[k][e] && (preempt[e] ? (port_pready && (h == 0)) : port_ready);
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+          fit_winner[k][h][e] = eligible[k][h][e];
+          for (int f = 0; f < ENTRIES; f++) begin
+            if (f != e) begin
+              fit_winner[k][h][e] = fit_winner[k][h][e] && !(eligible[k][h][f] && view_better[f][e]);
+            end
+          end
+        end
+      end
     end
-    for (int e = 0; e < ENTRIES; e++) begin
-      winner[e] = eligible[e];
-      for (int f = 0; f < ENTRIES; f++) begin
-        if (f != e) begin
-          winner[e] = winner[e] && !(eligible[f] && view_better[f][e]);
+
+    for (int h = 0; h < 2; h++) begin
+      winner[h] = fit_winner[fresh_fits][h];
+    end
+  end
+
+  // GRANT DATA BY HOLD
+  logic               choice_granted [2];
+  logic [11:0]        choice_stream [2];
+  logic               choice_express [2];
+  logic [22:0]        choice_full [2];
+  logic [23:0]        choice_close [2];
+  logic [ENTRIES-1:0] choice_same [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      choice_granted[h] = |winner[h];
+      choice_stream[h] = '0;
+      choice_express[h] = 1'b0;
+      choice_full[h] = '0;
+      choice_close[h] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        choice_stream[h] = choice_stream[h] | (winner[h][e] ? view_stream[e] : '0);
+        choice_express[h] = choice_express[h] | (winner[h][e] && !preempt[e]);
+        choice_full[h] = choice_full[h] | (winner[h][e] ? full[e] : '0);
+        choice_close[h] = choice_close[h] | (winner[h][e] ? view_close[e] : '0);
+      end
+
+      // Entries of the granted stream lose their cached head when the grant is taken.
+      for (int e = 0; e < ENTRIES; e++) begin
+        choice_same[h][e] = 1'b0;
+        for (int f = 0; f < ENTRIES; f++) begin
+          choice_same[h][e] = choice_same[h][e] || (winner[h][f] && (view_stream[f] == view_stream[e]));
         end
       end
     end
   end
 
-  logic [ENTRIES-1:0] same_stream;
+  // GRANT
   logic               granted;
   logic [11:0]        grant_stream;
   logic               grant_express;
   logic [22:0]        grant_full;
   logic [23:0]        grant_close;
+  logic [ENTRIES-1:0] same_stream;
+
+  assign granted = choice_granted[hold_ahead];
+  assign grant_stream = choice_stream[hold_ahead];
+  assign grant_express = choice_express[hold_ahead];
+  assign grant_full = choice_full[hold_ahead];
+  assign grant_close = choice_close[hold_ahead];
+  assign same_stream = choice_same[hold_ahead];
+
+  // RELEASE
   logic               release_found;
   logic [23:0]        release_close;
 
   always_comb begin
-    granted = |winner;
-    grant_stream = '0;
-    grant_express = 1'b0;
-    grant_full = '0;
-    grant_close = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      grant_stream = grant_stream | (winner[e] ? view_stream[e] : '0);
-      grant_express = grant_express | (winner[e] && !preempt[e]);
-      grant_full = grant_full | (winner[e] ? full[e] : '0);
-      grant_close = grant_close | (winner[e] ? view_close[e] : '0);
-    end
-
-    // Entries of the granted stream lose their cached head when the grant is taken.
-    for (int e = 0; e < ENTRIES; e++) begin
-      same_stream[e] = 1'b0;
-      for (int f = 0; f < ENTRIES; f++) begin
-        same_stream[e] = same_stream[e] || (winner[f] && (view_stream[f] == view_stream[e]));
-      end
-    end
-
     release_found = 1'b0;
     release_close = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
