@@ -258,17 +258,18 @@ module tas_pick
       logic        wire_wait;
       logic [26:0] window_remaining;
       logic [26:0] staged_remaining;
-      logic [26:0] window_slack;
-      logic [26:0] staged_slack;
+      logic [26:0] slack_lead;
+      logic [26:0] slack_wire;
       counted = turn_long[e] ? {5'd0, turn_unpreemptible} : turn_full[e];
+      window_remaining = {3'd0, turn_window_close[e]} - {4'd0, counted};
+      staged_remaining = {3'd0, turn_staged_close[e]} - {4'd0, counted};
+      slack_lead = choose(turn_load[e], staged_remaining - {11'd0, turn_lead}, window_remaining - {11'd0, turn_lead});
+      slack_wire = choose(turn_load[e], staged_remaining - {8'd0, turn_lead_unpreemptible},
+                          window_remaining - {8'd0, turn_lead_unpreemptible});
       // An express frame also waits for the unpreemptible part of a frame on the wire. The
       // wire bit is late, so it chooses between finished slacks.
       wire_wait = !turn_preempt[e] && turn_wire;
-      window_remaining = {3'd0, turn_window_close[e]} - {4'd0, counted};
-      staged_remaining = {3'd0, turn_staged_close[e]} - {4'd0, counted};
-      window_slack = wire_wait ? window_remaining - {8'd0, turn_lead_unpreemptible} : window_remaining - {11'd0, turn_lead};
-      staged_slack = wire_wait ? staged_remaining - {8'd0, turn_lead_unpreemptible} : staged_remaining - {11'd0, turn_lead};
-      turn_slack[e] = choose(turn_load[e], staged_slack, window_slack);
+      turn_slack[e] = wire_wait ? slack_wire : slack_lead;
       turn_resumed[e] = choose(turn_load[e], staged_remaining - {3'd0, turn_lead_suspended}, window_remaining - {3'd0, turn_lead_suspended});
       turn_pending[e] = (turn_express_pending && (turn_stream[e] == turn_express_stream))
                      || (turn_preempt_pending && (turn_stream[e] == turn_preempt_stream));
