@@ -393,7 +393,7 @@ Timing budget
 - Load bit of the turn view: the load decision runs from each entry's close register through its close compare, the
   retire and load terms and the OR across ports. While it also chose the window in front of the turn registers, it
   drove about 65 multiplexer selects per entry through a buffer chain, and on the clock tree database of closure run
-  H (placement parasitics) these were the worst paths, at -2.60 ns on 258 endpoints. It now ends in one register per
+  H (placement parasitics) these were the worst paths, at -2.60 ns on 120 endpoints. It now ends in one register per
   entry. Open, stream, priority and generation have over 5 ns to spare after the turn registers and are chosen
   there. The close feeds subtractions that had 0.22 ns to spare, so every close term of t+5 is formed from both
   windows and the load bit chooses the results. These are each entry's slack and resumed slack and the fresh
