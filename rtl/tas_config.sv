@@ -825,31 +825,59 @@ module tas_config #(
 
   // JUDGEMENT
   logic [3:0] status_q;
+  logic [3:0] judged_status;
   logic       commit_ok;
+
+  always_comb begin
+    if (bad_opcode_q) begin
+      judged_status = ST_BAD_OPCODE;
+    end else if (bad_length_q) begin
+      judged_status = ST_BAD_LENGTH;
+    end else if (bad_address_q) begin
+      judged_status = ST_BAD_ADDRESS;
+    end else if ((admin_write_q && armed_q[command_port]) || armed_hit_q) begin
+      judged_status = ST_ARMED;
+    end else if (live_hit_q) begin
+      judged_status = ST_LIVE_LIST;
+    end else if (bad_value_q || arm_too_long_q) begin
+      judged_status = ST_BAD_VALUE;
+    end else begin
+      judged_status = ST_OK;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= ST_OK;
     end else if (state_q == S_JUDGE) begin
-      if (bad_opcode_q) begin
-        status_q <= ST_BAD_OPCODE;
-      end else if (bad_length_q) begin
-        status_q <= ST_BAD_LENGTH;
-      end else if (bad_address_q) begin
-        status_q <= ST_BAD_ADDRESS;
-      end else if ((admin_write_q && armed_q[command_port]) || armed_hit_q) begin
-        status_q <= ST_ARMED;
-      end else if (live_hit_q) begin
-        status_q <= ST_LIVE_LIST;
-      end else if (bad_value_q || arm_too_long_q) begin
-        status_q <= ST_BAD_VALUE;
-      end else begin
-        status_q <= ST_OK;
-      end
+      status_q <= judged_status;
     end
   end
 
   assign commit_ok = state_q == S_COMMIT && status_q == ST_OK;
+
+  // WRITE STROBES
+  // A register write is decided in the judgement cycle and registered for the commit, so
+  // the commit's clock gate enables decode registers only. S_JUDGE is the only way into
+  // S_COMMIT, and with test_mode low the command registers hold from the decode to the
+  // response.
+  logic             write_next;
+  logic [PORTS-1:0] port_write_q;
+  logic             global_write_q;
+
+  assign write_next = state_q == S_JUDGE && judged_status == ST_OK && commit_write_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_write_q <= '0;
+      global_write_q <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_write_q[p] <= write_next && command_port == 4'(p);
+      end
+      global_write_q <= write_next && global_access;
+    end
+  end
 
   // COMMAND STATE MACHINE
   logic [1:0] response_words;
@@ -990,10 +1018,6 @@ module tas_config #(
   assign cal_wdata = {word2_q, word1_q};
 
   // PER-PORT REGISTERS
-  logic register_write;
-
-  assign register_write = commit_ok && commit_write_q;
-
   for (genvar p = 0; p < PORTS; p++) begin : port_registers
     logic [11:0]    admin_base_q;     // bank and first word
     logic [11:0]    admin_length_q;
@@ -1038,7 +1062,7 @@ module tas_config #(
     logic head_delay_clk;
 
     assign port_event = list_event[p];
-    assign write = register_write && command_port == 4'(p);
+    assign write = port_write_q[p];
     assign event_any = port_event.order || port_event.range || port_event.late;
     assign flags_set = {port_event.swap_late, port_event.late, port_event.range, port_event.order};
     assign flags_clear = (write && index == R_STATUS) ? word1_q[3:0] : 4'd0;
@@ -1307,7 +1331,7 @@ module tas_config #(
   logic step_bound_clk;
   logic sample_delay_clk;
 
-  assign global_write = register_write && global_access;
+  assign global_write = global_write_q;
 
   tas_clock_gate increment_gate (
     .clk       (clk),
