@@ -386,6 +386,7 @@ module tas_config #(
   logic [3:0]       read_port_next;
   logic [PORTS-1:0] read_port_select_q;   // one-hot copy of read_port_q
   logic [4:0]       read_index_q;
+  logic [4:0]       read_index_next;
   logic             read_global_q;
   logic             sequence_issuing_q;
   logic             sequence_last;
@@ -424,7 +425,6 @@ module tas_config #(
       sequence_q <= SEQ_LISTS;
       sequence_issuing_q <= 1'b0;
       sequence_item_q <= '0;
-      read_index_q <= '0;
       read_global_q <= 1'b0;
     end else if (state_q == S_DECODE) begin
       sequence_issuing_q <= 1'b1;
@@ -432,30 +432,53 @@ module tas_config #(
       if (opcode == OP_CAL_WRITE) begin
         sequence_q <= SEQ_LISTS;
         sequence_item_q <= 2'd0;
-        read_index_q <= R_OPER_BASE;
       end else if (opcode == OP_READ) begin
-        read_index_q <= index;
         read_global_q <= global_access;
       end else if (arm_request) begin
         sequence_q <= SEQ_ARM;
         sequence_item_q <= 2'd2;
-        read_index_q <= R_ADMIN_BASE;
       end else begin
         sequence_q <= SEQ_DERIVE;
         sequence_item_q <= 2'd0;
-        read_index_q <= R_OVERHEAD;
       end
     end else if (state_q == S_SEQUENCE) begin
       if (sequence_issuing_q) begin
         sequence_item_q <= next_item;
-        read_index_q <= next_index;
         if (sequence_last) begin
           sequence_issuing_q <= 1'b0;
         end
       end
     end else begin
-      read_index_q <= index;
       read_global_q <= global_access;
+    end
+  end
+
+  // next read index, for read_index_q and every port copy
+  always_comb begin
+    read_index_next = index;
+    if (state_q == S_DECODE) begin
+      if (opcode == OP_CAL_WRITE) begin
+        read_index_next = R_OPER_BASE;
+      end else if (opcode == OP_READ) begin
+        read_index_next = index;
+      end else if (arm_request) begin
+        read_index_next = R_ADMIN_BASE;
+      end else begin
+        read_index_next = R_OVERHEAD;
+      end
+    end else if (state_q == S_SEQUENCE) begin
+      read_index_next = sequence_issuing_q ? next_index : read_index_q;
+    end
+  end
+
+  // The keep holds this register and the ten port copies apart in synthesis, which would
+  // otherwise merge all eleven, since they share one input.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index_q <= '0;
+    end else begin
+      read_index_q <= read_index_next;
     end
   end
 
@@ -485,10 +508,10 @@ module tas_config #(
 
   // READ MULTIPLEXER
   // Two register stages, because the per-port registers lie across the die. Each port
-  // first selects its own register by index into a word register beside it, and the
-  // next cycle takes the selected port's word, or a global register, into the response
-  // data register. Global registers are read in the second stage, where TIME_LO is
-  // sampled in the cycle that TIME_HI is captured.
+  // first selects its own register by its own copy of the index into a word register
+  // beside it, and the next cycle takes the selected port's word, or a global register,
+  // into the response data register. Global registers are read in the second stage,
+  // where TIME_LO is sampled in the cycle that TIME_HI is captured.
   port_view_t       view [PORTS];
   logic [31:0]      port_word [PORTS];
   logic [31:0]      port_word_q [PORTS];
@@ -499,11 +522,26 @@ module tas_config #(
   logic [31:0]      global_value;
   logic [31:0]      read_value;
 
-  // first stage, index within each port
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
+  // A port's word register is clocked only while the port is selected. The second stage
+  // takes the select that loaded the words, so the stale word of another port is never read.
+  for (genvar p = 0; p < PORTS; p++) begin : port_readback
+    logic [4:0]  index_q;   // read_index_q beside the port
+    logic [31:0] word_q;
+    logic        word_clk;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index_q <= '0;
+      end else begin
+        index_q <= read_index_next;
+      end
+    end
+
+    // first stage, index within the port
+    always_comb begin
       port_word[p] = '0;
-      case (read_index_q)
+      case (index_q)
         R_ADMIN_BASE: port_word[p][11:0] = view[p].admin_base;
         R_ADMIN_LENGTH: port_word[p][11:0] = view[p].admin_length;
         R_ADMIN_CYCLE_TIME: port_word[p][23:0] = view[p].admin_cycle;
@@ -532,13 +570,6 @@ module tas_config #(
         default: port_word[p] = '0;
       endcase
     end
-  end
-
-  // A port's word register is clocked only while the port is selected. The second stage
-  // takes the select that loaded the words, so the stale word of another port is never read.
-  for (genvar p = 0; p < PORTS; p++) begin : port_readback
-    logic [31:0] word_q;
-    logic        word_clk;
 
     tas_clock_gate word_gate (
       .clk       (clk),
