@@ -442,11 +442,28 @@ Timing budget
   the slot waits one more turn. Every result is checked against the port's state when it returns, so a need that has
   gone by then is ignored. The divide request stays in the slot cycle, because the offset follows a newly loaded start
   one cycle late.
-- Configuration read-back: the read-back is registered in two stages. Each port selects its own register by index
-  into a 32-bit word register, and the next cycle takes the selected port's word, or a global register, into the
-  response data register. In a single cycle the path crossed the die twice, out with the port select and back with
-  the selected bits, and it missed setup by 4.77 ns after the first routing (run record RTL change after freeze:
-  registered configuration read-back). A register read sets its select in the decode cycle, so its response keeps its
-  timing, and each read sequence ahead of a judgement takes one cycle more.
+- Configuration read-back: the read-back is registered in two stages. Each port selects its own register by index into a
+  32-bit word register, and the next cycle takes the selected port's word, or a global register, into the response data
+  register. In a single cycle the path crossed the die twice, out with the port select and back with the selected bits,
+  and it missed setup by 4.77 ns after the first routing (run record RTL change after freeze: registered configuration
+  read-back). A register read sets its select in the decode cycle, so its response keeps its timing, and each read
+  sequence ahead of a judgement takes one cycle more. Each port's first stage is steered by its own 5-bit copy of the
+  read index, which placement can put beside the port, because one index register drove ten 25-way multiplexers spread
+  over the configuration area through deep buffer trees. The copies and ``read_index_q`` load the same next index, so
+  they are equal in every cycle. Synthesis would merge them, so each register carries a ``keep`` attribute, and the
+  synthesized netlist holds all 55 index flip-flops under their own names.
+- Configuration write: the commit cycle's clock gate enables and flag updates decode registers only. The write is
+  decided in ``S_JUDGE``, the only state before ``S_COMMIT``, from the status being judged there and the decoded
+  command, and is registered as one strobe per port and one for the global registers. The command registers do not
+  change between the decode and the response in functional mode, so the strobes equal the commit-cycle decode of status,
+  state and port that they replace. Before the change that decode fanned out after the status compare to about 150
+  enables across the ten ports.
+- Cost of the two configuration changes: in the flow's synthesis (commit bb48ebf against 8c726f7) they add 61 flip-flops
+  (50 index copies and 11 strobes). The configuration unit goes from 13,555 to 14,418 cells and from 420,547 to 431,827
+  um2 (``make unit-areas``). The whole design's synthesized area moved from 3,482,792 to 3,480,624 um2, because the
+  mapping of the flat netlist moved in other units too (the swap check lost 9,900 um2 and the divider gained 8,300 um2).
+  With unplaced timing the worst path from ``status_q`` went from 5.21 ns of slack, into a port's error count, to 5.98
+  ns, into the response data. The strobes have 6.49 ns and the index copies 5.03 ns, where the single index register had
+  4.90 ns. The wires that caused the failures are not in these figures.
 - Placed timing at the slow corner with scan flops, clock gates, 5% derate and 0.25 ns uncertainty must come within 5%
   of the period before routing starts, and meet it at sign-off.
