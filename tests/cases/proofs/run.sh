@@ -68,6 +68,20 @@ change gate_cycle_state_control rtl/tas_gate_cycle.sv tas_gate_cycle_changed.sv 
   "assign wrap_now = (state == RUNNING);" tas_gate_cycle
 prove gate_cycle_state_control gate_cycle_equal.sby FAIL
 
+# GATE CYCLE BOUNDARY AT THE WRAP
+# boundary_ready set as if wrap_q were low. A wrap with a decision moves the state to TAKE, where boundary_ready is
+# not read and is cleared, so the unit is unchanged. The control also takes the branch's request, which is seen.
+change gate_cycle_boundary rtl/tas_gate_cycle.sv tas_gate_cycle_changed.sv \
+  "              decision_checked <= 1'b0;" \
+  "              decision_checked <= 1'b0; if (decided && !boundary_ready && boundary_result) boundary_ready <= 1'b1;" \
+  tas_gate_cycle
+prove gate_cycle_boundary gate_cycle_equal.sby PASS
+change gate_cycle_boundary_control rtl/tas_gate_cycle.sv tas_gate_cycle_changed.sv \
+  "              decision_checked <= 1'b0;" \
+  "              decision_checked <= 1'b0; if (decided && !boundary_ready && boundary_result) request_q <= admin_enabled;" \
+  tas_gate_cycle
+prove gate_cycle_boundary_control gate_cycle_equal.sby FAIL
+
 # TURN SPACING
 prove turn_spacing turn_spacing.sby PASS
 change turn_spacing_control rtl/tas_pick.sv tas_pick.sv \
