@@ -386,6 +386,7 @@ module tas_config #(
   logic [3:0]       read_port_next;
   logic [PORTS-1:0] read_port_select_q;   // one-hot copy of read_port_q
   logic [4:0]       read_index_q;
+  logic [4:0]       read_index_next;
   logic             read_global_q;
   logic             sequence_issuing_q;
   logic             sequence_last;
@@ -424,7 +425,6 @@ module tas_config #(
       sequence_q <= SEQ_LISTS;
       sequence_issuing_q <= 1'b0;
       sequence_item_q <= '0;
-      read_index_q <= '0;
       read_global_q <= 1'b0;
     end else if (state_q == S_DECODE) begin
       sequence_issuing_q <= 1'b1;
@@ -432,30 +432,53 @@ module tas_config #(
       if (opcode == OP_CAL_WRITE) begin
         sequence_q <= SEQ_LISTS;
         sequence_item_q <= 2'd0;
-        read_index_q <= R_OPER_BASE;
       end else if (opcode == OP_READ) begin
-        read_index_q <= index;
         read_global_q <= global_access;
       end else if (arm_request) begin
         sequence_q <= SEQ_ARM;
         sequence_item_q <= 2'd2;
-        read_index_q <= R_ADMIN_BASE;
       end else begin
         sequence_q <= SEQ_DERIVE;
         sequence_item_q <= 2'd0;
-        read_index_q <= R_OVERHEAD;
       end
     end else if (state_q == S_SEQUENCE) begin
       if (sequence_issuing_q) begin
         sequence_item_q <= next_item;
-        read_index_q <= next_index;
         if (sequence_last) begin
           sequence_issuing_q <= 1'b0;
         end
       end
     end else begin
-      read_index_q <= index;
       read_global_q <= global_access;
+    end
+  end
+
+  // next read index, for read_index_q and every port copy
+  always_comb begin
+    read_index_next = index;
+    if (state_q == S_DECODE) begin
+      if (opcode == OP_CAL_WRITE) begin
+        read_index_next = R_OPER_BASE;
+      end else if (opcode == OP_READ) begin
+        read_index_next = index;
+      end else if (arm_request) begin
+        read_index_next = R_ADMIN_BASE;
+      end else begin
+        read_index_next = R_OVERHEAD;
+      end
+    end else if (state_q == S_SEQUENCE) begin
+      read_index_next = sequence_issuing_q ? next_index : read_index_q;
+    end
+  end
+
+  // The keep holds this register and the ten port copies apart in synthesis, which would
+  // otherwise merge all eleven, since they share one input.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index_q <= '0;
+    end else begin
+      read_index_q <= read_index_next;
     end
   end
 
@@ -485,10 +508,10 @@ module tas_config #(
 
   // READ MULTIPLEXER
   // Two register stages, because the per-port registers lie across the die. Each port
-  // first selects its own register by index into a word register beside it, and the
-  // next cycle takes the selected port's word, or a global register, into the response
-  // data register. Global registers are read in the second stage, where TIME_LO is
-  // sampled in the cycle that TIME_HI is captured.
+  // first selects its own register by its own copy of the index into a word register
+  // beside it, and the next cycle takes the selected port's word, or a global register,
+  // into the response data register. Global registers are read in the second stage,
+  // where TIME_LO is sampled in the cycle that TIME_HI is captured.
   port_view_t       view [PORTS];
   logic [31:0]      port_word [PORTS];
   logic [31:0]      port_word_q [PORTS];
@@ -499,11 +522,26 @@ module tas_config #(
   logic [31:0]      global_value;
   logic [31:0]      read_value;
 
-  // first stage, index within each port
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
+  // A port's word register is clocked only while the port is selected. The second stage
+  // takes the select that loaded the words, so the stale word of another port is never read.
+  for (genvar p = 0; p < PORTS; p++) begin : port_readback
+    logic [4:0]  index_q;   // read_index_q beside the port
+    logic [31:0] word_q;
+    logic        word_clk;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index_q <= '0;
+      end else begin
+        index_q <= read_index_next;
+      end
+    end
+
+    // first stage, index within the port
+    always_comb begin
       port_word[p] = '0;
-      case (read_index_q)
+      case (index_q)
         R_ADMIN_BASE: port_word[p][11:0] = view[p].admin_base;
         R_ADMIN_LENGTH: port_word[p][11:0] = view[p].admin_length;
         R_ADMIN_CYCLE_TIME: port_word[p][23:0] = view[p].admin_cycle;
@@ -532,13 +570,6 @@ module tas_config #(
         default: port_word[p] = '0;
       endcase
     end
-  end
-
-  // A port's word register is clocked only while the port is selected. The second stage
-  // takes the select that loaded the words, so the stale word of another port is never read.
-  for (genvar p = 0; p < PORTS; p++) begin : port_readback
-    logic [31:0] word_q;
-    logic        word_clk;
 
     tas_clock_gate word_gate (
       .clk       (clk),
@@ -825,31 +856,59 @@ module tas_config #(
 
   // JUDGEMENT
   logic [3:0] status_q;
+  logic [3:0] judged_status;
   logic       commit_ok;
+
+  always_comb begin
+    if (bad_opcode_q) begin
+      judged_status = ST_BAD_OPCODE;
+    end else if (bad_length_q) begin
+      judged_status = ST_BAD_LENGTH;
+    end else if (bad_address_q) begin
+      judged_status = ST_BAD_ADDRESS;
+    end else if ((admin_write_q && armed_q[command_port]) || armed_hit_q) begin
+      judged_status = ST_ARMED;
+    end else if (live_hit_q) begin
+      judged_status = ST_LIVE_LIST;
+    end else if (bad_value_q || arm_too_long_q) begin
+      judged_status = ST_BAD_VALUE;
+    end else begin
+      judged_status = ST_OK;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= ST_OK;
     end else if (state_q == S_JUDGE) begin
-      if (bad_opcode_q) begin
-        status_q <= ST_BAD_OPCODE;
-      end else if (bad_length_q) begin
-        status_q <= ST_BAD_LENGTH;
-      end else if (bad_address_q) begin
-        status_q <= ST_BAD_ADDRESS;
-      end else if ((admin_write_q && armed_q[command_port]) || armed_hit_q) begin
-        status_q <= ST_ARMED;
-      end else if (live_hit_q) begin
-        status_q <= ST_LIVE_LIST;
-      end else if (bad_value_q || arm_too_long_q) begin
-        status_q <= ST_BAD_VALUE;
-      end else begin
-        status_q <= ST_OK;
-      end
+      status_q <= judged_status;
     end
   end
 
   assign commit_ok = state_q == S_COMMIT && status_q == ST_OK;
+
+  // WRITE STROBES
+  // A register write is decided in the judgement cycle and registered for the commit, so
+  // the commit's clock gate enables decode registers only. S_JUDGE is the only way into
+  // S_COMMIT, and with test_mode low the command registers hold from the decode to the
+  // response.
+  logic             write_next;
+  logic [PORTS-1:0] port_write_q;
+  logic             global_write_q;
+
+  assign write_next = state_q == S_JUDGE && judged_status == ST_OK && commit_write_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_write_q <= '0;
+      global_write_q <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_write_q[p] <= write_next && command_port == 4'(p);
+      end
+      global_write_q <= write_next && global_access;
+    end
+  end
 
   // COMMAND STATE MACHINE
   logic [1:0] response_words;
@@ -990,10 +1049,6 @@ module tas_config #(
   assign cal_wdata = {word2_q, word1_q};
 
   // PER-PORT REGISTERS
-  logic register_write;
-
-  assign register_write = commit_ok && commit_write_q;
-
   for (genvar p = 0; p < PORTS; p++) begin : port_registers
     logic [11:0]    admin_base_q;     // bank and first word
     logic [11:0]    admin_length_q;
@@ -1038,7 +1093,7 @@ module tas_config #(
     logic head_delay_clk;
 
     assign port_event = list_event[p];
-    assign write = register_write && command_port == 4'(p);
+    assign write = port_write_q[p];
     assign event_any = port_event.order || port_event.range || port_event.late;
     assign flags_set = {port_event.swap_late, port_event.late, port_event.range, port_event.order};
     assign flags_clear = (write && index == R_STATUS) ? word1_q[3:0] : 4'd0;
@@ -1307,7 +1362,7 @@ module tas_config #(
   logic step_bound_clk;
   logic sample_delay_clk;
 
-  assign global_write = register_write && global_access;
+  assign global_write = global_write_q;
 
   tas_clock_gate increment_gate (
     .clk       (clk),
