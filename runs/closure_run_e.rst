@@ -1,5 +1,5 @@
 Closure run E: Metal3 adjustment, west corner, walker port state and close registers
-===================================================================================
+====================================================================================
 
 Run D's global route stopped with 290 overflow after 100 passes, and its setup on the congested route's wires was
 about 4 ns below the clock tree estimate. This record covers what was read from that route, the route-only trial on
@@ -170,5 +170,6 @@ legaliser moved a south port buffer 801.8 um, which is why its vertical reach is
 -0.938 ns and TNS -191 ns (3,331,745 um2, 62%), the best placed timing of these runs. The probe on its placed
 database overflowed 3,256 (Metal2 389, Metal3 331, Metal4 1,914, Metal5 622), against 2,050 for run G and 3,574 for
 run E. Most of it is on Metal4 between x = 1,700 and 1,850 um and y = 400 to 800 um, over the pin edge of the sixth
-strip beside the third channel, where the strips' Metal4 obstruction leaves the router little room. The clock tree
-and global route of run H had not finished when this record was written.
+strip beside the third channel, where the strips' Metal4 obstruction leaves the router little room. Its clock tree
+and global route are in the record Closure runs H to K: the route of its clock tree database ended with no overflow after
+14 extra passes, where the probe on the placed database ran none.

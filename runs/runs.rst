@@ -430,11 +430,44 @@ routing exists.
    * - closure H, walker port state, neither corner with rows (8 threads)
      - e365ca3 (flow), dd29489 (RTL)
      - 3
-     - place (clock tree running)
-     - -0.938 (place)
-     - -191 (place)
-     - not read
-     - 3,256 on the placed database (probe)
+     - grt (stopped in its setup repair)
+     - -6.500 (route wires, before repair); -2.597 (clock tree); -0.938 (place)
+     - -1,639 (route wires); -594 (clock tree); -191 (place)
+     - 0.043 (clock tree)
+     - 0 after 14 extra passes
      - not routed
-     - design 3,331,745 (62%, place)
-     - Closure run E
+     - design 3,529,360 (66%, clock tree)
+     - Closure runs H to K
+   * - closure I, legalisation without padding (8 threads)
+     - ff63bdb
+     - 3
+     - grt
+     - -3.307 (grt stage; next path -1.76); -1.211 (clock tree); -0.780 (place)
+     - -646 (grt stage); -265 (clock tree); -140 (place)
+     - 0.017 (grt stage)
+     - 0 after 9 extra passes, 0 after repair
+     - not routed
+     - design 3,525,880 (66%, clock tree)
+     - Closure runs H to K
+   * - closure J, split turn view and pick cycle (8 threads)
+     - 1333b7f
+     - 3
+     - grt (setup repair running)
+     - -10.180 (route wires, before repair); -1.489 (clock tree); -0.653 (place)
+     - -2,850 (route wires); -130 (clock tree); -164 (place)
+     - 0.042 (clock tree)
+     - 0 after 30 extra passes
+     - not routed
+     - design 3,617,792 (67%, clock tree)
+     - Closure runs H to K
+   * - closure K, configuration write strobes and read index copies (8 threads)
+     - 2185356
+     - 3
+     - cts (running)
+     - -0.540 (place)
+     - -115 (place)
+     - not read
+     - not routed yet
+     - not routed
+     - design 3,421,882 (64%, place)
+     - Closure runs H to K

@@ -5,13 +5,13 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Placed design of closure run H: SRAM pairs along the south edge with rows only in their channels, keep-out left of centre](runs/images/placed_run_h.png)
+![Clock tree database of closure run J: SRAM pairs along the south edge with rows only in their channels, keep-out left of centre](runs/images/cts_run_j.png)
 
-The picture shows the placement of closure run D (commit 3e0817d, runs/closure_run_d.rst), drawn by the placement
-stage: the eight SRAMs stand in four face-to-face pairs side by side in the middle of the south edge, their wrappers
-sit in the 120 um channels between the strips of each pair, the corners beside the band hold ordinary logic, and the
-empty square is the keep-out of the chip's temperature and process monitor. The dense corner west of the first pair
-is where run D's global route kept its last 290 overflow.
+The picture shows the cells of closure run J after its clock tree stage (commit 1333b7f, runs/closure_runs_h_k.rst),
+drawn by scripts/layout_image.tcl from that database: the eight SRAMs stand in four face-to-face pairs side by
+side in the middle of the south edge, their wrappers sit in the 120 um channels between the strips of each pair, the
+corners beside the band hold no cells, and the empty square is the keep-out of the chip's temperature and process
+monitor.
 
 ![Routed design, supply grid and Metal1 hidden: Metal5 in red across the block and over the SRAMs](runs/images/routed_first.png)
 
@@ -25,11 +25,11 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run C after the clock tree: -4.023 ns, TNS -1,295 ns; on global route wires (run C3) -8.048 ns before repair. Closure run D (registered views and offsets, test pins bounded by the shift period, 1.5 ns data slew limit): -1.294 ns, TNS -257 ns after placement; -1.529 ns, TNS -148 ns, 416 endpoints after the clock tree, walker stage 4 worst; -5.802 ns, TNS -4,062 ns on the wires of its unfinished global route (290 overflow), before repair. Run E (Metal3 unadjusted, west corner without rows): -1.755 ns, TNS -378 ns after the clock tree. Run G (walker port state registered): -1.370 ns, TNS -367 ns after placement. Run H (that RTL, neither corner beside the band with rows): -0.938 ns, TNS -191 ns after placement | 7e16aa3; 8b747f3; 3e0817d; a9322fe; dd29489; e365ca3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst; runs/closure_run_d.rst; runs/closure_run_e.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
-| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 74,206 logic cells and 18,021 flip-flops at ENTRIES = 3 with the registered walker port state (73,905 and 17,990 before it, 70,624 and 17,576 before the registered views; counted the same way: every cell but the synthesis buffers) | bc684c4 (RTL of dd29489); 7fce320 | runs/rtl_stage4_close.rst; runs/rtl_retiming_views.rst |
+| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 78,776 logic cells and 18,281 flip-flops at ENTRIES = 3 with the split turn view and pick cycle (74,206 and 18,021 before them); the configuration unit's write strobes and read index copies add 61 flip-flops (79,253 logic cells and 18,342 flip-flops in all). Counted the same way: every cell but the synthesis buffers and the SRAMs | 1333b7f; 2185356 | runs/rtl_turn_view_pick_cycle.rst; runs/rtl_config_write.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist). With the retimed netlist 53.61% after scan replacement, which the floorplan check reports as waived on the freeze die (it fails outside 52 +/- 1% on any other die, and at the placement density) | d5394c1; 699020f | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d5394c1 | make check-floorplan (CI, clean clone) |
@@ -38,8 +38,8 @@ Figures come from the runs named in the last column. A figure without a run is n
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.44 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (pass). Survivors 5, 6 and 29 are proved to change no output (`make proofs`); the earlier draw's 109 is killed by the head delay check, and its 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst, runs/rtl_stage4_close.rst) | dd29489 | signoff --only lock,design,bench,coverage,mutants |
-| coverage 90% of lines and branches | 99.83% lines, 99.51% branches | dd29489 | signoff --only lock,design,bench,coverage,mutants |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass). Survivors 4, 6 and 25 of the full draw and 110 of the control draw are proved to change no output (`make proofs`); the earlier draw's 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst) | 2185356 | signoff --only lock,design,bench,coverage,mutants |
+| coverage 90% of lines and branches | 99.84% lines, 99.51% branches | 2185356 | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns. Closure run C after the tree (placement estimate): 4 register clock pins over 0.23 ns at slow, the equivalent of 150 ps at typical, against 59 without the span limit on gate copies; no tree net over 8 loads | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` judge both results on a routed run; no routed run has had them, and the margin table is not derived yet | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -48,23 +48,28 @@ Figures come from the runs named in the last column. A figure without a run is n
 The design is not signed off. The last whole `signoff` run, in both modes on the routed full-size layout of commit
 7e16aa3, ends SIGNOFF FAIL: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks, electrical and record fail
 (runs/routed_pass_first.rst; every miss stands in signoff/pending with its figure). No later run has reached detailed
-routing. The closure work since then changed the RTL, the grid, the floorplan, the clock tree and global route, and
-its runs reached the clock tree and global route (runs/closure_floorplan_grid.rst, runs/closure_run_d.rst).
+routing. The closure work since then changed the RTL, the grid, the floorplan, the clock tree and legalisation, and
+its runs now reach global route with no overflow (runs/closure_runs_h_k.rst), but setup on the route's wires still
+misses by nanoseconds, so detailed routing has not been started.
 
 Closed:
 - Specification, interface note, integration notes and design review table (doc/). The plan takes the measured size,
   about 71,500 logic cells at ENTRIES = 3, with the function unchanged, and the floorplan keeps the outline of the RTL
   freeze (die 2,860.80 x 1,916.46 um) whatever the netlist.
 - Full-size RTL of every unit, with the reference model and a self-checking bench whose twelve runs pass. The mutant
-  and coverage bars are met and run in CI. Of the five survivors of the present draw, three have proofs that they
-  change no output (`make proofs`, in CI); 109 and 111 are open (runs/bench_weaknesses.rst).
+  and coverage bars are met and run in CI. The four survivors of the present draw have proofs that they change no
+  output (`make proofs`, in CI); the earlier draw's 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst).
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
   failing test. Commit 410c104 registers the walker's placement decision and the swap check's port need, with the
   clock tree's worst path as the reason (runs/rtl_walker_write.rst). Commits a40fcca and 8d6f207 register the
   configuration read-back in two stages, with the routed worst path as the reason (runs/rtl_config_readback.rst).
   Commits 6b1124f to 64bdb55 register the walker's table view, the pick's turn view and pick-cycle offset, and the
   swap check's slot offset a cycle early, each an exact retiming, with the placed and clock tree worst paths as the
-  reason (runs/rtl_retiming_views.rst).
+  reason (runs/rtl_retiming_views.rst). Commit bc684c4 registers the walker's port state from next state (runs/rtl_stage4_close.rst).
+  Commits 32182a1 to 8c726f7 split the turn view into window, staged window and load bit and shorten the pick cycle,
+  with run H's clock tree paths as the reason, and commits c8f0b0a and bb48ebf register the configuration unit's write
+  strobes and copy its read index per port, with run I's global route paths as the reason; each is an exact retiming
+  proved equivalent outside the repository (runs/rtl_turn_view_pick_cycle.rst, runs/rtl_config_write.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
   `ROUTE_PASSES` stops it early in a probe only.
@@ -88,21 +93,21 @@ Closed:
   over the strips (runs/band_channels.rst).
 
 Open:
-- Global route has not converged yet. Run D's route kept 290 overflow after 100 passes, all over the first strip,
-  from cells in the corner west of the band that reach the first channel only across that strip. Metal3 is now left
-  unadjusted (initial overflow 16,949 to 6,686 on run D's clock tree database), and the corners beside the band have
-  no rows: with only the west corner removed, run E kept 336 overflow after 72 passes, all over the last strip from
-  the east corner (runs/closure_run_e.rst). Run H, with both corners removed, placed at -0.938 ns (TNS -191 ns), and its
-  placed database's initial route overflowed 3,256, most of it on Metal4 over the pin edge of the sixth strip; its
-  clock tree and global route had not finished when this was written. Most of the 4 ns between the clock tree estimate and run D's route wires came from nets detoured round
-  the overflow (the worst path's first net: 507 um between its pins, 4,378 um of route guides).
-- Setup: after the clock tree, run D was at -1.529 ns (TNS -148 ns, 416 endpoints) and run E at -1.755 ns (TNS
-  -378 ns, 663 endpoints), with the walker's stage 4 port state multiplexer worst. Commit dd29489 registers that port
-  state a cycle early (exact retiming, runs/rtl_stage4_close.rst); with it, run G placed at -1.370 ns (TNS -367 ns)
-  against run E's -1.645 ns (TNS -829 ns). Registering the table's close compare as well (run F) pulled the active
-  table into the configuration unit's area and the initial route overflowed 85,145, so it was withdrawn. Left: the
-  configuration lists into the gate cycle units' start registers, the pick's early view behind its one-hot select
-  (repair builds chains of weak buffers for the fanout limit), the fetch choice and the calendar's read-back.
+- Setup on global route wires. Global route now ends with no overflow (runs H, I and J; 5 to 10 minutes). Run H's
+  clock tree stage moved 9,239 cells more than 50 um in its legalisation, since the rows above the SRAM band were 90
+  to 100% full once the padding was counted, and its route's wires gave -6.5 ns. Legalisation now packs without
+  padding (run I: 392 cells moved more than 50 um, -1.211 ns after the tree, -3.307 ns after the global route stage
+  with one outlier net, the next path at -1.76 ns). The split turn view and the shorter pick cycle (run J) took the
+  clock tree stage to -1.489 ns and TNS -130 ns, but the netlist is 6% larger, the tiles of the row above the band
+  reach 88 to 96%, the route needed 30 extra passes and 9% more wire, and setup on its wires before repair is
+  -10.18 ns, with single gates on long nets in the configuration unit (its setup repair was still running at this
+  writing). Run K adds the configuration unit's write strobes and read index copies and placed at -0.540 ns; its
+  clock tree stage was running. Left: the crowding above the band (cell area after the tree is 77% of the free core,
+  a sixth of it repair buffers), the configuration lists into the gate cycle units' start and bound registers
+  (-1.489 ns after run J's tree), the pick cycle (-0.755 ns) and the time synchronizer's adder.
+- Detailed routing: a probe of four router passes on run I's global route was running at this writing, for the
+  router's first passes on a route without overflow and a routed database for the parasitic fit
+  (runs/closure_runs_h_k.rst).
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
@@ -117,6 +122,8 @@ Open:
   the bench checks it within that error (runs/bench_weaknesses.rst). The walker's wrap drop term is redundant by a
   proof that assumes the shared check's start-near result, which has no proof of its own. The pick unit's close hold
   term of the pick cycle is redundant too (runs/full_pass_first.rst).
+- The hand-off views give Liberty timing and SPEF at the slow and fast corners only; the typical corner is not
+  written yet.
 - The LEF view keeps Metal4 to TopMetal1 covered over the keep-out, so the monitor's own connections need a decision
   at chip level (doc/integration.rst).
 - The kit's extra DRC rules are left out of every run (`extra_rules = false`), as a release run leaves them out above
