@@ -273,7 +273,7 @@ under ``build/flow``.
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the keep-out then cut out of the
        Metal1 to Metal3 obstructions
    * - Liberty
-     - ``rebun_tas_slow.lib``, ``rebun_tas_fast.lib``
+     - ``rebun_tas_slow.lib``, ``rebun_tas_typ.lib``, ``rebun_tas_fast.lib``
      - ``write_timing_model`` in ``sta``, one corner per session, from the final netlist and that corner's SPEF
    * - Netlist
      - ``final.v``, ``final_physical.v``
@@ -282,13 +282,15 @@ under ``build/flow``.
      - ``final.def``
      - Written before extraction, so that it keeps the router's patches
    * - SPEF
-     - ``rebun_tas_slow.spef``, ``rebun_tas_fast.spef``
-     - One OpenRCX extraction with the nominal rules, capacitance scaled by 1.12 for slow and 0.88 for fast
+     - ``rebun_tas_slow.spef``, ``rebun_tas_typ.spef``, ``rebun_tas_fast.spef``
+     - One OpenRCX extraction with the nominal rules, capacitance scaled by 1.12 for slow, 1.0 for typical and 0.88
+       for fast
    * - SDC
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - Committed. Each sets its mode and reads ``constraints/rebun_tas.sdc``
 
-The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C (the SRAM's fast view is at -55 C).
+The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and the fast corner 1.32 V and -40 C (the
+SRAM's fast view is at -55 C).
 
 The Liberty views carry no driving cell on the ports, because the chip counts its own drivers. They are written with
 the block's clock trees propagated and no source latency. They are written from the common constraints at the

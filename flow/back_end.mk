@@ -10,8 +10,8 @@ ROUTE_THREADS ?= 12
 ROUTE_PASSES ?=
 FINAL_SOURCE ?= $(BUILD)/fill.odb
 DESIGN_NAME := rebun_tas
-CORNERS := slow fast
-VIEWS := $(BUILD)/$(DESIGN_NAME).lef $(foreach corner,$(CORNERS),$(BUILD)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_CORNERS := slow typ fast
+VIEWS := $(BUILD)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN_NAME)_$(corner).lib)
 
 export BACK_END_THREADS
 

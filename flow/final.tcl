@@ -6,9 +6,13 @@ source flow/back_end_settings.tcl
 # clock-to-output times from the other. The Liberty views therefore run in sta, which reads one corner's files.
 set view [expr {[info exists ::env(FINAL_VIEW)] ? $::env(FINAL_VIEW) : ""}]
 
+# The hand-off views add the typical corner, which the flow does not time.
+set view_libs [dict merge $corner_libs [list \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]]]
+
 # LIBERTY VIEW
-if {[dict exists $corner_libs $view]} {
-  foreach lib [dict get $corner_libs $view] {
+if {[dict exists $view_libs $view]} {
+  foreach lib [dict get $view_libs $view] {
     read_liberty $lib
   }
   read_verilog $build_dir/final.v
@@ -110,7 +114,7 @@ if {[dict exists $corner_libs $view]} {
   puts "keep-out [format {%.3f %.3f %.3f %.3f} $hole_x1 $hole_y1 $hole_x2 $hole_y2] opened on $keepout_layers"
 
 } elseif {$view ne ""} {
-  error "FINAL_VIEW is '$view', not lef or one of [dict keys $corner_libs]"
+  error "FINAL_VIEW is '$view', not lef or one of [dict keys $view_libs]"
 
 } else {
   # DATABASE
@@ -146,11 +150,12 @@ if {[dict exists $corner_libs $view]} {
     $build_dir/final.def $build_dir/final.gds >@ stdout 2>@ stderr
 
   # PARASITICS
-  # One extraction with the nominal rules, written once for each corner with its capacitance scale.
+  # One extraction with the nominal rules, written once for each corner with its capacitance scale. The typical
+  # view takes the nominal capacitance.
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules
   set applied 1.0
-  foreach {corner scale} $rcx_capacitance_scale {
+  foreach {corner scale} [concat {typ 1.0} $rcx_capacitance_scale] {
     adjust_rc -res_factor 1.0 -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
     set applied $scale
     write_spef $build_dir/${design}_$corner.spef

@@ -122,8 +122,8 @@ Open:
   the bench checks it within that error (runs/bench_weaknesses.rst). The walker's wrap drop term is redundant by a
   proof that assumes the shared check's start-near result, which has no proof of its own. The pick unit's close hold
   term of the pick cycle is redundant too (runs/full_pass_first.rst).
-- The hand-off views give Liberty timing and SPEF at the slow and fast corners only; the typical corner is not
-  written yet.
+- The hand-off views (doc/integration.rst, Hand-off views) now include Liberty timing and SPEF at the typical corner
+  as well as slow and fast, but no view of the present flow has been written, since no final database exists.
 - The LEF view keeps Metal4 to TopMetal1 covered over the keep-out, so the monitor's own connections need a decision
   at chip level (doc/integration.rst).
 - The kit's extra DRC rules are left out of every run (`extra_rules = false`), as a release run leaves them out above
