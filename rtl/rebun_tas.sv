@@ -84,6 +84,8 @@ module rebun_tas
   // CONFIGURATION
   list_t                 admin_list [PORTS];
   list_t                 oper_list [PORTS];
+  logic [PORTS-1:0]      admin_enabled;
+  logic [PORTS-1:0]      oper_enabled;
   logic [63:0]           change_time [PORTS];
   logic [PORTS-1:0]      swap_armed;
   port_param_t           param [PORTS];
@@ -124,6 +126,8 @@ module rebun_tas
     .cfg_out_tready (cfg_out_tready),
     .admin_list     (admin_list),
     .oper_list      (oper_list),
+    .admin_enabled  (admin_enabled),
+    .oper_enabled   (oper_enabled),
     .change_time    (change_time),
     .swap_armed     (swap_armed),
     .param          (param),
@@ -204,7 +208,8 @@ module rebun_tas
       .core_low         (core_time[25:0]),
       .time_valid       (time_valid),
       .oper_cycle       (oper_list[p].cycle_time),
-      .admin_cycle      (admin_list[p].cycle_time),
+      .oper_enabled     (oper_enabled[p]),
+      .admin_enabled    (admin_enabled[p]),
       .base_low         (oper_list[p].base_time[25:0]),
       .swap_armed       (swap_armed[p]),
       .need             (need[p]),

@@ -15,6 +15,8 @@ module tas_config #(
   input  logic                        cfg_out_tready,
   output tas_pkg::list_t              admin_list    [tas_pkg::PORTS],
   output tas_pkg::list_t              oper_list     [tas_pkg::PORTS],
+  output logic [tas_pkg::PORTS-1:0]   admin_enabled,   // administrative cycle time not zero
+  output logic [tas_pkg::PORTS-1:0]   oper_enabled,    // operating cycle time not zero
   output logic [63:0]                 change_time   [tas_pkg::PORTS],
   output logic [tas_pkg::PORTS-1:0]   swap_armed,
   output tas_pkg::port_param_t        param         [tas_pkg::PORTS],
@@ -1053,11 +1055,13 @@ module tas_config #(
     logic [11:0]    admin_base_q;     // bank and first word
     logic [11:0]    admin_length_q;
     logic [23:0]    admin_cycle_q;
+    logic           admin_enabled_q;
     logic [31:0]    admin_time_lo_q;
     logic [31:0]    admin_time_hi_q;
     logic [31:0]    change_lo_q;
     logic [31:0]    change_hi_q;
     tas_pkg::list_t oper_q;
+    logic           oper_enabled_q;
     logic [63:0]    boundary_q;
     logic [3:0]     flags_q;
     logic [15:0]    error_count_q;
@@ -1166,11 +1170,15 @@ module tas_config #(
       end
     end
 
+    // The gate cycle units read these flags in place of a 24-bit compare on the far side of
+    // the block. Each loads beside its cycle time, on the same clock, so the two always agree.
     always_ff @(posedge cycle_clk or negedge rst_n) begin
       if (!rst_n) begin
         admin_cycle_q <= '0;
+        admin_enabled_q <= 1'b0;
       end else begin
         admin_cycle_q <= word1_q[23:0];
+        admin_enabled_q <= (word1_q[23:0] != '0);
       end
     end
 
@@ -1217,9 +1225,11 @@ module tas_config #(
     always_ff @(posedge swap_clk or negedge rst_n) begin
       if (!rst_n) begin
         oper_q <= '0;
+        oper_enabled_q <= 1'b0;
         boundary_q <= '0;
       end else begin
         oper_q <= admin_list[p];
+        oper_enabled_q <= admin_enabled_q;
         boundary_q <= swap_boundary[p];
       end
     end
@@ -1321,6 +1331,8 @@ module tas_config #(
     // outputs and read view
     assign admin_list[p] = {admin_base_q, admin_length_q, admin_cycle_q, admin_time_hi_q, admin_time_lo_q};
     assign oper_list[p] = oper_q;
+    assign admin_enabled[p] = admin_enabled_q;
+    assign oper_enabled[p] = oper_enabled_q;
     assign change_time[p] = {change_hi_q, change_lo_q};
     assign port_param.rate = rate_q;
     assign port_param.unpreemptible_len = UNPREEMPTIBLE_BASE + {1'b0, add_frag_q, 6'd0};

@@ -12,7 +12,8 @@ module tas_gate_cycle
 
   // LISTS
   input  logic [23:0] oper_cycle,
-  input  logic [23:0] admin_cycle,
+  input  logic        oper_enabled,  // operating cycle time not zero
+  input  logic        admin_enabled, // administrative cycle time not zero
   input  logic [25:0] base_low,      // operating base time, low bits
   input  logic        swap_armed,
 
@@ -82,13 +83,9 @@ module tas_gate_cycle
   logic [23:0] result_delta;
   logic        near_seen;
 
-  logic        enabled;
-  logic        admin_enabled;
   logic        time_rise;
   logic        wrap_now;
 
-  assign enabled = (oper_cycle != '0);
-  assign admin_enabled = (admin_cycle != '0);
   assign time_rise = time_valid && !valid_q;
   assign wrap_now = (state == RUNNING) && wrap_q;
 
@@ -104,8 +101,8 @@ module tas_gate_cycle
   assign boundary_result = check_valid && (check_op == OP_BOUNDARY);
   assign off_result = check_valid && (check_op == OP_DECIDE_OFF);
   assign near_result = check_valid && (check_op == OP_NEAR);
-  assign off_decision = (state == OFF) && !decided && !enabled && swap_armed && off_result && change_due;
-  assign apply_now = (state == APPLY) && enabled && result_ready;
+  assign off_decision = (state == OFF) && !decided && !oper_enabled && swap_armed && off_result && change_due;
+  assign apply_now = (state == APPLY) && oper_enabled && result_ready;
 
   // OFFSET
   logic        start_load;
@@ -169,7 +166,7 @@ module tas_gate_cycle
     if (!time_valid) begin
       start_load = 1'b0;
     end else if (time_rise) begin
-      start_load = enabled;
+      start_load = oper_enabled;
       start_next = value[25:0];
     end else if (off_decision) begin
       start_next = value[25:0];
@@ -282,7 +279,7 @@ module tas_gate_cycle
         decision_passed <= 1'b0;
         decision_armed <= 1'b0;
         decision_checked <= 1'b0;
-        if (enabled) begin
+        if (oper_enabled) begin
           state <= APPLY;
           request_q <= 1'b1;
         end else begin
@@ -304,7 +301,7 @@ module tas_gate_cycle
           end
 
           APPLY: begin
-            if (!enabled) begin
+            if (!oper_enabled) begin
               state <= OFF;
             end else if (result_ready) begin
               near_seen <= !result_base;
@@ -368,7 +365,7 @@ module tas_gate_cycle
         need = OP_DECIDE_RUNNING;
       end else if ((state == RUNNING) && decided && !boundary_ready) begin
         need = OP_BOUNDARY;
-      end else if ((state == OFF) && !decided && !enabled && swap_armed) begin
+      end else if ((state == OFF) && !decided && !oper_enabled && swap_armed) begin
         need = OP_DECIDE_OFF;
       end else if ((state == PENDING) && !near_seen) begin
         need = OP_NEAR;
@@ -386,7 +383,7 @@ module tas_gate_cycle
   assign next_offset = offset_next[24:0];
   assign running = (state == RUNNING) && time_valid;
   assign wrap = time_valid && !time_rise && (wrap_now || ((state == OFF) && decided && off_reached));
-  assign restart = time_rise && enabled;
+  assign restart = time_rise && oper_enabled;
   assign flush = !time_valid;
   assign stage_next = ((state == RUNNING) && decision_passed && (!decision_armed || decision_checked) && !(decided && !admin_enabled))
                    || ((state == OFF) && decided && admin_enabled);

@@ -23,6 +23,8 @@ module gate_cycle_wrap (
   clock_toggle toggle (.clk);
 
   logic [23:0] oper_cycle;
+  logic        oper_enabled;
+  logic        admin_enabled;
   logic [2:0]  need;
   logic        use_admin;
   logic        add_cycle;
@@ -48,12 +50,16 @@ module gate_cycle_wrap (
   tas_gate_cycle gate_cycle (.test_mode(1'b0), .*);
 
   // OPERATING CYCLE TIME
-  // Loaded from the administrative one at a swap, as the configuration unit does.
+  // Loaded from the administrative one at a swap, with its flag, as the configuration unit does.
+  assign admin_enabled = (admin_cycle != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oper_cycle <= '0;
+      oper_enabled <= 1'b0;
     end else if (swap_take) begin
       oper_cycle <= admin_cycle;
+      oper_enabled <= admin_enabled;
     end
   end
 
@@ -117,6 +123,7 @@ module gate_cycle_wrap (
   always_comb begin
     if (!clk && rst_n) begin
       assert (oper_cycle == '0 || oper_cycle >= 24'd16384);
+      assert (oper_enabled == (oper_cycle != '0));
       if ((gate_cycle.state == 3'd0) && gate_cycle.valid_q) begin
         assert (oper_cycle == '0);
       end
