@@ -465,5 +465,14 @@ Timing budget
   With unplaced timing the worst path from ``status_q`` went from 5.21 ns of slack, into a port's error count, to 5.98
   ns, into the response data. The strobes have 6.49 ns and the index copies 5.03 ns, where the single index register had
   4.90 ns. The wires that caused the failures are not in these figures.
+- Port enables: each gate cycle unit asks whether its port's operating and administrative cycle times are zero, in its
+  start, bound and state logic. The 24-bit compares sat at the far end of the wires from the configuration area, and
+  on the clock tree database of closure run J (placement parasitics) the paths from ``config_unit.oper_list`` into the
+  start and bound registers and the boundary clock gates were the worst family after the tree, at -1.489 ns on 61
+  endpoints. The configuration unit now registers both answers. ``admin_enabled`` loads with the administrative cycle
+  time from the written word, and ``oper_enabled`` loads from it at a swap, on the swap gate with the operating list.
+  Each flag shares the clock gate of its cycle time, which test mode and a core reset open as well, so it equals the
+  compare in every cycle. The walker and the swap check still read the cycle times themselves. The flags add 20
+  flip-flops.
 - Placed timing at the slow corner with scan flops, clock gates, 5% derate and 0.25 ns uncertainty must come within 5%
   of the period before routing starts, and meet it at sign-off.
