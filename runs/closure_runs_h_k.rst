@@ -224,8 +224,8 @@ on its wires before repair are single gates on long nets: ``_277815_`` (``sg13g2
 configuration unit's read-back index drives 0.801 pF with a 10.2 ns slew (7.07 ns of delay), and that
 register's clock arrives 1.5 ns later than its capture register's. Electrical repair on the route then fixed 557 slew
 and 43 capacitance violations (566 buffers), and setup repair started from -8.403 ns on 2,463 endpoints.
-That setup repair had not printed its first progress line after an hour when this record was written, and it goes
-on beside the next runs.
+That setup repair had not printed its first progress line after about 100 minutes, and it was stopped to free the
+machine for run K, which holds the same RTL and more.
 
 Run K: configuration write strobes and read index copies
 --------------------------------------------------------
@@ -234,13 +234,38 @@ Run K (commit 2185356 and the records of this landing, run J's flow, 8 threads) 
 change after freeze: configuration write strobes and read index copies, with 79,253 logic cells and 18,342
 flip-flops. It placed at -0.540 ns, TNS -115 ns (3,421,882 um2, 64%), the best placed timing of these runs.
 After its tree, the first setup repair reached -1.011 ns on 1,036 endpoints (run J -0.782 ns on 734), hold repair
-added 756 buffers, and the second setup repair started from -1.455 ns on 1,049 endpoints. The clock tree stage was
-still running when this record was written.
+added 756 buffers, and the second setup repair started from -1.455 ns on 1,049 endpoints. The stage ended at
+-0.940 ns, TNS -171 ns, 280 failing endpoints, hold +0.041 ns, design area 3,641,271 um2 (68%). The configuration
+families no longer fail after the tree, and neither do the operating lists into the gate cycle units in this
+placement. What is left is the pick cycle: from the gate cycle units' offsets (``active_table.offset`` in the
+netlist) through the close hold of the turn's port into the grant registers, grant clock gates and request stream
+(-0.940 ns, 174 endpoints), and from the table's close registers into the offer registers (-0.854 ns, 64
+endpoints).
+Run K's global route was still in its extra passes when this record was written, at 52 passes after about 50
+minutes, where run J needed 30 and run I 9; its cells after the tree take 0.6% more area than run J's.
+
+A further exact retiming of the pick cycle was built and proved but not merged: the turn's port close hold formed a
+cycle early from next-state values (branch rtl-close-hold, induction over the pick, 3,425 points, failing controls
+shown; bench, coverage 99.84% of lines and 99.04% of branches, mutants 27 of 30 and 19 of 20). It adds 2,351 cells
+(1.6% of the synthesized area) to a block whose crowding already limits the route, its new register has only
+0.21 ns of unplaced slack, and the unplaced estimate does not show the gain on the path it targets.
 
 Detailed route probe on run I
 -----------------------------
 
 To measure how the router's first passes behave on a route with no overflow, and to give the parasitic fit a routed
 database, run I's global route database is routed by the detailed route stage with a limit of four passes
-(``ROUTE_PASSES=4``, 8 threads), a probe setting. When this record was written, the router's first pass had reached
-half of the block with 79,380 violations, after about 40 minutes.
+(``ROUTE_PASSES=4``, 8 threads), a probe setting. The first pass took 1 h 13 min and ended with 353,993 violations, against 158,587 after the first pass of
+the first routed run (record First routed pass and whole sign-off). Shorts on Metal2 and Metal3 are most of them::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        2      0  33985      0   2321      0   3364      0   2376
+    Recheck            124      0  12515      0   9531      0   5927      0   3099
+    Short                0     98 132734    488 100959    142  18584    270  27224
+
+The route holds 16,074,889 um of wire, 24% of it on Metal2 and 34% on Metal3. Global route leaves Metal3 unadjusted
+and Metal2 at 0.15 (record Closure run E), which let it end without overflow, and the first pass's shorts lie on
+exactly those two layers, so the global route's capacity there is likely more than the detailed router can use among
+the pins of cells packed up to 96% in 200 um tiles (run I's clock tree database). The later passes show whether the
+router clears them; the probe's second pass was still at 349,736 violations after 80% of the block (about 55 minutes) when
+this record was written, so four passes do not finish within the session and the probe writes no routed database.

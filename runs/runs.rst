@@ -463,11 +463,22 @@ routing exists.
    * - closure K, configuration write strobes and read index copies (8 threads)
      - 2185356
      - 3
-     - cts (running)
-     - -0.540 (place)
-     - -115 (place)
-     - not read
-     - not routed yet
+     - grt (extra passes running)
+     - -0.940 (clock tree); -0.540 (place)
+     - -171 (clock tree); -115 (place)
+     - 0.041 (clock tree)
+     - over 52 extra passes, not finished
      - not routed
-     - design 3,421,882 (64%, place)
+     - design 3,641,271 (68%, clock tree)
+     - Closure runs H to K
+   * - closure I, detailed route probe of four passes (8 threads)
+     - ff63bdb
+     - 3
+     - drt (second pass running)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 353,993 router violations after the first pass, 349,736 at 80% of the second
+     - as run I
      - Closure runs H to K

@@ -25,21 +25,21 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
-| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 78,776 logic cells and 18,281 flip-flops at ENTRIES = 3 with the split turn view and pick cycle (74,206 and 18,021 before them); the configuration unit's write strobes and read index copies add 61 flip-flops (79,253 logic cells and 18,342 flip-flops in all). Counted the same way: every cell but the synthesis buffers and the SRAMs | 1333b7f; 2185356 | runs/rtl_turn_view_pick_cycle.rst; runs/rtl_config_write.rst |
+| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 78,776 logic cells and 18,281 flip-flops at ENTRIES = 3 with the split turn view and pick cycle (74,206 and 18,021 before them); the configuration unit's write strobes and read index copies add 61 flip-flops (79,253 logic cells and 18,342 flip-flops in all), and the port enable flags 20 more. Counted the same way: every cell but the synthesis buffers and the SRAMs | 1333b7f; 2185356 | runs/rtl_turn_view_pick_cycle.rst; runs/rtl_config_write.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
-| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist). With the retimed netlist 53.61% after scan replacement, which the floorplan check reports as waived on the freeze die (it fails outside 52 +/- 1% on any other die, and at the placement density) | d5394c1; 699020f | make check-floorplan (CI, clean clone) |
+| 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist). With the present netlist 54.84% after scan replacement (commit eb65e85, CI), which the floorplan check reports as waived on the freeze die (it fails outside 52 +/- 1% on any other die, and at the placement density) | d5394c1; eb65e85 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d5394c1 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops. 25 of 25 on the globally placed database of the present netlist, longest chain 918 flops | 7e16aa3; d5394c1 | runs/routed_pass_first.rst; make check-floorplan (CI, clean clone) |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.44 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass). Survivors 4, 6 and 25 of the full draw and 110 of the control draw are proved to change no output (`make proofs`); the earlier draw's 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst) | 2185356 | signoff --only lock,design,bench,coverage,mutants |
-| coverage 90% of lines and branches | 99.84% lines, 99.51% branches | 2185356 | signoff --only lock,design,bench,coverage,mutants |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass) on 9a4844f. Survivors 4, 6 and 25 of the full draw and 110 of the control draw are proved to change no output (`make proofs`); the earlier draw's 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst) | 9a4844f | signoff --only lock,design,bench,coverage,mutants |
+| coverage 90% of lines and branches | 99.84% lines, 99.51% branches | 9a4844f | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns. Closure run C after the tree (placement estimate): 4 register clock pins over 0.23 ns at slow, the equivalent of 150 ps at typical, against 59 without the span limit on gate copies; no tree net over 8 loads | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` judge both results on a routed run; no routed run has had them, and the margin table is not derived yet | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -68,8 +68,10 @@ Closed:
   reason (runs/rtl_retiming_views.rst). Commit bc684c4 registers the walker's port state from next state (runs/rtl_stage4_close.rst).
   Commits 32182a1 to 8c726f7 split the turn view into window, staged window and load bit and shorten the pick cycle,
   with run H's clock tree paths as the reason, and commits c8f0b0a and bb48ebf register the configuration unit's write
-  strobes and copy its read index per port, with run I's global route paths as the reason; each is an exact retiming
-  proved equivalent outside the repository (runs/rtl_turn_view_pick_cycle.rst, runs/rtl_config_write.rst).
+  strobes and copy its read index per port, with run I's global route paths as the reason, and commit e789576 registers
+  each port's enable flags beside its cycle times, with run J's clock tree paths as the reason; each is an exact
+  retiming proved equivalent outside the repository (runs/rtl_turn_view_pick_cycle.rst, runs/rtl_config_write.rst,
+  runs/rtl_port_enables.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
   `ROUTE_PASSES` stops it early in a probe only.
@@ -101,13 +103,16 @@ Open:
   clock tree stage to -1.489 ns and TNS -130 ns, but the netlist is 6% larger, the tiles of the row above the band
   reach 88 to 96%, the route needed 30 extra passes and 9% more wire, and setup on its wires before repair is
   -10.18 ns, with single gates on long nets in the configuration unit (its setup repair was still running at this
-  writing). Run K adds the configuration unit's write strobes and read index copies and placed at -0.540 ns; its
-  clock tree stage was running. Left: the crowding above the band (cell area after the tree is 77% of the free core,
+  writing). Run K adds the configuration unit's write strobes and read index copies: -0.540 ns after placement,
+  -0.940 ns and TNS -171 ns after the tree (68% of the core), and its route was still in its extra passes after 52
+  of them. Left: the crowding above the band (cell area after the tree is 77% of the free core,
   a sixth of it repair buffers), the configuration lists into the gate cycle units' start and bound registers
-  (-1.489 ns after run J's tree), the pick cycle (-0.755 ns) and the time synchronizer's adder.
-- Detailed routing: a probe of four router passes on run I's global route was running at this writing, for the
-  router's first passes on a route without overflow and a routed database for the parasitic fit
-  (runs/closure_runs_h_k.rst).
+  (-1.489 ns after run J's tree; flags registered in e789576, not run yet), the pick cycle (-0.940 ns after
+  run K's tree) and the time synchronizer's adder.
+- Detailed routing: a probe of four router passes on run I's global route ended its first pass with 353,993
+  violations (158,587 on the first routed run), most of them shorts on Metal2 and Metal3, the layers that global
+  route now derates least; its second pass was still near 350,000, so the global route's capacity on those layers
+  is likely more than the detailed router can use at this cell density (runs/closure_runs_h_k.rst).
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
