@@ -87,16 +87,18 @@ foreach row [$block getRows] {
 }
 
 # SRAM BAND
-# Four face-to-face pairs stand in equal slots along the south edge. The west strip of a pair (R90) has its pins
-# on its east edge and the east strip (MXR90) on its west edge, so both face the shared channel.
+# Three face-to-face pairs stand in the middle of the south edge, and one single strip at each end of them faces
+# outwards into the corner beside the band. A west strip (R90) has its pins on its east edge and an east strip
+# (MXR90) on its west edge. The band therefore has five channels: three between the pairs' pin edges and the two
+# corners, each of which opens onto an outer strip's pins. Strips stand back to back, 10 um apart, between them.
 set srams [lmap entry [lsort -dictionary -index 0 [lmap inst $srams {list [$inst getName] $inst}]] {lindex $entry 1}]
 set sram_master_db [[lindex $srams 0] getMaster]
 set strip_width [expr {double([$sram_master_db getHeight]) / $dbu}]
 set strip_height [expr {double([$sram_master_db getWidth]) / $dbu}]
 set pair_width [expr {2 * $strip_width + $sram_channel}]
-set band_width [expr {4 * $pair_width + 3 * $sram_pair_gap}]
-if {$band_width > $core_width} {
-  error "core width $core_width um leaves no room for a band of $band_width um"
+set band_width [expr {8 * $strip_width + 3 * $sram_channel + 4 * $sram_pair_gap}]
+if {$band_width + 2 * $sram_channel > $core_width} {
+  error "core width $core_width um leaves no room for a band of $band_width um and its outer channels"
 }
 proc place_strip {inst orientation x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -107,8 +109,8 @@ proc place_strip {inst orientation x y} {
   $inst setPlacementStatus FIRM
 }
 
-# The pairs stand side by side in one band in the middle of the south edge, so that the read buses leave the
-# channels close to the walker.
+# The band stands in the middle of the south edge, so that the read buses leave the channels close to the walker and
+# both corners keep the same width.
 set band_start [expr {$site_width * round(($margin_x + ($core_width - $band_width) / 2) / $site_width)}]
 set band_end [expr {$band_start + $band_width}]
 set band_top [expr {$margin_y + $strip_height}]
@@ -116,32 +118,45 @@ if {$band_top + $sram_keepout_clearance > $keepout_y1 && $band_end + $sram_keepo
     && $band_start - $sram_keepout_clearance < $keepout_x2} {
   error "the SRAM band comes within $sram_keepout_clearance um of the keep-out"
 }
+lassign $sram_orientations west_orientation east_orientation
+# SRAM 0 faces west into the west corner.
+place_strip [lindex $srams 0] $east_orientation $band_start $margin_y
 set pair_starts {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set start [expr {$site_width * round(($band_start + $pair * ($pair_width + $sram_pair_gap)) / $site_width)}]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set start [expr {$site_width * round(($band_start + $strip_width + $sram_pair_gap
+                                        + $pair * ($pair_width + $sram_pair_gap)) / $site_width)}]
   lappend pair_starts $start
-  set west [lindex $srams [expr {2 * $pair}]]
-  set east [lindex $srams [expr {2 * $pair + 1}]]
-  place_strip $west [lindex $sram_orientations 0] $start $margin_y
-  place_strip $east [lindex $sram_orientations 1] [expr {$start + $strip_width + $sram_channel}] $margin_y
+  place_strip [lindex $srams [expr {2 * $pair + 1}]] $west_orientation $start $margin_y
+  place_strip [lindex $srams [expr {2 * $pair + 2}]] $east_orientation [expr {$start + $strip_width + $sram_channel}] \
+    $margin_y
 }
+# SRAM 7 faces east into the east corner.
+set last_start [expr {$site_width * round(($band_end - $strip_width) / $site_width)}]
+place_strip [lindex $srams 7] $west_orientation $last_start $margin_y
 cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo
 
-# The strips block Metal1 to Metal4, so a cell in the band outside the channels reaches the rest of the block only
-# over Metal5. Global route overflowed there, first between the pairs and then over the outer strips from cells in
-# the corners beside the band, so the band has rows only in the channels. Rows rather than blockages are removed,
-# because global placement counts every blockage against each fence below.
-set channel_boxes {}
-foreach start $pair_starts {
+# Channels and the SRAMs whose pins open into each, west to east. The outer channels take the width of an inner one
+# beside the outer strips' pin edges, inside the corners.
+set channel_boxes [list [list [expr {$band_start - $sram_channel}] $band_start]]
+set channel_srams [list [lrange $srams 0 0]]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set start [lindex $pair_starts $pair]
   lappend channel_boxes [list [expr {$start + $strip_width}] [expr {$start + $strip_width + $sram_channel}]]
+  lappend channel_srams [lrange $srams [expr {2 * $pair + 1}] [expr {2 * $pair + 2}]]
 }
+lappend channel_boxes [list $band_end [expr {$band_end + $sram_channel}]]
+lappend channel_srams [lrange $srams 7 7]
+
+# The strips block Metal1 to Metal4, so a cell between two strips' backs reaches the rest of the block only over
+# Metal5. Inside the band, rows stand only in the inner channels; the corners outside it keep their rows. Rows rather
+# than blockages are removed, because global placement counts every blockage against each fence below.
 set removed_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= round($band_top * $dbu)} continue
   if {[$box xMax] <= round($band_start * $dbu) || [$box xMin] >= round($band_end * $dbu)} continue
   set in_channel 0
-  foreach channel $channel_boxes {
+  foreach channel [lrange $channel_boxes 1 3] {
     lassign $channel channel_x1 channel_x2
     if {[$box xMin] >= round($channel_x1 * $dbu) && [$box xMax] <= round($channel_x2 * $dbu)} {
       set in_channel 1
@@ -153,22 +168,6 @@ foreach row [$block getRows] {
   }
 }
 puts "$removed_rows row segments removed from the band outside the channels"
-
-# CORNERS
-# Each corner beside the band faces the back of an outer strip, whose pins open into its pair's channel. Cells there
-# reached that channel only across the strip on Metal5. Every overflow left after the congestion passes lay over the
-# first strip while the west corner had rows, and over the last strip once only the east corner had them, so neither
-# corner has rows.
-set corner_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < round($band_top * $dbu)
-      && ([$box xMax] <= round($band_start * $dbu) || [$box xMin] >= round($band_end * $dbu))} {
-    odb::dbRow_destroy $row
-    incr corner_rows
-  }
-}
-puts "$corner_rows row segments removed from the corners beside the band"
 
 # PINS
 # West and east pins stay north of the SRAM band, the test pins go to the south edge east of it.
@@ -235,16 +234,17 @@ foreach inst [$block getInsts] {
 }
 
 # CHANNEL FENCES
-# Each channel holds only its own pair's wrappers and the tie cells at their pins during global placement. Left
-# open, a channel drew the walker's read multiplexer, whose inputs then crossed the band from every other pair on
-# Metal5. The placement stage removes the fences again, so that repair and the clock tree can buffer the channel.
-for {set pair 0} {$pair < 4} {incr pair} {
+# Each channel holds only the wrappers of the SRAMs whose pins open into it, and the tie cells at their pins, during
+# global placement. Left open, a channel drew the walker's read multiplexer, whose inputs then crossed the band from
+# every other pair on Metal5. The placement stage removes the fences again, so that repair and the clock tree can
+# buffer the channel.
+for {set pair 0} {$pair < [llength $channel_boxes]} {incr pair} {
   lassign [lindex $channel_boxes $pair] channel_x1 channel_x2
   set region [odb::dbRegion_create $block channel_$pair]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value [list $channel_x1 $margin_y $channel_x2 $band_top] {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $region channel_${pair}_cells]
-  set pair_srams [lrange $srams [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  set pair_srams [lindex $channel_srams $pair]
   set prefixes [lmap sram $pair_srams {
     string map {\\ ""} [regsub {memory$} [$sram getName] ""]
   }]
@@ -289,6 +289,7 @@ puts $report "die                        [format %.2f $die_x] x [format %.2f $di
 puts $report "utilization estimate       [format %.1f [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]] %"
 puts $report "keep-out                   [format %.2f $keepout_x1] [format %.2f $keepout_y1] [format %.2f $keepout_x2] [format %.2f $keepout_y2]"
 puts $report "SRAM pairs start at        [join [lmap start $pair_starts {format %.2f $start}] {, }]"
+puts $report "channels                   [join [lmap box $channel_boxes {format "%.2f-%.2f" {*}$box}] {, }]"
 puts $report "SRAM band                  [format %.2f $band_start] to [format %.2f $band_end] um"
 close $report
 puts [exec cat $report_dir/floorplan.txt]

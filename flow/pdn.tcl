@@ -16,16 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal1 straps alternate VDD and VSS every half pitch, and the pitch divides the SRAM pair pitch. A VDD strap is
 # centred on the 38.8 um VDD! band at the pin edge of each west strip. One pitch on it falls in the channel and two
-# on the east strip's VDD! band, with VSS straps between, because the channel rows reach the grid only inside their
+# on the east strip's VDD! band (the outer strips stand where a neighbouring pair's strip would), with VSS straps between, because the channel rows reach the grid only inside their
 # channel and the short VDD! pins only under a strap of their own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set srams [lsort -integer -index 0 [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq $sram_master ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+# West strips (pins on their east edge) repeat at the pair pitch along the band, the outer east one included.
+set west_strips [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $sram_master && [$inst getOrient] eq [lindex $sram_orientations 0]
+        ? [list [[$inst getBBox] xMin] $inst] : [continue]}
 }]]
-set pair_start [expr {double([lindex $srams 0 0]) / $dbu}]
-set pair_pitch [expr {double([lindex $srams 2 0]) / $dbu - $pair_start}]
-set channel_x1 [expr {double([[[lindex $srams 0 1] getBBox] xMax]) / $dbu}]
+set pair_start [expr {double([lindex $west_strips 0 0]) / $dbu}]
+set pair_pitch [expr {double([lindex $west_strips 1 0]) / $dbu - $pair_start}]
+set channel_x1 [expr {double([[[lindex $west_strips 0 1] getBBox] xMax]) / $dbu}]
 set vdd_band 38.8
 set topmetal1_strap_pitch [expr {round(200.0 * $pair_pitch / $topmetal1_straps_per_sram_pair) / 200.0}]
 set core_x1 [expr {double([[$block getCoreArea] xMin]) / $dbu}]

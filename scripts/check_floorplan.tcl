@@ -180,7 +180,26 @@ foreach inst $srams {
       set partner $other
     }
   }
-  if {$partner eq ""} {
+  # An outer strip faces the open corner beside the band: no strip stands on that side, and the corner is at least a
+  # channel wide. Its channel is the channel's width of that corner next to the pin edge.
+  set beyond 0
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if {$other ne $inst && (($faces eq "east" && [$other_box xMin] >= [$box xMax])
+                            || ($faces eq "west" && [$other_box xMax] <= [$box xMin]))} {
+      incr beyond
+    }
+  }
+  set channel_dbu [expr {round($sram_channel * $dbu)}]
+  set corner_width [expr {$faces eq "east" ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+  if {$partner eq "" && $beyond == 0 && $corner_width >= $channel_dbu} {
+    result PASS macro_orient "$name in [$inst getOrient] faces the open $faces corner, [um $corner_width] um wide"
+    if {$faces eq "east"} {
+      lappend channels [list [$box xMax] [expr {[$box xMax] + $channel_dbu}] [$box yMin] [$box yMax]]
+    } else {
+      lappend channels [list [expr {[$box xMin] - $channel_dbu}] [$box xMin] [$box yMin] [$box yMax]]
+    }
+  } elseif {$partner eq ""} {
     result FAIL macro_orient "$name in [$inst getOrient] faces $faces with no strip across a [format %.0f $sram_channel] um channel"
   } else {
     result PASS macro_orient "$name in [$inst getOrient] faces $faces across the channel to [$partner getName]"
