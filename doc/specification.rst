@@ -314,21 +314,29 @@ stage removes them. At commit 8b747f3, with the registered configuration read-ba
      - 1,611,292
      -
 
-- The eight SRAMs stand as vertical strips (R90 and its mirror, 191 x 784 um) in a band along the south edge, in four
-  face-to-face pairs. Each pair's pin edges face a shared channel of 120 um that holds both wrappers with their access
+- The eight SRAMs stand as vertical strips (R90 and its mirror, 191 x 784 um) in a band along the south edge: three
+  face-to-face pairs in the middle, and one single strip at each end whose pin edge faces outwards into the corner
+  beside the band. Each pair's pin edges face a shared channel of 120 um that holds both wrappers with their access
   and capture registers, and the hold delay cells. About 290 nets leave a channel northward on Metal2 and Metal4
   (two read buses, the write bus split by hold repair at each SRAM, addresses, controls and clock), and 70 um gives
-  only 290 such tracks before the router's adjustments.
-- The pairs stand side by side, 10 um apart, in the middle of the south edge. Between the pairs there are no rows,
-  because a cell there reaches the rest of the block only over Metal5 or through a channel. The corners beside the
-  band have no rows either. Each faces the back of an outer strip, so its cells reached their pair's channel only
-  across that strip on Metal5. All the overflow that the global routes kept after their congestion passes lay over the
-  first strip while the west corner had rows, and over the last strip once only the east corner had them (run record,
-  Closure run E).
-- During global placement each channel is a fence for its own pair's wrappers and the tie cells at their pins. Without
-  it the placer put the walker's read multiplexer into one channel, and the other pairs' read buses crossed the strips
-  on Metal5. The fences are removed after global placement, so that repair and the clock tree can buffer inside the
-  channels.
+  only 290 such tracks before the router's adjustments. An outer strip's wrapper stands in the 120 um of its corner
+  next to its pin edge.
+- Strips stand back to back, 10 um apart, between the pairs and the outer strips, and the band (1,931 um) is centred
+  on the south edge. Between two strips' backs there are no rows, because a cell there reaches the rest of the block
+  only over Metal5 or through a channel.
+- The corners beside the band (455 x 784 um each, 0.71 mm2 together, about 18% of the placement rows) are ordinary
+  placement area. In the first arrangement, four face-to-face pairs, each corner faced the back of an outer strip, so
+  its cells reached their pair's channel only across that strip on Metal5: all the overflow that the global routes
+  kept after their congestion passes lay over the first strip while the west corner had rows, and over the last strip
+  once only the east corner had them (run record, Closure run E). The corners' rows were then removed, and the rest of
+  the logic was packed into the rows north of the band: after the clock tree the cells took about 78% of those rows,
+  and the first pass of detailed routing left 353,993 violations, most of them shorts on Metal2 and Metal3 (run
+  record, Closure runs H to K). With the outer strips turned to face the corners, a corner's cells reach their strip's
+  pins and the rows north of the band directly, and no strip stands between a cell and the channel that it serves.
+- During global placement each channel is a fence for the wrappers of the SRAMs whose pins open into it and the tie
+  cells at their pins. Without it the placer put the walker's read multiplexer into one channel, and the other pairs'
+  read buses crossed the strips on Metal5. The fences are removed after global placement, so that repair and the clock
+  tree can buffer inside the channels.
 - A 150 x 150 um keep-out for the chip's temperature and process monitor is centred at 35% of the width and 60% of the
   height. It takes no cells and no Metal1 to Metal3 routing.
 - Units are not placed by hand. Global placement puts the active table, pick and the grant registers in the east
@@ -361,9 +369,11 @@ The estimate comes to about 0.13 mV, two orders below the 12 mV share, so the pi
 channels, not by the drop. Turned R90, the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` Metal4 pins run east to west,
 parallel to Metal5, so they join the grid only through TopMetal1 stacks, and the channel rows reach the grid only
 inside their channel. ``VSS!`` and ``VDDARRAY!`` cross most of the strip, but 64 of the 68 ``VDD!`` pins only span a
-38.8 um band at the pin edge. The straps therefore repeat every 85.44 um (VDD to VDD), a sixth of the 512.64 um pair
+38.8 um band at the pin edge. The straps therefore repeat every 85.52 um (VDD to VDD), a sixth of the 513.12 um pair
 pitch, with VSS halfway. A VDD strap is centred on the ``VDD!`` band of each west strip, the next one falls in the
-channel and the one after on the east strip's band, with a VSS strap on either side in the channel. A seventh of the
+channel and the one after on the east strip's band, with a VSS strap on either side in the channel. The outer strips
+stand where a neighbouring pair's east or west strip would, so the same straps serve their bands and their channels
+in the corners. A seventh of the
 pair pitch or more loses one of these. The first routed run had straps every 34.2 um, with 26,780 stacks from Metal1
 to TopMetal1, and the present pitch has 12,752 (count on the power grid database of the closure run). Each stack's
 pads take Metal2 to Metal4 tracks, so the rest went back to signal routing. Metal5 straps of 2 um repeat every
