@@ -5,13 +5,13 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Clock tree database of closure run J: SRAM pairs along the south edge with rows only in their channels, keep-out left of centre](runs/images/cts_run_j.png)
+![Clock tree database of closure run L: three SRAM pairs and two outer strips along the south edge, corners with rows, keep-out left of centre](runs/images/cts_run_l.png)
 
-The picture shows the cells of closure run J after its clock tree stage (commit 1333b7f, runs/closure_runs_h_k.rst),
-drawn by scripts/layout_image.tcl from that database: the eight SRAMs stand in four face-to-face pairs side by
-side in the middle of the south edge, their wrappers sit in the 120 um channels between the strips of each pair, the
-corners beside the band hold no cells, and the empty square is the keep-out of the chip's temperature and process
-monitor.
+The picture shows the cells of closure run L after its clock tree stage (commit c93a2ea, runs/closure_runs_l_m.rst),
+drawn by scripts/layout_image.tcl from that database: the eight SRAMs stand as three face-to-face pairs in the middle
+of the south edge with one outer strip at each end facing into its corner, their wrappers sit in the 120 um channels
+between the strips of each pair and beside the outer strips' pin edges, the corners beside the band hold ordinary
+rows, and the empty square is the keep-out of the chip's temperature and process monitor.
 
 ![Routed design, supply grid and Metal1 hidden: Metal5 in red across the block and over the SRAMs](runs/images/routed_first.png)
 
@@ -25,7 +25,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Run L (corners beside the band as placement area): -0.958 ns, TNS -493 ns after placement; -1.236 ns, TNS -217 ns, 280 endpoints after the clock tree, port offset into the grant's stream number worst. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K); c93a2ea (run L) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst; runs/closure_runs_l_m.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -76,12 +76,13 @@ Closed:
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
   `ROUTE_PASSES` stops it early in a probe only.
 - The supply grid is sized from the IR budget and the band geometry (specification, Power grid): TopMetal1 straps every
-  85.44 um instead of 34.2 um, 12,752 stacks to Metal1 instead of 26,780, 9 to 10% more Metal2, Metal4 and Metal5
+  85.52 um instead of 34.2 um, 12,752 stacks to Metal1 instead of 26,780, 9 to 10% more Metal2, Metal4 and Metal5
   tracks, and half the initial global route overflow on the same placement (runs/closure_floorplan_grid.rst).
-- The floorplan and the specification agree on the band: rows only in the channels, none between the pairs or in the
-  corners beside the band, whose cells reached their pair's channel only across an outer strip on Metal5 and left
-  every overflow that the congestion passes could not clear (runs/closure_run_e.rst). A guide for the fetch unit to
-  the west edge was tried and dropped, as it pulled the active table away from pick.
+- The floorplan and the specification agree on the band: three face-to-face pairs and an outer strip at each end
+  that faces into its corner, so the corners beside the band are placement area again (rows 4.10 mm2 instead of
+  3.47 mm2; cells 60.7% of the rows after run L's clock tree against 70.2% in run K), and no rows between strips'
+  backs (runs/closure_runs_l_m.rst; the earlier arrangement's corner overflow in runs/closure_run_e.rst). A guide for
+  the fetch unit to the west edge was tried and dropped, as it pulled the active table away from pick.
 - The zero-capacity global route edges inside every SRAM strip came from the router copying the SRAMs' Metal4
   obstruction onto Metal5, its top layer. The initial route now also takes TopMetal1 with no capacity, and Metal5 over
   a strip has 12.7 free tracks an edge instead of 3.0 (runs/sram_route_capacity.rst).
@@ -105,10 +106,13 @@ Open:
   -10.18 ns, with single gates on long nets in the configuration unit (its setup repair was still running at this
   writing). Run K adds the configuration unit's write strobes and read index copies: -0.540 ns after placement,
   -0.940 ns and TNS -171 ns after the tree (68% of the core), and its route was still in its extra passes after 52
-  of them. Left: the crowding above the band (cell area after the tree is 77% of the free core,
-  a sixth of it repair buffers), the configuration lists into the gate cycle units' start and bound registers
-  (-1.489 ns after run J's tree; flags registered in e789576, not run yet), the pick cycle (-0.940 ns after
-  run K's tree) and the time synchronizer's adder.
+  of them. Run L (commit c93a2ea) opens both corners beside the band to placement with the outer strips turned to
+  face them, and takes the cells from 70.2% to 60.7% of the rows after the tree; its wires are 11% longer and the
+  tree stage ends at -1.236 ns, TNS -217 ns (runs/closure_runs_l_m.rst). The configuration lists into the gate
+  cycle units (registered enable flags of e789576) are no longer among its worst families. Left: the pick cycle
+  from the port offset into the grant's stream number (120 endpoints, -1.236 ns after run L's tree; the close hold
+  change of branch rtl-close-hold, run M, does not remove it), and the time synchronizer's adder. Runs L and M were
+  in their global route stage at this writing.
 - Detailed routing: a probe of four router passes on run I's global route ended its first pass with 353,993
   violations (158,587 on the first routed run), most of them shorts on Metal2 and Metal3, the layers that global
   route now derates least; its second pass was still near 350,000, so the global route's capacity on those layers
