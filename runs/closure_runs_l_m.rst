@@ -122,5 +122,29 @@ administrative lists. With 40 congestion passes allowed (4 threads) the same dat
 Global route of both clock tree databases
 -----------------------------------------
 
-Both global route stages were started at 14:40 on the clock tree databases (L at 8 threads, M at 6). Their result is
-in the next section once they end.
+Both global route stages started at 14:40 on the clock tree databases (L at 8 threads, M at 6) and ran all 100 extra
+passes, 50 min 10 s and 53 min 44 s. The stage stops on any overflow, so neither has a global route database, a
+setup figure on route wires or a repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run L
+     - Run M
+   * - overflow after 100 extra passes
+     - 1
+     - 16
+   * - usage Metal2 / Metal3 / Metal4 / Metal5
+     - 62.9% / 64.6% / 41.1% / 44.0%
+     - 62.7% / 64.1% / 37.7% / 39.8%
+   * - wire length (um)
+     - 23,131,533
+     - 22,157,395
+
+Run L's one overflow is a vertical edge with no capacity at x = 648 to 655 um, y = 785 to 792 um, at the top of the
+first strip (SRAM 0, x = 465 to 656 um, top at 796 um), used by one net. Run M's 16 markers all lie over the first
+two strips or along their top edge (x = 468 to 800 um, y = 22 to 886 um). The strips block Metal1 to Metal4, so a
+vertical edge over a strip has no capacity; which nets are routed there, and why the passes do not move them off,
+has not been read yet. Wire length is 15% over run J's route (20.11 M um) and 25% over run I's (18.47 M um), from
+the longer placement.

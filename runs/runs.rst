@@ -474,22 +474,22 @@ routing exists.
    * - closure L, outer strips facing the corners, corners with rows (8 threads)
      - c93a2ea
      - 3
-     - grt (running at this writing)
+     - grt (stopped on overflow after 100 extra passes)
      - -1.236 (clock tree); -0.958 (place)
      - -217 (clock tree); -493 (place)
      - 0.029 (clock tree)
-     - 8,375 on the placed database, 0 after 16 extra passes (probes)
+     - 1 after 100 extra passes (one edge over the first strip); placed database 8,375, 0 after 16 extra passes (probes)
      - not routed
      - design 3,687,306 (69%, clock tree)
      - Closure runs L and M
    * - closure M, run L with the close hold registered a cycle early (6 threads)
      - 03c6b67 (branch, not merged)
      - 3
-     - grt (running at this writing)
+     - grt (stopped on overflow after 100 extra passes)
      - -1.173 (clock tree); -0.750 (place)
      - -232 (clock tree); -199 (place)
      - 0.026 (clock tree)
-     - not probed
+     - 16 after 100 extra passes, over the first two strips
      - not routed
      - design 3,657,392 (68%, clock tree)
      - Closure runs L and M

@@ -111,8 +111,9 @@ Open:
   tree stage ends at -1.236 ns, TNS -217 ns (runs/closure_runs_l_m.rst). The configuration lists into the gate
   cycle units (registered enable flags of e789576) are no longer among its worst families. Left: the pick cycle
   from the port offset into the grant's stream number (120 endpoints, -1.236 ns after run L's tree; the close hold
-  change of branch rtl-close-hold, run M, does not remove it), and the time synchronizer's adder. Runs L and M were
-  in their global route stage at this writing.
+  change of branch rtl-close-hold, run M, does not remove it), and the time synchronizer's adder. Run L's global route
+  ran all 100 extra passes and stopped with one overflow, on an edge over the top of the first strip, and 23.1 M um
+  of wire, 15% over run J's; run M stopped with 16, over the first two strips.
 - Detailed routing: a probe of four router passes on run I's global route ended its first pass with 353,993
   violations (158,587 on the first routed run), most of them shorts on Metal2 and Metal3, the layers that global
   route now derates least; its second pass was still near 350,000, so the global route's capacity on those layers
