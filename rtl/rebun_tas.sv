@@ -577,6 +577,8 @@ module rebun_tas
     .offset                  (offset),
     .next_offset             (next_offset),
     .running                 (running),
+    .next_running            (next_running),
+    .time_valid              (time_valid),
     .pending_express_next    (pending_express_next),
     .pending_express_stream  (pending_express_stream),
     .pending_preempt_next    (pending_preempt_next),

@@ -32,6 +32,8 @@ module tas_pick
   input  logic [24:0]        offset [PORTS],
   input  logic [24:0]        next_offset [PORTS],
   input  logic [PORTS-1:0]   running,
+  input  logic [PORTS-1:0]   next_running,    // without the next cycle's time valid term
+  input  logic               time_valid,
   input  logic [PORTS-1:0]   pending_express_next,
   input  logic [11:0]        pending_express_stream [PORTS],
   input  logic [PORTS-1:0]   pending_preempt_next,
@@ -395,14 +397,12 @@ module tas_pick
     port_ready = 1'b0;
     port_pready = 1'b0;
     port_hold = 1'b0;
-    port_close_hold = 1'b0;
     port_holding = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       if (check_select[p]) begin
         port_ready = port_ready | ready_q[p];
         port_pready = port_pready | pready_q[p];
         port_hold = port_hold | gnt_hold[p];
-        port_close_hold = port_close_hold | close_hold_next[p];
         port_holding = port_holding | close_hold[p];
       end
     end
@@ -751,6 +751,65 @@ module tas_pick
     end
   end
 
+  // CLOSE HOLD OF THIS TURN
+  // Formed in the cycle before from the next state of the turn's port, so the pick cycle
+  // reads registers. A take needs the port's pready high, which already clears the hold, so
+  // it has no term here. The reached term waits for the time valid bit of the pick cycle,
+  // and a release loads in the pick cycle from the turn before, so both act after the
+  // registers. The late select is one-hot or zero.
+  logic [PORTS-1:0] point_next_take;
+  logic [PORTS-1:0] point_next_load;
+  logic [25:0]      turn_point_held;
+  logic             turn_point_take;
+  logic             turn_point_load;
+  logic [25:0]      turn_point;
+  logic             turn_wire_held;     // on the wire and not resumed
+  logic             turn_holding;
+  logic             turn_running;
+  logic             turn_released;
+  logic             turn_reached;
+  logic             hold_stay;
+  logic             hold_reach;
+  logic             release_same;
+
+  always_comb begin
+    turn_point_held = '0;
+    turn_point_take = 1'b0;
+    turn_point_load = test_mode;
+    turn_wire_held = 1'b0;
+    turn_holding = 1'b0;
+    turn_running = 1'b0;
+    turn_released = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (turn_select[p]) begin
+        turn_point_held = turn_point_held | hold_point[p];
+        turn_point_take = turn_point_take | point_next_take[p];
+        turn_point_load = turn_point_load | point_next_load[p];
+        turn_wire_held = turn_wire_held | (on_wire_next[p] && !gnt_pready[p]);
+        turn_holding = turn_holding | close_hold_next[p];
+        turn_running = turn_running | next_running[p];
+        turn_released = turn_released | (check_port == p[3:0]);
+      end
+    end
+
+    turn_point = turn_point_load ? (turn_point_take ? offer_point : release_point) : turn_point_held;
+    turn_reached = turn_running && ($signed({1'b0, turn_offset}) >= $signed(turn_point));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_stay <= 1'b0;
+      hold_reach <= 1'b0;
+      release_same <= 1'b0;
+    end else begin
+      hold_stay <= turn_wire_held && turn_holding;
+      hold_reach <= turn_wire_held && turn_reached;
+      release_same <= turn_released;
+    end
+  end
+
+  assign port_close_hold = (hold_stay || (hold_reach && time_valid)) && !(release_valid && release_same);
+
   // PORT DATA
   // Grant streams and hold data change at most once per turn, so each port's set loads
   // through a clock gate.
@@ -764,6 +823,8 @@ module tas_pick
     assign take_preempt = take_valid && (take_port == p) && !take_express;
     assign release_here = release_valid && (release_port == p) && !take_preempt;
     assign hold_load = take_preempt || release_here;
+    assign point_next_take[p] = take_preempt;
+    assign point_next_load[p] = hold_load;
 
     tas_clock_gate grant_gate (
       .clk       (clk),

@@ -20,6 +20,8 @@ module turn_spacing
   input  logic [24:0]        offset [PORTS],
   input  logic [24:0]        next_offset [PORTS],
   input  logic [PORTS-1:0]   running,
+  input  logic [PORTS-1:0]   next_running,
+  input  logic               time_valid,
   input  logic [PORTS-1:0]   turn_select,
   input  logic [2:0]         turn_valid,
   input  logic [2:0]         turn_moved,
