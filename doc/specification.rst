@@ -411,6 +411,21 @@ Timing budget
   grant data (stream, express flag, counted time, close and stream mask) are formed for both values of the hold. In
   synthesis with unplaced timing (commit 4acefeb against e558de5) the worst path into the grant stream registers went
   from 27 logic cells to 21 and its slack from 0.04 to 1.17 ns, for 756 more cells and 11,300 um2 more area.
+- Close hold of the turn: the hold ahead needs the close hold that the turn's port will load at the end of the pick
+  cycle, and its compare of the offset with the hold point ran through the ten-way select in front of the final grant
+  select. It is now formed a cycle early for the port of the late select and registered. The terms are the port's next
+  offset, its hold point as it will load at that edge (after a take or a release, and at every edge in test mode,
+  where the hold clock gate is open), its next running term, the wire bit as it will load with the pready input, and
+  the close hold as it will load. A take needs pready high, which already clears the hold, so it has no term of its
+  own. Two terms are applied after the registers. The reached term also needs the time valid bit of the pick cycle,
+  as running does. A release loads in the pick cycle from a turn one cycle earlier, so a register holds whether that
+  turn's port is the late select's port. The fetch unit never issues such turns, and the term keeps the unit exact
+  without relying on that. After a core reset all three registers are zero, as is the check select. An equivalence
+  proof of the pick unit against the previous one closes by induction, with the new registers matched to the old
+  hold terms. In synthesis with unplaced timing (commit 8c13ce3 against eb65e85) the change adds 3 flip-flops, 2,351
+  cells and 54,500 um2 (1.6%). The new register's own path, from the core time through a gate cycle unit's next offset,
+  the select and the compare, has 29 logic cells and 0.21 ns of slack, against 1.56 ns for the offset register of the
+  pick, so it must be watched after placement.
 - Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
   in the walker. The table supplies each entry's next state for it: valid and staged as they will load, the present
   and the staged window's tag and close, and whether the staged window moves into its entry at that edge (at every
