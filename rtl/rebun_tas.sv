@@ -370,6 +370,7 @@ module rebun_tas
   logic [ENTRIES-1:0] turn_valid;
   logic [ENTRIES-1:0] turn_moved;
   logic [ENTRIES-1:0] turn_cached;
+  logic [23:0]        late_staged_close [ENTRIES];
   logic [ENTRIES-1:0] early_empty;
   logic [ENTRIES-1:0] early_preempt;
   logic [ENTRIES-1:0] early_long;
@@ -455,6 +456,7 @@ module rebun_tas
     .turn_valid              (turn_valid),
     .turn_moved              (turn_moved),
     .turn_cached             (turn_cached),
+    .late_staged_close       (late_staged_close),
     .early_empty             (early_empty),
     .early_preempt           (early_preempt),
     .early_long              (early_long),
@@ -597,6 +599,7 @@ module rebun_tas
     .turn_valid              (turn_valid),
     .turn_moved              (turn_moved),
     .turn_cached             (turn_cached),
+    .late_staged_close       (late_staged_close),
     .early_empty             (early_empty),
     .early_preempt           (early_preempt),
     .early_long              (early_long),

@@ -69,6 +69,7 @@ module tas_active_table
   output logic [ENTRIES-1:0] turn_valid,      // valid in the pick cycle
   output logic [ENTRIES-1:0] turn_moved,      // a staged window moves in for the pick cycle
   output logic [ENTRIES-1:0] turn_cached,     // head cached in the pick cycle
+  output logic [23:0]        late_staged_close [ENTRIES],
   output logic [ENTRIES-1:0] early_empty,
   output logic [ENTRIES-1:0] early_preempt,
   output logic [ENTRIES-1:0] early_long,
@@ -86,7 +87,7 @@ module tas_active_table
 
   // PICK CYCLE
   input  logic [PORTS-1:0]   check_select,
-  output logic [ENTRIES-1:0] check_live        // of the current cycle, running and not closed
+  output logic [ENTRIES-1:0] check_live        // of the current cycle and running
 );
 
   // ENTRIES
@@ -353,17 +354,20 @@ module tas_active_table
   // per entry instead of steering every data bit. Heads of the next turn's port are written
   // only at that port's own turns, at least ten cycles apart, so the cached head data cannot
   // change at that edge. A proof on the fetch and pick units holds the head writes to this.
-  // Valid, moved and cached bits depend on the edge after, and stay on the late select.
+  // Valid, moved and cached bits depend on the edge after, and stay on the late select. So
+  // does the staged close that moves in at that edge, which the walker can write a cycle late.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       turn_valid[e] = 1'b0;
       turn_moved[e] = 1'b0;
       turn_cached[e] = 1'b0;
+      late_staged_close[e] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (turn_select[p]) begin
           turn_valid[e] = turn_valid[e] | next_valid[p][e];
           turn_moved[e] = turn_moved[e] | load_window[p][e];
           turn_cached[e] = turn_cached[e] | next_cached[p][e];
+          late_staged_close[e] = late_staged_close[e] | staged_close[p][e];
         end
       end
     end
@@ -407,11 +411,12 @@ module tas_active_table
   end
 
   // PICK CYCLE VIEW
+  // The pick compares the close with its own copy of the offset.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       check_live[e] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        check_live[e] = check_live[e] | (check_select[p] && current[p][e] && running[p] && !closed[p][e]);
+        check_live[e] = check_live[e] | (check_select[p] && current[p][e] && running[p]);
       end
     end
   end

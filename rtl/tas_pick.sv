@@ -51,6 +51,7 @@ module tas_pick
   input  logic [ENTRIES-1:0] turn_valid,
   input  logic [ENTRIES-1:0] turn_moved,
   input  logic [ENTRIES-1:0] turn_cached,
+  input  logic [23:0]        late_staged_close [ENTRIES],
   input  logic [ENTRIES-1:0] early_empty,
   input  logic [ENTRIES-1:0] early_preempt,
   input  logic [ENTRIES-1:0] early_long,
@@ -361,6 +362,35 @@ module tas_pick
     end
   end
 
+  // CLOSE IN THE PICK CYCLE
+  // The view registers miss a window that moves in at the edge into the pick cycle, so the
+  // close compare has its own registers, loaded from the late select's staged close where a
+  // window moves in. Test mode opens the window clock gates at every edge, this one and the
+  // one before.
+  logic        test_last;              // test mode at the last edge
+  logic [23:0] present_close [ENTRIES];
+  logic [23:0] live_close [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      present_close[e] = test_last ? turn_staged_close[e] : turn_close[e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_last <= 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        live_close[e] <= '0;
+      end
+    end else begin
+      test_last <= test_mode;
+      for (int e = 0; e < ENTRIES; e++) begin
+        live_close[e] <= (turn_moved[e] || test_mode) ? late_staged_close[e] : present_close[e];
+      end
+    end
+  end
+
   // PORT OF THIS TURN
   logic [3:0]  port;
   logic [24:0] port_offset;
@@ -486,7 +516,7 @@ module tas_pick
       logic [26:0] slack;
       logic [26:0] slack_resumed;
       here = fresh_entry[e];
-      open = check_live[e] && ({1'b0, view_open[e]} <= port_offset);
+      open = check_live[e] && ({1'b0, view_open[e]} <= port_offset) && (port_offset < {1'b0, live_close[e]});
       slack = view_slack[e] - {2'd0, port_offset};
       slack_resumed = view_resumed[e] - {2'd0, port_offset};
       candidate[e] = check_turn && open && cached[e] && !empty[e] && !view_pending[e];

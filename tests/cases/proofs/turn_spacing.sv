@@ -26,6 +26,7 @@ module turn_spacing
   input  logic [2:0]         turn_valid,
   input  logic [2:0]         turn_moved,
   input  logic [2:0]         turn_cached,
+  input  logic [23:0]        late_staged_close [3],
   input  logic [2:0]         early_empty,
   input  logic [2:0]         early_preempt,
   input  logic [2:0]         early_long,
