@@ -436,6 +436,35 @@ Timing budget
   cells and 54,500 um2 (1.6%). The new register's own path, from the core time through a gate cycle unit's next offset,
   the select and the compare, has 29 logic cells and 0.21 ns of slack, against 1.56 ns for the offset register of the
   pick, so it must be watched after placement.
+- Close term of the pick cycle: an entry takes part in the pick while its window belongs to the current cycle, the
+  port runs and the offset is below the window's close. The table compared each close with the gate cycle unit's
+  offset register beside it, and the answer reached the pick's choice through the ten-way select. On the clock tree
+  database of closure run L (placement parasitics) the paths from the offset registers into the grant stream
+  registers were the worst family after the tree, at -1.236 ns on 120 endpoints, and with the close hold registered a
+  cycle early they stayed worst at -1.173 ns (run record, Closure runs L and M). The table now sends the pick only the
+  current cycle and running terms, and the pick compares its own offset register with a register of each entry's
+  close. The table keeps its own close compares, because every entry must retire at its close and the fetch unit
+  reads them.
+
+  The view registers cannot be used for this close. They hold each window as it stood in the cycle before the pick,
+  and a staged window moves in at the end of that cycle whenever the window ahead of it closes or its entry is empty.
+  The close register therefore loads the staged close of the late select where the late load bit shows a move, and
+  otherwise the window close of the turn registers. The walker can write the staged window at the edge after the
+  early select, so the staged close comes from the late select and not from the turn registers. In test mode the
+  window clock gates are open, so the register also loads the staged close in a test mode cycle, and a register of
+  test mode marks an edge before it at which the turn registers' staged close had moved in. After a core reset every
+  close register and every window close is zero.
+
+  An equivalence proof of the active table and the pick together against the previous units closes by induction, with
+  the pick's live term matched to the table's previous one. The same proof does not close when the pick compares the
+  view registers' close instead, because that close lags a window that moved in at the edge into the pick cycle. In
+  synthesis with unplaced timing (commit 8e9b694 against eb82474, which holds the close hold change) the
+  change adds 73 flip-flops, 1,471 cells and 49,200 um2 (1.4%). No path from an offset register or an entry close
+  register reaches the grant stream registers any more. The worst path into them went from 0.95 to 1.25 ns of slack
+  and from 20 logic cells to 12, and the new close registers have 2.58 ns. The fetch unit's live bits still carry the
+  close compare through its port select, with 1.38 ns of slack into the request stream (1.15 ns before). After the
+  tree of run L two of its endpoints failed, ``qm_req_stream[11]`` at -0.110 ns and ``fetch.request_generation[0]`` at
+  -0.070 ns, and none in run M, so the fetch path is left as it is.
 - Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
   in the walker. The table supplies each entry's next state for it: valid and staged as they will load, the present
   and the staged window's tag and close, and whether the staged window moves into its entry at that edge (at every
