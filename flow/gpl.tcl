@@ -96,7 +96,8 @@ stop_on $failures
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_placement -density $place_density -timing_driven -routability_driven \
-  -routability_target_rc_metric $routability_target -pad_left $place_pad -pad_right $place_pad
+  -routability_target_rc_metric $routability_target -pad_left $place_pad -pad_right $place_pad \
+  -keep_resize_below_overflow $keep_resize_overflow
 
 # SCAN STITCHING
 source flow/stitch.tcl

@@ -84,6 +84,12 @@ set topmetal1_straps_per_sram_pair 6
 set place_density 0.62
 set place_pad 1                         ;# sites each side in global placement
 
+# Buffer trees that timing-driven placement keeps are built before its last iterations and not rebuilt after them.
+# The reset tree of run L came out that way with leaf nets of 450 um for five loads, against 77 um for the scan
+# enable tree that repair builds on the final placement. Placement therefore only weighs nets by its trial repairs,
+# and repair after placement buffers every net.
+set keep_resize_overflow 0.0
+
 # Legalisation packs cells without padding, so that the padding of global placement stays free for the cells that
 # repair, the clock tree and hold repair add later. With the same padding in every legalisation, the rows above the
 # SRAM band were 90 to 100% full (padding counted, 200 um tiles) after the clock tree of run H, and its legalisation
