@@ -57,7 +57,11 @@ set repair_tns_percent_cts 100
 # layers (Metal3 6,510, Metal5 6,463), around the configuration unit west of the keep-out, whose list buses run east,
 # while Metal4 carried 33% of its tracks. With Metal3 at 0 the same probe gave 6,686 (Metal3 1,496, Metal5 2,366).
 # Metal2 keeps 0.15 for the router's pin access; the probe gave 5,737 in total with 0 there and 8,599 with 0.30.
-set layer_adjustments {Metal2 0.15 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Those settings let detailed routing meet shorts on Metal2 and Metal3 that global route had not counted: 353,993 and
+# 449,963 violations after the first pass on runs I and L. Once repair buffered every net on the final placement, the
+# initial route of the placed database needed 28% less (commit 8d5e09d), and at 0.65, 0.5, 0.15 and 0.15 it ended
+# with no overflow within 40 extra passes, for 7% more wire than at the old settings.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_ceiling_layer TopMetal1      ;# in the initial global route only, with no capacity
 set route_bottom_layer Metal1
 set route_top_layer Metal5
