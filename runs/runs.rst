@@ -504,3 +504,36 @@ routing exists.
      - 353,993 router violations after the first pass, 349,736 at 80% of the second
      - as run I
      - Closure runs H to K
+   * - closure L, detailed route probe of one pass (8 threads)
+     - c93a2ea
+     - 3
+     - drt (one pass, probe)
+     - not read
+     - not read
+     - not read
+     - 1 (global route, congested database)
+     - 449,963 router violations after the first pass
+     - as run L
+     - Closure run N
+   * - placement without kept trial buffers, on run L's netlist (4 threads)
+     - d84b4a3 (branch)
+     - 3
+     - place
+     - -1.180 (place)
+     - -1,082 (place)
+     - -0.391 (place, ideal clocks)
+     - 257 (initial global route probe, flow adjustments); 0 within 40 extra passes at 0.65 / 0.5 / 0.15 / 0.15
+     - not routed
+     - design 3,290,003 (61%, place)
+     - Closure run N
+   * - closure N, trees on the final placement and close terms beside the pick (8 threads)
+     - 64e313c
+     - 3
+     - grt (running when recorded)
+     - -1.786 (clock tree); -1.289 (place)
+     - -140 (clock tree); -1,039 (place)
+     - 0.022 (clock tree)
+     - not read
+     - not routed
+     - design 3,644,598 (68%, clock tree)
+     - Closure run N

@@ -5,9 +5,9 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Clock tree database of closure run L: three SRAM pairs and two outer strips along the south edge, corners with rows, keep-out left of centre](runs/images/cts_run_l.png)
+![Clock tree database of closure run N: three SRAM pairs and two outer strips along the south edge, corners with rows, keep-out left of centre](runs/images/cts_run_n.png)
 
-The picture shows the cells of closure run L after its clock tree stage (commit c93a2ea, runs/closure_runs_l_m.rst),
+The picture shows the cells of closure run N after its clock tree stage (commit 64e313c, runs/closure_run_n.rst),
 drawn by scripts/layout_image.tcl from that database: the eight SRAMs stand as three face-to-face pairs in the middle
 of the south edge with one outer strip at each end facing into its corner, their wrappers sit in the 120 um channels
 between the strips of each pair and beside the outer strips' pin edges, the corners beside the band hold ordinary
@@ -25,7 +25,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Run L (corners beside the band as placement area): -0.958 ns, TNS -493 ns after placement; -1.236 ns, TNS -217 ns, 280 endpoints after the clock tree, port offset into the grant's stream number worst. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K); c93a2ea (run L) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst; runs/closure_runs_l_m.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Run L (corners beside the band as placement area): -0.958 ns, TNS -493 ns after placement; -1.236 ns, TNS -217 ns, 280 endpoints after the clock tree, port offset into the grant's stream number worst. Run N (buffer trees built on the final placement, close terms beside the pick): -1.289 ns, TNS -1,039 ns after placement; -1.786 ns, TNS -140 ns, 304 endpoints after the clock tree, the lookahead port's lead and suspended sum worst. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K); c93a2ea (run L); 64e313c (run N) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst; runs/closure_runs_l_m.rst; runs/closure_run_n.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -34,7 +34,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist). With the present netlist 54.84% after scan replacement (commit eb65e85, CI), which the floorplan check reports as waived on the freeze die (it fails outside 52 +/- 1% on any other die, and at the placement density) | d5394c1; eb65e85 | make check-floorplan (CI, clean clone) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d5394c1 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops. 25 of 25 on the globally placed database of the present netlist, longest chain 918 flops | 7e16aa3; d5394c1 | runs/routed_pass_first.rst; make check-floorplan (CI, clean clone) |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets | 7e16aa3 | runs/routed_pass_first.rst |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets. Probe of one router pass on run L's global route (before the placement change of 8d5e09d): 449,963 violations | 7e16aa3; c93a2ea | runs/routed_pass_first.rst; runs/closure_run_n.rst |
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.52 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
@@ -71,7 +71,10 @@ Closed:
   strobes and copy its read index per port, with run I's global route paths as the reason, and commit e789576 registers
   each port's enable flags beside its cycle times, with run J's clock tree paths as the reason; each is an exact
   retiming proved equivalent outside the repository (runs/rtl_turn_view_pick_cycle.rst, runs/rtl_config_write.rst,
-  runs/rtl_port_enables.rst).
+  runs/rtl_port_enables.rst). Commits 8c13ce3 and 8e9b694 register the turn's close hold a cycle early and compare
+  the entries' close in the pick against the pick's own registers, with runs L and M's clock tree paths as the reason;
+  both are exact, proved equivalent outside the repository, and cost 76 flip-flops and about 3,600 cells
+  (runs/rtl_live_close.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
   `ROUTE_PASSES` stops it early in a probe only.
@@ -113,11 +116,22 @@ Open:
   from the port offset into the grant's stream number (120 endpoints, -1.236 ns after run L's tree; the close hold
   change of branch rtl-close-hold, run M, does not remove it), and the time synchronizer's adder. Run L's global route
   ran all 100 extra passes and stopped with one overflow, on an edge over the top of the first strip, and 23.1 M um
-  of wire, 15% over run J's; run M stopped with 16, over the first two strips.
+  of wire, 15% over run J's; run M stopped with 16, over the first two strips. Run N (commit 64e313c's flow with the
+  close terms of commit 8e9b694) is described below; its clock tree stage ends at -1.786 ns and TNS
+  -140 ns on 304 endpoints, the offset and close compares are gone from the pick cycle (the family into the grant's
+  stream number now fails by 0.609 ns), and the worst families are the lookahead port's lead and suspended sum, the
+  walker's list word and the fetch unit's clear port (runs/closure_run_n.rst). Its global route stage was
+  still running when this was written.
 - Detailed routing: a probe of four router passes on run I's global route ended its first pass with 353,993
-  violations (158,587 on the first routed run), most of them shorts on Metal2 and Metal3, the layers that global
-  route now derates least; its second pass was still near 350,000, so the global route's capacity on those layers
-  is likely more than the detailed router can use at this cell density (runs/closure_runs_h_k.rst).
+  violations (158,587 on the first routed run), and one pass on run L's global route with 449,963, most of them
+  shorts on Metal2 and Metal3, the layers that global route derated least (runs/closure_runs_h_k.rst,
+  runs/closure_run_n.rst). Global placement had kept buffer trees built before it finished: run L's reset tree
+  spanned 1.72 M um of net half-perimeter with leaf nets of 454 um for five loads. Placement now keeps none of its
+  trial buffers, and repair buffers every net on the final placement (commit 8d5e09d): on run L's netlist the
+  reset tree drops to 256,000 um, the legalised wire length from 15.9 M to 11.2 M um, and the initial global route
+  of the placed database from 10,837 overflow and 19.95 M um of wire to 257 and 14.72 M um, for placement timing of
+  -1.180 ns against -0.958 ns. Global route now derates Metal2 to Metal5 by 0.65, 0.5, 0.15 and 0.15 (commit
+  64e313c), which routed that database with no overflow within 40 extra passes. No detailed route has run on it yet.
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
