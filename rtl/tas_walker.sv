@@ -316,19 +316,25 @@ module tas_walker
 
   logic skip;
   logic place;
-  logic advance;
 
   assign skip = !word_valid || range_bad || order_bad || passed;
   assign place = word_valid && !skip && found;
-  assign advance = accept && (skip || place);
 
   // PLACEMENT REGISTER
   // The decision reaches the table and the list position one cycle late, so that neither
   // the table view nor the close compare sits in front of a clock gate enable. The next
-  // word of the same port is decided at least ten cycles later and sees the result.
-  logic [PORTS-1:0] step;
-  logic [PORTS-1:0] step_q;      // list position of the port moves on
-  logic             step_open_q; // and takes the word's open offset
+  // word of the same port is decided at least ten cycles later and sees the result. The
+  // step and the list events are formed from the registered checks in that cycle, so the
+  // compares end here and not at ten ports' clock gates and the configuration unit.
+  logic [PORTS-1:0] step_port;     // accepted word's port, no list start
+  logic [PORTS-1:0] step_port_q;
+  logic [PORTS-1:0] event_port_q;  // accepted word's port
+  logic             skip_q;
+  logic             found_q;
+  logic             passed_q;
+  logic             order_q;
+  logic             range_q;
+  logic             late_q;
   logic [11:0]      step_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,8 +343,14 @@ module tas_walker
       write_port <= '0;
       write_entry <= '0;
       write_tag <= 1'b0;
-      step_q <= '0;
-      step_open_q <= 1'b0;
+      step_port_q <= '0;
+      event_port_q <= '0;
+      skip_q <= 1'b0;
+      found_q <= 1'b0;
+      passed_q <= 1'b0;
+      order_q <= 1'b0;
+      range_q <= 1'b0;
+      late_q <= 1'b0;
     end else begin
       // A window of the ending cycle that meets the wrap here is dropped now, because
       // the table sees it only after its tag has turned.
@@ -346,8 +358,14 @@ module tas_walker
       write_port <= stage_port[4];
       write_entry <= target;
       write_tag <= new_tag;
-      step_q <= step;
-      step_open_q <= place || passed;
+      step_port_q <= step_port;
+      event_port_q <= accept ? stage4_select : '0;
+      skip_q <= skip;
+      found_q <= found;
+      passed_q <= passed;
+      order_q <= word_valid && order_bad;
+      range_q <= word_valid && range_bad;
+      late_q <= word_valid && late;
     end
   end
 
@@ -357,6 +375,23 @@ module tas_walker
     write_stream <= word[15:4];
     write_prio <= word[3:1];
     step_index <= port_index + 12'd1;
+  end
+
+  // STEP AND EVENTS
+  // A word that is not skipped is valid, so skip or found stands for skip or place.
+  logic [PORTS-1:0] step;        // list position of the port moves on
+  logic             step_open;   // and takes the word's open offset
+
+  assign step = (skip_q || found_q) ? step_port_q : '0;
+  assign step_open = passed_q || (found_q && !skip_q);
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      list_event[p] = '0;
+      list_event[p].order = event_port_q[p] && order_q;
+      list_event[p].range = event_port_q[p] && range_q;
+      list_event[p].late = event_port_q[p] && late_q && (passed_q || found_q);
+    end
   end
 
   // PORT UPDATE
@@ -380,7 +415,7 @@ module tas_walker
         if (stage_next[p] && !active[p] && !next[p]) begin
           active_update[p] = 1'b1;
           next_update[p] = 1'b1;
-        end else if (slot_finish && (slot == p[3:0]) && !step_q[p]) begin
+        end else if (slot_finish && (slot == p[3:0]) && !step[p]) begin
           active_update[p] = 1'b0;
         end
       end
@@ -392,21 +427,10 @@ module tas_walker
       active <= '0;
       next <= '0;
       epoch <= '0;
-      for (int p = 0; p < PORTS; p++) begin
-        list_event[p] <= '0;
-      end
     end else begin
       active <= active_update;
       next <= next_update;
       epoch <= epoch_update;
-      for (int p = 0; p < PORTS; p++) begin
-        list_event[p] <= '0;
-        if (accept && stage4_select[p]) begin
-          list_event[p].order <= word_valid && order_bad;
-          list_event[p].range <= word_valid && range_bad;
-          list_event[p].late <= word_valid && late && (place || passed);
-        end
-      end
     end
   end
 
@@ -422,9 +446,9 @@ module tas_walker
     logic open_clk;
 
     assign list_start = !flush[p] && (restart[p] || (wrap[p] && !next[p]) || (stage_next[p] && !active[p] && !next[p]));
-    assign step[p] = !flush[p] && !restart[p] && !(wrap[p] && !next[p]) && advance && stage4_select[p];
-    assign index_load = list_start || step_q[p];
-    assign open_load = list_start || (step_q[p] && step_open_q);
+    assign step_port[p] = !flush[p] && !restart[p] && !(wrap[p] && !next[p]) && accept && stage4_select[p];
+    assign index_load = list_start || step[p];
+    assign open_load = list_start || (step[p] && step_open);
 
     tas_clock_gate index_gate (
       .clk       (clk),
