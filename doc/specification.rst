@@ -473,8 +473,9 @@ Timing budget
   including a flush or restart, a wrap and the walker's own staged write at the edge before. The decision cycle starts
   from these registers, compares both close offsets of each entry with the new window's open offset and both tags
   with the new tag, lets the registered load bit choose the results, chooses the entry and ends in a register. The table
-  takes the staged write, and the walker the new list position, in the next cycle, so the clock gate enables behind them
-  decode registers only. The port's next word is decided ten cycles later at the earliest and sees both. A window of the
+  takes the staged write, and the walker the new list position, in the next cycle. The table's clock gate enables decode
+  registers only, and the walker's position clock gates have one AND-OR term behind its check registers (Walker step
+  and events). The port's next word is decided ten cycles later at the earliest and sees both. A window of the
   ending cycle that meets the wrap in the decision cycle is dropped by the walker, and one that meets it in the write
   cycle by the table. The walker's drop never acts, and a proof on the walker and on the gate cycle unit shows it. At a
   running port's wrap the offset register holds at least the cycle time, so a word of the ending cycle in its decision
@@ -487,6 +488,17 @@ Timing budget
   decision cycle, which is the same for every port, so the walker adds it there and reads the loss of time directly.
   The registers hold exactly the port's state in the decision cycle, so the decision no longer starts at the stage 4
   one-hot select through a ten-way multiplexer.
+- Walker step and events: the decision cycle ran the word's compares into ten step registers, one per port, in front
+  of the position clock gates, and into the list event registers that the configuration unit counts. After the tree
+  of closure run N these were the third and fourth families, at -1.318 ns into the events and -1.273 ns into the steps
+  (run record, Closure run N). The decision cycle now ends in registers of the check results beside the table write.
+  These hold skip, found, passed, the order, range and late terms with the word's valid bit, the accepted word's port
+  and that port's step condition. In the next cycle one AND-OR term per port forms the step and the list events from
+  them, with the same values in the same cycles as the registers they replace. An equivalence proof of the walker
+  against the previous one closes by induction. In synthesis with unplaced timing (commit e30478e against 2fbbdf8)
+  the worst path from the word register went from 2.62 ns of slack and 41 logic cells, into the list events, to
+  4.01 ns and 35 cells, into the table write, and the check registers have at least 4.36 ns from it. The change takes 15
+  flip-flops and 19,200 um2 (0.5%) off and adds 1,099 cells.
 - Close compare: every entry compares its close offset with its port's offset in the same cycle. Registering it a
   cycle ahead from the gate cycle units' next offset took the active table next to the gate cycle units, into the
   configuration unit's crowded area north of the keep-out, and the initial global route overflowed 85,145 instead of

@@ -537,3 +537,14 @@ routing exists.
      - not routed
      - design 3,644,598 (68%, clock tree)
      - Closure run N
+   * - RTL walker word checks, synthesis only
+     - e30478e
+     - 3
+     - synth
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - 3,526,033 incl. SRAMs (synthesis)
+     - RTL change after freeze: walker word checks
