@@ -118,13 +118,15 @@ drives one buffer and one flip-flop. Every register group that reads time valid 
 1.428 against 3.986, ``step_port_q`` 1.678 and ``event_port_q`` 2.794. The last row of the table was measured with that
 register's paths set false in sta. Main's worst paths into these groups do not start there and are the same either way.
 The walker reads time valid in the same terms as before, and we did not find why the mapping left this net unbuffered.
+The floorplan stage removes every synthesis buffer and repair builds its own trees, so we expect the difference to
+stay in the unplaced figures.
 
 Not done and open
 -----------------
 
 - No placement or clock tree run of this commit, so the placed gain on the two families is not known.
 - The table write (``write_valid``, ``write_entry``) still takes the word's compares in the decision cycle, and it is
-  now the word's worst path. It was not in the failing families of run N, and it was not changed.
-- The unbuffered ``config_unit.time_valid`` net of this synthesis was not explained. It must be checked after
-  placement repair.
+  now the word's worst path. It is not among the families that the record of run N lists, and it was not changed.
+- The unbuffered ``config_unit.time_valid`` net of this synthesis was not explained. Its buffer tree after placement
+  repair was not checked.
 - The equivalence proof covers the walker alone and was not run from a clean checkout.
