@@ -99,7 +99,8 @@ bench:
 early: $(BUILD)/gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/gpl.odb --out build/signoff/early -j $(THREADS)
 
-# Proofs of logic that no bench run reaches. Each proof has a changed copy that must fail.
+# Proofs of logic that no bench run reaches. Each proof has a changed copy that must fail, and the bounded
+# counterexample has one that must pass.
 .PHONY: proofs
 proofs:
 	tests/cases/proofs/run.sh build/proofs

@@ -99,7 +99,7 @@ module gate_cycle_wrap (
 
   assign time_step = core_low - last_core;
 
-  // A port waits for its start only once the shared check has found it less than 2^24 ns
+  // A port waits for its start only once the shared check has found it at most 2^24 ns
   // ahead of the core time, so the start is never reached from the far side of the 26-bit
   // range.
   logic [25:0] to_start;
@@ -109,7 +109,8 @@ module gate_cycle_wrap (
   always_comb begin
     assume (admin_cycle == '0 || admin_cycle >= 24'd16384);
     if (!clk && (gate_cycle.state == 3'd2) && gate_cycle.near_seen) begin
-      assume (to_start <= 26'(1 << 24) || to_start >= 26'(3 << 24));
+      // A restart sets near_seen with the start up to a cycle time past core time plus 8,192 ns.
+      assume (to_start <= 26'((1 << 24) + 8192) || to_start >= 26'(3 << 24));
     end
     if (!clk && last_valid && time_valid) begin
       assume (time_step < 26'd512);

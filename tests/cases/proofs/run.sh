@@ -57,6 +57,28 @@ change gate_cycle_wrap_control rtl/tas_gate_cycle.sv tas_gate_cycle.sv \
   "assign flush = !time_valid || decided;"
 prove gate_cycle_wrap_control gate_cycle_wrap.sby FAIL
 
+# START AFTER A RESTART
+# Port 0 restarts on the longest cycle time, just after a cycle start, with the real swap check and divider and fixed
+# inputs. The assert is the old start bound of the gate cycle proof (at most 2^24 ns ahead while the port waits with
+# near_seen set), so the expected result is FAIL: the bounded run finds the units beyond it. The control shortens the
+# cycle time by the decision lead, which keeps the start inside that bound, and must PASS to the same depth.
+prove restart_start_ahead restart_start_ahead.sby FAIL
+change restart_start_ahead_control $here/restart_start_ahead.sv restart_start_ahead.sv \
+  "localparam logic [23:0] CYCLE = 24'hFF_FFFF;" \
+  "localparam logic [23:0] CYCLE = 24'hFF_DFFF;"
+prove restart_start_ahead_control restart_start_ahead.sby PASS
+
+# START BOUND
+# The start bound that gate_cycle_wrap assumes, for port 0 with the real swap check and divider and the other ports
+# free. The start is proved at most 2^24 + 8,192 ns ahead of the core time. That it is never more than 2^24 ns behind
+# stays assumed, because it depends on how long the divider keeps a port waiting. The control lets a disabled port take
+# its boundary before the core time reaches it.
+prove restart_start_bound restart_start_bound.sby PASS
+change restart_start_bound_control rtl/tas_gate_cycle.sv tas_gate_cycle.sv \
+  "off_reached <= (state == OFF) && decided && start_reached;" \
+  "off_reached <= (state == OFF) && decided;"
+prove restart_start_bound_control restart_start_bound.sby FAIL
+
 # GATE CYCLE STATE IN THE WRAP
 # state[0] stuck at 1 in the wrap's 'state == RUNNING', against the unit as written
 change gate_cycle_state rtl/tas_gate_cycle.sv tas_gate_cycle_changed.sv \
