@@ -116,7 +116,7 @@ The walker's term ``!(port_wrap && !port_next)`` in its placement register never
   rule on cycle times (0, or 16,384 ns and more), a core time that adds less than 512 ns a cycle while the time stays
   valid, and that a port waiting for its start has been found within 2^24 ns of it by the shared check. The last is
   the shared check's job and is not proved here. The control raises ``flush`` while a swap is decided and fails at
-  step 7.
+  step 7. (The start assumption was wrong after a restart. See Gate cycle start bound after a restart.)
 
 The earlier side-by-side comparison in the record RTL change after freeze, in which removing the term failed 16 seeds,
 is not in the repository and was not rerun, so its inputs are not known. The walker proof with its gate cycle
@@ -153,7 +153,8 @@ Not done
 --------
 
 - A 1 ns shift of the hold point is not caught, as explained above.
-- The start-near behaviour of the shared check, assumed in ``gate_cycle_wrap``, has no proof.
+- The start-near behaviour of the shared check, assumed in ``gate_cycle_wrap``, has no proof. (Since corrected and
+  partly proved, see Gate cycle start bound after a restart.)
 - The mutant check still lists mutants 5, 6, 28 and 110 as survivors.
 
 Draw after the view and offset retiming
@@ -471,3 +472,148 @@ compare). On the tree of commit dd29489 the same run passed with 27 of 30 and 20
 covered by its proof (``lost_reset`` strips port 9's gate cycle offset and ``entry_valid`` by name, and
 ``gate_cycle_state`` changes line 93), and ``make proofs`` passes. The ``clear_mask`` mutant is drawn as 109 in control
 and caught by the head delay run.
+
+Gate cycle start bound after a restart
+--------------------------------------
+
+The ``gate_cycle_wrap`` proof assumed that a port waiting for its start (state ``PENDING`` with ``near_seen`` set) has
+that start at most 2^24 ns ahead of the core time, as the shared check's near test finds it. In 26 bits the assumption
+read ``start_low - core_low <= 2^24 || start_low - core_low >= 3 x 2^24``. It is false for the units as the top
+connects them, because a restart sets ``near_seen`` without that test. The RTL is unchanged, and only the proofs in
+``tests/cases/proofs`` changed.
+
+Counterexample
+~~~~~~~~~~~~~~
+
+When time becomes valid again, every enabled port loads the restart time into its start register. That is the core
+time of the cycle before plus the decision lead of 8,192 ns. The port then asks the divider for the first cycle start
+at or after it, and in ``APPLY`` it takes the result with ``near_seen <= !result_base``. The start thus moves up to one
+cycle time past the restart time with ``near_seen`` set. With a cycle time near 2^24 - 1 ns and a restart time just
+after a cycle start, it lies nearly 2^24 + 8,192 ns ahead.
+
+``restart_start_ahead`` shows this on the real gate cycle unit, swap check and divider with fixed inputs:
+
+- port 0 has cycle time 16,777,215 ns and base time 0, and the other ports are disabled;
+- the core time advances 8.333 ns a cycle, and time becomes valid at the first cycle at or after 1,000 cycle times
+  + 1 - 8,192 ns, so the restart time lies 1 to 9 ns after a cycle start;
+- the assert is the old bound.
+
+The bounded run (180 steps, abc bmc3) fails the assert at step 165. Port 0 waited 72 cycles (600 ns) in ``APPLY`` for
+the divider and then waited with its start 16,784,788 ns (2^24 + 7,572 ns) ahead. The control shortens the cycle time
+by the decision lead to 16,769,023 ns and passes to the same depth. A scratch copy of that control with ``assert (0)``
+in place of the bound fails at step 165, so the control does reach the same wait. A Verilator run of the same three
+units, from reset through a swap and a time step, gave 16,784,731 ns. That run is not committed.
+
+Corrected bound
+~~~~~~~~~~~~~~~
+
+After a restart the start is the restart time plus the divider's delta. The restart time is at most 8,192 ns ahead of
+the core time, because the core time never goes back while it is valid, and the delta has 24 bits. The start is
+therefore less than 2^24 + 8,192 ns ahead. If the delta is also below the divisor, which is at most 2^24 - 1 ns, the
+figure becomes 2^24 + 8,190 ns. We did not need that tighter figure, so the divider's contract is neither assumed nor
+proved. ``gate_cycle_wrap`` now assumes ``to_start <= 2^24 + 8,192 || to_start >= 3 x 2^24`` and passes by
+k-induction (depth 12, 2 s). A scratch copy without any start assumption no longer closes its induction, which fails
+on the offset invariant of a running port, so the assumption is needed.
+
+Proof for the units
+~~~~~~~~~~~~~~~~~~~
+
+``restart_start_bound`` connects port 0's gate cycle unit, the swap check and the divider as ``rtl/rebun_tas.sv``
+does. The operating list of port 0 is a register that loads the administrative list and its flag at a swap, as the
+configuration unit does. Reset, time valid, the core time, the administrative lists, change times and swap arm are free
+inputs. The other nine ports' requests, offsets and operating lists are free as well, so they can use the shared
+check and the divider at any time.
+
+The proof keeps 64-bit copies of the unit's start and bound registers. They load with the unit's own selections
+(restart time, decision value, operating base time, start plus delta, bound), and the proof shows that their low 26
+bits equal the registers. It then proves these invariants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Invariant in full time
+   * - ``APPLY``
+     - start at most 8,192 ns ahead
+   * - ``PENDING``, ``near_seen`` clear
+     - start equals the operating base time
+   * - ``PENDING``, ``near_seen`` set
+     - start at most 2^24 + 8,192 ns ahead
+   * - ``RUNNING``
+     - start reached, bound equals start plus cycle time, bound reached when ``wrap_q`` is set
+   * - ``TAKE``
+     - start reached
+   * - ``OFF`` with a decision
+     - start at most 8,320 ns ahead (lead plus ``DUE_NS``), and reached when ``off_reached`` is set
+
+It also proves a few register facts: the restart time equals the last core time plus the lead, both valid registers
+follow time valid, and no state but ``OFF`` without a decision follows a cycle without time valid. The 26-bit
+assumption of ``gate_cycle_wrap`` is asserted exactly as written there. The proof passes by k-induction at depth 32
+in 20 s (smtbmc with Yices). The control lets a disabled port take its boundary before the core time reaches it
+(``off_reached`` without ``start_reached``). It fails at step 29 in 14 s on the ``OFF`` invariant, one cycle after the
+port's decision, with the boundary still 8,192 ns ahead.
+
+The assumptions do not exclude the counterexample. A scratch top drove ``restart_start_bound`` with fixed inputs, in
+which a swap enables port 0 at cycle 31 and time falls at cycle 45 and rises again just before a cycle start. Its
+bounded run (abc bmc3, 8 min 51 s) passed every assert and assumption of the proof and failed the old bound at step
+245, with the start 16,784,806 ns ahead. It is too slow for ``make proofs`` and is not committed.
+
+Two other changed copies were tried in scratch runs and not kept as controls. Both give an undecided induction at
+depth 12 instead of a failure, because their first real violation lies deeper than a short bounded run reaches. One
+sets ``near_seen`` on every entry to ``PENDING``. A bounded run of it reached step 50 in about four minutes without a
+result and was stopped. The other drops the restart time from the value bus.
+
+The assumptions, with their sources:
+
+- The administrative cycle time is 0 or at least 16,384 ns, because the configuration refuses 1 to 16,383 ns.
+- In every cycle with time valid, and in the first cycle after it falls, the core time has advanced by less than 512
+  ns over the cycle before. ``tas_time_sync`` lowers time valid in the cycle after it decides on a step and moves the
+  core time a cycle later. Otherwise it adds its increment, which is below 264 ns even when slewed. The time unit is
+  not part of this proof, so this is assumed.
+- The core time stays below 2^63 ns, so the 64-bit sums do not wrap.
+- A port waiting in ``PENDING`` with ``near_seen`` set has its start at most 2^24 ns behind the core time. This is the
+  lower half of the 26-bit bound and is discussed below.
+
+What stays assumed
+~~~~~~~~~~~~~~~~~~
+
+The upper half of the bound is proved. A scratch copy with the last assumption and the 26-bit assert removed still
+proves the 64-bit bound (depth 32, 30 s). The lower half is assumed. A start falls behind the core time only when the
+port waits in ``APPLY`` longer than the start lies ahead. A restarting port would have to wait more than 8,192 ns for
+its start to fall behind at all, and more than 2^24 + 8,192 ns (about two million cycles) to break the assumption.
+The wait is for the shared divider, which takes 65 cycles from load to result and serves the ports in slot order. It
+was 72 cycles in the counterexample.
+
+The wait has no bound in this proof. With the other ports free, one port that asks at every turn can hold port 0 off
+forever. The divider becomes free seven slots after the slot that started the division, so port 9, asking from slot
+9, is always served again before slot 0 comes round. The real ports ask once per restart and once per swap, but a
+proof of that bound would need all ten gate cycle units. The time unit's behaviour around a step, and the
+configuration's cycle time rule and swap loading, are modelled as described above and not proved against
+``tas_time_sync`` and ``tas_config``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (2fbbdf8)
+     - After
+   * - ``gate_cycle_wrap``
+     - PASS, 3 s, on the false start bound
+     - PASS, 2 s, on the corrected bound
+   * - ``restart_start_ahead`` and its control
+     - none
+     - FAIL at step 165 (22 s) and PASS (12 s), both as expected
+   * - ``restart_start_bound`` and its control
+     - none
+     - PASS (20 s) and FAIL at step 29 (14 s), both as expected
+   * - ``make proofs``
+     - 7 proofs and 8 controls (not rerun)
+     - 8 proofs pass, 9 controls fail, the counterexample fails and its control passes, in 5 min 24 s
+
+The figures of the After column are from the last ``make proofs`` run on the committed tree. The "before" figure of
+``gate_cycle_wrap`` is from a scratch copy of the file at 2fbbdf8. Run times depend on the load of the shared machine,
+and an earlier ``make proofs`` run with the same results took 8 min 25 s. The bench, coverage and mutant runs were not
+repeated, because no RTL changed.

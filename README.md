@@ -142,10 +142,13 @@ Open:
 - The margin table per stage has not been derived: it needs the shift from global route to extraction on a routed run
   of the present flow, which `make margin-check` and `make rc-correlation` then judge.
 - Bench weaknesses: a 1 ns change of the hold point that drives `gnt_hold` is not visible to the bench, because the
-  bench knows the core time only within its stated error. The specification fixes the hold timing to the cycle and
-  the bench checks it within that error (runs/bench_weaknesses.rst). The walker's wrap drop term is redundant by a
-  proof that assumes the shared check's start-near result, which has no proof of its own. The pick unit's close hold
-  term of the pick cycle is redundant too (runs/full_pass_first.rst).
+  bench knows the core time only within its stated error. The specification fixes the hold timing to the cycle and the
+  bench checks it within that error (runs/bench_weaknesses.rst). The walker's wrap drop term is redundant by a proof
+  that assumes a bound on a waiting port's start. After a restart the start can lie up to 2^24 + 8,192 ns ahead of the
+  core time, and the proof now allows for that. This upper bound is proved on the gate cycle unit with the shared
+  check and divider. The lower bound, a start never more than 2^24 ns behind the core time, stays assumed, because no
+  proof bounds how long the divider keeps a port waiting (runs/bench_weaknesses.rst). The pick unit's close hold term
+  of the pick cycle is redundant too (runs/full_pass_first.rst).
 - The hand-off views (doc/integration.rst, Hand-off views) now include Liberty timing and SPEF at the typical corner
   as well as slow and fast, but no view of the present flow has been written, since no final database exists.
 - The LEF view keeps Metal4 to TopMetal1 covered over the keep-out, so the monitor's own connections need a decision
@@ -175,7 +178,7 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
 | `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks |
 | `make bench` | lock, design and bench checks of `signoff` |
-| `make proofs` | proofs of logic that no bench run reaches, each with a changed copy that must fail |
+| `make proofs` | proofs of logic that no bench run reaches, each with a changed copy that must fail, and a bounded counterexample with a changed copy that must pass |
 | `make ci` | what CI runs |
 
 The test command is `.ci/run`, which installs what it needs and calls `make ci`.
