@@ -587,7 +587,9 @@ was 72 cycles in the counterexample.
 The wait has no bound in this proof. With the other ports free, one port that asks at every turn can hold port 0 off
 forever. The divider becomes free seven slots after the slot that started the division, so port 9, asking from slot
 9, is always served again before slot 0 comes round. The real ports ask once per restart and once per swap, but a
-proof of that bound would need all ten gate cycle units. The time unit's behaviour around a step, and the
+proof of that bound would need all ten gate cycle units. It would also need the configured increment, because at the
+512 ns a cycle that this proof allows, a port with the shortest cycle time can decide a swap every 32 cycles, more
+often than the divider finishes one division (67 cycles from request to the next free slot). The time unit's behaviour around a step, and the
 configuration's cycle time rule and swap loading, are modelled as described above and not proved against
 ``tas_time_sync`` and ``tas_config``.
 
