@@ -114,28 +114,32 @@ module tas_pick
 
   // PORT TERMS OF THE NEXT TURN
   // Selected with the lookahead port. The suspended frame of a port changes only within
-  // two cycles of its own pick, so it is settled here.
+  // two cycles of its own pick, so it is settled here. Configuration can write the lead
+  // at any edge, so its sums are formed after these registers.
   logic [17:0] turn_unpreemptible;
   logic [15:0] turn_lead;
-  logic [18:0] turn_lead_unpreemptible;
-  logic [23:0] turn_lead_suspended;
+  logic [22:0] turn_suspended;
   logic [18:0] turn_hold_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_unpreemptible <= '0;
       turn_lead <= '0;
-      turn_lead_unpreemptible <= '0;
-      turn_lead_suspended <= '0;
+      turn_suspended <= '0;
       turn_hold_advance <= '0;
     end else begin
       turn_unpreemptible <= param[lookahead_port].unpreemptible_time;
       turn_lead <= param[lookahead_port].lead;
-      turn_lead_unpreemptible <= {3'd0, param[lookahead_port].lead} + {1'b0, param[lookahead_port].unpreemptible_time};
-      turn_lead_suspended <= {8'd0, param[lookahead_port].lead} + {1'b0, suspended_full[lookahead_port]};
+      turn_suspended <= suspended_full[lookahead_port];
       turn_hold_advance <= param[lookahead_port].hold_advance;
     end
   end
+
+  logic [18:0] turn_lead_unpreemptible;
+  logic [23:0] turn_lead_suspended;
+
+  assign turn_lead_unpreemptible = {3'd0, turn_lead} + {1'b0, turn_unpreemptible};
+  assign turn_lead_suspended = {8'd0, turn_lead} + {1'b0, turn_suspended};
 
   // ENTRIES OF THE NEXT TURN
   // Loaded from the table's early view, so they hold the entry and head data of the cycle
