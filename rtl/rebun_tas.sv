@@ -478,8 +478,8 @@ module rebun_tas
   // LOOKAHEAD FETCH
   logic [11:0]        pending_express_stream [PORTS];
   logic [11:0]        pending_preempt_stream [PORTS];
-  logic [PORTS-1:0]   pending_express_next;
-  logic [PORTS-1:0]   pending_preempt_next;
+  logic [PORTS-1:0]   pending_express_held;
+  logic [PORTS-1:0]   pending_preempt_held;
   logic               tag_turn;
   logic               tag_request;
   logic [3:0]         tag_port;
@@ -509,8 +509,8 @@ module rebun_tas
     .take_express           (take_express),
     .pending_express_stream (pending_express_stream),
     .pending_preempt_stream (pending_preempt_stream),
-    .pending_express_next   (pending_express_next),
-    .pending_preempt_next   (pending_preempt_next),
+    .pending_express_held   (pending_express_held),
+    .pending_preempt_held   (pending_preempt_held),
     .early_port             (early_port),
     .lookahead_port         (lookahead_port),
     .tag_turn               (tag_turn),
@@ -586,9 +586,9 @@ module rebun_tas
     .running                 (running),
     .next_running            (next_running),
     .time_valid              (time_valid),
-    .pending_express_next    (pending_express_next),
+    .pending_express_held    (pending_express_held),
     .pending_express_stream  (pending_express_stream),
-    .pending_preempt_next    (pending_preempt_next),
+    .pending_preempt_held    (pending_preempt_held),
     .pending_preempt_stream  (pending_preempt_stream),
     .lookahead_port          (lookahead_port),
     .tag_turn                (tag_turn),

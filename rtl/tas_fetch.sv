@@ -31,8 +31,8 @@ module tas_fetch
   input  logic               take_express,
   output logic [11:0]        pending_express_stream [PORTS],
   output logic [11:0]        pending_preempt_stream [PORTS],
-  output logic [PORTS-1:0]   pending_express_next,
-  output logic [PORTS-1:0]   pending_preempt_next,
+  output logic [PORTS-1:0]   pending_express_held,   // at the next edge, unless the port's grant is taken
+  output logic [PORTS-1:0]   pending_preempt_held,
 
   // TAG PIPELINE
   output logic [3:0]         early_port,       // port of the reply two cycles ahead
@@ -119,10 +119,8 @@ module tas_fetch
     for (int p = 0; p < PORTS; p++) begin
       pending_express[p] = (express_timer[p] != '0);
       pending_preempt[p] = (preempt_timer[p] != '0);
-      pending_express_next[p] = (take_valid && (take_port == p[3:0]) && take_express) ? (param[p].head_delay != '0)
-                                                                                    : (express_timer[p] > 8'd1);
-      pending_preempt_next[p] = (take_valid && (take_port == p[3:0]) && !take_express) ? (param[p].head_delay != '0)
-                                                                                      : (preempt_timer[p] > 8'd1);
+      pending_express_held[p] = (express_timer[p] > 8'd1);
+      pending_preempt_held[p] = (preempt_timer[p] > 8'd1);
     end
   end
 

@@ -34,9 +34,9 @@ module tas_pick
   input  logic [PORTS-1:0]   running,
   input  logic [PORTS-1:0]   next_running,    // without the next cycle's time valid term
   input  logic               time_valid,
-  input  logic [PORTS-1:0]   pending_express_next,
+  input  logic [PORTS-1:0]   pending_express_held,   // at the next edge, unless the port's grant is taken
   input  logic [11:0]        pending_express_stream [PORTS],
-  input  logic [PORTS-1:0]   pending_preempt_next,
+  input  logic [PORTS-1:0]   pending_preempt_held,
   input  logic [11:0]        pending_preempt_stream [PORTS],
 
   // NEXT TURN
@@ -111,6 +111,7 @@ module tas_pick
   logic [25:0]      hold_point [PORTS];    // signed offset at which the close hold rises
   logic [22:0]      suspended_full [PORTS];
   logic [PORTS-1:0] close_hold_next;
+  logic             take_turn_port;     // the take of this cycle is on the next turn's port
 
   // PORT TERMS OF THE NEXT TURN
   // Selected with the lookahead port. The suspended frame of a port changes only within
@@ -229,8 +230,10 @@ module tas_pick
   endfunction
 
   logic               turn_wire;
-  logic               turn_express_pending;
-  logic               turn_preempt_pending;
+  logic               turn_express_held;
+  logic               turn_preempt_held;
+  logic               turn_head_delay;      // a grant taken now starts a pending head delay
+  logic               turn_take;
   logic [11:0]        turn_express_stream;
   logic [11:0]        turn_preempt_stream;
   logic [ENTRIES-1:0] turn_pending;
@@ -246,23 +249,31 @@ module tas_pick
 
   always_comb begin
     turn_wire = 1'b0;
-    turn_express_pending = 1'b0;
-    turn_preempt_pending = 1'b0;
+    turn_express_held = 1'b0;
+    turn_preempt_held = 1'b0;
+    turn_head_delay = 1'b0;
     turn_express_stream = '0;
     turn_preempt_stream = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (turn_select[p]) begin
         turn_wire = turn_wire | on_wire_next[p];
-        turn_express_pending = turn_express_pending | pending_express_next[p];
-        turn_preempt_pending = turn_preempt_pending | pending_preempt_next[p];
+        turn_express_held = turn_express_held | pending_express_held[p];
+        turn_preempt_held = turn_preempt_held | pending_preempt_held[p];
+        turn_head_delay = turn_head_delay | (param[p].head_delay != '0);
         turn_express_stream = turn_express_stream | pending_express_stream[p];
         turn_preempt_stream = turn_preempt_stream | pending_preempt_stream[p];
       end
     end
+    turn_take = take_valid && take_turn_port;
 
     for (int e = 0; e < ENTRIES; e++) begin
       logic [22:0] counted;
       logic        wire_wait;
+      logic        express_same;
+      logic        preempt_same;
+      logic        pending_kept;
+      logic        pending_express;
+      logic        pending_preempt;
       logic [26:0] window_remaining;
       logic [26:0] staged_remaining;
       logic [26:0] slack_lead;
@@ -278,8 +289,15 @@ module tas_pick
       wire_wait = !turn_preempt[e] && turn_wire;
       turn_slack[e] = wire_wait ? slack_wire : slack_lead;
       turn_resumed[e] = choose(turn_load[e], staged_remaining - {3'd0, turn_lead_suspended}, window_remaining - {3'd0, turn_lead_suspended});
-      turn_pending[e] = (turn_express_pending && (turn_stream[e] == turn_express_stream))
-                     || (turn_preempt_pending && (turn_stream[e] == turn_preempt_stream));
+
+      // A grant of the turn's port taken at this edge restarts that class's head delay. The
+      // take is late, so it chooses between the three finished terms.
+      express_same = (turn_stream[e] == turn_express_stream);
+      preempt_same = (turn_stream[e] == turn_preempt_stream);
+      pending_kept = (turn_express_held && express_same) || (turn_preempt_held && preempt_same);
+      pending_express = (turn_head_delay && express_same) || (turn_preempt_held && preempt_same);
+      pending_preempt = (turn_express_held && express_same) || (turn_head_delay && preempt_same);
+      turn_pending[e] = turn_take ? (take_express ? pending_express : pending_preempt) : pending_kept;
     end
 
     // better[f][e]: higher priority, then earlier close, then lower entry. Each pair is
@@ -718,6 +736,16 @@ module tas_pick
       release_port <= port;
       release_window_close <= release_close;
       turn_advance <= hold_advance;
+    end
+  end
+
+  // The take's port and the turn select load at the same edge, from the offer's port and the
+  // lookahead port, so the two are compared before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_turn_port <= 1'b0;
+    end else begin
+      take_turn_port <= (offer_port[7] == lookahead_port) && (lookahead_port < 4'(PORTS));
     end
   end
 

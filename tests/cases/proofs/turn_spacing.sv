@@ -58,8 +58,8 @@ module turn_spacing
   logic [2:0]         take_mask;
   logic [11:0]        pending_express_stream [PORTS];
   logic [11:0]        pending_preempt_stream [PORTS];
-  logic [PORTS-1:0]   pending_express_next;
-  logic [PORTS-1:0]   pending_preempt_next;
+  logic [PORTS-1:0]   pending_express_held;
+  logic [PORTS-1:0]   pending_preempt_held;
   logic [3:0]         early_port;
   logic [3:0]         lookahead_port;
   logic               tag_turn;
