@@ -93,6 +93,11 @@ change turn_spacing_early_control rtl/tas_fetch.sv tas_fetch.sv \
   "assign early_port = stage_port[3];" \
   "assign early_port = stage_port[5];"
 prove turn_spacing_early_control turn_spacing.sby FAIL
+# The take compared with every other port than the turn's, so every take meets the turn's pending bits.
+change turn_spacing_take_control rtl/tas_pick.sv tas_pick.sv \
+  "take_turn_port <= (offer_port[7] == lookahead_port)" \
+  "take_turn_port <= (offer_port[7] != lookahead_port)"
+prove turn_spacing_take_control turn_spacing.sby FAIL
 
 # SWAP CHECK OFFSET
 # The slot's offset register against the reference unit, which selects the offset in the slot cycle. The control

@@ -1,4 +1,4 @@
-// A port's fresh head meets neither its own taken grant nor the early view of its next turn.
+// A port's fresh head meets neither its own taken grant nor the early view of its next turn, and no take meets the next turn.
 module turn_spacing
   import tas_pkg::*;
 (
@@ -131,6 +131,12 @@ module turn_spacing
 
   always_comb begin
     assert (!(head_write && early_select[head_port]));
+  end
+
+  // The pick forms the turn's pending bits for a take on the turn's port as well, which
+  // keeps the unit exact on its own. In the top no grant of that port is taken then.
+  always_comb begin
+    assert (!(take_valid && pick.take_turn_port));
   end
 
 endmodule
