@@ -465,6 +465,28 @@ Timing budget
   close compare through its port select, with 1.38 ns of slack into the request stream (1.15 ns before). After the
   tree of run L two of its endpoints failed, ``qm_req_stream[11]`` at -0.110 ns and ``fetch.request_generation[0]`` at
   -0.070 ns, and none in run M, so the fetch path is left as it is.
+- Port terms of the turn: at t+4 the lookahead port selects the port's lead, unpreemptible time, hold advance and
+  suspended frame across the ten ports into the pick's turn registers. The sums of ``LEAD`` with the unpreemptible
+  time and with the suspended frame were formed in front of those registers, so a ten-way select and a 24-bit add
+  shared t+4. After the tree of closure run N (placement parasitics) that path was the worst family, at -1.786 ns on
+  15 endpoints. The turn registers now hold the selected terms alone, and both sums are formed at t+5 beside the close
+  terms that subtract them. The suspended frame could be selected a cycle earlier with the early port, but
+  configuration can write ``LEAD`` at any edge, so the sums cannot move ahead of the select.
+- Pending bits of the turn: a grant taken at the end of t+5 starts its class's head delay, and the turn's pending
+  bits include it. The fetch unit formed each port's next pending bit from the take and the late select chose among
+  them, so the taken grant's port register reached the fresh entry through the take, a port compare and the ten-way
+  select (-1.659 ns on 3 endpoints after run N's tree). The fetch unit now sends each port's pending bits as they
+  stay without a take. The pick forms each entry's pending term for no take, an express take and a preemptable take
+  of the turn's port, and the take selects at the end. Whether the take is on the turn's port is registered a cycle
+  early, because the take's port and the late select load at the same edge, from the offer's port and the lookahead
+  port. A port's turns are ten cycles apart, so in the top no grant of the turn's port is taken at that edge, which
+  the turn spacing proof shows. The take terms keep the pick exact without relying on that.
+
+  An equivalence proof of the fetch unit, the check, the active table and the pick together against the previous
+  units proves every point, with the new register matched to the previous turn select bit of the take's port and the
+  clock toggling at every step. In synthesis with unplaced timing (commit 0c43cd0 against 2fbbdf8) the worst path from
+  the lookahead port into the pick went from 1.56 to 5.77 ns of slack, and the taken grant's port into the fresh entry
+  from 2.13 to 4.02 ns. The two changes remove 19 flip-flops and add 108 cells.
 - Walker placement: the word's port is known in stage 3, so the table view of that port is selected there and registered
   in the walker. The table supplies each entry's next state for it: valid and staged as they will load, the present
   and the staged window's tag and close, and whether the staged window moves into its entry at that edge (at every

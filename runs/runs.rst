@@ -537,3 +537,14 @@ routing exists.
      - not routed
      - design 3,644,598 (68%, clock tree)
      - Closure run N
+   * - turn terms and pending bits, synthesis only (4 threads)
+     - 0c43cd0
+     - 3
+     - synth
+     - -0.327 (unplaced, ideal clocks; main -0.245)
+     - -0.474 (unplaced, 3 endpoints; main -0.245, 1)
+     - not read
+     -
+     - not routed
+     - synthesized 3,505,163 (main 3,545,196)
+     - RTL change after freeze: port terms and pending bits of the turn

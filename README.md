@@ -121,7 +121,9 @@ Open:
   -140 ns on 304 endpoints, the offset and close compares are gone from the pick cycle (the family into the grant's
   stream number now fails by 0.609 ns), and the worst families are the lookahead port's lead and suspended sum, the
   walker's list word and the fetch unit's clear port (runs/closure_run_n.rst). Its global route stage was
-  still running when this was written.
+  still running when this was written. Commits 765d622 and 0c43cd0 retime the first and the third of those families
+  exactly in the RTL and have no placed run yet (run record, RTL change after freeze: port terms and pending bits
+  of the turn).
 - Detailed routing: a probe of four router passes on run I's global route ended its first pass with 353,993
   violations (158,587 on the first routed run), and one pass on run L's global route with 449,963, most of them
   shorts on Metal2 and Metal3, the layers that global route derated least (runs/closure_runs_h_k.rst,
