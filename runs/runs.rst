@@ -559,3 +559,25 @@ routing exists.
      - not routed
      - synthesized 3,505,163 (main 3,545,196)
      - RTL change after freeze: port terms and pending bits of the turn
+   * - closure N rebuilt, flow and RTL of run N (8 threads)
+     - 2fbbdf8
+     - 3
+     - place (clock tree stage stopped)
+     - -1.289 (place)
+     - -1,038.6 (place)
+     - -0.318 (place, ideal clocks)
+     - still in extra pass 61 after 55 min (global route probe of the placed database, flow adjustments)
+     - not routed
+     - design 3,334,728 (62%, place)
+     - Closure run O
+   * - closure O, retimed turn terms and walker checks (4 threads)
+     - 82c3bb6
+     - 3
+     - place (clock tree stage running when recorded)
+     - -1.054 (place)
+     - -461.1 (place)
+     - -0.393 (place, ideal clocks)
+     - not read
+     - not routed
+     - design 3,339,407 (62%, place)
+     - Closure run O

@@ -1,0 +1,125 @@
+Closure run O: retimed turn terms and walker checks at placement
+================================================================
+
+The build cache of run N was lost between sessions, so run N was rebuilt from its commit's flow, and the RTL changes
+that follow from its clock tree families went into a new run, O. This record covers the rebuild, run O through
+placement, and a global route probe of the rebuilt placement at the present layer adjustments.
+
+Run N rebuilt
+-------------
+
+The flow of commit 2fbbdf8 (the flow and RTL of run N) was run again from synthesis at 8 threads. Its placement stage
+ends with the same figures as the first build, so the front end repeats exactly at a fixed thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement stage
+     - Run N (64e313c)
+     - Run N rebuilt (2fbbdf8)
+   * - WNS / TNS (ns)
+     - -1.289 / -1,039
+     - -1.289 / -1,038.6
+   * - legalised wire length (um)
+     - 11,703,354
+     - 11,703,354 before, 11,606,555 after the last legalisation
+   * - design area (um2)
+     - not read
+     - 3,334,728 (62%)
+
+Stage run times were 175 s for synthesis, 30 min for global placement and 83 min for the placement stage, whose
+repair runs on one thread for most of its time. The clock tree stage was stopped before it ended (see Not done).
+
+Run O through placement
+-----------------------
+
+Run O is commit 82c3bb6 at 4 threads through placement: the flow of run N with the walker's registered word checks
+(record RTL change after freeze: walker word checks) and the pick's turn terms and pending bits (record RTL change
+after freeze: port terms and pending bits of the turn). The failing endpoints of each placed database were grouped by
+start and end register by a scratch OpenSTA script outside the repository, with the worst path of each endpoint (slow
+corner, placement parasitics, ideal clocks, mode ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement stage
+     - Run N rebuilt
+     - Run O
+   * - WNS / TNS (ns)
+     - -1.289 / -1,038.6
+     - -1.054 / -461.1
+   * - failing endpoints
+     - 2,667
+     - 1,639
+   * - repair buffers, flip-flops, instances
+     - 20,900, 18,438, 107,729
+     - 20,759, 18,404, 107,946
+   * - design area (um2)
+     - 3,334,728 (62%)
+     - 3,339,407 (62%)
+   * - worst hold before the tree (ns)
+     - -0.318
+     - -0.393
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (placement)
+     - Run N rebuilt: endpoints, worst (ns)
+     - Run O: endpoints, worst (ns)
+   * - ``active_table.turn_port`` to ``pick.turn_lead_suspended`` / ``turn_lead_unpreemptible``
+     - 12, -1.251 / 9, -1.050
+     - registers removed
+   * - ``pick.turn_lead`` to ``pick.view_resumed``
+     - not failing
+     - 19, -0.623
+   * - ``active_table.clear_port`` (N) and ``active_table.turn_select`` (O) to ``pick.hold_reach``
+     - 1, -1.289
+     - 1, -1.054
+   * - ``active_table.turn_select`` to ``pick.fresh_entry``
+     - 1, -1.147
+     - 3, -0.708
+   * - ``active_table.clear_port`` to ``pick.fresh_entry``
+     - 2, -1.022
+     - not failing
+   * - ``swap_check.addend_q`` to the change compares (``change_not_after``, ``change_due``, ``change_in_cycle``)
+     - 1, -0.598 (``change_due``)
+     - 3, -1.045
+   * - ``swap_gate.enable`` to ``walker.port_active`` and ``calendar.walk_addr`` or ``walk_req``
+     - 7, -1.232
+     - 2, -0.875
+   * - ``walker.word`` to ``config_unit.list_event`` / ``walker.step_q``
+     - 11, -1.031 / 10, -0.913
+     - registers removed
+   * - ``walker.word`` to ``active_table.write_valid``
+     - 1, -0.368
+     - 1, -0.788
+   * - ``calendar.cfg_sram`` to ``cal_rdata``
+     - 43, -1.115
+     - 37, -0.574
+
+The lead sums and the walker's step and event registers are gone from the failing families. The lead's sum now sits in
+front of the turn's subtractions (``view_resumed``, -0.623 ns), and the walker word's worst path ends in the table
+write. The worst endpoints of run O are single paths spread over several units, which the clock tree stage's repair of
+every failing endpoint has reached in earlier runs. Placement timing depends on the placement as well as on the RTL,
+so the clock tree stage of run O is the figure to judge, and it has not run.
+
+Global route probe of the rebuilt placement
+-------------------------------------------
+
+The placed database of run N rebuilt was routed globally at the flow's adjustments (0.65, 0.5, 0.15 and 0.15 on
+Metal2 to Metal5, TopMetal1 with no capacity, 6 threads) to see whether detailed routing could start from it. On run
+L's netlist the same probe had reached no overflow within 40 extra passes. Here it was still in its extra passes
+after 60 of them (55 minutes), so the present netlist and placement need more than that netlist did, before the clock
+tree and the repair after it add their cells. The probe counts the unbuffered clock nets of a placed database as
+routed nets (its largest net has 9,376 pins), which the clock tree database does not have.
+
+Not done
+--------
+
+- The clock tree stage of run N rebuilt was stopped 2 h 25 min into the stage (the first build took 77 min), in its
+  setup repair after hold repair, which had started at -2.906 ns on ``pick.turn_lead_unpreemptible``. Its threads
+  went to run O's clock tree stage, since run O supersedes it. No figure of it is used here.
+- No global route probe of a clock tree database and no detailed route probe of the new placement, so the router's
+  violations at the present adjustments are still not measured.
+- Run O has no clock tree or route stage.

@@ -25,7 +25,7 @@ Figures come from the runs named in the last column. A figure without a run is n
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Run L (corners beside the band as placement area): -0.958 ns, TNS -493 ns after placement; -1.236 ns, TNS -217 ns, 280 endpoints after the clock tree, port offset into the grant's stream number worst. Run N (buffer trees built on the final placement, close terms beside the pick): -1.289 ns, TNS -1,039 ns after placement; -1.786 ns, TNS -140 ns, 304 endpoints after the clock tree, the lookahead port's lead and suspended sum worst. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K); c93a2ea (run L); 64e313c (run N) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst; runs/closure_runs_l_m.rst; runs/closure_run_n.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints, configuration unit read-back worst; met at typical (+0.645 ns) and fast. Closure run H (neither corner beside the band with rows): -2.597 ns, TNS -594 ns after the clock tree; -6.500 ns on its global route's wires before repair. Run I (legalisation without padding): -1.211 ns, TNS -265 ns after the clock tree; after the global route stage -3.307 ns, TNS -646 ns (one net at 4.9 ns slew, the next path -1.76 ns). Run J (split turn view, pick cycle): -0.653 ns, TNS -164 ns after placement; -1.489 ns, TNS -130 ns, 330 endpoints after the clock tree; -10.180 ns, TNS -2,850 ns on its global route's wires before repair (its setup repair still running). Run K (configuration write strobes and read index copies): -0.540 ns, TNS -115 ns after placement; -0.940 ns, TNS -171 ns, 280 endpoints after the clock tree, pick cycle worst. Run L (corners beside the band as placement area): -0.958 ns, TNS -493 ns after placement; -1.236 ns, TNS -217 ns, 280 endpoints after the clock tree, port offset into the grant's stream number worst. Run N (buffer trees built on the final placement, close terms beside the pick): -1.289 ns, TNS -1,039 ns after placement; -1.786 ns, TNS -140 ns, 304 endpoints after the clock tree, the lookahead port's lead and suspended sum worst. Run O (turn terms and walker checks retimed): -1.054 ns, TNS -461 ns, 1,639 endpoints after placement (run N rebuilt: -1.289 ns, TNS -1,039 ns, 2,667), no clock tree figure yet. Earlier runs in their records | 7e16aa3; e365ca3; ff63bdb; 1333b7f; 2185356 (run K); c93a2ea (run L); 64e313c (run N); 82c3bb6 (run O) | runs/routed_pass_first.rst; runs/closure_runs_h_k.rst; runs/closure_runs_l_m.rst; runs/closure_run_n.rst; runs/closure_run_o.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow; hold as above | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -38,8 +38,8 @@ Figures come from the runs named in the last column. A figure without a run is n
 | static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.52 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass) on 9a4844f. Survivors 4, 6 and 25 of the full draw and 110 of the control draw are proved to change no output (`make proofs`); the earlier draw's 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst) | 9a4844f | signoff --only lock,design,bench,coverage,mutants |
-| coverage 90% of lines and branches | 99.84% lines, 99.51% branches | 9a4844f | signoff --only lock,design,bench,coverage,mutants |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass) on 82c3bb6. Survivors 4 (offset of port 9 never reset), 6 (`entry_valid` never reset) and 24 (the gate cycle state bit in the wrap term, port 3) of the full draw and 111 (the wrap case in the gate cycle boundary flag) of the control draw are proved to change no output (`make proofs`: lost reset, gate cycle state, gate cycle boundary; runs/bench_weaknesses.rst) | 82c3bb6 | signoff --only lock,design,bench,coverage,mutants |
+| coverage 90% of lines and branches | 99.84% lines (1,911 of 1,914), 98.43% branches (625 of 635) | 82c3bb6 | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns. Closure run C after the tree (placement estimate): 4 register clock pins over 0.23 ns at slow, the equivalent of 150 ps at typical, against 59 without the span limit on gate copies; no tree net over 8 loads | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` judge both results on a routed run; no routed run has had them, and the margin table is not derived yet | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -58,7 +58,7 @@ Closed:
   freeze (die 2,860.80 x 1,916.46 um) whatever the netlist.
 - Full-size RTL of every unit, with the reference model and a self-checking bench whose twelve runs pass. The mutant
   and coverage bars are met and run in CI. The four survivors of the present draw have proofs that they change no
-  output (`make proofs`, in CI); the earlier draw's 111 is not drawn now and stays unsettled (runs/bench_weaknesses.rst).
+  output (`make proofs`, in CI), as runs/bench_weaknesses.rst and runs/rtl_live_close.rst describe.
 - RTL freeze: the RTL of commit a305d95 is frozen. Later RTL changes need a reason from a report, a review or a
   failing test. Commit 410c104 registers the walker's placement decision and the swap check's port need, with the
   clock tree's worst path as the reason (runs/rtl_walker_write.rst). Commits a40fcca and 8d6f207 register the
@@ -74,7 +74,11 @@ Closed:
   runs/rtl_port_enables.rst). Commits 8c13ce3 and 8e9b694 register the turn's close hold a cycle early and compare
   the entries' close in the pick against the pick's own registers, with runs L and M's clock tree paths as the reason;
   both are exact, proved equivalent outside the repository, and cost 76 flip-flops and about 3,600 cells
-  (runs/rtl_live_close.rst).
+  (runs/rtl_live_close.rst). Commit e30478e forms the walker's list step and events from registers of the word's
+  checks, and commits 765d622 and 0c43cd0 sum the turn's port terms after the turn registers and form the turn's
+  pending terms for each take, with run N's clock tree families as the reason; each is exact, proved equivalent
+  outside the repository (1,407 and 11,678 points), and the three together take 34 flip-flops off
+  (runs/rtl_walker_word.rst, runs/rtl_turn_terms.rst).
 - The whole flow to GDS and the hand-off views: `make signoff` from the committed files runs every stage, the whole
   sign-off and the project's own checks. Detailed routing runs to the router's own limit with antenna rounds, and
   `ROUTE_PASSES` stops it early in a probe only.
@@ -121,9 +125,11 @@ Open:
   -140 ns on 304 endpoints, the offset and close compares are gone from the pick cycle (the family into the grant's
   stream number now fails by 0.609 ns), and the worst families are the lookahead port's lead and suspended sum, the
   walker's list word and the fetch unit's clear port (runs/closure_run_n.rst). Its global route stage was
-  still running when this was written. Commits 765d622 and 0c43cd0 retime the first and the third of those families
-  exactly in the RTL and have no placed run yet (run record, RTL change after freeze: port terms and pending bits
-  of the turn).
+  stopped without a figure. Commits 765d622 and 0c43cd0 retime the first and the third of those families and
+  commit e30478e the second, exactly in the RTL. Run O (commit 82c3bb6) carries them: after placement -1.054 ns, TNS
+  -461 ns on 1,639 endpoints, against -1.289 ns, TNS -1,039 ns on 2,667 for run N rebuilt from its commit, and the
+  retimed families no longer fail. Its worst are single paths into the pick's hold reach and fresh entry and the swap
+  check's change compares; its clock tree stage had not ended at this writing (runs/closure_run_o.rst).
 - Detailed routing: a probe of four router passes on run I's global route ended its first pass with 353,993
   violations (158,587 on the first routed run), and one pass on run L's global route with 449,963, most of them
   shorts on Metal2 and Metal3, the layers that global route derated least (runs/closure_runs_h_k.rst,
@@ -133,7 +139,9 @@ Open:
   reset tree drops to 256,000 um, the legalised wire length from 15.9 M to 11.2 M um, and the initial global route
   of the placed database from 10,837 overflow and 19.95 M um of wire to 257 and 14.72 M um, for placement timing of
   -1.180 ns against -0.958 ns. Global route now derates Metal2 to Metal5 by 0.65, 0.5, 0.15 and 0.15 (commit
-  64e313c), which routed that database with no overflow within 40 extra passes. No detailed route has run on it yet.
+  64e313c), which routed that database with no overflow within 40 extra passes. On the placed database of run N's
+  netlist, rebuilt, the same probe was still in its extra passes after 60 of them (runs/closure_run_o.rst). No
+  detailed route has run on the new placement yet.
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
