@@ -109,10 +109,23 @@ Global route probe of the rebuilt placement
 
 The placed database of run N rebuilt was routed globally at the flow's adjustments (0.65, 0.5, 0.15 and 0.15 on
 Metal2 to Metal5, TopMetal1 with no capacity, 6 threads) to see whether detailed routing could start from it. On run
-L's netlist the same probe had reached no overflow within 40 extra passes. Here it was still in its extra passes
-after 60 of them (55 minutes), so the present netlist and placement need more than that netlist did, before the clock
-tree and the repair after it add their cells. The probe counts the unbuffered clock nets of a placed database as
-routed nets (its largest net has 9,376 pins), which the clock tree database does not have.
+L's netlist the same probe had reached no overflow within 40 extra passes. Here it ran all 100 extra passes in 1 h
+45 min and ended with 10 overflow and 17,038,562 um of wire (15.80 M um on run L's netlist)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          381520        259680           68.06%             0 /  0 /  0
+    Metal3          664580        478216           71.96%             0 /  0 /  0
+    Metal4          943051        505262           53.58%             0 /  1 /  9
+    Metal5         1356398        684890           50.49%             0 /  1 /  1
+    Total          3345549       1928048           57.63%             0 /  2 / 10
+
+Every one of the ten is a vertical edge with no capacity inside the first two SRAM strips (``calendar.gen_sram[0]``
+and ``[1]``, x = 518 to 842 um), nine of them in the top tile row inside the strips (y = 784.8 to 792.0 um, the
+strips end at 795.82 um) and one lower down. Each carries one net, among them ``admin_list[518]`` of the
+configuration unit. Over a strip only Metal5 runs, horizontally, and the vertical layers are blocked, so a net that
+the router moves into a lower tile row over the strip cannot leave it, and rip-up does not clear it. The rest of the
+route had no overflow. The probe counts the unbuffered clock nets of a placed database as routed nets (its largest
+net has 9,376 pins), which the clock tree database does not have.
 
 Not done
 --------
@@ -121,5 +134,6 @@ Not done
   setup repair after hold repair, which had started at -2.906 ns on ``pick.turn_lead_unpreemptible``. Its threads
   went to run O's clock tree stage, since run O supersedes it. No figure of it is used here.
 - No global route probe of a clock tree database and no detailed route probe of the new placement, so the router's
-  violations at the present adjustments are still not measured.
+  violations at the present adjustments are still not measured. Why the route enters tile rows over the strips that
+  it cannot leave, and whether the strips' top edge against the 7.2 um tile grid plays a part, is not yet read.
 - Run O has no clock tree or route stage.

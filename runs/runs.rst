@@ -566,7 +566,7 @@ routing exists.
      - -1.289 (place)
      - -1,038.6 (place)
      - -0.318 (place, ideal clocks)
-     - still in extra pass 61 after 55 min (global route probe of the placed database, flow adjustments)
+     - 10 after 100 extra passes, all on edges with no capacity over two SRAM strips (global route probe of the placed database, flow adjustments)
      - not routed
      - design 3,334,728 (62%, place)
      - Closure run O

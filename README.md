@@ -140,8 +140,9 @@ Open:
   of the placed database from 10,837 overflow and 19.95 M um of wire to 257 and 14.72 M um, for placement timing of
   -1.180 ns against -0.958 ns. Global route now derates Metal2 to Metal5 by 0.65, 0.5, 0.15 and 0.15 (commit
   64e313c), which routed that database with no overflow within 40 extra passes. On the placed database of run N's
-  netlist, rebuilt, the same probe was still in its extra passes after 60 of them (runs/closure_run_o.rst). No
-  detailed route has run on the new placement yet.
+  netlist, rebuilt, the same probe ended after 100 extra passes with 10 overflow, every one on a vertical edge with no
+  capacity over the first two SRAM strips, one net each (runs/closure_run_o.rst). No detailed route has run on the
+  new placement yet.
 - Every routed figure waits for a routed run of this flow: routing, antenna, drc (the NW.b1 fix of commit 7df47e9 is
   in a sign-off DRC trial on the placed layout, runs/closure_floorplan_grid.rst), lvs, hold, electrical limits,
   clock skew, IR drop on the new grid, and runs/signoff.csv.
