@@ -116,8 +116,9 @@ power-sources: $(BUILD)/final.odb
 	else cp $(BUILD)/power_sources.toml $(POWER_SOURCES); echo "feed points changed: commit $(POWER_SOURCES)"; exit 1; fi
 
 # WHOLE SIGN-OFF
-# Every stage to the hand-off views, the whole sign-off, then the project's own checks. Each step runs even when an
-# earlier one fails, and the summary line counts them.
+# Every stage to the hand-off views, the whole sign-off, then the project's own checks, among them the two measured
+# results (RC fit and stage margins) and the LEF view. Each step runs even when an earlier one fails, and the summary
+# line counts them.
 signoff: final views
 	@passed=0; failed=0; \
 	for step in "$(MAKE) --no-print-directory power-sources" \
@@ -125,7 +126,10 @@ signoff: final views
 	            "$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/final.odb" \
 	            "$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v" \
 	            "$(MAKE) --no-print-directory four-state NETLIST=$(BUILD)/final.v" \
-	            "$(MAKE) --no-print-directory four-state-rtl"; do \
+	            "$(MAKE) --no-print-directory four-state-rtl" \
+	            "$(MAKE) --no-print-directory rc-correlation" \
+	            "$(MAKE) --no-print-directory margin-check" \
+	            "$(MAKE) --no-print-directory check-lef"; do \
 	  echo "== $$step"; \
 	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \

@@ -354,7 +354,7 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification limits the static IR drop to 36 mV (3% of 1.2 V) on each rail. Sign-off holds the block's grid to
-that limit, from its feed points to every cell and SRAM pin. In the run First routed pass and whole sign-off the drop
+its share of 12 mV (1%), from its feed points to every cell and SRAM pin. In the run First routed pass and whole sign-off the drop
 was 0.755 mV (0.06%) on each rail at 103.0 mW, fed at the 1,577 points of each net that the assumption below gives.
 That grid had straps every 34.2 um. The present grid, every 85.52 um, is estimated at about 0.13 mV (specification,
 Power grid) and has not been through sign-off yet.

@@ -35,13 +35,13 @@ Figures come from the runs named in the last column. A figure without a run is n
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check 25 of 25 | d5394c1 | make check-floorplan (CI, clean clone) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check 25 of 25 on the final database; 20 chains, longest 900 flops. 25 of 25 on the globally placed database of the present netlist, longest chain 918 flops | 7e16aa3; d5394c1 | runs/routed_pass_first.rst; make check-floorplan (CI, clean clone) |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed to Metal5 only; 9,551 router violations after seven passes (4 h 08 min at 12 threads); sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers (832 NW.b1 at the channel rows), LVS 364 shorts, 298 antenna nets. Probe of one router pass on run L's global route (before the placement change of 8d5e09d): 449,963 violations | 7e16aa3; c93a2ea | runs/routed_pass_first.rst; runs/closure_run_n.rst |
-| static IR drop within 36 mV per rail | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.52 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
+| static IR drop within 36 mV per rail, of which the block keeps 12 mV (1%), the share that sign-off holds it to | 0.755 mV (0.06%) on each rail at 103.0 mW, from the 1,577 feed points where the assumed chip TopMetal2 grid crosses the block's straps, on the grid of that run (straps every 34.2 um). The present grid (85.52 um) is estimated at about 0.13 mV against the block's 12 mV share and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | a305d95 | signoff --only bench |
 | bench, twelve runs | 12 of 12 pass (16 of 16 bench items), ENTRIES = 3 | d5394c1 | make ci (CI, clean clone) |
 | mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (pass) on 18c5ac8. Survivors 5 (offset of port 9 never reset), 6 (`entry_valid` never reset) and 23 (the gate cycle state bit in the wrap term, port 3) of the full draw and 110 (the wrap case in the gate cycle boundary flag) of the control draw, the same places and changes as survivors 4, 6, 24 and 111 of 82c3bb6's draw, are proved to change no output (`make proofs`: lost reset, gate cycle state, gate cycle boundary; runs/bench_weaknesses.rst) | 18c5ac8 | signoff --only lock,design,bench,coverage,mutants |
 | coverage 90% of lines and branches | 99.85% lines (1,984 of 1,987), 98.66% branches (661 of 670) | 18c5ac8 | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns. Closure run C after the tree (placement estimate): 4 register clock pins over 0.23 ns at slow, the equivalent of 150 ps at typical, against 59 without the span limit on gate copies; no tree net over 8 loads | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; runs/closure_floorplan_grid.rst |
-| RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` judge both results on a routed run; no routed run has had them, and the margin table is not derived yet | 7e16aa3 | runs/routed_pass_first.rst |
+| RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints; Metal5 fitted at 2.5 times the platform's capacitance. Every corner's estimate now takes that corner's extraction scale. `make rc-correlation` and `make margin-check` are steps of `make signoff` and judge both results on the routed run; no routed run has had them, and the margin table is not derived yet (both stand in signoff/pending) | 7e16aa3 | runs/routed_pass_first.rst |
 
 ## Status
 
@@ -208,7 +208,7 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make check-lef` | the LEF view against the outline, the keep-out and the pins |
 | `make power-sources` | the chip's feed points for the IR-drop check, from the final database |
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
-| `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks |
+| `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks (feed points, floorplan, scan shift, four-state, RC fit, stage margins, LEF view) |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make proofs` | proofs of logic that no bench run reaches, each with a changed copy that must fail, and a bounded counterexample with a changed copy that must pass |
 | `make ci` | what CI runs |
