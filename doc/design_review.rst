@@ -175,4 +175,4 @@ Port list change
 Row R2-2 added the ten ``gnt_pready`` inputs on the east edge. We worked the first review's cases through the changed
 plan again. The change touches DR-07 and DR-09. The close hold still protects a preemptable frame at its window's close,
 and a grant is still a one-cycle offer taken by the ready of its class. The new inputs fall under the grant budget of
-4.2 ns and are registered at their pins like the others.
+4.2 ns and are registered at their pins like the others, and ``gnt_pready`` also feeds the hold logic directly.

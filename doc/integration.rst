@@ -124,7 +124,7 @@ Layers
    * - Metal2 to Metal5
      - Signal and clock routing
    * - Metal5
-     - Also horizontal supply straps, 2.0 um wide, a ``VDD`` and a ``VSS`` strap every 60.48 um (16 rows), each centred
+     - Also horizontal supply straps, 2.0 um wide, a ``VDD`` and a ``VSS`` strap every 241.92 um (64 rows), each centred
        in a row clear of the rails
    * - TopMetal1
      - Vertical supply straps, which are the block's ``VDD`` and ``VSS`` pins. No signals
@@ -183,8 +183,9 @@ a core period and give it no hold check.
        pulse. Time is then not valid, so no window is open and no grant is offered, until the second sample taken
        after the release
 
-``cfg_in_tready`` rises in the second cycle after the synchronized core reset is released. In shift mode ``test_mode``
-bypasses both synchronizers, so a reset pin then acts on the registers directly.
+``cfg_in_tready`` rises in the second cycle after the synchronized core reset is released. ``rst_n`` is released
+through a two-stage synchronizer, so ``cfg_in_tready`` rises at the third ``clk`` edge that samples ``rst_n`` high. In
+shift mode ``test_mode`` bypasses both synchronizers, so a reset pin then acts on the registers directly.
 
 Port budgets
 ------------
@@ -193,7 +194,7 @@ The budgets are the input and output delays of the specification, in functional 
 arrival at the block's port registers, so the chip's own registers must be balanced against the clock as it arrives
 there, not against the clock pin. Every input is registered next to its pin and every output comes from a register. The
 exceptions are ``qm_req_ready`` and ``cfg_out_tready``, which reach their output registers' enables through one gate
-level.
+level, and ``gnt_pready``, which also feeds the hold logic directly.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,8 @@ its model.
 
 All ports except ``time_ns`` belong to ``clk``. Every input is registered next to its pin before any logic uses it, and
 every output comes straight from a register. The only exceptions are ``qm_req_ready`` and ``cfg_out_tready``, which reach
-the load enables of their output registers through one gate level.
+the load enables of their output registers through one gate level, and ``gnt_pready``, which also feeds the hold
+logic directly.
 
 Ports
 -----
@@ -233,7 +234,8 @@ readies are the MAC's idle levels, and they never wait for ``gnt_valid``.
 - ``gnt_ready[p]`` is high while the MAC could start an express frame, which is whenever no express frame is being sent.
   It stays high while a preemptable frame is sent or suspended, because an express frame preempts it.
 - ``gnt_pready[p]`` is high only while no preemptable frame is being sent or is suspended. It must be low from the cycle
-  after the MAC takes a preemptable grant until that frame, with all its fragments, has ended.
+  after the MAC takes a preemptable grant until that frame, with all its fragments, has ended. It is also low while an
+  express frame is being sent.
 - The MAC starts the first octet of the preamble of a taken frame within two cycles of taking it.
 - While ``gnt_hold[p]`` is high, the MAC merge sublayer preempts the preemptable frame on the wire at the next allowed
   point and starts no preemptable frame or fragment. Express frames are not affected.
@@ -574,10 +576,12 @@ later than ``B``, takes the following boundary. When it is armed later than the 
 after its change time, the port sets ``SWAP_LATE``. At ``B`` the administrative base, length, cycle time and base time
 become operating, ``SWAP_BOUNDARY`` records ``B``, and the arm clears. The new list's first cycle starts at the first
 ``new base time + N x new cycle time`` at or after ``B``. Between ``B`` and that start no window of the port is open.
+The first start of a list is not a boundary, so a swap armed before it takes effect at the end of that list's first
+cycle at the earliest.
 
 A disabled port decides an armed swap as soon as the core time is valid and at least ``change time - L``. Its boundary
-``B`` is the change time, or the decision time plus ``L`` where that is later. An armed swap to cycle time zero disables
-the port at ``B``.
+``B`` is the change time, or the decision time plus ``L`` where that is later. A disabled port sets ``SWAP_LATE`` when
+it is armed after ``change time - L``. An armed swap to cycle time zero disables the port at ``B``.
 
 Administrative registers keep their values after a swap. The list that has just become operating can no longer be
 written, so software places the next administrative list elsewhere.
@@ -605,8 +609,9 @@ the walker waits. A staged window moves into its entry in the cycle the entry's 
 cycle's list only from the decision point ``B - L`` on.
 
 A window that breaks the order or range rules is skipped and counted in ``ERROR_COUNT`` with ``LIST_ORDER`` or
-``LIST_RANGE``. A window that is placed after its open offset has passed sets ``LATE``, is counted, and opens from then to
-its close.
+``LIST_RANGE``. A window that breaks both rules counts as ``LIST_RANGE``. A broken window is counted each time the
+walker reads it, once a gate cycle. A window that is placed after its open offset has passed sets ``LATE``, is counted,
+and opens from then to its close.
 
 Check and pick
 ~~~~~~~~~~~~~~
@@ -622,10 +627,11 @@ decided at each of its turns, so at most one offer is made every ten cycles.
 
 At its turn a port asks about the lowest entry that holds a window of the current cycle that has not closed, is not
 pending and has no cached head. If there is none, it asks about the lowest entry that holds a window of the next cycle
-without a cached head, and otherwise about the next current window after the entry it asked about last. Windows that
-have not opened yet are asked about too, so a head is usually cached before its window opens. A window that has its head cached at its open offset gets its first offer at most 12 cycles later. A window that
-enters its entry at its open offset, together with ``k - 1`` other windows of the port, gets it at most ``10 x k + 12``
-cycles later. The bench sizes frames against these latencies.
+without a cached head, and otherwise about the next entry after the one it asked about last that holds a window of the
+current or the next cycle and is not pending. Windows that have not opened yet are asked about too, so a head is usually
+cached before its window opens. A window that has its head cached at its open offset gets its first offer at most 12
+cycles later. A window that enters its entry at its open offset, together with ``k - 1`` other windows of the port, gets
+it at most ``10 x k + 12`` cycles later. The bench sizes frames against these latencies.
 
 After a taken grant for stream ``s``, every entry of that port with stream ``s``, including entries loaded later, is
 pending for ``HEAD_DELAY`` cycles. A pending entry is not asked about and not offered.
@@ -664,4 +670,5 @@ Resets
   because it may have waited in the sample register since before the reset. The sample that crosses is never one that
   the time domain did not present.
 - Each reset is released synchronously to its own clock. ``cfg_in_tready`` rises in the second cycle after the
-  synchronized core reset is released, and a word offered from the first cycle on is taken then.
+  synchronized core reset is released, and a word offered from the first cycle on is taken then. ``rst_n`` is released
+  through a two-stage synchronizer, so ``cfg_in_tready`` rises at the third ``clk`` edge that samples ``rst_n`` high.
