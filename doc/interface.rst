@@ -609,7 +609,8 @@ the walker waits. A staged window moves into its entry in the cycle the entry's 
 cycle's list only from the decision point ``B - L`` on.
 
 A window that breaks the order or range rules is skipped and counted in ``ERROR_COUNT`` with ``LIST_ORDER`` or
-``LIST_RANGE``. A window that breaks both rules counts as ``LIST_RANGE``. A broken window is counted each time the
+``LIST_RANGE``. The order rule compares a window's open offset with that of the last window that was placed or had
+closed when the walker read it. A window that breaks both rules counts as ``LIST_RANGE``. A broken window is counted each time the
 walker reads it, once a gate cycle. A window that is placed after its open offset has passed sets ``LATE``, is counted,
 and opens from then to its close.
 
@@ -628,7 +629,8 @@ decided at each of its turns, so at most one offer is made every ten cycles.
 At its turn a port asks about the lowest entry that holds a window of the current cycle that has not closed, is not
 pending and has no cached head. If there is none, it asks about the lowest entry that holds a window of the next cycle
 without a cached head, and otherwise about the next entry after the one it asked about last that holds a window of the
-current or the next cycle and is not pending. Windows that have not opened yet are asked about too, so a head is usually
+current or the next cycle and is not pending. Between ``B`` and a list's first start, and after a restart until its
+first start, the list's first cycle counts as the current cycle. Windows that have not opened yet are asked about too, so a head is usually
 cached before its window opens. A window that has its head cached at its open offset gets its first offer at most 12
 cycles later. A window that enters its entry at its open offset, together with ``k - 1`` other windows of the port, gets
 it at most ``10 x k + 12`` cycles later. The bench sizes frames against these latencies.
