@@ -70,6 +70,11 @@ module tas_model
   int head_delay_high[PORTS];
   longint head_delay_response[PORTS];          // response number of the last HEAD_DELAY write, or -1
   longint head_delay_written[PORTS];           // cycle in which that write was taken whole
+  int old_overhead[PORTS];                     // values before the last OVERHEAD, RATE or ADD_FRAG_SIZE write
+  int old_rate[PORTS];
+  int old_add_frag_size[PORTS];
+  longint parameter_response[PORTS];           // response number of that write, or -1
+  longint parameter_written[PORTS];
 
   // SWAP STATE
   bit armed[PORTS];
@@ -127,6 +132,8 @@ module tas_model
   longint p_close_cycle[PORTS];
   real resume_close[PORTS];
   longint p_whole[PORTS];                      // whole preemptable frame on the wire, ns
+  int p_length[PORTS];                         // its length, octets
+  bit p_room[PORTS];                           // its window may have had room for the whole frame, so no hold is owed
   bit resume_unjudged[PORTS];                  // a core reset dropped the hold of a suspended frame
   logic [15:0] history_ready[PORTS];           // bit 0 is the cycle just ended
   logic [15:0] history_pready[PORTS];
@@ -197,6 +204,10 @@ module tas_model
       lead[p] = 64;
       head_delay[p] = 24;
       head_delay_response[p] = -1;
+      parameter_response[p] = -1;
+      old_overhead[p] = 20;
+      old_rate[p] = 8;
+      old_add_frag_size[p] = 0;
       hold_delay[p] = 64;
       armed[p] = 0;
       swap_at[p] = 0;
@@ -223,6 +234,8 @@ module tas_model
       p_close_cycle[p] = 0;
       resume_close[p] = 1.0e30;
       p_whole[p] = 0;
+      p_length[p] = 0;
+      p_room[p] = 0;
     end
     time_increment = 32'h0855_5555;
     time_step_bound = 24'd1000;
@@ -610,9 +623,10 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // WINDOW QUERIES
-  // Find the window of stream s on port p that allows an offer at the grant pins in cycle g for counted time.
-  function automatic bit legal_window(int p, int s, longint g, longint counted, output real open_at, output real close_at,
-                                      output int prio, output longint key);
+  // Find the window of stream s on port p that allows an offer at the grant pins in cycle g for counted time. A
+  // preemptable head (whole above zero) checked at or past its window's hold point counts its whole time.
+  function automatic bit legal_window(int p, int s, longint g, longint counted, longint whole, output real open_at,
+                                      output real close_at, output int prio, output longint key);
     real t_grant;
     real s_grant;
     t_grant = network_of(g);
@@ -631,6 +645,7 @@ module tas_model
           real opens;
           real closes;
           real offset_low;
+          longint needed;
           t = view == 0 ? t_grant : t_grant - PICK_LAG - TIME_ERROR;
           start = r.cycle_start(t);
           if (start < 0)
@@ -644,7 +659,10 @@ module tas_model
           offset_low = opens - TIME_ERROR;
           if (t_grant - PICK_LAG - TIME_ERROR > offset_low)
             offset_low = t_grant - PICK_LAG - TIME_ERROR;
-          if (real'(counted) <= closes - offset_low - real'(lead[p])) begin
+          needed = counted;
+          if (whole > 0 && offset_low >= closes - real'(unpreemptible(p) + hold_delay[p]))
+            needed = whole;
+          if (real'(needed) <= closes - offset_low - real'(lead[p])) begin
             open_at = opens;
             close_at = closes;
             prio = r.windows[i].prio;
@@ -688,6 +706,48 @@ module tas_model
     return header < 0 || cycle <= header + 1;
   endfunction
 
+  // The same for OVERHEAD, RATE and ADD_FRAG_SIZE, whose terms must all be in force by the response header.
+  function automatic bit parameters_unsettled(int p, longint cycle);
+    longint header;
+    if (parameter_response[p] < 0 || cycle + 1 < parameter_written[p])
+      return 0;
+    header = rebun_tas_tb.cfg.header_cycle(parameter_response[p]);
+    return header < 0 || cycle <= header + 1;
+  endfunction
+
+  function automatic void exchange_parameters(int p);
+    int value;
+    value = overhead[p];
+    overhead[p] = old_overhead[p];
+    old_overhead[p] = value;
+    value = rate[p];
+    rate[p] = old_rate[p];
+    old_rate[p] = value;
+    value = add_frag_size[p];
+    add_frag_size[p] = old_add_frag_size[p];
+    old_add_frag_size[p] = value;
+  endfunction
+
+  function automatic longint whole_time(int p, frame_t f);
+    return f.preempt ? longint'(f.length + overhead[p]) * rate[p] : 0;
+  endfunction
+
+  // An offer or take judged at the present values, or at the values before a write whose response was not yet sent.
+  function automatic bit legal_now(int p, int s, longint g, frame_t f, bit on_wire, output longint counted,
+                                   output real open_at, output real close_at, output int prio, output longint key);
+    bit legal;
+    counted = counted_head(p, f, on_wire);
+    legal = legal_window(p, s, g, counted, whole_time(p, f), open_at, close_at, prio, key);
+    if (!legal && parameters_unsettled(p, g)) begin
+      longint counted_before;
+      exchange_parameters(p);
+      counted_before = counted_head(p, f, on_wire);
+      legal = legal_window(p, s, g, counted_before, whole_time(p, f), open_at, close_at, prio, key);
+      exchange_parameters(p);
+    end
+    return legal;
+  endfunction
+
   // The head delay of a take is the value of HEAD_DELAY in the cycle of the take.
   function automatic void take_delay(int p, longint g, output int low, output int high);
     low = head_delay[p];
@@ -709,6 +769,13 @@ module tas_model
     if (!f.preempt && preemptable_on_wire)
       t = t + unpreemptible(p);
     return t;
+  endfunction
+
+  // Counted time of a head checked at an offset: a preemptable head at or past its window's hold point counts whole.
+  function automatic longint counted_at(int p, frame_t f, bit preemptable_on_wire, real closes, real offset);
+    if (f.preempt && !before_hold_point(p, closes, offset))
+      return whole_time(p, f);
+    return counted_head(p, f, preemptable_on_wire);
   endfunction
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -766,10 +833,9 @@ module tas_model
     else if (state.request_in(taken + delay, g - 7) < 0)
       fail($sformatf("port %0d: stream %0d offered without a request made after its head delay", p, s));
 
-    counted = counted_head(p, f, history_pframe[p][4:0] == 5'b11111);
     if (exempt)
       return;
-    if (!legal_window(p, s, g, counted, open_at, close_at, prio, key)) begin
+    if (!legal_now(p, s, g, f, history_pframe[p][4:0] == 5'b11111, counted, open_at, close_at, prio, key)) begin
       fail($sformatf("port %0d: offer of stream %0d (%0d octets, counted %0d ns) at network %0.1f fits no open window",
                      p, s, f.length, counted, network_of(g)));
       if (p == trace_port)
@@ -861,7 +927,8 @@ module tas_model
         if (!rebun_tas_tb.qm.head(p, w.stream, now_head) || now_head.id != head.id || pending(p, w.stream, g - 1))
           continue;
         if (head.preempt != offered.preempt ||
-            counted_time(head.length, head.preempt, overhead[p], rate[p], add_frag_size[p]) > counted)
+            counted_time(head.length, head.preempt, overhead[p], rate[p], add_frag_size[p]) > counted ||
+            whole_time(p, head) > whole_time(p, offered))
           continue;
         if (w.prio > ws.prio)
           fail($sformatf("port %0d: offered stream %0d (prio %0d) over stream %0d (prio %0d), which fits whenever it does",
@@ -913,7 +980,7 @@ module tas_model
           continue;
         if (pending(p, w.stream, g - 1))
           continue;
-        counted = counted_head(p, head, history_pframe[p][5:0] != 0);
+        counted = counted_at(p, head, history_pframe[p][5:0] != 0, start + real'(w.close), t_grant + TIME_ERROR);
         ready = head.preempt ? history_pready[p][2] && !history_hold[p][0] && !history_hold[p][1] : history_ready[p][2];
         if (!ready)
           continue;
@@ -981,8 +1048,8 @@ module tas_model
     take_delay(p, g, low, high);
     stream_state(p, s).add_take(g, low, high);
     rebun_tas_tb.qm.take(p, s, f.id, g, low);
-    counted = counted_head(p, f, history_pframe[p][4:0] == 5'b11111);
-    if (sim_of(g) >= exempt_until[p] && legal_window(p, s, g, counted, open_at, close_at, prio, key)) begin
+    if (sim_of(g) >= exempt_until[p] &&
+        legal_now(p, s, g, f, history_pframe[p][4:0] == 5'b11111, counted, open_at, close_at, prio, key)) begin
       frame_close[f.id] = close_at;
       if (taken_instances.exists(key))
         taken_instances[key]++;
@@ -991,11 +1058,15 @@ module tas_model
       if (f.preempt) begin
         p_close[p] = close_at;
         p_close_cycle[p] = g;
-        p_whole[p] = longint'(f.length + overhead[p]) * rate[p];
+        p_whole[p] = whole_time(p, f);
+        p_length[p] = f.length;
+        p_room[p] = real'(p_whole[p] + lead[p]) <= close_at - (network_of(g) - PICK_LAG - TIME_ERROR);
       end
     end else if (f.preempt) begin
       p_close[p] = 1.0e30;
       p_close_cycle[p] = g;
+      p_length[p] = f.length;
+      p_room[p] = 0;
     end
     return 1;
   endfunction
@@ -1014,15 +1085,22 @@ module tas_model
     return offset == 0.0 ? ct : offset;
   endfunction
 
+  // The hold of a suspended frame fell, so the MAC resumes it. The frame then counts against the open window that
+  // released it, which the bench takes as the one closing last.
   function automatic void on_resume(int p);
     real close_at;
+    bit room;
+    bit possible;
     close_at = open_close(p, network_now(), $realtime);
     if (close_at >= 0 && p_close[p] < 1.0e29 && close_offset(p, close_at) != close_offset(p, p_close[p]))
       moved_releases[p]++;
     p_close_cycle[p] = rebun_tas_tb.clocks.cycle;
+    possible = release_possible(p, network_now(), $realtime, room);
+    if (!possible && $realtime >= exempt_until[p] && !resume_unjudged[p])
+      fail($sformatf("port %0d: gnt_hold fell for a suspended frame with no open window before its hold point or with room for it",
+                     p));
+    p_room[p] = room;
     if (close_at < 0) begin
-      if ($realtime >= exempt_until[p] && !resume_unjudged[p])
-        fail($sformatf("port %0d: gnt_hold fell for a suspended frame outside every window", p));
       resume_close[p] = 1.0e30;
       p_close[p] = 1.0e30;
     end else begin
@@ -1092,7 +1170,7 @@ module tas_model
                             : history_ready[p][2:0] == 3'b111;
           if (!ready)
             continue;
-          counted = counted_head(p, f, history_pframe[p][5:0] != 0);
+          counted = counted_at(p, f, history_pframe[p][5:0] != 0, start + real'(w.close), t + TIME_ERROR + PICK_LAG);
           if (real'(counted + lead[p]) + LIVE_MARGIN <= start + real'(w.close) - t)
             eligible = 1;
         end
@@ -1109,33 +1187,64 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // HOLD
-  function automatic bit release_possible(int p, real t, real s_now);
-    for (int k = 0; k < schedules[p].items.size(); k++) begin
-      tas_schedule r;
-      real start;
-      r = schedules[p].items[k];
-      if (!r.covers(s_now))
-        continue;
-      start = r.cycle_start(t);
-      if (start < 0)
-        continue;
-      for (int i = 0; i < r.windows.size(); i++) begin
-        frame_t f;
-        window_t w;
-        w = r.windows[i];
-        if (t < start + real'(w.open) - TIME_ERROR || t >= start + real'(w.close))
-          continue;
-        if (rebun_tas_tb.qm.head(p, w.stream, f) && f.preempt &&
-            real'(counted_head(p, f, 0) + p_whole[p] + lead[p]) <= start + real'(w.close) - (t - PICK_LAG - TIME_ERROR))
-          return 1;
-      end
-    end
-    return 0;
+  // A window at a network time t: surely or possibly before its hold point, and surely or possibly with room for the
+  // whole suspended frame at the values in force.
+  function automatic bit before_hold_point(int p, real closes, real offset);
+    return offset < closes - real'(unpreemptible(p) + hold_delay[p]);
   endfunction
 
-  // An open window surely takes the suspended frame: its preemptable head is cached, not pending, and fits with the
-  // whole suspended frame added, by a margin for the core time and the pick.
+  function automatic bit room_for_whole(int p, real closes, real offset, real margin);
+    return real'(longint'(p_length[p] + overhead[p]) * rate[p] + lead[p]) + margin <= closes - offset;
+  endfunction
+
+  // The hold of a suspended frame may fall: some window may be open before its hold point or with room for the
+  // whole frame, or the port may be disabled. Room tells whether such a window had room for the whole frame.
+  function automatic bit release_possible(int p, real t, real s_now, output bit room);
+    bit possible;
+    tas_schedule ruling;
+    possible = 0;
+    room = 0;
+    ruling = current_schedule(p);
+    if (ruling == null)
+      return 1;
+    for (int k = 0; k < schedules[p].items.size(); k++) begin
+      tas_schedule r;
+      r = schedules[p].items[k];
+      if (!r.covers(s_now) && !r.covers(s_now - PICK_LAG - TIME_ERROR))
+        continue;
+      if (r.cycle_time == 0)
+        possible = 1;
+      for (int view = 0; view < 2; view++) begin
+        real start;
+        start = r.cycle_start(view == 0 ? t : t - PICK_LAG - TIME_ERROR);
+        if (start < 0)
+          continue;
+        for (int i = 0; i < r.windows.size(); i++) begin
+          real closes;
+          real early;
+          closes = start + real'(r.windows[i].close);
+          early = t - PICK_LAG - TIME_ERROR;
+          if (t < start + real'(r.windows[i].open) - TIME_ERROR || early >= closes)
+            continue;
+          if (before_hold_point(p, closes, early))
+            possible = 1;
+          if (room_for_whole(p, closes, early, 0.0)) begin
+            possible = 1;
+            room = 1;
+          end
+        end
+      end
+    end
+    return possible;
+  endfunction
+
+  // The hold of a suspended frame is surely due to fall: a window is surely open and surely before its hold point or
+  // with room for the whole frame, by a margin for the core time and the pick, or the port is disabled.
   function automatic bit release_due(int p, longint g, real t, real s_now);
+    tas_schedule ruling;
+    ruling = current_schedule(p);
+    if (ruling != null && ruling.cycle_time == 0 && ruling.covers(s_now - 4.0 * period()))
+      return 1;
     for (int k = 0; k < schedules[p].items.size(); k++) begin
       tas_schedule r;
       real start;
@@ -1146,20 +1255,11 @@ module tas_model
       if (start < 0 || start < r.sure_start || start != r.cycle_start(t - PICK_LAG - TIME_ERROR))
         continue;
       for (int i = 0; i < r.windows.size(); i++) begin
-        frame_t f;
-        window_t w;
-        tas_stream_state state;
-        int index;
-        w = r.windows[i];
-        if (r.late[i] || t < start + real'(w.open) + TIME_ERROR + PICK_LAG)
+        real closes;
+        closes = start + real'(r.windows[i].close);
+        if (r.late[i] || t < start + real'(r.windows[i].open) + TIME_ERROR + PICK_LAG || t + TIME_ERROR >= closes)
           continue;
-        if (!rebun_tas_tb.qm.head(p, w.stream, f) || !f.preempt || pending(p, w.stream, g))
-          continue;
-        state = stream_state(p, w.stream);
-        index = state.request_in(state.released(g, 1), g - 7);
-        if (index < 0 || !state.request_have[index] || state.request_head[index].id != f.id)
-          continue;
-        if (real'(counted_head(p, f, 0) + p_whole[p] + lead[p]) + LIVE_MARGIN <= start + real'(w.close) - t)
+        if (before_hold_point(p, closes, t + TIME_ERROR + PICK_LAG) || room_for_whole(p, closes, t, LIVE_MARGIN))
           return 1;
       end
     end
@@ -1169,15 +1269,15 @@ module tas_model
   function automatic void check_hold(int p, longint g);
     real t;
     real edge_time;
+    bit room;
     t = network_of(g);
-    if (hold_checks[p] && sim_of(g) >= exempt_until[p] && history_hold[p][0] &&
-        mac_suspended[p] && !mac_express_busy[p] &&
-        p_close[p] < 1.0e29 && release_due(p, g, t, sim_of(g))) begin
+    if (sim_of(g) >= exempt_until[p] && history_hold[p][0] && mac_suspended[p] && !mac_express_busy[p] &&
+        history_ready[p][3:0] == 4'b1111 && p_close[p] < 1.0e29 && release_due(p, g, t, sim_of(g))) begin
       if (release_since[p] < 0)
         release_since[p] = g;
       else if (g - release_since[p] > live_delay[p]) begin
-        fail($sformatf("port %0d: gnt_hold still high %0d cycles after an open window could take the suspended frame", p,
-                       g - release_since[p]));
+        fail($sformatf("port %0d: gnt_hold still high %0d cycles after the suspended frame (%0d octets) was due to resume",
+                       p, g - release_since[p], p_length[p]));
         release_since[p] = -1;
       end
     end else begin
@@ -1195,7 +1295,8 @@ module tas_model
     // hold point in network time, widened by TIME_ERROR either way.
     edge_time = p_close[p] - real'(unpreemptible(p) + hold_delay[p]);
     if (history_pframe[p][5:0] == 6'b111111 && g - p_close_cycle[p] > 5 &&
-        t >= edge_time + TIME_ERROR + 3.0 * period() && !history_hold[p][0] && !release_possible(p, t, sim_of(g)))
+        t >= edge_time + TIME_ERROR + 3.0 * period() && !history_hold[p][0] && !p_room[p] &&
+        !release_possible(p, t, sim_of(g), room))
       fail($sformatf("port %0d: gnt_hold low %0.1f ns after the hold point of a window closing at %0.1f", p, t - edge_time,
                      p_close[p]));
     if (history_pframe[p][5:0] == 6'b111111 && g - p_close_cycle[p] > 5 && history_ready[p][3:1] == 3'b111 &&
@@ -1591,13 +1692,24 @@ module tas_model
           swap_late_state[port] = 0;
       end
       R_ERROR_COUNT: count_cleared[port] = t;
-      R_OVERHEAD: overhead[port] = int'(data[7:0]);
-      R_RATE: begin
-        if (data[7:0] == 0)
+      R_OVERHEAD, R_RATE, R_ADD_FRAG_SIZE: begin
+        longint c;
+        if (address == R_RATE && data[7:0] == 0)
           return ST_BAD_VALUE;
-        rate[port] = int'(data[7:0]);
+        c = rebun_tas_tb.clocks.cycle;
+        if (!parameters_unsettled(port, c)) begin
+          old_overhead[port] = overhead[port];
+          old_rate[port] = rate[port];
+          old_add_frag_size[port] = add_frag_size[port];
+        end
+        case (address)
+          R_OVERHEAD: overhead[port] = int'(data[7:0]);
+          R_RATE: rate[port] = int'(data[7:0]);
+          default: add_frag_size[port] = int'(data[1:0]);
+        endcase
+        parameter_response[port] = rebun_tas_tb.cfg.commands_taken;
+        parameter_written[port] = c;
       end
-      R_ADD_FRAG_SIZE: add_frag_size[port] = int'(data[1:0]);
       R_LEAD: lead[port] = int'(data[15:0]);
       R_HEAD_DELAY: begin
         longint c;

@@ -1,6 +1,6 @@
 class tas_stream_state;
 
-  longint takes[$];             // cycles of taken grants
+  longint takes[$];             // cycles of taken grants, enough for any head delay at the shortest frame
   int take_low[$];              // head delay of each take, as a range
   int take_high[$];
   longint requests[$];          // cycles of transferred requests
@@ -10,26 +10,44 @@ class tas_stream_state;
   function new();
   endfunction
 
+  // Cycle of that take.
   function automatic longint take_before(longint cycle);
-    for (int i = takes.size() - 1; i >= 0; i--)
-      if (takes[i] < cycle)
-        return takes[i];
-    return -1000000;
+    int index;
+    index = ruling_take(cycle);
+    return index < 0 ? -1000000 : takes[index];
   endfunction
 
-  // End of the head delay of the latest take before cycle: the earliest end, or with sure set the latest.
+  // End of the head delay over every take before cycle: the earliest end, or with sure set the latest. An earlier
+  // take with a longer delay may end after a later one.
   function automatic longint released(longint cycle, bit sure);
-    for (int i = takes.size() - 1; i >= 0; i--)
-      if (takes[i] < cycle)
-        return takes[i] + (sure ? take_high[i] : take_low[i]);
-    return -1000000;
+    longint latest;
+    latest = -1000000;
+    for (int i = 0; i < takes.size(); i++)
+      if (takes[i] < cycle && takes[i] + (sure ? take_high[i] : take_low[i]) > latest)
+        latest = takes[i] + (sure ? take_high[i] : take_low[i]);
+    return latest;
+  endfunction
+
+  // Index of the take before cycle whose head delay ends last, or -1.
+  function automatic int ruling_take(longint cycle);
+    longint latest;
+    int index;
+    latest = -1000000;
+    index = -1;
+    for (int i = 0; i < takes.size(); i++)
+      if (takes[i] < cycle && takes[i] + take_low[i] > latest) begin
+        latest = takes[i] + take_low[i];
+        index = i;
+      end
+    return index;
   endfunction
 
   function automatic int delay_before(longint cycle, bit sure);
-    for (int i = takes.size() - 1; i >= 0; i--)
-      if (takes[i] < cycle)
-        return sure ? take_high[i] : take_low[i];
-    return 0;
+    int index;
+    index = ruling_take(cycle);
+    if (index < 0)
+      return 0;
+    return sure ? take_high[index] : take_low[index];
   endfunction
 
   function automatic void add_request(longint cycle, bit have, tas_bench_pkg::frame_t head);
@@ -47,7 +65,7 @@ class tas_stream_state;
     takes.push_back(cycle);
     take_low.push_back(low);
     take_high.push_back(high);
-    if (takes.size() > 8) begin
+    if (takes.size() > 32) begin
       void'(takes.pop_front());
       void'(take_low.pop_front());
       void'(take_high.pop_front());
