@@ -1924,6 +1924,397 @@ module rebun_tas_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // CASES ON A FEW PORTS
+  // Each case moves its ports to lists of its own, whatever ran before, so it can follow another run or stand alone.
+  // The lists lie at calendar words 1900 to 1950 of bank 0, which no other run uses.
+  task automatic disable_ports(int_q ports);
+    longint change;
+    bit waiting;
+    change = network_now() + SWAP_LEAD + 1000;
+    foreach (ports[i]) begin
+      tas_schedule r;
+      r = model.current_schedule(ports[i]);
+      if (r == null || r.cycle_time == 0)
+        continue;
+      set_admin(ports[i], 0, 0, 0, 0, 0);
+      arm(ports[i], change);
+    end
+    cfg.drain();
+    waiting = 1;
+    while (waiting && network_now() < change + 60000) begin
+      waiting = 0;
+      foreach (ports[i]) begin
+        tas_schedule r;
+        r = model.current_schedule(ports[i]);
+        if (r != null && r.cycle_time != 0)
+          waiting = 1;
+      end
+      if (waiting)
+        wait_cycles(10);
+    end
+    if (waiting)
+      model.fail("ports of a case still enabled 60 us after their swap to cycle time zero");
+    wait_network(network_now() + 1000);
+  endtask
+
+  task automatic reset_parameters(int p);
+    write_register(p, R_OVERHEAD, 20);
+    write_register(p, R_RATE, 8);
+    write_register(p, R_ADD_FRAG_SIZE, 0);
+    write_register(p, R_LEAD, 64);
+    write_register(p, R_HEAD_DELAY, 24);
+    write_register(p, R_HOLD_DELAY, 64);
+  endtask
+
+  // Start disabled ports on one list that lies in the calendar already, all with the same first cycle start.
+  task automatic start_ports(int_q ports, int bank, int base, int length, longint cycle_time, longint base_time,
+                             output longint first_start);
+    foreach (ports[i])
+      set_admin(ports[i], bank, base, length, cycle_time, base_time);
+    cfg.drain();
+    first_start = grid_after(base_time, cycle_time, network_now() + SWAP_LEAD + 2500);
+    foreach (ports[i])
+      arm(ports[i], first_start - 1000);
+    cfg.drain();
+  endtask
+
+  function automatic int takes_of(int p, int s, longint from_cycle);
+    tas_stream_state state;
+    int count;
+    state = model.stream_state(p, s);
+    count = 0;
+    foreach (state.takes[i])
+      if (state.takes[i] >= from_cycle)
+        count++;
+    return count;
+  endfunction
+
+  // PENDING TAKES
+  // Two windows of one class cover the whole cycle, so takes of both streams of a port come one frame time apart,
+  // well within one head delay. Every take must keep its own stream pending: HEAD_DELAY 200 and 100 at RATE 8, 63 at
+  // RATE 1 with a frame time of 10 cycles, and 200 with preemptable frames on port 3.
+  task automatic case_pending_takes();
+    int_q ports;
+    int delays[4];
+    longint first;
+    longint from_cycle;
+    ports = '{0, 1, 2, 3};
+    delays = '{200, 100, 63, 200};
+    disable_ports(ports);
+    load_list(0, 1900, '{w(0, 20000, 10, 7), w(0, 20000, 11, 1)});
+    foreach (ports[i]) begin
+      reset_parameters(ports[i]);
+      write_register(ports[i], R_HEAD_DELAY, delays[i]);
+      if (ports[i] == 2)
+        write_register(ports[i], R_RATE, 1);
+      qm.stream(ports[i], 10, ints(64), flags(ports[i] == 3), 1);
+      qm.stream(ports[i], 11, ints(64), flags(ports[i] == 3), 1);
+    end
+    start_ports(ports, 0, 1900, 2, 20000, 0, first);
+    from_cycle = clocks.cycle;
+    wait_network(first + 3 * 20000);
+    foreach (ports[i])
+      for (int s = 10; s <= 11; s++)
+        if (takes_of(ports[i], s, from_cycle) < 6)
+          model.fail($sformatf("port %0d: stream %0d taken %0d times in three cycles of the pending case", ports[i], s,
+                               takes_of(ports[i], s, from_cycle)));
+  endtask
+
+  // SUSPENDED FRAME
+  // Port 0: a 1,500-octet preemptable frame is held at the hold point of window A, and window B, which has only
+  // express frames, opens before its own hold point. Port 1: two preemptable streams, the long frames held at the
+  // first close. Port 2: the only window holds its frame at the hold point, and the port swaps to cycle time zero
+  // at the next cycle start while the frame is suspended. Every suspended frame must resume and finish.
+  task automatic case_suspended_resume();
+    int_q ports;
+    longint first;
+    longint from_cycle;
+    ports = '{0, 1, 2};
+    disable_ports(ports);
+    load_list(0, 1910, '{w(1000, 5000, 12, 3), w(6000, 19500, 20, 3)});
+    load_list(0, 1914, '{w(1000, 6000, 30, 3), w(8000, 16000, 31, 3)});
+    load_list(0, 1918, '{w(1000, 5000, 40, 3)});
+    foreach (ports[i]) begin
+      reset_parameters(ports[i]);
+      model.hold_checks[ports[i]] = 1;
+    end
+    qm.stream(0, 12, ints(1500), flags(1), 1);
+    qm.stream(0, 20, ints(200), flags(0), 3);
+    qm.stream(1, 30, ints(1400, 1500, 1450), flags(1), 2);
+    qm.stream(1, 31, ints(64, 200, 128), flags(1), 2);
+    qm.stream(2, 40, ints(1500), flags(1), 1);
+    set_admin(0, 0, 1910, 2, 20000, 0);
+    set_admin(1, 0, 1914, 2, 30000, 0);
+    start_ports('{2}, 0, 1918, 1, 20000, 0, first);
+    arm(0, first - 1000);
+    arm(1, first - 1000);
+    from_cycle = clocks.cycle;
+
+    // port 2 off at the next cycle start, with its frame suspended
+    wait_network(first + 5000);
+    set_admin(2, 0, 0, 0, 0, 0);
+    arm(2, first + 19500);
+    cfg.drain();
+    if (network_now() > first + 20000 - SWAP_LEAD - 500)
+      model.fail("port 2 was armed too late to disable it at its next cycle start");
+
+    wait_network(first + 4 * 30000);
+    if (takes_of(0, 12, from_cycle) < 3)
+      model.fail($sformatf("port 0: the 1,500-octet frames of window A were taken %0d times in six cycles",
+                           takes_of(0, 12, from_cycle)));
+    if (takes_of(1, 30, from_cycle) < 2 || takes_of(1, 31, from_cycle) < 2)
+      model.fail($sformatf("port 1: streams 30 and 31 taken %0d and %0d times in four cycles", takes_of(1, 30, from_cycle),
+                           takes_of(1, 31, from_cycle)));
+    if (model.mac_suspended[2] || gnt_hold[2])
+      model.fail("port 2: a frame still suspended and held after the port was disabled");
+  endtask
+
+  // HOLD DELAY LONGER THAN THE LEAD
+  // Preemptable frames of 200 to 1,500 octets back to back in one window, with HOLD_DELAY 3,000 on ports 3 and 5 and
+  // 65,535 on port 4. A frame granted past the hold point must fit whole, or the MAC preempts it HOLD_DELAY after the hold
+  // rises and its fragment runs past the close.
+  task automatic case_hold_past_close();
+    int_q ports;
+    longint first;
+    longint from_cycle;
+    ports = '{3, 4, 5};
+    disable_ports(ports);
+    load_list(0, 1922, '{w(1000, 16000, 71, 3)});
+    foreach (ports[i]) begin
+      reset_parameters(ports[i]);
+      model.hold_checks[ports[i]] = 1;
+    end
+    qm.stream(3, 71, '{1135, 555, 200, 1500, 800, 347, 1024, 640}, flags(1), 3);
+    qm.stream(4, 71, '{1135, 555, 200, 1500, 800, 347, 1024, 640}, flags(1), 3);
+    qm.stream(5, 71, '{200, 1500, 640, 900, 1200, 420, 555, 1135}, flags(1), 3);
+    write_register(3, R_HOLD_DELAY, 3000);
+    write_register(4, R_HOLD_DELAY, 65535);
+    write_register(5, R_HOLD_DELAY, 3000);
+    start_ports(ports, 0, 1922, 1, 30000, 0, first);
+    from_cycle = clocks.cycle;
+    wait_network(first + 6 * 30000);
+    foreach (ports[i])
+      if (takes_of(ports[i], 71, from_cycle) < 12)
+        model.fail($sformatf("port %0d: only %0d frames taken in six cycles of the hold delay case", ports[i],
+                             takes_of(ports[i], 71, from_cycle)));
+  endtask
+
+  // PARAMETER WRITES
+  // Three windows of one priority open at 6,000 ns, with heads cached well before. In each cycle a write to one port
+  // is answered 40 to 100 ns ahead of the open, sooner than the port asks again about every cached head. It changes
+  // RATE on port 0 (900 octets, 10 and 8 ns), OVERHEAD on port 1 (1,090 octets, 40 and 20) or ADD_FRAG_SIZE on port 2
+  // (400-octet preemptable frames in 2,000 ns windows, 3 and 0), each value twice in turn.
+  // Under the first value of each pair no head fits, under the second one does. A frame of port 2 admitted for its
+  // remainder is held at the hold point, and a later window with short preemptable frames takes it back.
+  task automatic case_parameter_write();
+    int_q ports;
+    longint first;
+    longint from_cycle;
+    longint latency;
+    ports = '{0, 1, 2};
+    disable_ports(ports);
+    load_list(0, 1926, '{w(6000, 15000, 70, 3), w(6000, 15000, 71, 3), w(6000, 15000, 72, 3)});
+    load_list(0, 1930, '{w(6000, 15000, 73, 3), w(6000, 15000, 74, 3), w(6000, 15000, 75, 3)});
+    load_list(0, 1934, '{w(6000, 8000, 76, 3), w(6000, 8000, 77, 3), w(6000, 8000, 78, 3), w(9000, 19000, 79, 3)});
+    foreach (ports[i])
+      reset_parameters(ports[i]);
+    for (int k = 0; k < 3; k++) begin
+      qm.stream(0, 70 + k, ints(900), flags(0), 3);
+      qm.stream(1, 73 + k, ints(1090), flags(0), 3);
+      qm.stream(2, 76 + k, ints(400), flags(1), 3);
+    end
+    qm.stream(2, 79, ints(64), flags(1), 3);
+    set_admin(0, 0, 1926, 3, 20000, 0);
+    set_admin(1, 0, 1930, 3, 20000, 0);
+    start_ports('{2}, 0, 1934, 4, 20000, 0, first);
+    arm(0, first - 1000);
+    arm(1, first - 1000);
+    cfg.drain();
+    from_cycle = clocks.cycle;
+    latency = 300;
+    for (int k = 0; k < 12; k++) begin
+      longint start;
+      longint sent;
+      int p;
+      bit first_value;
+      start = first + k * 20000;
+      p = k % 3;
+      first_value = (k / 3) % 2 == 0;
+      wait_network(start + 5940 - 30 * (k / 6) - latency);
+      sent = network_now();
+      case (p)
+        0: write_register(0, R_RATE, first_value ? 10 : 8);
+        1: write_register(1, R_OVERHEAD, first_value ? 40 : 20);
+        default: write_register(2, R_ADD_FRAG_SIZE, first_value ? 3 : 0);
+      endcase
+      cfg.drain();
+      latency = network_now() - sent;
+      if (network_now() >= start + 6000)
+        model.fail($sformatf("port %0d: parameter write answered at offset %0d, after the windows' open", p,
+                             network_now() - start));
+    end
+    wait_network(first + 12 * 20000);
+    if (takes_of(0, 70, from_cycle) + takes_of(0, 71, from_cycle) + takes_of(0, 72, from_cycle) < 2)
+      model.fail("port 0: no 900-octet frame taken in the cycles at RATE 8");
+    foreach (ports[i])
+      reset_parameters(ports[i]);
+  endtask
+
+  // FIRST START AFTER A SWAP
+  // Each port swaps between lists A and B every two cycles, with the change time 12 us ahead. The new base time lies
+  // on the boundary or 8 to 48 ns after it, or whole cycles back so that the first start is 0 to 72 ns after the
+  // boundary. Every stream has frames queued, so the head of the window at offset 0 is cached before it opens, and
+  // its first offer must come within 12 cycles plus the core time's error of the first start.
+  function automatic real first_offer(int p, int s, longint start);
+    real best;
+    best = 1.0e30;
+    foreach (model.offer_log[i])
+      if (model.offer_log[i].port == p && model.offer_log[i].stream == s && model.offer_log[i].network >= real'(start) - 200.0 &&
+          model.offer_log[i].network < real'(start) + 6000.0 && model.offer_log[i].network < best)
+        best = model.offer_log[i].network;
+    return best - real'(start);
+  endfunction
+
+  task automatic case_swap_first_start();
+    int_q ports;
+    longint ct;
+    longint first;
+    real bound;
+    real worst_swapped;
+    real worst_ordinary;
+    ports = '{0, 1, 2, 3, 4, 6, 7, 8, 9};
+    ct = 16384;
+    bound = 12.0 * clocks.period + TIME_ERROR;
+    worst_swapped = 0.0;
+    worst_ordinary = 0.0;
+    disable_ports(ports);
+    load_list(0, 1940, '{w(0, 6000, 60, 3), w(8000, 12000, 61, 3)});
+    load_list(0, 1944, '{w(0, 6000, 62, 3), w(8000, 12000, 63, 3)});
+    foreach (ports[i]) begin
+      reset_parameters(ports[i]);
+      for (int s = 60; s < 64; s++)
+        qm.stream(ports[i], s, ints(64), flags(0), 3);
+    end
+    start_ports(ports, 0, 1940, 2, ct, 0, first);
+    wait_network(first + ct + 500);
+    for (int k = 0; k < 8; k++) begin
+      longint starts[PORTS];
+      longint change;
+      longint latest;
+      int stream;
+      change = network_now() + 12000;
+      latest = 0;
+      stream = k % 2 == 0 ? 62 : 60;
+      foreach (ports[i]) begin
+        tas_schedule r;
+        longint boundary;
+        longint base;
+        int variant;
+        r = model.current_schedule(ports[i]);
+        boundary = grid_after(longint'(r.first_start), r.cycle_time, change);
+        variant = (5 * k + 3 * i) % 16;
+        if (variant < 7) begin
+          base = boundary + 8 * variant;
+          starts[ports[i]] = base;
+        end else begin
+          starts[ports[i]] = boundary + 9 * (variant - 7);
+          base = starts[ports[i]] - 3 * ct;
+        end
+        if (starts[ports[i]] > latest)
+          latest = starts[ports[i]];
+        set_admin(ports[i], 0, k % 2 == 0 ? 1944 : 1940, 2, ct, base);
+        arm(ports[i], change);
+      end
+      cfg.drain();
+      if (network_now() > change - 1000)
+        model.fail("swap arms answered too close to their change time");
+      wait_network(latest + ct + 1000);
+      foreach (ports[i]) begin
+        real swapped;
+        real ordinary;
+        swapped = first_offer(ports[i], stream, starts[ports[i]]);
+        ordinary = first_offer(ports[i], stream, starts[ports[i]] + ct);
+        if (swapped > worst_swapped)
+          worst_swapped = swapped;
+        if (ordinary > worst_ordinary)
+          worst_ordinary = ordinary;
+        if (swapped > bound)
+          model.fail($sformatf("port %0d: first offer %0.1f ns after the first start of a swapped-in list (start %0d ns past its boundary, base %s), over %0.1f ns",
+                               ports[i], swapped, starts[ports[i]] % ct, (5 * k + 3 * i) % 16 < 7 ? "at or after the boundary" : "in the past", bound));
+        if (ordinary > bound)
+          model.fail($sformatf("port %0d: first offer %0.1f ns after an ordinary cycle start, over %0.1f ns", ports[i],
+                               ordinary, bound));
+      end
+    end
+    $display("first offers after a swapped-in first start within %0.1f ns, after an ordinary start within %0.1f ns",
+             worst_swapped, worst_ordinary);
+  endtask
+
+  // CORE RESET DURING CALENDAR WRITES
+  // Words are written at seven addresses of every SRAM. A further write to word 0x1A5 of one SRAM is then cut by a
+  // core reset whose assertion falls 0.5 ns before to 0.85 ns after a clk edge, one to eight edges after the command's
+  // last word. That word may hold either value and is written again after the reset. Every other word must read
+  // back as written.
+  function automatic window_t calendar_pattern(int address, int version);
+    return w((address * 37 + version * 101) % 1000000, 2000000 + address + version, (address + 7 * version) % 4096,
+             (address + version) % 8);
+  endfunction
+
+  task automatic case_calendar_reset();
+    int addresses[7];
+    real phases[6];
+    int resets;
+    addresses = '{'h000, 'h001, 'h0A5, 'h1A4, 'h1A5, 'h1A6, 'h1FF};
+    phases = '{-0.5, -0.25, 0.0, 0.25, 0.5, 0.85};
+    for (int s = 0; s < 8; s++)
+      foreach (addresses[i])
+        write_window(512 * s + addresses[i], calendar_pattern(512 * s + addresses[i], 0));
+    cfg.drain();
+    resets = 0;
+    for (int edges = 1; edges <= 8; edges++)
+      foreach (phases[f]) begin
+        int address;
+        longint taken;
+        address = 512 * ((edges + f) % 8) + 'h1A5;
+        taken = cfg.commands_taken;
+        write_window(address, calendar_pattern(address, 1 + resets));
+        while (cfg.commands_taken == taken)
+          @(posedge clk);
+        repeat (edges - 1)
+          @(posedge clk);
+        #(clocks.period + phases[f]);
+        clocks.assert_reset();
+        model.core_reset();
+        cfg.core_reset();
+        qm.flush();
+        resets++;
+        repeat (12) @(posedge clk);
+        @(negedge clk);
+        clocks.deassert_reset();
+        write_window(address, calendar_pattern(address, 1 + resets));
+        cfg.drain();
+      end
+    wait_time_valid();
+    for (int s = 0; s < 8; s++)
+      foreach (addresses[i])
+        read_window(512 * s + addresses[i]);
+    cfg.drain();
+    $display("%0d core resets during calendar writes", resets);
+  endtask
+
+  task automatic run_case(string name);
+    bring_up();
+    case (name)
+      "pending_takes": case_pending_takes();
+      "suspended_resume": case_suspended_resume();
+      "hold_past_close": case_hold_past_close();
+      "parameter_write": case_parameter_write();
+      "swap_first_start": case_swap_first_start();
+      default: case_calendar_reset();
+    endcase
+  endtask
+
   initial begin
     #0.5;
     case (test)
@@ -1939,6 +2330,8 @@ module rebun_tas_tb;
       "backpressure": run_backpressure();
       "core_reset": run_core_reset();
       "config": run_config();
+      "pending_takes", "suspended_resume", "hold_past_close", "parameter_write", "swap_first_start", "calendar_reset":
+        run_case(test);
       default: begin
         model.fail($sformatf("unknown test %s", test));
       end

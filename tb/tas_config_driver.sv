@@ -70,6 +70,21 @@ module tas_config_driver
       @(posedge clk);
   endtask
 
+  // A core reset drops every response that was not sent whole. The bench resets only between commands.
+  function automatic void core_reset();
+    expected.delete();
+    masks.delete();
+    ranged.delete();
+    lows.delete();
+    highs.delete();
+    partial.delete();
+    header_open = 0;
+    last_valid = 0;
+    sequence_received = int'(commands_taken);
+    headers_seen = commands_taken;
+    rebun_tas_tb.commands.answered = int'(commands_taken);
+  endfunction
+
   // The model gives the expected response when the last word of a command is taken.
   function automatic void expect_response(word_q words, word_q mask, int range_index, logic [31:0] low, logic [31:0] high);
     word_q l;
