@@ -550,6 +550,7 @@ module rebun_tas_tb;
         model.fail($sformatf("port %0d took only %0d frames", p, model.takes[p]));
     head_delay_steps();
     head_delay_changes();
+    case_pending_takes();
   endtask
 
   // Every port takes preemptable and express heads under ten head delays in turn, one for each half gate cycle, so
@@ -971,6 +972,7 @@ module rebun_tas_tb;
     read_register(5, R_OPER_CYCLE_TIME);
     expect_taken(5, ints(1), 0, 0);
     base_before_change();
+    case_swap_first_start();
   endtask
 
   // A disabled port's new list whose base time lies just before the change time starts one cycle after its base. The
@@ -1360,6 +1362,8 @@ module rebun_tas_tb;
         model.fail($sformatf("port %0d: %0d of 6 holds released into the following window", p,
                              model.moved_releases[p] - moved_releases[p]));
     end
+    case_suspended_resume();
+    case_hold_past_close();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1489,6 +1493,7 @@ module rebun_tas_tb;
     wait_network(latest + 3 * longest + 500);
     for (int p = 0; p < PORTS; p++)
       expect_taken(p, ints(0, 2, 4), 0, 2);
+    case_parameter_write();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1577,6 +1582,7 @@ module rebun_tas_tb;
     for (int p = 0; p < PORTS; p++)
       if (model.takes[p] < 4)
         model.fail($sformatf("port %0d took only %0d frames", p, model.takes[p]));
+    case_calendar_reset();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -2253,8 +2259,8 @@ module rebun_tas_tb;
 
   // CORE RESET DURING CALENDAR WRITES
   // Words are written at seven addresses of every SRAM. A further write to word 0x1A5 of one SRAM is then cut by a
-  // core reset whose assertion falls 0.5 ns before to 0.85 ns after a clk edge, one to eight edges after the command's
-  // last word. That word may hold either value and is written again after the reset. Every other word must read
+  // core reset whose assertion falls 0.5 ns before to 0.85 ns after a clk edge, one to four or 40 to 60 edges after
+  // the command's last word. The write reaches the SRAM pins about 50 cycles after that word. That word may hold either value and is written again after the reset. Every other word must read
   // back as written.
   function automatic window_t calendar_pattern(int address, int version);
     return w((address * 37 + version * 101) % 1000000, 2000000 + address + version, (address + 7 * version) % 4096,
@@ -2272,7 +2278,7 @@ module rebun_tas_tb;
         write_window(512 * s + addresses[i], calendar_pattern(512 * s + addresses[i], 0));
     cfg.drain();
     resets = 0;
-    for (int edges = 1; edges <= 8; edges++)
+    for (int edges = 1; edges <= 60; edges = edges == 4 ? 40 : edges + 1)
       foreach (phases[f]) begin
         int address;
         longint taken;

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 threads=${THREADS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests="workload wheel head_delay abutting swap time_reset time_jump preempt fit backpressure core_reset config"
+tests="workload wheel head_delay abutting swap time_reset time_jump preempt fit backpressure core_reset config
+  pending_takes suspended_resume hold_past_close parameter_write swap_first_start calendar_reset"
 [ $# -gt 0 ] && tests="$*"
 
 mkdir -p $build
@@ -32,7 +33,7 @@ for test in $tests; do
     failed=$((failed + 1))
     verdict=FAIL
   fi
-  printf '%-13s %s  %s cycles  %.1f s\n' "$test" "$verdict" "${cycles:-?}" "$(echo "$finish - $start" | bc)"
+  printf '%-16s %s  %s cycles  %.1f s\n' "$test" "$verdict" "${cycles:-?}" "$(echo "$finish - $start" | bc)"
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
