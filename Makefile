@@ -127,6 +127,7 @@ signoff: final views
 	            "$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v" \
 	            "$(MAKE) --no-print-directory four-state NETLIST=$(BUILD)/final.v" \
 	            "$(MAKE) --no-print-directory four-state-rtl" \
+	            "$(MAKE) --no-print-directory sram-pins" \
 	            "$(MAKE) --no-print-directory rc-correlation" \
 	            "$(MAKE) --no-print-directory margin-check" \
 	            "$(MAKE) --no-print-directory check-lef"; do \
@@ -142,6 +143,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)" \
 	            "$(MAKE) --no-print-directory proofs" \
+	            "$(MAKE) --no-print-directory sram-pins" \
 	            "$(MAKE) --no-print-directory gpl" \
 	            "$(MAKE) --no-print-directory early" \
 	            "$(MAKE) --no-print-directory check-floorplan"; do \

@@ -27,3 +27,10 @@ CHECK_LEF_DB ?= $(BUILD)/final.odb
 check-lef: $(CHECK_LEF)
 	CHECK_LEF=$(CHECK_LEF) CHECK_DB=$(CHECK_LEF_DB) openroad -exit -no_init -threads 2 -log $(LOGS)/check_lef.log \
 	  scripts/check_lef.tcl
+
+# SRAM PIN WATCH
+# Bench runs with the calendar SRAM pins watched for changes between clock edges, built apart from the sign-off bench
+# since the watch reaches inside the design.
+.PHONY: sram-pins
+sram-pins:
+	PINS_BUILD=build/checks/sram_pins tb/sram_pins/run.sh

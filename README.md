@@ -208,6 +208,7 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make
 | `make check-lef` | the LEF view against the outline, the keep-out and the pins |
 | `make power-sources` | the chip's feed points for the IR-drop check, from the final database |
 | `make scan-shift`, `four-state`, `four-state-rtl` | the project's own scan shift and four-state simulations |
+| `make sram-pins` | bench runs with every calendar SRAM's control, address and data pins watched for a change between clock edges |
 | `make signoff` | every stage to the views, the whole `signoff run`, then the project's own checks (feed points, floorplan, scan shift, four-state, RC fit, stage margins, LEF view) |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make proofs` | proofs of logic that no bench run reaches, each with a changed copy that must fail, and a bounded counterexample with a changed copy that must pass |
