@@ -45,84 +45,170 @@ module tas_fetch
 );
 
   // PENDING STREAMS
-  // One slot per class, since a preemptable frame and an express frame can be
-  // taken within one head delay of each other.
-  logic [7:0] express_timer [PORTS];
-  logic [7:0] preempt_timer [PORTS];
-  logic [PORTS-1:0] pending_express;
-  logic [PORTS-1:0] pending_preempt;
+  // A port keeps its last take of each class and one earlier take, each with the cycle count
+  // of its last pending cycle, so that two takes of one class within one head delay both stay
+  // pending. A take moves its class's last take, while that is still pending, into the
+  // earlier record. A take with a head delay of zero is not kept. Whether a record is in its
+  // last cycle is compared a cycle ahead, so the takes, the pick and the pause read registers.
+  logic [7:0]       cycle_count;
+  logic [7:0]       cycle_next;
+  logic [7:0]       take_delay;
+  logic [7:0]       take_expiry;
+  logic             pause_tick;
+  logic [11:0]      express_stream [PORTS];
+  logic [11:0]      preempt_stream [PORTS];
+  logic [11:0]      earlier_stream [PORTS];
+  logic [7:0]       express_expiry [PORTS];
+  logic [7:0]       preempt_expiry [PORTS];
+  logic [7:0]       earlier_expiry [PORTS];
+  logic [PORTS-1:0] express_active;
+  logic [PORTS-1:0] preempt_active;
+  logic [PORTS-1:0] earlier_active;
+  logic [PORTS-1:0] express_ending;   // last pending cycle
+  logic [PORTS-1:0] preempt_ending;
+  logic [PORTS-1:0] earlier_ending;
+  logic [PORTS-1:0] express_reaches;  // the next cycle is the last
+  logic [PORTS-1:0] preempt_reaches;
+  logic [PORTS-1:0] earlier_reaches;
+  logic [PORTS-1:0] express_stay;     // active and not ending in this cycle
+  logic [PORTS-1:0] preempt_stay;
+  logic [PORTS-1:0] earlier_stay;
+  logic [PORTS-1:0] express_take;
+  logic [PORTS-1:0] preempt_take;
+  logic [PORTS-1:0] move_earlier;     // a take moves its class's last take back
+  logic [1:0]       pause [PORTS];
+  logic [PORTS-1:0] paused;
 
+  always_comb begin
+    take_delay = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (take_port == p[3:0]) begin
+        take_delay = param[p].head_delay;
+      end
+    end
+  end
+
+  assign cycle_next = cycle_count + 8'd1;
+  assign take_expiry = cycle_count + take_delay;
+  assign pause_tick = (cycle_count[6:0] == 7'h7F);
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      express_take[p] = take_valid && (take_port == p[3:0]) && take_express && (param[p].head_delay != '0);
+      preempt_take[p] = take_valid && (take_port == p[3:0]) && !take_express && (param[p].head_delay != '0);
+      express_reaches[p] = (cycle_next == express_expiry[p]);
+      preempt_reaches[p] = (cycle_next == preempt_expiry[p]);
+      earlier_reaches[p] = (cycle_next == earlier_expiry[p]);
+      express_stay[p] = express_active[p] && !express_ending[p];
+      preempt_stay[p] = preempt_active[p] && !preempt_ending[p];
+      earlier_stay[p] = earlier_active[p] && !earlier_ending[p];
+      move_earlier[p] = (express_take[p] && express_stay[p]) || (preempt_take[p] && preempt_stay[p]);
+      paused[p] = (pause[p] != 2'd0);
+    end
+  end
+
+  // A take that drops an earlier take still pending makes the port ask about nothing for
+  // 257 to 384 cycles, three ticks of 128 cycles, which outlasts any head delay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cycle_count <= '0;
+      express_active <= '0;
+      preempt_active <= '0;
+      earlier_active <= '0;
+      express_ending <= '0;
+      preempt_ending <= '0;
+      earlier_ending <= '0;
       for (int p = 0; p < PORTS; p++) begin
-        express_timer[p] <= '0;
-        preempt_timer[p] <= '0;
+        pause[p] <= '0;
       end
     end else begin
+      cycle_count <= cycle_next;
+      express_active <= express_take | express_stay;
+      preempt_active <= preempt_take | preempt_stay;
+      earlier_active <= move_earlier | earlier_stay;
       for (int p = 0; p < PORTS; p++) begin
-        if (take_valid && (take_port == p[3:0]) && take_express) begin
-          express_timer[p] <= param[p].head_delay;
-        end else if (express_timer[p] != '0) begin
-          express_timer[p] <= express_timer[p] - 8'd1;
+        express_ending[p] <= express_take[p] ? (take_delay == 8'd1) : express_reaches[p];
+        preempt_ending[p] <= preempt_take[p] ? (take_delay == 8'd1) : preempt_reaches[p];
+        if (move_earlier[p]) begin
+          earlier_ending[p] <= take_express ? express_reaches[p] : preempt_reaches[p];
+        end else begin
+          earlier_ending[p] <= earlier_reaches[p];
         end
-        if (take_valid && (take_port == p[3:0]) && !take_express) begin
-          preempt_timer[p] <= param[p].head_delay;
-        end else if (preempt_timer[p] != '0) begin
-          preempt_timer[p] <= preempt_timer[p] - 8'd1;
+        if (move_earlier[p] && earlier_stay[p]) begin
+          pause[p] <= 2'd3;
+        end else if (pause_tick && paused[p]) begin
+          pause[p] <= pause[p] - 2'd1;
         end
       end
     end
   end
 
-  // The streams load only on a taken grant, each through its own clock gate.
+  // The records load only when they change, each through its own clock gate.
   for (genvar p = 0; p < PORTS; p++) begin : gen_pending
-    logic express_take;
-    logic preempt_take;
     logic express_clk;
     logic preempt_clk;
-
-    assign express_take = take_valid && (take_port == p) && take_express;
-    assign preempt_take = take_valid && (take_port == p) && !take_express;
+    logic earlier_clk;
 
     tas_clock_gate express_gate (
       .clk       (clk),
-      .enable    (express_take),
+      .enable    (express_take[p]),
       .test_en   (test_mode),
       .gated_clk (express_clk)
     );
 
     tas_clock_gate preempt_gate (
       .clk       (clk),
-      .enable    (preempt_take),
+      .enable    (preempt_take[p]),
       .test_en   (test_mode),
       .gated_clk (preempt_clk)
     );
 
+    tas_clock_gate earlier_gate (
+      .clk       (clk),
+      .enable    (move_earlier[p]),
+      .test_en   (test_mode),
+      .gated_clk (earlier_clk)
+    );
+
     always_ff @(posedge express_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending_express_stream[p] <= '0;
+        express_stream[p] <= '0;
+        express_expiry[p] <= '0;
       end else begin
-        pending_express_stream[p] <= take_stream;
+        express_stream[p] <= take_stream;
+        express_expiry[p] <= take_expiry;
       end
     end
 
     always_ff @(posedge preempt_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending_preempt_stream[p] <= '0;
+        preempt_stream[p] <= '0;
+        preempt_expiry[p] <= '0;
       end else begin
-        pending_preempt_stream[p] <= take_stream;
+        preempt_stream[p] <= take_stream;
+        preempt_expiry[p] <= take_expiry;
+      end
+    end
+
+    always_ff @(posedge earlier_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        earlier_stream[p] <= '0;
+        earlier_expiry[p] <= '0;
+      end else if (take_express) begin
+        earlier_stream[p] <= express_stream[p];
+        earlier_expiry[p] <= express_expiry[p];
+      end else begin
+        earlier_stream[p] <= preempt_stream[p];
+        earlier_expiry[p] <= preempt_expiry[p];
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      pending_express[p] = (express_timer[p] != '0);
-      pending_preempt[p] = (preempt_timer[p] != '0);
-      pending_express_held[p] = (express_timer[p] > 8'd1);
-      pending_preempt_held[p] = (preempt_timer[p] > 8'd1);
-    end
-  end
+  // The pick sees the last take of each class.
+  assign pending_express_stream = express_stream;
+  assign pending_preempt_stream = preempt_stream;
+  assign pending_express_held = express_stay;
+  assign pending_preempt_held = preempt_stay;
 
   // ENTRY CHOICE
   // Windows of the next cycle are asked about too, so that the heads of windows that
@@ -140,9 +226,12 @@ module tas_fetch
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = (fetch_live[e] || fetch_next[e])
-                  && !(pending_express[slot] && (fetch_stream[e] == pending_express_stream[slot]))
-                  && !(pending_preempt[slot] && (fetch_stream[e] == pending_preempt_stream[slot]));
+      logic pending;
+      pending = paused[slot]
+             || (express_active[slot] && (fetch_stream[e] == express_stream[slot]))
+             || (preempt_active[slot] && (fetch_stream[e] == preempt_stream[slot]))
+             || (earlier_active[slot] && (fetch_stream[e] == earlier_stream[slot]));
+      candidate[e] = (fetch_live[e] || fetch_next[e]) && !pending;
       uncached[e] = candidate[e] && fetch_live[e] && !fetch_cached[e];
       uncached_next[e] = candidate[e] && fetch_next[e] && !fetch_cached[e];
       after_last[e] = candidate[e] && (e[ENTRY_W-1:0] > last_asked[slot]);
