@@ -89,6 +89,7 @@ module rebun_tas
   logic [63:0]           change_time [PORTS];
   logic [PORTS-1:0]      swap_armed;
   port_param_t           param [PORTS];
+  logic [PORTS-1:0]      rate_written;
   logic [PORTS-1:0]      swap_take;
   logic [63:0]           swap_boundary [PORTS];
   logic [PORTS-1:0]      swap_decided;
@@ -131,6 +132,7 @@ module rebun_tas
     .change_time    (change_time),
     .swap_armed     (swap_armed),
     .param          (param),
+    .rate_written   (rate_written),
     .time_param     (time_param),
     .swap_take      (swap_take),
     .swap_boundary  (swap_boundary),
@@ -434,6 +436,7 @@ module rebun_tas
     .clear_valid             (take_valid),
     .clear_port              (take_port),
     .clear_mask              (take_mask),
+    .drop_heads              (rate_written),
     .view_select             (view_select),
     .view_valid              (view_valid),
     .view_staged             (view_staged),

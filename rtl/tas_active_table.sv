@@ -40,6 +40,7 @@ module tas_active_table
   input  logic               clear_valid,
   input  logic [3:0]         clear_port,
   input  logic [ENTRIES-1:0] clear_mask,
+  input  logic [PORTS-1:0]   drop_heads,      // every cached head of the port, after a rate term write
 
   // WALKER VIEW
   input  logic [PORTS-1:0]   view_select,     // port of the walker's stage 3
@@ -161,7 +162,7 @@ module tas_active_table
 
         next_valid[p][e] = !flush[p] && (load_window[p][e] || (entry_valid[p][e] && !retire[p][e]));
         next_staged[p][e] = !flush[p] && (written || (staged_keep && !load_window[p][e]));
-        next_cached[p][e] = !flush[p] && !load_window[p][e] && !clear_here && (head_valid[p][e] || load_head[p][e]);
+        next_cached[p][e] = !flush[p] && !drop_heads[p] && !load_window[p][e] && !clear_here && (head_valid[p][e] || load_head[p][e]);
       end
     end
   end

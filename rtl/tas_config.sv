@@ -20,6 +20,7 @@ module tas_config #(
   output logic [63:0]                 change_time   [tas_pkg::PORTS],
   output logic [tas_pkg::PORTS-1:0]   swap_armed,
   output tas_pkg::port_param_t        param         [tas_pkg::PORTS],
+  output logic [tas_pkg::PORTS-1:0]   rate_written,    // second cycle after a rate, overhead or fragment size write
   output tas_pkg::time_param_t        time_param,
   input  logic [tas_pkg::PORTS-1:0]   swap_take,
   input  logic [63:0]                 swap_boundary [tas_pkg::PORTS],
@@ -114,6 +115,7 @@ module tas_config #(
     S_MULTIPLY,
     S_JUDGE,
     S_COMMIT,
+    S_SETTLE,
     S_CAL_WAIT,
     S_RESPOND,
     S_DRAIN
@@ -912,6 +914,34 @@ module tas_config #(
     end
   end
 
+  // WRITE SETTLING
+  // The check and the pick use the port terms of two cycles before, so a pick in the second
+  // cycle after the commit can still write a head scaled with the old terms. The table drops
+  // the port's cached heads at the end of that cycle, and every register write waits in
+  // S_SETTLE until then, so no pick after the response reads an old term.
+  logic             settle_count_q;
+  logic             rate_write;
+  logic [PORTS-1:0] rate_commit_q;   // first cycle after the commit
+  logic [PORTS-1:0] rate_written_q;
+
+  assign rate_write = parameter_write_q && index != R_HOLD_DELAY;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count_q <= 1'b0;
+      rate_commit_q <= '0;
+      rate_written_q <= '0;
+    end else begin
+      settle_count_q <= state_q == S_SETTLE;
+      for (int p = 0; p < PORTS; p++) begin
+        rate_commit_q[p] <= port_write_q[p] && rate_write;
+      end
+      rate_written_q <= rate_commit_q;
+    end
+  end
+
+  assign rate_written = rate_written_q;
+
   // COMMAND STATE MACHINE
   logic [1:0] response_words;
   logic [1:0] response_count_q;
@@ -960,7 +990,14 @@ module tas_config #(
       S_COMMIT: begin
         if (status_q == ST_OK && opcode == OP_CAL_READ) begin
           state_d = S_CAL_WAIT;
+        end else if (status_q == ST_OK && commit_write_q) begin
+          state_d = S_SETTLE;
         end else begin
+          state_d = S_RESPOND;
+        end
+      end
+      S_SETTLE: begin
+        if (settle_count_q) begin
           state_d = S_RESPOND;
         end
       end
