@@ -370,6 +370,8 @@ Registers
 
 Per-port registers are addressed with ``port`` 0 to 9, global ones with ``port`` 15. Reserved bits read as zero and
 ignore writes. A register write has taken effect, with the terms derived from it, before its response header is sent.
+A write of ``RATE``, ``OVERHEAD`` or ``ADD_FRAG_SIZE`` drops the port's cached heads and the replies still in flight for
+it, so each head is asked about again and counted at the new values.
 Nothing else bounds the time from a command's last word to its effect, so software that must meet a deadline, such as a
 swap's decision point, waits for the response. A register that is read in the cycle a hardware event changes it may
 return the value before or after the change.
@@ -635,8 +637,10 @@ cached before its window opens. A window that has its head cached at its open of
 cycles later. A window that enters its entry at its open offset, together with ``k - 1`` other windows of the port, gets
 it at most ``10 x k + 12`` cycles later. The bench sizes frames against these latencies.
 
-After a taken grant for stream ``s``, every entry of that port with stream ``s``, including entries loaded later, is
-pending for ``HEAD_DELAY`` cycles. A pending entry is not asked about and not offered.
+After the MAC takes a grant for stream ``s``, every entry of that port with stream ``s``, including entries loaded later,
+is pending until the port's first turn at least ``HEAD_DELAY + 3`` cycles after the take. A pending entry is not asked
+about and not offered. A port that takes a grant of one class while the take of that class before its last one is
+still pending asks about no stream for the next 257 to 384 cycles.
 
 A reply whose entry has retired or taken a new window since the request is dropped, and the new window waits for a
 request of its own. A reply for an entry of the stream whose grant was taken while the request was in flight is dropped
