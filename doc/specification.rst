@@ -182,9 +182,17 @@ Head delay
 ~~~~~~~~~~
 
 After a taken grant the queue manager needs some cycles to dequeue the frame. ``HEAD_DELAY`` (24 cycles, 200 ns, at
-reset) is the queue manager's promise in the interface note. Entries of the granted stream, including those loaded later,
-are pending for that long, and the fetch unit drops replies to requests for that stream that were in flight when the grant
-was taken.
+reset) is the queue manager's promise in the interface note. The fetch unit keeps three take records a port, each a
+stream and the cycle its pending ends: the last take of each class and one earlier take. Entries of a recorded stream,
+including those loaded later, are not asked about until the record ends. A take also clears the cached heads of the
+taken stream, and the fetch unit drops replies to requests for that stream that were in flight when the grant was taken.
+
+Takes of one class are at least one shortest frame apart (81 cycles at ``RATE`` 8), since the MAC's ready of that class
+stays low while the frame is sent. The records are therefore exact while ``HEAD_DELAY`` is at most 81 cycles at
+``RATE`` 8, and at any ``HEAD_DELAY`` while no more than three takes are pending at once and at most two of them are of
+one class. A take that would drop a
+record that is still pending makes the port ask about no stream for 257 to 384 cycles instead, because the dropped
+stream is no longer known. Cached heads of other streams are still offered.
 
 Time step bound
 ~~~~~~~~~~~~~~~
