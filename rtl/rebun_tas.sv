@@ -395,11 +395,14 @@ module rebun_tas
   logic               head_preempt;
   logic               head_long;
   logic [22:0]        head_full;
+  logic [13:0]        head_length;
   logic               take_valid;
   logic [3:0]         take_port;
   logic [11:0]        take_stream;
   logic               take_express;
   logic [ENTRIES-1:0] take_mask;
+  logic [ENTRIES-1:0] take_entry;
+  logic [13:0]        take_length;
 
   // A restart empties the table as a loss of time does.
   assign table_flush = flush | restart;
@@ -431,9 +434,12 @@ module rebun_tas
     .head_preempt_in         (head_preempt),
     .head_long_in            (head_long),
     .head_full_in            (head_full),
+    .head_length_in          (head_length),
     .clear_valid             (take_valid),
     .clear_port              (take_port),
     .clear_mask              (take_mask),
+    .take_entry              (take_entry),
+    .take_length             (take_length),
     .view_select             (view_select),
     .view_valid              (view_valid),
     .view_staged             (view_staged),
@@ -528,6 +534,7 @@ module rebun_tas
   logic               check_preempt;
   logic               check_long;
   logic [22:0]        check_full;
+  logic [13:0]        check_length;
 
   tas_check #(
     .ENTRIES (ENTRIES)
@@ -554,6 +561,7 @@ module rebun_tas
     .check_preempt    (check_preempt),
     .check_long       (check_long),
     .check_full       (check_full),
+    .check_length     (check_length),
     .qm_protocol      (qm_protocol)
   );
 
@@ -578,15 +586,16 @@ module rebun_tas
     .check_preempt           (check_preempt),
     .check_long              (check_long),
     .check_full              (check_full),
+    .check_length            (check_length),
     .param                   (param),
+    .oper_enabled            (oper_enabled),
     .next_offset             (next_offset),
     .running                 (running),
-    .next_running            (next_running),
-    .time_valid              (time_valid),
     .pending_express_held    (pending_express_held),
     .pending_express_stream  (pending_express_stream),
     .pending_preempt_held    (pending_preempt_held),
     .pending_preempt_stream  (pending_preempt_stream),
+    .request_port            (qm_req_port),
     .lookahead_port          (lookahead_port),
     .tag_turn                (tag_turn),
     .tag_reply               (tag_reply),
@@ -621,11 +630,14 @@ module rebun_tas
     .head_preempt            (head_preempt),
     .head_long               (head_long),
     .head_full               (head_full),
+    .head_length             (head_length),
     .take_valid              (take_valid),
     .take_port               (take_port),
     .take_stream             (take_stream),
     .take_express            (take_express),
-    .take_mask               (take_mask)
+    .take_mask               (take_mask),
+    .take_entry              (take_entry),
+    .take_length             (take_length)
   );
 
 endmodule

@@ -35,11 +35,16 @@ module tas_active_table
   input  logic               head_preempt_in,
   input  logic               head_long_in,
   input  logic [22:0]        head_full_in,
+  input  logic [13:0]        head_length_in,
 
   // HEAD CLEAR
   input  logic               clear_valid,
   input  logic [3:0]         clear_port,
   input  logic [ENTRIES-1:0] clear_mask,
+
+  // TAKEN HEAD
+  input  logic [ENTRIES-1:0] take_entry,
+  output logic [13:0]        take_length,
 
   // WALKER VIEW
   input  logic [PORTS-1:0]   view_select,     // port of the walker's stage 3
@@ -105,6 +110,7 @@ module tas_active_table
   logic        head_preempt [PORTS][ENTRIES];
   logic        head_long [PORTS][ENTRIES];     // preemptable and longer than the unpreemptible part
   logic [22:0] head_full [PORTS][ENTRIES];     // (length + overhead) x rate
+  logic [13:0] head_length [PORTS][ENTRIES];
 
   // STAGED WINDOWS
   logic        staged_valid [PORTS][ENTRIES];
@@ -232,6 +238,7 @@ module tas_active_table
       logic        cached_preempt;
       logic        cached_long;
       logic [22:0] cached_full;
+      logic [13:0] cached_length;
 
       always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -273,11 +280,13 @@ module tas_active_table
           cached_preempt <= 1'b0;
           cached_long <= 1'b0;
           cached_full <= '0;
+          cached_length <= '0;
         end else begin
           cached_empty <= head_empty_in;
           cached_preempt <= head_preempt_in;
           cached_long <= head_long_in;
           cached_full <= head_full_in;
+          cached_length <= head_length_in;
         end
       end
 
@@ -296,6 +305,7 @@ module tas_active_table
       assign head_preempt[p][e] = cached_preempt;
       assign head_long[p][e] = cached_long;
       assign head_full[p][e] = cached_full;
+      assign head_length[p][e] = cached_length;
     end
   end
 
@@ -405,6 +415,20 @@ module tas_active_table
           early_staged_close[e] = early_staged_close[e] | staged_close[p][e];
           early_staged_stream[e] = early_staged_stream[e] | staged_stream[p][e];
           early_staged_prio[e] = early_staged_prio[e] | staged_prio[p][e];
+        end
+      end
+    end
+  end
+
+  // TAKEN HEAD VIEW
+  // The take is two cycles after its pick, and the port's next head write comes at its next
+  // pick, so the taken entry still holds the granted head's length.
+  always_comb begin
+    take_length = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if ((clear_port == p[3:0]) && take_entry[e]) begin
+          take_length = take_length | head_length[p][e];
         end
       end
     end

@@ -33,6 +33,7 @@ module tas_check
   output logic                check_preempt,
   output logic                check_long,
   output logic [22:0]         check_full,
+  output logic [LENGTH_W-1:0] check_length,
   output logic                qm_protocol
 );
 
@@ -92,6 +93,7 @@ module tas_check
       check_preempt <= 1'b0;
       check_long <= 1'b0;
       check_full <= '0;
+      check_length <= '0;
       qm_protocol <= 1'b0;
     end else begin
       check_turn <= tag_turn;
@@ -102,6 +104,7 @@ module tas_check
       check_preempt <= rsp_preempt_q;
       check_long <= long_frame;
       check_full <= full;
+      check_length <= rsp_length_q;
       // A missing reply, or one that no request asked for.
       qm_protocol <= (tag_request != rsp_valid_q);
     end

@@ -26,19 +26,20 @@ module tas_pick
   input  logic               check_preempt,
   input  logic               check_long,
   input  logic [22:0]        check_full,
+  input  logic [13:0]        check_length,
 
   // PORT STATE
   input  port_param_t        param [PORTS],
+  input  logic [PORTS-1:0]   oper_enabled,
   input  logic [24:0]        next_offset [PORTS],
   input  logic [PORTS-1:0]   running,
-  input  logic [PORTS-1:0]   next_running,    // without the next cycle's time valid term
-  input  logic               time_valid,
   input  logic [PORTS-1:0]   pending_express_held,   // at the next edge, unless the port's grant is taken
   input  logic [11:0]        pending_express_stream [PORTS],
   input  logic [PORTS-1:0]   pending_preempt_held,
   input  logic [11:0]        pending_preempt_stream [PORTS],
 
   // NEXT TURN
+  input  logic [3:0]         request_port,    // port of the request register, four cycles ahead of the lookahead port
   input  logic [3:0]         lookahead_port,
   input  logic               tag_turn,
   input  logic               tag_reply,
@@ -79,13 +80,16 @@ module tas_pick
   output logic               head_preempt,
   output logic               head_long,
   output logic [22:0]        head_full,
+  output logic [13:0]        head_length,
 
   // TAKEN GRANT
   output logic               take_valid,
   output logic [3:0]         take_port,
   output logic [11:0]        take_stream,
   output logic               take_express,
-  output logic [ENTRIES-1:0] take_mask
+  output logic [ENTRIES-1:0] take_mask,
+  output logic [ENTRIES-1:0] take_entry,
+  input  logic [13:0]        take_length       // of the taken entry's head
 );
 
   // READY REGISTERS
@@ -107,22 +111,19 @@ module tas_pick
   logic [PORTS-1:0] on_wire_next;
   logic [PORTS-1:0] close_hold;
   logic [PORTS-1:0] express_wait;
+  logic [PORTS-1:0] room;           // the frame had room for its whole time in its window
   logic [25:0]      hold_point [PORTS];    // signed offset at which the close hold rises
-  logic [22:0]      suspended_full [PORTS];
+  logic [13:0]      suspended_length [PORTS];
   logic [PORTS-1:0] close_hold_next;
   logic             take_turn_port;     // the take of this cycle is on the next turn's port
 
   // PORT TERMS OF THE NEXT TURN
-  // Selected with the lookahead port. The suspended frame of a port changes only within
-  // two cycles of its own pick, so it is settled here. Configuration can write the lead
-  // at any edge, so its sum with the suspended frame is formed after these registers. The
-  // sum with the unpreemptible time reads configuration alone, so every port forms it
-  // from its own registers and the lookahead port selects the result.
+  // Selected with the lookahead port. The sum with the unpreemptible time reads
+  // configuration alone, so every port forms it from its own registers and the lookahead
+  // port selects the result.
   logic [18:0] port_lead_unpreemptible [PORTS];
-  logic [17:0] turn_unpreemptible;
   logic [15:0] turn_lead;
   logic [18:0] turn_lead_unpreemptible;
-  logic [22:0] turn_suspended;
   logic [18:0] turn_hold_advance;
 
   always_comb begin
@@ -133,17 +134,119 @@ module tas_pick
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_unpreemptible <= '0;
       turn_lead <= '0;
       turn_lead_unpreemptible <= '0;
-      turn_suspended <= '0;
       turn_hold_advance <= '0;
     end else begin
-      turn_unpreemptible <= param[lookahead_port].unpreemptible_time;
       turn_lead <= param[lookahead_port].lead;
       turn_lead_unpreemptible <= port_lead_unpreemptible[lookahead_port];
-      turn_suspended <= suspended_full[lookahead_port];
       turn_hold_advance <= param[lookahead_port].hold_advance;
+    end
+  end
+
+  // LONG FRAME COUNT
+  // A long preemptable frame counts its unpreemptible time only while the offset is before
+  // its window's hold point, and its whole time from there on. Both rules together are one
+  // count, the lesser of the whole time and the larger of the unpreemptible time and the
+  // hold advance plus one less the lead.
+  logic [18:0] lookahead_hold_advance;
+  logic [15:0] lookahead_lead;
+  logic [18:0] lookahead_lead_unpreemptible;
+  logic        lookahead_point_later;     // the hold point comes after the lead's limit
+  logic [18:0] lookahead_long_count;
+  logic [19:0] lookahead_long_lead;
+  logic [19:0] turn_long_lead;
+
+  always_comb begin
+    lookahead_hold_advance = param[lookahead_port].hold_advance;
+    lookahead_lead = param[lookahead_port].lead;
+    lookahead_lead_unpreemptible = port_lead_unpreemptible[lookahead_port];
+    lookahead_point_later = lookahead_hold_advance >= lookahead_lead_unpreemptible;
+    if (lookahead_point_later) begin
+      lookahead_long_count = lookahead_hold_advance + 19'd1 - {3'd0, lookahead_lead};
+      lookahead_long_lead = {1'b0, lookahead_hold_advance} + 20'd1;
+    end else begin
+      lookahead_long_count = {1'b0, param[lookahead_port].unpreemptible_time};
+      lookahead_long_lead = {1'b0, lookahead_lead_unpreemptible};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_long_lead <= '0;
+    end else begin
+      turn_long_lead <= lookahead_long_lead;
+    end
+  end
+
+  // SUSPENDED FRAME
+  // The whole time of the port's frame on the wire with the lead. A held frame is released
+  // into an open window where the offset is at most its close less the lesser of this time
+  // and the hold advance plus one, that is before the window's hold point or with room for
+  // the whole frame. The product needs a cycle from registers, so the port's terms are
+  // selected two cycles ahead, with the port from the request register four cycles ahead of
+  // the lookahead cycle. The suspended length changes only at its port's take, two cycles
+  // after that port's pick and at least eight before its next selection. Where the rate,
+  // overhead or lead has changed since the selection, the time is unknown, so that turn
+  // releases only before the hold point and gives no room.
+  logic [3:0]  request_port_last;
+  logic [3:0]  far_port;
+  logic [13:0] far_length;
+  logic [7:0]  far_rate;
+  logic [15:0] far_overhead_time;
+  logic [15:0] far_lead;
+  logic [22:0] lookahead_whole;
+  logic [7:0]  whole_rate;              // terms of lookahead_whole
+  logic [15:0] whole_overhead_time;
+  logic [15:0] whole_lead;
+  logic        whole_stale;
+  logic [22:0] turn_whole;
+  logic [22:0] turn_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_port_last <= '0;
+      far_port <= '0;
+      far_length <= '0;
+      far_rate <= '0;
+      far_overhead_time <= '0;
+      far_lead <= '0;
+      lookahead_whole <= '0;
+      whole_rate <= '0;
+      whole_overhead_time <= '0;
+      whole_lead <= '0;
+    end else begin
+      request_port_last <= request_port;
+      far_port <= request_port_last;
+      far_length <= suspended_length[far_port];
+      far_rate <= param[far_port].rate;
+      far_overhead_time <= param[far_port].overhead_time;
+      far_lead <= param[far_port].lead;
+      lookahead_whole <= ({9'd0, far_length} * {15'd0, far_rate}) + {7'd0, far_overhead_time} + {7'd0, far_lead};
+      whole_rate <= far_rate;
+      whole_overhead_time <= far_overhead_time;
+      whole_lead <= far_lead;
+    end
+  end
+
+  assign whole_stale = (whole_rate != param[lookahead_port].rate) || (whole_overhead_time != param[lookahead_port].overhead_time)
+                    || (whole_lead != lookahead_lead);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_whole <= '0;
+      turn_release <= '0;
+    end else begin
+      if (whole_stale) begin
+        turn_whole <= '1;
+      end else begin
+        turn_whole <= lookahead_whole;
+      end
+      if (!whole_stale && (lookahead_whole <= {4'd0, lookahead_hold_advance})) begin
+        turn_release <= lookahead_whole;
+      end else begin
+        turn_release <= {4'd0, lookahead_hold_advance} + 23'd1;
+      end
     end
   end
 
@@ -178,10 +281,6 @@ module tas_pick
     end
   end
 
-  logic [23:0] turn_lead_suspended;
-
-  assign turn_lead_suspended = {8'd0, turn_lead} + {1'b0, turn_suspended};
-
   // ENTRIES OF THE NEXT TURN
   // Loaded from the table's early view, so they hold the entry and head data of the cycle
   // before the pick. The present and the staged window are registered apart from the load
@@ -189,7 +288,8 @@ module tas_pick
   logic [ENTRIES-1:0] turn_empty;
   logic [ENTRIES-1:0] turn_preempt;
   logic [22:0]        turn_full [ENTRIES];
-  logic [22:0]        turn_counted [ENTRIES];   // full time, or the unpreemptible part of a long frame
+  logic [22:0]        turn_counted [ENTRIES];   // full time, or the long frame count
+  logic [22:0]        lookahead_counted [ENTRIES];
   logic [ENTRIES-1:0] turn_load;
   logic [11:0]        turn_window_stream [ENTRIES];
   logic [2:0]         turn_window_prio [ENTRIES];
@@ -200,6 +300,15 @@ module tas_pick
   logic [2:0]         turn_staged_prio [ENTRIES];
   logic [23:0]        turn_staged_open [ENTRIES];
   logic [23:0]        turn_staged_close [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      lookahead_counted[e] = early_full[e];
+      if (early_long[e] && (early_full[e] > {4'd0, lookahead_long_count})) begin
+        lookahead_counted[e] = {4'd0, lookahead_long_count};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +334,7 @@ module tas_pick
       turn_load <= early_load;
       for (int e = 0; e < ENTRIES; e++) begin
         turn_full[e] <= early_full[e];
-        turn_counted[e] <= early_long[e] ? {5'd0, param[lookahead_port].unpreemptible_time} : early_full[e];
+        turn_counted[e] <= lookahead_counted[e];
         turn_window_stream[e] <= early_window_stream[e];
         turn_window_prio[e] <= early_window_prio[e];
         turn_window_open[e] <= early_window_open[e];
@@ -286,7 +395,7 @@ module tas_pick
   logic [23:0]        fresh_staged_close;
   logic [26:0]        fresh_lead;
   logic [26:0]        fresh_wire;
-  logic [26:0]        fresh_suspended;
+  logic [26:0]        fresh_long;
 
   always_comb begin
     turn_wire = 1'b0;
@@ -323,7 +432,8 @@ module tas_pick
       // wire bit is late, so it chooses between finished slacks.
       wire_wait = !turn_preempt[e] && turn_wire;
       turn_slack[e] = wire_wait ? slack_wire : slack_lead;
-      turn_resumed[e] = choose(turn_load[e], staged_remaining - {3'd0, turn_lead_suspended}, window_remaining - {3'd0, turn_lead_suspended});
+      turn_resumed[e] = choose(turn_load[e], {3'd0, turn_staged_close[e]} - {4'd0, turn_release},
+                               {3'd0, turn_window_close[e]} - {4'd0, turn_release});
 
       // A grant of the turn's port taken at this edge restarts that class's head delay. The
       // take is late, so it chooses between the three finished terms. Both windows are
@@ -364,7 +474,7 @@ module tas_pick
     fresh_staged_close = turn_staged_close[tag_entry];
     fresh_lead = choose(fresh_load, {3'd0, fresh_staged_close} - {11'd0, turn_lead}, {3'd0, fresh_window_close} - {11'd0, turn_lead});
     fresh_wire = choose(fresh_load, {3'd0, fresh_staged_close} - {8'd0, turn_lead_unpreemptible}, {3'd0, fresh_window_close} - {8'd0, turn_lead_unpreemptible});
-    fresh_suspended = choose(fresh_load, {3'd0, fresh_staged_close} - {3'd0, turn_lead_suspended}, {3'd0, fresh_window_close} - {3'd0, turn_lead_suspended});
+    fresh_long = choose(fresh_load, {3'd0, fresh_staged_close} - {7'd0, turn_long_lead}, {3'd0, fresh_window_close} - {7'd0, turn_long_lead});
   end
 
   // PICK VIEW REGISTERS
@@ -381,8 +491,9 @@ module tas_pick
   logic [ENTRIES-1:0] view_better [ENTRIES];
   logic [26:0]        fresh_base;           // close less lead
   logic [26:0]        fresh_base_express;   // also less a frame on the wire
-  logic [26:0]        fresh_base_resumed;
-  logic [17:0]        unpreemptible_time;
+  logic [26:0]        fresh_base_long;      // less the long frame count instead of a counted time
+  logic [15:0]        view_lead;
+  logic [22:0]        view_whole;
   logic [18:0]        hold_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -403,8 +514,9 @@ module tas_pick
       end
       fresh_base <= '0;
       fresh_base_express <= '0;
-      fresh_base_resumed <= '0;
-      unpreemptible_time <= '0;
+      fresh_base_long <= '0;
+      view_lead <= '0;
+      view_whole <= '0;
       hold_advance <= '0;
     end else begin
       check_select <= turn_select;
@@ -423,8 +535,9 @@ module tas_pick
       end
       fresh_base <= fresh_lead;
       fresh_base_express <= turn_wire ? fresh_wire : fresh_lead;
-      fresh_base_resumed <= fresh_suspended;
-      unpreemptible_time <= turn_unpreemptible;
+      fresh_base_long <= fresh_long;
+      view_lead <= turn_lead;
+      view_whole <= turn_whole;
       hold_advance <= turn_hold_advance;
     end
   end
@@ -471,7 +584,6 @@ module tas_pick
   logic        port_ready;
   logic        port_pready;
   logic        port_hold;
-  logic        port_close_hold;
   logic        port_holding;      // close hold of the last cycle
 
   assign port = check_port;
@@ -538,19 +650,17 @@ module tas_pick
 
   // HEADS WITH THE FRESH REPLY
   logic               fresh;
-  logic [22:0]        fresh_counted;
   logic [26:0]        fresh_slack;
-  logic [26:0]        fresh_resumed;
+  logic [26:0]        fresh_slack_long;
   logic [ENTRIES-1:0] cached;
   logic [ENTRIES-1:0] empty;
   logic [ENTRIES-1:0] preempt;
   logic [22:0]        full [ENTRIES];
 
   assign fresh = |fresh_entry;
-  assign fresh_counted = check_long ? {5'd0, unpreemptible_time} : check_full;
   assign fresh_slack = (check_preempt ? fresh_base : fresh_base_express)
-                     - {2'd0, port_offset} - {4'd0, fresh_counted};
-  assign fresh_resumed = fresh_base_resumed - {2'd0, port_offset} - {4'd0, fresh_counted};
+                     - {2'd0, port_offset} - {4'd0, check_full};
+  assign fresh_slack_long = fresh_base_long - {2'd0, port_offset};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -571,17 +681,19 @@ module tas_pick
   assign head_preempt = check_preempt;
   assign head_long = check_long;
   assign head_full = check_full;
+  assign head_length = check_length;
 
   // FIT
   // The fresh entry's fit ends a three-operand sum, so everything that follows from the fits is
-  // formed for either value of it, and the sign selects at the end.
+  // formed for either value of it, and the sign selects at the end. A long preemptable head
+  // fits with its whole time, or with the long frame count, which holds it to the hold point.
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] cached_fits;     // fit of every entry but the fresh one
   logic               fresh_fits;
   logic [ENTRIES-1:0] fits [2];        // by value of fresh_fits
   logic [ENTRIES-1:0] releases;
 
-  assign fresh_fits = !fresh_slack[26];
+  assign fresh_fits = !fresh_slack[26] || (check_long && !fresh_slack_long[26]);
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -599,7 +711,7 @@ module tas_pick
       cached_fits[e] = !slack[26];
       fits[0][e] = !here && cached_fits[e];
       fits[1][e] = here || cached_fits[e];
-      releases[e] = candidate[e] && preempt[e] && (here ? !fresh_resumed[26] : !slack_resumed[26]);
+      releases[e] = check_turn && open && !slack_resumed[26];
     end
   end
 
@@ -632,13 +744,14 @@ module tas_pick
   // CHOICE
   // A preemptable grant must also see the hold low in the cycle it is offered. The hold
   // follows from the choice with both readies high, so the choice and its grant data are
-  // formed for either value of the hold, and the hold selects between them at the end.
+  // formed for either value of the hold, and the hold selects between them at the end. The
+  // close hold needs no term, because it is high only while the port's pready was low.
   logic               hold_ahead;
   logic [ENTRIES-1:0] eligible [2][2];    // by fresh_fits, then by hold_ahead
   logic [ENTRIES-1:0] fit_winner [2][2];
   logic [ENTRIES-1:0] winner [2];         // by hold_ahead
 
-  assign hold_ahead = port_hold || port_close_hold || (idle_express && !port_ready);
+  assign hold_ahead = port_hold || (idle_express && !port_ready);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -700,6 +813,7 @@ module tas_pick
   logic               grant_express;
   logic [22:0]        grant_full;
   logic [23:0]        grant_close;
+  logic [ENTRIES-1:0] grant_entry;
   logic [ENTRIES-1:0] same_stream;
 
   assign granted = choice_granted[hold_ahead];
@@ -707,9 +821,12 @@ module tas_pick
   assign grant_express = choice_express[hold_ahead];
   assign grant_full = choice_full[hold_ahead];
   assign grant_close = choice_close[hold_ahead];
+  assign grant_entry = winner[hold_ahead];
   assign same_stream = choice_same[hold_ahead];
 
   // RELEASE
+  // A held frame is released into any open window of the port that is before its hold
+  // point or has room for the frame's whole time. The lowest such entry is taken.
   logic               release_found;
   logic [23:0]        release_close;
 
@@ -750,9 +867,13 @@ module tas_pick
   logic [23:0]        offer_close;
   logic [25:0]        offer_point;    // offset at which the close hold rises
   logic [ENTRIES-1:0] offer_mask [7:8];
+  logic [ENTRIES-1:0] offer_entry [7:8];
+  logic [25:0]        offer_start;    // offset and lead of the pick
+  logic               offer_room;     // the offered frame has room for its whole time
   logic               release_valid;
   logic [3:0]         release_port;
   logic [23:0]        release_window_close;
+  logic [25:0]        release_base;   // offset, lead and whole time of the held frame
   logic [18:0]        turn_advance;   // hold advance of the offer and release ports
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -764,12 +885,16 @@ module tas_pick
         offer_stream[s] <= '0;
         offer_full[s] <= '0;
         offer_mask[s] <= '0;
+        offer_entry[s] <= '0;
       end
       offer_close <= '0;
       offer_point <= '0;
+      offer_start <= '0;
+      offer_room <= 1'b0;
       release_valid <= 1'b0;
       release_port <= '0;
       release_window_close <= '0;
+      release_base <= '0;
       turn_advance <= '0;
     end else begin
       offer_valid[7] <= check_turn && granted;
@@ -779,6 +904,8 @@ module tas_pick
       offer_full[7] <= grant_full;
       offer_close <= grant_close;
       offer_mask[7] <= same_stream;
+      offer_entry[7] <= grant_entry;
+      offer_start <= {1'b0, port_offset} + {10'd0, view_lead};
       offer_valid[8] <= offer_valid[7];
       offer_port[8] <= offer_port[7];
       offer_express[8] <= offer_express[7];
@@ -786,9 +913,12 @@ module tas_pick
       offer_full[8] <= offer_full[7];
       offer_point <= {2'b00, offer_close} - {7'd0, turn_advance};
       offer_mask[8] <= offer_mask[7];
+      offer_entry[8] <= offer_entry[7];
+      offer_room <= {3'd0, offer_close} >= ({1'b0, offer_start} + {4'd0, offer_full[7]});
       release_valid <= check_turn && port_holding && release_found;
       release_port <= port;
       release_window_close <= release_close;
+      release_base <= {1'b0, port_offset} + {3'd0, view_whole};
       turn_advance <= hold_advance;
     end
   end
@@ -803,10 +933,12 @@ module tas_pick
     end
   end
 
-  // The released frame's new hold point is formed in the cycle it loads.
+  // The released frame's new hold point and room are formed in the cycle they load.
   logic [25:0] release_point;
+  logic        release_room;
 
   assign release_point = {2'b00, release_window_close} - {7'd0, turn_advance};
+  assign release_room = {2'b00, release_window_close} >= release_base;
 
   // TAKE
   // The offer was on the pins one cycle ago, and the ready registers show that cycle now.
@@ -815,10 +947,11 @@ module tas_pick
   assign take_stream = offer_stream[8];
   assign take_express = offer_express[8];
   assign take_mask = offer_mask[8];
+  assign take_entry = offer_entry[8];
 
   // HOLD POINT REACHED
   // Each port compares its next offset with its hold point as it will stand after the
-  // edge, so the hold and the turn's close hold start from a register. The offset and
+  // edge, so the hold starts from a register. The offset and
   // every hold point reset to zero, so the register resets as reached. Test mode opens
   // the hold clock gates at every edge.
   logic [PORTS-1:0] point_next_take;
@@ -847,14 +980,34 @@ module tas_pick
   end
 
   // HOLD
+  // A release drops the hold at the edge that loads the turn's grant, and its hold point
+  // and room load at the next. A frame with room for its whole time is not held in its
+  // window. An express frame taken while it is on the wire can delay it past that room, so
+  // the express take clears it. A disabled port has no window to hold for, so it drops the
+  // hold.
+  logic [PORTS-1:0] room_next;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic take_here;
+      logic express_here;
+      logic release_now;
       logic release_here;
       take_here = take_valid && (take_port == p[3:0]) && !take_express;
+      express_here = take_valid && (take_port == p[3:0]) && take_express;
+      release_now = check_turn && check_select[p] && release_found;
       release_here = release_valid && (release_port == p[3:0]);
-      close_hold_next[p] = !take_here && !release_here && on_wire[p] && !pready_q[p]
-                        && (close_hold[p] || (running[p] && point_reached[p]));
+      close_hold_next[p] = !take_here && !release_now && !release_here && oper_enabled[p] && on_wire[p] && !pready_q[p]
+                        && (close_hold[p] || (running[p] && point_reached[p] && !room[p]));
+      if (take_here) begin
+        room_next[p] = offer_room;
+      end else if (express_here) begin
+        room_next[p] = 1'b0;
+      end else if (release_here) begin
+        room_next[p] = release_room;
+      end else begin
+        room_next[p] = room[p];
+      end
     end
   end
 
@@ -882,11 +1035,14 @@ module tas_pick
     if (!rst_n) begin
       on_wire <= '0;
       close_hold <= '0;
+      room <= '0;
       express_wait <= '0;
       gnt_hold <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         express_wait[p] <= express_wait_next[p];
+
+        room[p] <= room_next[p];
 
         on_wire[p] <= on_wire_next[p];
 
@@ -895,49 +1051,6 @@ module tas_pick
       end
     end
   end
-
-  // CLOSE HOLD OF THIS TURN
-  // Formed in the cycle before from the next state of the turn's port, so the pick cycle
-  // reads registers. A take needs the port's pready high, which already clears the hold, so
-  // it has no term here. The reached term waits for the time valid bit of the pick cycle,
-  // and a release loads in the pick cycle from the turn before, so both act after the
-  // registers. The late select is one-hot or zero.
-  logic             turn_wire_held;     // on the wire and not resumed
-  logic             turn_holding;
-  logic             turn_released;
-  logic             turn_reached;
-  logic             hold_stay;
-  logic             hold_reach;
-  logic             release_same;
-
-  always_comb begin
-    turn_wire_held = 1'b0;
-    turn_holding = 1'b0;
-    turn_released = 1'b0;
-    turn_reached = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (turn_select[p]) begin
-        turn_wire_held = turn_wire_held | (on_wire_next[p] && !gnt_pready[p]);
-        turn_holding = turn_holding | close_hold_next[p];
-        turn_released = turn_released | (check_port == p[3:0]);
-        turn_reached = turn_reached | (next_running[p] && point_reached_next[p]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_stay <= 1'b0;
-      hold_reach <= 1'b0;
-      release_same <= 1'b0;
-    end else begin
-      hold_stay <= turn_wire_held && turn_holding;
-      hold_reach <= turn_wire_held && turn_reached;
-      release_same <= turn_released;
-    end
-  end
-
-  assign port_close_hold = (hold_stay || (hold_reach && time_valid)) && !(release_valid && release_same);
 
   // PORT DATA
   // Grant streams and hold data change at most once per turn, so each port's set loads
@@ -972,7 +1085,7 @@ module tas_pick
     logic [11:0] stream_q;
     logic        express_q;
     logic [25:0] point_q;
-    logic [22:0] suspended_q;
+    logic [13:0] length_q;
 
     always_ff @(posedge grant_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -987,10 +1100,10 @@ module tas_pick
     always_ff @(posedge hold_clk or negedge rst_n) begin
       if (!rst_n) begin
         point_q <= '0;
-        suspended_q <= '0;
+        length_q <= '0;
       end else if (take_preempt) begin
         point_q <= offer_point;
-        suspended_q <= offer_full[8];
+        length_q <= take_length;
       end else begin
         point_q <= release_point;
       end
@@ -999,7 +1112,7 @@ module tas_pick
     assign gnt_stream[12*p +: 12] = stream_q;
     assign gnt_express[p] = express_q;
     assign hold_point[p] = point_q;
-    assign suspended_full[p] = suspended_q;
+    assign suspended_length[p] = length_q;
   end
 
 endmodule

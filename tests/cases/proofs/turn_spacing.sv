@@ -15,13 +15,12 @@ module turn_spacing
   input  logic [11:0]        fetch_stream [3],
   input  logic [1:0]         fetch_generation [3],
   input  port_param_t        param [PORTS],
+  input  logic [PORTS-1:0]   oper_enabled,
   input  logic [PORTS-1:0]   gnt_ready,
   input  logic [PORTS-1:0]   gnt_pready,
   input  logic [24:0]        offset [PORTS],
   input  logic [24:0]        next_offset [PORTS],
   input  logic [PORTS-1:0]   running,
-  input  logic [PORTS-1:0]   next_running,
-  input  logic               time_valid,
   input  logic [PORTS-1:0]   turn_select,
   input  logic [2:0]         turn_valid,
   input  logic [2:0]         turn_moved,
@@ -41,7 +40,8 @@ module turn_spacing
   input  logic [2:0]         early_staged_prio [3],
   input  logic [23:0]        early_staged_open [3],
   input  logic [23:0]        early_staged_close [3],
-  input  logic [2:0]         check_live
+  input  logic [2:0]         check_live,
+  input  logic [13:0]        take_length
 );
 
   clock_toggle toggle (.clk);
@@ -76,6 +76,8 @@ module turn_spacing
   logic               check_preempt;
   logic               check_long;
   logic [22:0]        check_full;
+  logic [13:0]        check_length;
+  logic [3:0]         request_port;
   logic               qm_protocol;
   logic [PORTS-1:0]   gnt_valid;
   logic [119:0]       gnt_stream;
@@ -90,8 +92,11 @@ module turn_spacing
   logic               head_preempt;
   logic               head_long;
   logic [22:0]        head_full;
+  logic [13:0]        head_length;
+  logic [2:0]         take_entry;
 
   assign test_mode = 1'b0;
+  assign request_port = qm_req_port;
 
   tas_fetch #(.ENTRIES(3)) fetch (.*);
   tas_check #(.ENTRIES(3)) check (.*);
