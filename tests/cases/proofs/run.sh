@@ -121,6 +121,15 @@ change turn_spacing_take_control rtl/tas_pick.sv tas_pick.sv \
   "take_turn_port <= (offer_port[7] != lookahead_port)"
 prove turn_spacing_take_control turn_spacing.sby FAIL
 
+# HOLD AT THE OFFER
+# The fetch unit, check and pick with the table's late select and every other input free. The control lets the close
+# hold rise while the port's pready register is high, which the choice does not see.
+prove hold_offer hold_offer.sby PASS
+change hold_offer_control rtl/tas_pick.sv tas_pick.sv \
+  "close_hold_next[p] = !take_here && !release_now && !release_here && oper_enabled[p] && on_wire[p] && !pready_q[p]" \
+  "close_hold_next[p] = !take_here && !release_now && !release_here && oper_enabled[p] && on_wire[p]"
+prove hold_offer_control hold_offer.sby FAIL
+
 # SWAP CHECK OFFSET
 # The slot's registered offset, port terms and partial difference against the reference unit, which selects the
 # offset and the port terms in the slot cycle and adds all operands in the result cycle. The first control takes the
