@@ -612,10 +612,12 @@ Check and pick
 ~~~~~~~~~~~~~~
 
 At the port's turn, each open window whose stream has a cached head that is neither empty nor pending is checked. The
-counted time is ``(length + OVERHEAD) x RATE`` for an express frame, and ``(min(length, 123 + 64 x ADD_FRAG_SIZE) +
-OVERHEAD) x RATE`` for a preemptable one. While a preemptable frame granted by this port may be on the wire, an express
-frame also counts ``UNPREEMPTIBLE_TIME``. A head is eligible when ``close - (offset + LEAD)`` is at least its counted time
-and the ready of its class was high. A preemptable head is never eligible while ``gnt_hold`` is high.
+counted time is ``(length + OVERHEAD) x RATE`` for an express frame. A preemptable frame counts ``(min(length, 123 + 64 x
+ADD_FRAG_SIZE) + OVERHEAD) x RATE`` while the offset is before its window's hold point ``close - (UNPREEMPTIBLE_TIME +
+HOLD_DELAY)``, and its whole time ``(length + OVERHEAD) x RATE`` at or past the hold point. While a preemptable frame
+granted by this port may be on the wire, an express frame also counts ``UNPREEMPTIBLE_TIME``. A head is eligible when
+``close - (offset + LEAD)`` is at least its counted time and the ready of its class was high. A preemptable head is never
+eligible while ``gnt_hold`` is high.
 
 The grant goes to the eligible head with the highest priority, then the earliest close, then the lowest entry. A port is
 decided at each of its turns, so at most one offer is made every ten cycles.
@@ -637,19 +639,32 @@ too.
 Hold
 ~~~~
 
-``gnt_hold[p]`` is high in either of two cases.
+``gnt_hold[p]`` is high while the close hold of port ``p`` is high, and while the head that the pick would choose if
+both readies were high is express and ``gnt_ready[p]`` is low.
 
-- A preemptable frame granted in a window may still be on the wire, and the offset has reached that window's ``close``
-  less ``UNPREEMPTIBLE_TIME + HOLD_DELAY``. A frame may be on the wire from its taken grant until ``gnt_pready`` is seen
-  high again. This hold is released when the frame ends, or when an open window of the port has a preemptable head that
-  is eligible with the whole suspended frame, ``(length + OVERHEAD) x RATE``, added to its counted time. The suspended
-  frame then counts against that window, whose close is used for the next hold.
-- The head that the pick would choose if both readies were high is express, and ``gnt_ready[p]`` is low.
+The close hold keeps a preemptable frame inside the window it counts against. A frame may be on the wire from its taken
+grant until ``gnt_pready`` is seen high again, and it first counts against the window that granted it. The close hold
+rises when the offset reaches that window's hold point ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)`` while the frame may
+be on the wire. It stays high after the window closes while the frame is suspended, and it falls when the frame ends.
+The block keeps the frame's length, so its whole time ``T = (length + OVERHEAD) x RATE`` follows writes of ``RATE`` and
+``OVERHEAD``.
 
-In the first case ``gnt_hold[p]`` rises in the second cycle after the first cycle whose core time, less the start of
-the gate cycle and in whole nanoseconds, is at least the hold point ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)``.
-Against the network time the rise therefore lies two to three ``clk`` periods after the hold point, moved either way
-by the error of the core time.
+- At each turn of the port, a held frame is released when an open window of the port, of any stream and whether or not
+  a head is queued, is before its own hold point or has room for the whole frame (``close - (offset + LEAD) >= T``). The
+  frame then counts against that window. Where several windows qualify, it counts against one of them.
+- The hold falls at the same edge as a grant of that turn would be offered.
+- A frame is not held in a window that had room for ``T`` at its grant or at its release. Otherwise, or once an express
+  frame of the port is taken while it is on the wire, the hold rises at that window's hold point, at once where the
+  point has passed.
+- While the time is not valid no window is open, so the hold stays, and the frame is released by the rule above once
+  the time is valid again. A port whose operating cycle time is zero drops the hold, so its suspended frame finishes. A
+  core reset clears the hold.
+- A turn decided three or four cycles after the edge at which a write of ``RATE``, ``OVERHEAD`` or ``LEAD`` takes effect
+  releases a held frame only into a window before its hold point, and never with room for ``T``.
+
+The close hold rises in the second cycle after the first cycle whose core time, less the start of the gate cycle and
+in whole nanoseconds, is at least the hold point. Against the network time the rise therefore lies two to three ``clk``
+periods after the hold point, moved either way by the error of the core time.
 
 Resets
 ------
