@@ -5,6 +5,7 @@
     "rtl/tas_clock_gate.sv",
     "rtl/tas_sync.sv",
     "rtl/tas_reset_sync.sv",
+    "rtl/tas_edge_reset.sv",
     "rtl/tas_sram.sv",
     "rtl/tas_calendar.sv",
     "rtl/tas_time_sync.sv",

@@ -77,6 +77,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks time_clk]
 
 # ASYNCHRONOUS RESETS
 # Resets assert without a clock and reach the reset synchronizers, and every register only in test mode; half a core period bounds that spread.
+# In test mode rst_n also reaches the data inputs of the calendar's edge-reset registers through the bypass, so the same bound covers them.
+# In functional mode the edge-reset chain samples the synchronized core reset as ordinary clk data.
 set_max_delay -ignore_clock_latency [expr {[dict get $periods clk] / 2.0}] -from [get_ports {rst_n time_rst_n}]
 # An unclocked reset input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n time_rst_n}]

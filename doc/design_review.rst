@@ -169,6 +169,36 @@ Second review
        cycle. Otherwise the walker waits.
      - ``abutting``
 
+Core reset during a calendar write
+----------------------------------
+
+A core reset was worked through the calendar's write path at every phase of ``rst_n``, since ``rst_n`` may come from
+any source and the calendar SRAMs keep their contents through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A calendar write has set an SRAM wrapper's write and address registers to word 0x1A5 in the cycle before edge
+       ``E``, and ``rst_n`` falls between 0.5 ns before ``E`` and 0.85 ns after it. The asynchronous clear moves
+       ``A_MEN``, ``A_WEN`` and ``A_ADDR`` inside the macro's setup and hold window of ``E``, so the write can land on
+       another word, which may hold another port's list. The calendar's request stage and the configuration unit's
+       command registers that feed it clear the same way while a request is valid.
+     - Serious
+     - The SRAM wrappers' access controls and the calendar's request valid take a reset from a two-flop chain that
+       asserts and releases at ``clk`` edges, and the address and data registers have none. Address, write flag and
+       data enter the calendar one edge before the request, from command registers that are stable from the decode
+       on, and the data stage holds while the request passes. A reset at any phase then writes at most the word of
+       the request that it meets. Test mode bypasses the chain as it bypasses the reset synchronizers.
+     - SRAM pin watch over ``calendar_reset`` and ``core_reset``: every macro input changes only at a rising edge of
+       ``clk`` outside scan shift
+
 Port list change
 ----------------
 

@@ -24,29 +24,67 @@ module tas_calendar
 
   localparam int SRAMS = 8;
 
-  // CONFIGURATION STAGE
+  // ACCESS RESET
+  // The request stage and the SRAM access registers take a reset that asserts at a clk
+  // edge, so that a core reset never moves them between edges.
+  logic access_rst_n;
+
+  tas_edge_reset #(
+    .STAGES (2)
+  ) access_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (access_rst_n)
+  );
+
+  // COMMAND STAGE
+  // The configuration unit's command registers clear asynchronously in a core reset,
+  // which may fall inside the cycle of a request. Address, write flag and data are
+  // therefore taken one edge before the request, when they have been stable since the
+  // command was decoded, and a request caught by the reset writes only its own word.
+  logic [CAL_ADDR_W-1:0] command_addr_q;
+  logic                  command_write_q;
+  logic [63:0]           cfg_wdata_q;
+
+  always_ff @(posedge clk) begin
+    command_addr_q <= cal_addr;
+    command_write_q <= cal_write;
+    cfg_wdata_q <= cal_wdata;
+  end
+
+  // REQUEST STAGE
   logic                  cfg_req_q;
   logic                  cfg_write_q;
   logic [CAL_ADDR_W-1:0] cfg_addr_q;
-  logic [63:0]           cfg_wdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!access_rst_n) begin
       cfg_req_q <= 1'b0;
-      cfg_write_q <= 1'b0;
-      cfg_addr_q <= '0;
     end else begin
       cfg_req_q <= cal_req;
-      cfg_write_q <= cal_write;
-      cfg_addr_q <= cal_addr;
     end
   end
 
-  // The write data meets the registered address and controls in the SRAM wrappers.
-  logic [63:0] cfg_wdata_qq;
-
   always_ff @(posedge clk) begin
-    cfg_wdata_q <= cal_wdata;
+    cfg_write_q <= command_write_q;
+    cfg_addr_q <= command_addr_q;
+  end
+
+  // The write data meets the registered address and controls in the SRAM wrappers. It
+  // holds while a request is in the request stage, so the macro writes the data taken
+  // before the request.
+  logic [63:0] cfg_wdata_qq;
+  logic        wdata_clk;
+
+  tas_clock_gate wdata_gate (
+    .clk       (clk),
+    .enable    (!cfg_req_q),
+    .test_en   (test_mode),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     cfg_wdata_qq <= cfg_wdata_q;
   end
 
@@ -74,15 +112,16 @@ module tas_calendar
   // SRAMS
   for (genvar s = 0; s < SRAMS; s++) begin : gen_sram
     tas_sram sram (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .test_mode (test_mode),
-      .read      (sram_read[s]),
-      .write     (sram_write[s]),
-      .addr      (sram_addr[s]),
-      .wdata     (cfg_wdata_qq),
-      .rdata     (sram_rdata[s])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .access_rst_n (access_rst_n),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .read         (sram_read[s]),
+      .write        (sram_write[s]),
+      .addr         (sram_addr[s]),
+      .wdata        (cfg_wdata_qq),
+      .rdata        (sram_rdata[s])
     );
   end
 

@@ -2,6 +2,7 @@
 module tas_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        access_rst_n,  // asserts and releases on clk edges
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        read,
@@ -13,7 +14,11 @@ module tas_sram (
 
   // ACCESS REGISTERS
   // Address and controls are registered beside the macro, so the wide spread from the
-  // arbitration to eight macros gets a cycle of its own.
+  // arbitration to eight macros gets a cycle of its own. The macro's clock keeps running
+  // through a core reset, so these registers must change only at clk edges. An
+  // asynchronous clear would move the controls and the address inside the macro's setup
+  // and hold window, and a write in progress could land on another word. The controls
+  // take the edge reset, and the address needs none.
   logic        read_q;
   logic        write_q;
   logic [8:0]  addr_q;
@@ -22,16 +27,18 @@ module tas_sram (
   logic        capture_clk;
   logic [63:0] dout;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!access_rst_n) begin
       read_q <= 1'b0;
       write_q <= 1'b0;
-      addr_q <= '0;
     end else begin
       read_q <= read;
       write_q <= write;
-      addr_q <= addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
   end
 
   // Scan shift must never access the array.
