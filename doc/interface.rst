@@ -574,6 +574,9 @@ later than ``B``, takes the following boundary. When it is armed later than the 
 after its change time, the port sets ``SWAP_LATE``. At ``B`` the administrative base, length, cycle time and base time
 become operating, ``SWAP_BOUNDARY`` records ``B``, and the arm clears. The new list's first cycle starts at the first
 ``new base time + N x new cycle time`` at or after ``B``. Between ``B`` and that start no window of the port is open.
+The new list's windows open at its first start as at any other cycle start. Where that start lies less than 32 ns after
+``B``, the port takes the swap at the start itself, so the administrative registers become operating and the arm clears
+up to 32 ns after ``B``.
 
 A disabled port decides an armed swap as soon as the core time is valid and at least ``change time - L``. Its boundary
 ``B`` is the change time, or the decision time plus ``L`` where that is later. An armed swap to cycle time zero disables

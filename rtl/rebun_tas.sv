@@ -179,6 +179,7 @@ module rebun_tas
   logic             change_in_cycle;
   logic             change_due;
   logic             start_near;
+  logic             start_soon;
   logic [63:0]      check_value;
   logic [PORTS-1:0] next_request;
   logic [PORTS-1:0] divide_done;
@@ -208,8 +209,10 @@ module rebun_tas
       .time_valid       (time_valid),
       .oper_cycle       (oper_list[p].cycle_time),
       .oper_enabled     (oper_enabled[p]),
+      .admin_cycle      (admin_list[p].cycle_time),
       .admin_enabled    (admin_enabled[p]),
       .base_low         (oper_list[p].base_time[25:0]),
+      .admin_base_low   (admin_list[p].base_time[25:0]),
       .swap_armed       (swap_armed[p]),
       .need             (need[p]),
       .check_valid      (check_valid[p]),
@@ -219,6 +222,7 @@ module rebun_tas
       .change_in_cycle  (change_in_cycle),
       .change_due       (change_due),
       .start_near       (start_near),
+      .start_soon       (start_soon),
       .value            (check_value),
       .next_request     (next_request[p]),
       .divide_done      (divide_done[p]),
@@ -272,6 +276,7 @@ module rebun_tas
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),
     .start_near       (start_near),
+    .start_soon       (start_soon),
     .value            (check_value),
     .divide_idle      (divide_idle),
     .divide_load      (divide_load),

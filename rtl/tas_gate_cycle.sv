@@ -13,8 +13,10 @@ module tas_gate_cycle
   // LISTS
   input  logic [23:0] oper_cycle,
   input  logic        oper_enabled,  // operating cycle time not zero
+  input  logic [23:0] admin_cycle,
   input  logic        admin_enabled, // administrative cycle time not zero
   input  logic [25:0] base_low,      // operating base time, low bits
+  input  logic [25:0] admin_base_low,
   input  logic        swap_armed,
 
   // SHARED CHECK
@@ -26,6 +28,7 @@ module tas_gate_cycle
   input  logic        change_in_cycle,
   input  logic        change_due,
   input  logic        start_near,
+  input  logic        start_soon,
   input  logic [63:0] value,
 
   // DIVIDER
@@ -79,8 +82,15 @@ module tas_gate_cycle
   logic        request_q;
   logic        start_moved;       // offset not yet from the new start
   logic        result_base;
-  logic [23:0] result_delta;
+  logic [25:0] result_start;      // first start of the list, low bits
+  logic        result_soon;       // first start less than 32 ns after the boundary
+  logic        divide_near;
+  logic        divide_soon;
   logic        near_seen;
+  logic        far;               // core time over 512 ns before the bound or boundary
+  logic        moved;             // bound or start at the new list's first start
+  logic        early_wrap;        // wrap or boundary reached against that start
+  logic        take_running;
 
   logic        time_rise;
   logic        wrap_now;
@@ -114,39 +124,63 @@ module tas_gate_cycle
   logic        start_reached;
   logic        decision_reached;    // offset at least cycle time less the lead
   logic        off_reached;         // boundary of a disabled port reached in the last cycle
+  logic [25:0] far_diff;
 
   assign diff_start = core_low - start_low;
   assign diff_bound = core_low - bound_low;
+  assign far_diff = ((state == RUNNING) && !wrap_now) ? diff_bound : diff_start;
   assign offset_next = wrap_now ? diff_bound : diff_start;
   assign start_reached = !diff_start[25];
 
+  // EARLY START
+  // A swap whose new list starts less than 32 ns after the boundary moves the running
+  // port's bound, or the disabled port's start, to that first start once the divider's
+  // result is in. The wrap at that start then takes the swap and opens the new list's
+  // windows at once, as at any other cycle start. The move begins only while the core
+  // time is over 512 ns before the boundary, so the wrap is never judged against one
+  // bound and taken against the other, and a new result ends it.
+  logic move_ok;
+  logic hold_move;
+  logic move_start;
+  logic moved_next;
+
+  assign move_ok = decided && result_ready && result_soon && !divide_done && (moved || far);
+  assign hold_move = (state == RUNNING) && !wrap_q && move_ok;
+  assign move_start = (state == OFF) && !off_reached && move_ok && !moved;
+  assign moved_next = time_valid && !time_rise && (hold_move || ((state == OFF) && !off_reached && move_ok));
+
   // LOCAL CYCLE TIME
-  // The adder reads a copy beside this unit. It follows a swap one cycle late, which is
-  // before the new list's first start and bound are formed.
+  // The adder reads a copy beside this unit. It takes the administrative cycle time from
+  // the edge into a swap's take, so that a list that starts at the take forms its bound
+  // in the take cycle.
   logic [23:0] cycle_time;
+  logic        take_cycle;
+
+  assign take_cycle = next_take || (state == TAKE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_time <= '0;
     end else begin
-      cycle_time <= oper_cycle;
+      cycle_time <= take_cycle ? admin_cycle : oper_cycle;
     end
   end
 
-  // The bound moves on at a wrap, the divider's result is added when a list starts, and the
-  // start plus cycle time gives the bound otherwise. All three sums are formed, and the wrap
-  // and apply terms choose one through an AND-OR, so that the late state terms do not steer
-  // an adder. The two terms never hold together, because each needs its own state.
+  // The bound moves on at a wrap, takes the new list's first start when a list starts or
+  // an early start is moved in, and is the start plus cycle time otherwise. Both sums and
+  // the result are formed, and the wrap and result terms choose one through an AND-OR, so
+  // that the late state terms do not steer an adder. The terms never hold together,
+  // because each needs its own state or wrap_q.
   logic [25:0] bound_step;          // bound plus cycle time
   logic [25:0] start_step;          // start plus cycle time
-  logic [25:0] start_delta;         // start plus the divider's result
+  logic        result_term;
 
   assign bound_step = bound_low + {2'b00, cycle_time};
   assign start_step = start_low + {2'b00, cycle_time};
-  assign start_delta = start_low + {2'b00, result_delta};
+  assign result_term = apply_now || hold_move;
   assign sum_low = ({26{wrap_now}} & bound_step)
-                 | ({26{apply_now}} & start_delta)
-                 | ({26{!wrap_now && !apply_now}} & start_step);
+                 | ({26{result_term}} & result_start)
+                 | ({26{!wrap_now && !result_term}} & start_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,6 +189,7 @@ module tas_gate_cycle
       start_moved <= 1'b0;
       decision_reached <= 1'b0;
       off_reached <= 1'b0;
+      far <= 1'b0;
       bound_low <= '0;
     end else begin
       offset <= offset_next[24:0];
@@ -164,6 +199,7 @@ module tas_gate_cycle
       // A disabled port takes its boundary one cycle after reaching it, so that the walker and
       // the table see a registered wrap. No window of the port is open at that point.
       off_reached <= (state == OFF) && decided && start_reached;
+      far <= $signed(far_diff) < -$signed(26'd512);
       bound_low <= sum_low;
       start_moved <= start_load && !wrap_now;
     end
@@ -181,8 +217,8 @@ module tas_gate_cycle
       start_next = value[25:0];
     end else if (off_decision) begin
       start_next = value[25:0];
-    end else if (apply_now) begin
-      start_next = result_base ? base_low : sum_low;
+    end else if (apply_now || move_start) begin
+      start_next = result_start;
     end else begin
       start_load = wrap_now;
     end
@@ -232,7 +268,14 @@ module tas_gate_cycle
   end
 
   // DIVIDER RESULT
-  logic result_clk;
+  // The result is kept as the first start itself. A running port counts from its bound,
+  // any other from its start, and a swap takes the administrative base time.
+  logic        result_clk;
+  logic [25:0] anchor_low;
+  logic [25:0] result_base_low;
+
+  assign anchor_low = (state == RUNNING) ? bound_low : start_low;
+  assign result_base_low = decided ? admin_base_low : base_low;
 
   tas_clock_gate result_gate (
     .clk       (clk),
@@ -244,10 +287,25 @@ module tas_gate_cycle
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_base <= 1'b0;
-      result_delta <= '0;
+      result_start <= '0;
+      result_soon <= 1'b0;
     end else begin
       result_base <= divide_use_base;
-      result_delta <= divide_delta;
+      result_start <= divide_use_base ? result_base_low : anchor_low + {2'b00, divide_delta};
+      result_soon <= divide_use_base ? divide_soon : (divide_delta[23:5] == '0);
+    end
+  end
+
+  // The shared check reports the dividend's flags with the divide. A base time at most
+  // 2^24 ns after the boundary needs no near check, and one less than 32 ns after it is
+  // an early start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_near <= 1'b0;
+      divide_soon <= 1'b0;
+    end else if (check_valid && (check_op == OP_DIVIDE)) begin
+      divide_near <= start_near;
+      divide_soon <= start_soon;
     end
   end
 
@@ -268,9 +326,15 @@ module tas_gate_cycle
       result_ready <= 1'b0;
       near_seen <= 1'b0;
       late_q <= 1'b0;
+      moved <= 1'b0;
+      early_wrap <= 1'b0;
+      take_running <= 1'b0;
     end else begin
       valid_q <= time_valid;
       late_q <= 1'b0;
+      moved <= moved_next;
+      early_wrap <= moved;
+      take_running <= next_take && early_wrap && admin_enabled;
 
       if (divide_done) begin
         request_q <= 1'b0;
@@ -319,7 +383,7 @@ module tas_gate_cycle
             if (!oper_enabled) begin
               state <= OFF;
             end else if (result_ready) begin
-              near_seen <= !result_base;
+              near_seen <= !result_base || divide_near;
               result_ready <= 1'b0;
               state <= PENDING;
             end
@@ -362,10 +426,18 @@ module tas_gate_cycle
             end
           end
 
+          // An early start goes on running from the take, and any other list waits for its start.
           default: begin
             decided <= 1'b0;
             boundary_ready <= 1'b0;
-            state <= admin_enabled ? APPLY : OFF;
+            if (!admin_enabled) begin
+              state <= OFF;
+            end else if (take_running) begin
+              result_ready <= 1'b0;
+              state <= RUNNING;
+            end else begin
+              state <= APPLY;
+            end
           end
         endcase
       end
@@ -390,7 +462,7 @@ module tas_gate_cycle
 
   // OUTPUTS
   assign next_offset = offset_next[24:0];
-  assign running = (state == RUNNING) && time_valid;
+  assign running = ((state == RUNNING) || take_running) && time_valid;
   assign wrap = time_valid && !time_rise && (wrap_now || ((state == OFF) && decided && off_reached));
   assign restart = time_rise && oper_enabled;
   assign flush = !time_valid;
@@ -404,7 +476,10 @@ module tas_gate_cycle
   // the cycle before is in the expressions below.
   assign next_tag = tag ^ wrap;
   assign next_running = time_valid && !time_rise
-                     && (((state == PENDING) && near_seen && start_reached) || ((state == RUNNING) && !(wrap_q && decided)));
+                     && (((state == PENDING) && near_seen && start_reached)
+                      || ((state == RUNNING) && !(wrap_q && decided))
+                      || (take_running && admin_enabled)
+                      || (next_take && early_wrap && admin_enabled));
   assign next_wrap = time_valid && !time_rise
                   && (((state == RUNNING) && !wrap_q && !diff_bound[25]) || ((state == OFF) && decided && start_reached && !off_reached));
 

@@ -6,6 +6,7 @@ module gate_cycle_wrap (
   input  logic        time_valid,
   input  logic [23:0] admin_cycle,
   input  logic [25:0] base_low,
+  input  logic [25:0] admin_base_low,
   input  logic        swap_armed,
   input  logic        check_valid,
   input  logic [2:0]  check_op,
@@ -14,6 +15,7 @@ module gate_cycle_wrap (
   input  logic        change_in_cycle,
   input  logic        change_due,
   input  logic        start_near,
+  input  logic        start_soon,
   input  logic [63:0] value,
   input  logic        divide_done,
   input  logic        divide_use_base,
@@ -70,6 +72,7 @@ module gate_cycle_wrap (
   logic        last_restart;
   logic        last_flush;
   logic        last_wrap;
+  logic [23:0] last_admin_cycle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,6 +83,7 @@ module gate_cycle_wrap (
       last_restart <= 1'b0;
       last_flush <= 1'b0;
       last_wrap <= 1'b0;
+      last_admin_cycle <= '0;
     end else begin
       last_valid <= time_valid;
       last_core <= core_low;
@@ -88,6 +92,7 @@ module gate_cycle_wrap (
       last_restart <= restart;
       last_flush <= flush;
       last_wrap <= wrap;
+      last_admin_cycle <= admin_cycle;
     end
   end
 
@@ -105,11 +110,38 @@ module gate_cycle_wrap (
 
   assign to_start = gate_cycle.start_low - core_low;
 
+  // An early start lies less than 32 ns after the boundary, the bound of a running port
+  // or the boundary recorded by a disabled one.
+  logic [25:0] boundary_low;
+  logic [25:0] early_after;
+
+  assign boundary_low = (gate_cycle.state == 3'd0) ? gate_cycle.swap_boundary[25:0]
+                                                   : gate_cycle.start_low + {2'b00, gate_cycle.cycle_time};
+  assign early_after = gate_cycle.result_start - boundary_low;
+
   always_comb begin
     assume (admin_cycle == '0 || admin_cycle >= 24'd16384);
     if (!clk && (gate_cycle.state == 3'd2) && gate_cycle.near_seen) begin
       // A restart sets near_seen with the start up to a cycle time past core time plus 8,192 ns.
       assume (to_start <= 26'((1 << 24) + 8192) || to_start >= 26'(3 << 24));
+    end
+    // The configuration unit refuses administrative writes while a swap is armed, and the
+    // arm clears only at the take, so the administrative cycle time holds into the take.
+    if (!clk && rst_n && (gate_cycle.state == 3'd4)) begin
+      assume (admin_cycle == last_admin_cycle);
+    end
+    // A disabled port's boundary lies at most 8,320 ns ahead when it decides, and its
+    // early start at most 31 ns later. Once reached, it is taken within two steps.
+    if (!clk && rst_n && (gate_cycle.state == 3'd0) && gate_cycle.decided && time_valid) begin
+      assume (to_start <= 26'd8351 || -to_start < 26'd1024);
+    end
+    // The divider answers only a request of the unit.
+    if (!clk && divide_done) begin
+      assume (gate_cycle.request_q);
+    end
+    if (!clk && gate_cycle.decided && gate_cycle.result_ready && gate_cycle.result_soon
+        && ((gate_cycle.state == 3'd0) || (gate_cycle.state == 3'd3))) begin
+      assume (early_after < 26'd32);
     end
     if (!clk && last_valid && time_valid) begin
       assume (time_step < 26'd512);
@@ -131,8 +163,21 @@ module gate_cycle_wrap (
         assert (gate_cycle.cycle_time == oper_cycle);
         assert (oper_cycle != '0);
       end
+      // A moved bound or start belongs to a decided swap with its early result, and a take
+      // goes on running only from such a bound.
+      if (gate_cycle.moved) begin
+        assert (gate_cycle.decided && gate_cycle.result_ready && gate_cycle.result_soon);
+        assert ((gate_cycle.state == 3'd0) || (gate_cycle.state == 3'd3));
+      end
+      if (gate_cycle.take_running) begin
+        assert (gate_cycle.state == 3'd4);
+      end
       if (gate_cycle.state == 3'd3) begin
-        assert (gate_cycle.bound_low == gate_cycle.start_low + {2'b00, gate_cycle.cycle_time});
+        if (gate_cycle.moved) begin
+          assert (gate_cycle.bound_low == gate_cycle.result_start);
+        end else begin
+          assert (gate_cycle.bound_low == gate_cycle.start_low + {2'b00, gate_cycle.cycle_time});
+        end
         if (time_valid) begin
           assert (gate_cycle.diff_start <= 26'(16779264));
         end

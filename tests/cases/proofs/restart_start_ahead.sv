@@ -68,6 +68,7 @@ module restart_start_ahead
   logic             change_in_cycle;
   logic             change_due;
   logic             start_near;
+  logic             start_soon;
   logic [63:0]      check_value;
   logic             divide_idle;
   logic             divide_load;
@@ -107,8 +108,10 @@ module restart_start_ahead
     .time_valid       (time_valid),
     .oper_cycle       (oper_list[0].cycle_time),
     .oper_enabled     (oper_list[0].cycle_time != '0),
+    .admin_cycle      (admin_list[0].cycle_time),
     .admin_enabled    (admin_list[0].cycle_time != '0),
     .base_low         (oper_list[0].base_time[25:0]),
+    .admin_base_low   (admin_list[0].base_time[25:0]),
     .swap_armed       (1'b0),
     .need             (need_0),
     .check_valid      (check_valid[0]),
@@ -118,6 +121,7 @@ module restart_start_ahead
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),
     .start_near       (start_near),
+    .start_soon       (start_soon),
     .value            (check_value),
     .next_request     (next_request_0),
     .divide_done      (divide_done[0]),
@@ -176,6 +180,7 @@ module restart_start_ahead
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),
     .start_near       (start_near),
+    .start_soon       (start_soon),
     .value            (check_value),
     .divide_idle      (divide_idle),
     .divide_load      (divide_load),

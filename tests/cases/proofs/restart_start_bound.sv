@@ -59,6 +59,7 @@ module restart_start_bound
   logic             change_in_cycle;
   logic             change_due;
   logic             start_near;
+  logic             start_soon;
   logic [63:0]      check_value;
   logic             divide_idle;
   logic             divide_load;
@@ -97,8 +98,10 @@ module restart_start_bound
     .time_valid       (time_valid),
     .oper_cycle       (oper_list[0].cycle_time),
     .oper_enabled     (oper_enabled_q),
+    .admin_cycle      (admin_list[0].cycle_time),
     .admin_enabled    (admin_enabled),
     .base_low         (oper_list[0].base_time[25:0]),
+    .admin_base_low   (admin_list[0].base_time[25:0]),
     .swap_armed       (swap_armed),
     .need             (need_0),
     .check_valid      (check_valid[0]),
@@ -108,6 +111,7 @@ module restart_start_bound
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),
     .start_near       (start_near),
+    .start_soon       (start_soon),
     .value            (check_value),
     .next_request     (next_request_0),
     .divide_done      (divide_done[0]),
@@ -166,6 +170,7 @@ module restart_start_bound
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),
     .start_near       (start_near),
+    .start_soon       (start_soon),
     .value            (check_value),
     .divide_idle      (divide_idle),
     .divide_load      (divide_load),
@@ -222,37 +227,52 @@ module restart_start_bound
     end
   end
 
-  // FULL START AND BOUND
-  // The unit's start and bound registers as 64-bit times, loaded as the unit loads them.
+  // FULL START, BOUND AND RESULT
+  // The unit's start, bound and result registers as 64-bit times, loaded as the unit loads them.
   logic        [63:0] start_time;
   logic        [63:0] bound_time;
+  logic        [63:0] result_time;
   logic        [63:0] start_time_next;
   logic        [63:0] bound_time_next;
+  logic        [63:0] anchor_time;
   logic        [63:0] oper_base;
   logic signed [65:0] start_ahead;   // start time less core time
+  logic signed [65:0] early_after;   // result time less the recorded boundary
 
   assign oper_base = oper_q.base_time;
   assign start_ahead = $signed({2'b00, start_time}) - $signed({2'b00, core_time});
+  assign early_after = $signed({2'b00, result_time}) - $signed({2'b00, swap_boundary_0});
+  assign anchor_time = (gate_cycle.state == 3'd3) ? bound_time : start_time;
 
   always_comb begin
     if (gate_cycle.time_rise || gate_cycle.off_decision) begin
       start_time_next = check_value;
-    end else if (gate_cycle.apply_now) begin
-      start_time_next = gate_cycle.result_base ? oper_base : start_time + 64'(gate_cycle.result_delta);
+    end else if (gate_cycle.apply_now || gate_cycle.move_start) begin
+      start_time_next = result_time;
     end else begin
       start_time_next = bound_time;
     end
-    bound_time_next = (gate_cycle.wrap_now ? bound_time : start_time)
-                    + 64'(gate_cycle.apply_now ? gate_cycle.result_delta : gate_cycle.cycle_time);
+    if (gate_cycle.wrap_now) begin
+      bound_time_next = bound_time + 64'(gate_cycle.cycle_time);
+    end else if (gate_cycle.result_term) begin
+      bound_time_next = result_time;
+    end else begin
+      bound_time_next = start_time + 64'(gate_cycle.cycle_time);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_time <= '0;
       bound_time <= '0;
+      result_time <= '0;
     end else begin
       if (gate_cycle.start_load) start_time <= start_time_next;
       bound_time <= bound_time_next;
+      if (divide_done[0]) begin
+        result_time <= divide_use_base ? (gate_cycle.decided ? admin_list[0].base_time : oper_base)
+                                       : anchor_time + 64'(divide_delta);
+      end
     end
   end
 
@@ -274,6 +294,7 @@ module restart_start_bound
     if (!clk && rst_n) begin
       assert (start_time[25:0] == gate_cycle.start_low);
       assert (bound_time[25:0] == gate_cycle.bound_low);
+      assert (result_time[25:0] == gate_cycle.result_start);
       assert (oper_enabled_q == (oper_q.cycle_time != '0));
       if (clocked) begin
         assert (swap_check.restart_time == last_core + 64'(SWAP_LEAD_NS));
@@ -294,7 +315,11 @@ module restart_start_bound
       end
       if (gate_cycle.state == 3'd3) begin
         assert (start_ahead <= 66'sd0);
-        assert (bound_time == start_time + 64'(gate_cycle.cycle_time));
+        if (gate_cycle.moved) begin
+          assert (bound_time == result_time);
+        end else begin
+          assert (bound_time == start_time + 64'(gate_cycle.cycle_time));
+        end
         if (gate_cycle.wrap_q) begin
           assert ($signed({2'b00, bound_time}) <= $signed({2'b00, core_time}));
         end
@@ -303,11 +328,35 @@ module restart_start_bound
         assert (start_ahead <= 66'sd0);
       end
       if ((gate_cycle.state == 3'd0) && gate_cycle.decided) begin
-        assert (start_ahead <= 66'sd8320);
+        // An early start lies at most 31 ns after the boundary.
+        assert (start_ahead <= (gate_cycle.moved ? 66'sd8351 : 66'sd8320));
+        assert (start_ahead > -66'sd1024);
         if (gate_cycle.off_reached) begin
           assert (start_ahead <= 66'sd0);
         end
       end
+    end
+  end
+
+  // DIVIDER ANSWERS
+  // The gate cycle proof assumes that the divider answers only a request of the unit.
+  always_comb begin
+    if (!clk && rst_n && divide_done[0]) begin
+      assert (gate_cycle.request_q);
+    end
+  end
+
+  // EARLY START
+  // The gate cycle proof assumes this of the shared check and the divider: a result marked
+  // soon lies 0 to 31 ns after the boundary that the swap recorded, in a running port's
+  // bound and in a disabled port's start.
+  always_comb begin
+    if (!clk && rst_n && gate_cycle.decided && gate_cycle.result_ready && gate_cycle.result_soon) begin
+      assert (early_after >= 66'sd0 && early_after <= 66'sd31);
+    end
+    if (!clk && rst_n && gate_cycle.decided && ((gate_cycle.state == 3'd3) || (gate_cycle.state == 3'd0))) begin
+      assert (swap_boundary_0 == ((gate_cycle.state == 3'd3) ? start_time + 64'(gate_cycle.cycle_time) : start_time)
+              || gate_cycle.moved || ((gate_cycle.state == 3'd3) && !gate_cycle.boundary_ready));
     end
   end
 

@@ -48,6 +48,7 @@ module swap_check_offset
     logic             change_in_cycle;
     logic             change_due;
     logic             start_near;
+    logic             start_soon;
     logic [63:0]      value;
     logic             divide_load;
     logic [3:0]       divide_port;
@@ -63,7 +64,8 @@ module swap_check_offset
     .use_admin, .divide_request, .divide_idle,
     .check_valid (expected.check_valid), .check_op (expected.check_op), .change_before (expected.change_before),
     .change_not_after (expected.change_not_after), .change_in_cycle (expected.change_in_cycle),
-    .change_due (expected.change_due), .start_near (expected.start_near), .value (expected.value),
+    .change_due (expected.change_due), .start_near (expected.start_near), .start_soon (expected.start_soon),
+    .value (expected.value),
     .divide_load (expected.divide_load), .divide_port (expected.divide_port), .dividend (expected.dividend),
     .divisor (expected.divisor)
   );
@@ -73,7 +75,8 @@ module swap_check_offset
     .next_running, .next_decided, .next_request, .divide_idle,
     .check_valid (actual.check_valid), .check_op (actual.check_op), .change_before (actual.change_before),
     .change_not_after (actual.change_not_after), .change_in_cycle (actual.change_in_cycle),
-    .change_due (actual.change_due), .start_near (actual.start_near), .value (actual.value),
+    .change_due (actual.change_due), .start_near (actual.start_near), .start_soon (actual.start_soon),
+    .value (actual.value),
     .divide_load (actual.divide_load), .divide_port (actual.divide_port), .dividend (actual.dividend),
     .divisor (actual.divisor)
   );

@@ -25,6 +25,7 @@ module swap_check_reference
   output logic             change_in_cycle,   // difference at most the cycle time
   output logic             change_due,        // difference at most DUE_NS
   output logic             start_near,        // core time at most 2^24 ns before the start
+  output logic             start_soon,        // boundary 1 to 31 ns before the base time
   output logic [63:0]      value,             // boundary, or the restart time while the time rises
 
   // DIVIDER
@@ -220,17 +221,19 @@ module swap_check_reference
       change_in_cycle <= 1'b0;
       change_due <= 1'b0;
       start_near <= 1'b0;
+      start_soon <= 1'b0;
       divide_load <= 1'b0;
       divide_port <= '0;
     end else begin
       check_valid <= '0;
-      check_valid[port_q] <= time_valid && (op_q != OP_NONE) && (op_q != OP_DIVIDE);
+      check_valid[port_q] <= time_valid && (op_q != OP_NONE);
       check_op <= op_q;
       change_before <= negative;
       change_not_after <= negative || zero;
       change_in_cycle <= negative || (narrow && (difference[23:0] <= cycle_q));
       change_due <= negative || (difference[63:0] <= 64'(DUE_NS));
       start_near <= !negative || (difference[63:24] == '1);
+      start_soon <= negative && ($signed(difference) >= -65'sd31);
       divide_load <= time_valid && (op_q == OP_DIVIDE);
       divide_port <= port_q;
     end
