@@ -159,7 +159,8 @@ Second review
      - A window of stream S enters an entry 50 cycles after S was granted, and caches the old 64-octet head from a
        request at cycle 53. S is later granted for 672 ns while its real head needs 12,160 ns.
      - Serious
-     - The pending stream and its timer are kept per port, so entries loaded while the timer runs are pending too.
+     - Each port keeps records of its takes, each a stream and the end of its head delay, so entries loaded while a
+       record runs are pending too.
      - ``head_delay``
    * - R2-6
      - Window E (10 to 40 us) is staged behind a window that closes at 1,000 us, although another entry frees at
@@ -205,4 +206,4 @@ Port list change
 Row R2-2 added the ten ``gnt_pready`` inputs on the east edge. We worked the first review's cases through the changed
 plan again. The change touches DR-07 and DR-09. The close hold still protects a preemptable frame at its window's close,
 and a grant is still a one-cycle offer taken by the ready of its class. The new inputs fall under the grant budget of
-4.2 ns and are registered at their pins like the others, and ``gnt_pready`` also feeds the hold logic directly.
+4.2 ns and are registered at their pins like the others.

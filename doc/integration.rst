@@ -175,17 +175,20 @@ a core period and give it no hold check.
    * - ``rst_n``
      - Resets the core domain. The active table, the request wheel, the tag pipeline and every grant and hold are
        cleared, and every register returns to its reset value, so every list has length 0 and every port is disabled.
-       The calendar SRAMs keep their contents. While the core is in reset, ``cfg_in_tready``, ``qm_req_valid``,
-       ``gnt_valid``, ``gnt_hold`` and ``cfg_out_tvalid`` are low. The time domain keeps running, and the core takes the
-       next sample that it offers
+       The calendar SRAMs keep their contents. A reset at any phase of ``rst_n`` writes no calendar word other than
+       that of a calendar write that it meets, which is written or left as it was. While the core is in reset,
+       ``cfg_in_tready``, ``qm_req_valid``, ``gnt_valid``, ``gnt_hold`` and ``cfg_out_tvalid`` are low. The time
+       domain keeps running, and the core takes the next sample that it offers
    * - ``time_rst_n``
      - Resets the time domain. The core sees the reset within three ``clk`` cycles of its assertion, however short the
        pulse. Time is then not valid, so no window is open and no grant is offered, until the second sample taken
        after the release
 
 ``cfg_in_tready`` rises in the second cycle after the synchronized core reset is released. ``rst_n`` is released
-through a two-stage synchronizer, so ``cfg_in_tready`` rises at the third ``clk`` edge that samples ``rst_n`` high. In
-shift mode ``test_mode`` bypasses both synchronizers, so a reset pin then acts on the registers directly.
+through a two-stage synchronizer, so ``cfg_in_tready`` rises at the third ``clk`` edge that samples ``rst_n`` high. The
+calendar's request valid and the SRAM access controls take the synchronized core reset through a further two-flop
+chain, so it reaches them only at ``clk`` edges. In shift mode ``test_mode`` bypasses both synchronizers and that
+chain, so a reset pin then acts on the registers directly.
 
 Port budgets
 ------------
@@ -194,7 +197,7 @@ The budgets are the input and output delays of the specification, in functional 
 arrival at the block's port registers, so the chip's own registers must be balanced against the clock as it arrives
 there, not against the clock pin. Every input is registered next to its pin and every output comes from a register. The
 exceptions are ``qm_req_ready`` and ``cfg_out_tready``, which reach their output registers' enables through one gate
-level, and ``gnt_pready``, which also feeds the hold logic directly.
+level.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +250,7 @@ the ``time_clk`` flip-flops. In shift mode both clocks run at 40 ns with ``test_
 
 In functional use the chip must hold ``test_mode`` and ``scan_en`` low.
 
-- ``test_mode`` high bypasses both reset synchronizers and enables every clock gate.
+- ``test_mode`` high bypasses both reset synchronizers and the calendar's reset chain, and enables every clock gate.
 - ``scan_en`` high holds every SRAM deselected and switches every flip-flop to its scan input.
 
 Every ``scan_in`` pin must be driven or tied, since it is a cell input. Each ``scan_out`` pin carries the output of the

@@ -4,7 +4,7 @@ Rebun-TAS specification
 Rebun-TAS is the time-aware transmit scheduler of a ten-port 1 Gb/s TSN switch. For every egress port it keeps a gate
 control list of windows, each admitting one stream for a span of the port's gate cycle, and it grants the head frame of a
 stream to the port's MAC only when that frame fits in what is left of the window. The block runs at 120 MHz on IHP
-SG13G2, holds its 4,096 windows in eight 512x64 SRAMs and comes to about 71,500 logic cells at ``ENTRIES`` = 3.
+SG13G2, holds its 4,096 windows in eight 512x64 SRAMs and keeps three active entries per port (``ENTRIES`` = 3).
 
 The ports, registers, packet format and the rules that the testbench checks are in the Rebun-TAS interface note. This
 document explains how the block meets them, and derives the sizes and margins.
@@ -51,8 +51,9 @@ The top level is ``rebun_tas``, implemented flat.
      - ``tas_config``
      - Command and response packets, registers, calendar access
    * - Wrappers
-     - ``tas_clock_gate``, ``tas_sync``, ``tas_reset_sync``
-     - Clock gate on ``sg13g2_slgcp_1``, two-flop synchronizer, reset synchronizer with test bypass
+     - ``tas_clock_gate``, ``tas_sync``, ``tas_reset_sync``, ``tas_edge_reset``
+     - Clock gate on ``sg13g2_slgcp_1``, two-flop synchronizer, reset synchronizer with test bypass, reset chain that
+       asserts and releases at ``clk`` edges
 
 Normal operation
 ----------------
@@ -110,10 +111,14 @@ Active table
 
 ``ENTRIES`` sets how many windows may overlap on a port. The first synthesis at each value from 3 to 6 gave 65,164 to
 82,254 logic cells, all above the 31,000 of the statement of work, so we use 3, the nearest (run record, Synthesis at
-each ENTRIES value). Each further entry per port costs about 5,700 cells and 1,600 flip-flops. After the timing pass the
-design has about 71,500 logic cells and 17,100 flip-flops. The per-port registers of the administrative and operating
-lists, the time unit and the gate cycle state are larger than the first estimate counted, and the kit has no enable
-flip-flop. The planned size is therefore about 71,500 logic cells at ``ENTRIES`` = 3, with the function unchanged.
+each ENTRIES value). The per-port registers of the administrative and operating lists, the time unit and the gate
+cycle state are larger than the first estimate counted, and the kit has no enable flip-flop. We planned about 71,500
+logic cells at ``ENTRIES`` = 3, with the function unchanged.
+
+We count logic cells as every cell but the synthesis buffers and the SRAMs. The flow's synthesis of the RTL at commit
+bdd2362 (``make synth`` and ``make unit-areas``) has 92,743 logic cells and 19,628 flip-flops at ``ENTRIES`` = 3, and
+102,719 logic cells and 21,787 flip-flops at ``ENTRIES`` = 4 (``SYNTH_PARAMETERS="ENTRIES=4"``). A further entry per
+port therefore costs about 10,000 cells and 2,160 flip-flops.
 
 Lead
 ~~~~
@@ -145,24 +150,75 @@ Unpreemptible remainder
 Under IEEE 802.3br a preemptable frame can only be split where both fragments keep the minimum size. A non-final
 fragment must carry at least ``64 x (1 + addFragSize)`` octets including its mCRC, and the final fragment at least 64
 octets, so the largest frame that can't be split is ``123 + 64 x addFragSize`` octets (123 when addFragSize is 0, 315
-when it is 3). Once a hold is raised the MAC can still send that many octets of a frame plus the overhead. A preemptable
-frame is therefore checked for ``min(length, 123 + 64 x ADD_FRAG_SIZE)`` octets plus ``OVERHEAD``, and the hold is
-raised ``UNPREEMPTIBLE_TIME + HOLD_DELAY`` ahead of the window's close, where ``UNPREEMPTIBLE_TIME`` is that largest
-frame with its overhead at the port's rate (1,144 ns at reset).
+when it is 3). Once a hold is raised the MAC can still send that many octets of a frame plus the overhead. The hold is
+therefore raised at the window's hold point ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)``, where
+``UNPREEMPTIBLE_TIME`` is that largest frame with its overhead at the port's rate (1,144 ns at reset) and
+``HOLD_DELAY`` is the MAC's time to act on the hold.
 
-Configuration precomputes ``OVERHEAD x RATE`` and ``UNPREEMPTIBLE_TIME`` for each port, so the reply cycle forms only
-``length x RATE`` plus one of the two terms, or takes ``UNPREEMPTIBLE_TIME`` as it is for a long preemptable frame.
+Below we write ``T`` for a frame's whole time ``(length + OVERHEAD) x RATE``, ``U`` for ``UNPREEMPTIBLE_TIME`` and
+``H`` for ``HOLD_DELAY``. A preemptable frame of at most ``123 + 64 x ADD_FRAG_SIZE`` octets counts ``T``, which is at
+most ``U``. A longer one, a long frame, needs room only for ``U`` while the offset is before the hold point, because the
+hold will rise in time to stop it. At or past the hold point the hold of a frame granted now can rise only after the
+take, and the MAC acts ``H`` after that, so what it still sends after the hold would end past the close. A long frame
+therefore counts ``T`` there. Both rules together are one count. Room for ``U`` with the offset before the hold point
+is ``close - (offset + LEAD) >= max(U, U + H + 1 - LEAD)`` in whole nanoseconds, so a long head counts
+
+``min(T, max(U, U + H + 1 - LEAD))``
+
+and is compared once like any other head. At reset (``H`` = ``LEAD`` = 64 ns) a long frame counts 1,145 ns before the
+hold point. Where ``H`` is below ``LEAD`` the count is ``U``, since every offset at which ``U`` fits is then before the
+hold point.
+
+Configuration precomputes ``OVERHEAD x RATE``, ``UNPREEMPTIBLE_TIME`` and the hold advance ``U + H`` for each port.
+The reply cycle forms ``length x RATE`` plus ``OVERHEAD x RATE`` and sets the long bit from a compare of the length with
+``123 + 64 x ADD_FRAG_SIZE``. The table caches that time and the long bit. The lesser with the long count is taken at
+the lookahead cycle from the port's present ``LEAD``, ``U`` and ``H`` (Timing budget, Port terms of the turn), so a
+write of ``LEAD`` or ``HOLD_DELAY`` leaves the cached heads valid.
 
 Hold timing
 ~~~~~~~~~~~
 
-The close hold compares each port's offset with its hold point ``close - (UNPREEMPTIBLE_TIME + HOLD_DELAY)`` in every
-cycle, and ``gnt_hold`` is a register. The compare is made on the next offset and the hold point as it loads, and
-registered, so it equals the compare of the offset register in the same cycle. The offset register holds the core time
-of the cycle before, less the cycle start, so ``gnt_hold`` rises exactly two cycles after the first cycle whose core
-time reaches the hold point. At the pins the core time is known only within its error against the network time (16.3 ns
-in the Lead table), so the testbench checks the rise within two to three periods of the hold point, widened by its own
-bound on that error. A hold point moved by a few nanoseconds is therefore not visible at the ports.
+The close hold keeps a preemptable frame inside the window that it counts against. For each port the pick keeps whether
+such a frame may be on the wire (from its take until ``gnt_pready`` is seen high again), the frame's 14-bit length, its
+hold point and a room bit. The hold point, a window's close less the hold advance, is formed at the take for the
+granting window or at a release for the releasing window, and keeps the values of that moment. The close hold rises
+when the port runs, the offset has reached the hold point, the frame may be on the wire and the room bit is clear. It
+stays high after the window closes while the frame is suspended.
+
+- Release. A suspended frame keeps ``gnt_pready`` low, so no preemptable head of its port can be eligible, and a
+  release that waited for one would never come. At each turn the pick therefore releases a held frame into any open
+  window of the port, of any stream and with or without a queued head, where the offset is at most ``close - min(LEAD
+  + T, U + H + 1)``. That is a window before its own hold point, or one with room for the whole frame. The lowest such
+  entry is taken, and the frame counts against its window from then on. The hold falls at the edge that loads the
+  turn's grant, and the new hold point and room bit load at the next edge. A suspended frame thus resumes at the latest
+  in the next window of its own stream that is long enough, is held again at that window's hold point if it still does
+  not fit there, and finishes.
+- Room. A frame granted with room for ``T`` (``close >= offset + LEAD + T`` at the pick) or released with room for it
+  is not held in that window. Otherwise a release past the window's hold point would raise the hold at once and cut a
+  frame that the window has room for. An express frame taken on the port while the preemptable frame is on the wire
+  delays it, so that take clears the room bit, and the hold then rises at the hold point, at once where it has passed.
+- Whole time of the held frame. ``LEAD + T`` needs a product, which does not fit in the pick cycle beside the slack
+  subtraction. The port's length, ``RATE``, ``OVERHEAD x RATE`` and ``LEAD`` are selected two cycles ahead of the
+  lookahead cycle, with the port of the request register, and the product is registered by the lookahead cycle. The
+  length changes only at its port's take, two cycles after that port's pick and at least eight cycles before its next
+  selection, so ``T`` is taken at the ``RATE`` and ``OVERHEAD`` of the release. Where ``RATE``, ``OVERHEAD`` or
+  ``LEAD`` has changed between the selection and the lookahead cycle, the turn takes ``T`` as unknown, so it releases
+  only into a window before its hold point and sets no room.
+- While the time is not valid no window is open, so the hold stays, and the frame is released by the same rule once
+  the time is valid again. A port whose operating cycle time is zero has no window to protect, so it drops the hold
+  and its frame finishes. A core reset clears the hold.
+- The choice does not read the close hold, because the close hold rises only while the port's pready register is low,
+  and that already keeps every preemptable head out. ``gnt_pready`` therefore reaches only its pin register. The proof
+  ``hold_offer`` shows on the fetch unit, check and pick that a preemptable grant is offered only while ``gnt_hold`` is
+  low.
+
+The close hold compares each port's offset with its hold point in every cycle, and ``gnt_hold`` is a register. The
+compare is made on the next offset and the hold point as it loads, and registered, so it equals the compare of the
+offset register in the same cycle. The offset register holds the core time of the cycle before, less the cycle start,
+so ``gnt_hold`` rises exactly two cycles after the first cycle whose core time reaches the hold point. At the pins the
+core time is known only within its error against the network time (16.3 ns in the Lead table), so the testbench checks
+the rise within two to three periods of the hold point, widened by its own bound on that error. A hold point moved by a
+few nanoseconds is therefore not visible at the ports.
 
 Swap decision lead
 ~~~~~~~~~~~~~~~~~~
@@ -178,6 +234,31 @@ find the new list's first start and the walker must stage its first windows.
 The swap check and the divider work on one port at a time, and the walker stages a port's windows as soon as its start
 is known, so the two overlap. The last port is staged about 900 cycles after the decision point, against 983. The minimum cycle time of 16,384 ns keeps the decision point inside the cycle.
 
+First start after a swap
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A swap is taken at the wrap of the boundary ``B``. The gate cycle unit then passes ``TAKE``, ``APPLY`` and
+``PENDING`` with the port not running, which costs three cycles. A new list that starts later than that opens its
+windows at its first start like at any other cycle start. A first start at ``B`` or less than 32 ns after it would
+open them up to three cycles late, so it is handled ahead of the wrap.
+
+- The divider's result is kept as the first start itself (26 low bits). It is formed when the result arrives, from the
+  running port's bound or another state's start plus the remainder, or taken from the base time where that lies
+  after ``B`` (the administrative base time for a swap).
+- The first start is early when the remainder is below 32, or when the shared check reports the base time 1 to 31 ns
+  after ``B`` with the divide (``start_soon``). Once the result is in and while the core time is more than 512 ns
+  before the boundary, a running port moves its bound to that start, and a disabled port its start. The wrap at the
+  first start then takes the swap, and the port runs from the take cycle on, with ``TAKE`` going straight to
+  ``RUNNING``. The local cycle time takes the administrative cycle time at the take, so the new bound is formed in the
+  take cycle.
+- The 512 ns guard keeps a wrap from being judged against one bound and taken against the other. The divider is done
+  about 834 cycles after the decision point (above), about 1,240 ns before ``B``, so the early start of a swap decided
+  at ``B - L`` is moved in time.
+- ``PENDING`` starts the list only once a near check has shown the core time within 2^24 ns of the start, since the
+  offset compare has 25 bits. A base time at most 2^24 ns after ``B`` is reported with the divide (``start_near``), so
+  ``APPLY`` needs no further near check and the port does not wait up to ten cycles for a slot of the shared swap
+  check.
+
 Head delay
 ~~~~~~~~~~
 
@@ -190,9 +271,31 @@ taken stream, and the fetch unit drops replies to requests for that stream that 
 Takes of one class are at least one shortest frame apart (81 cycles at ``RATE`` 8), since the MAC's ready of that class
 stays low while the frame is sent. The records are therefore exact while ``HEAD_DELAY`` is at most 81 cycles at
 ``RATE`` 8, and at any ``HEAD_DELAY`` while no more than three takes are pending at once and at most two of them are of
-one class. A take that would drop a
-record that is still pending makes the port ask about no stream for 257 to 384 cycles instead, because the dropped
-stream is no longer known. Cached heads of other streams are still offered.
+one class. A take that would drop a record that is still pending makes the port ask about no stream for 257 to 384
+cycles instead, because the dropped stream is no longer known. Cached heads of other streams are still offered.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+A register write has taken effect, with every term derived from it, before its response header is sent. Configuration
+loads the new value and its precomputed terms at the end of the commit cycle ``C``. The check selects a port's
+``RATE``, ``OVERHEAD x RATE`` and unpreemptible length one cycle before it scales a reply, and the pick selects
+``LEAD``, ``UNPREEMPTIBLE_TIME`` and the hold advance at the lookahead cycle, so a pick in cycle ``C + k`` uses the
+values of ``C + k - 2``. Every committed register write therefore waits two cycles in ``S_SETTLE``, and its response
+header reaches the pins four cycles after the commit.
+
+The table caches a head's full time and long bit, which depend on ``RATE``, ``OVERHEAD`` and ``ADD_FRAG_SIZE``. A write
+of one of these raises a strobe for its port in the second cycle after the commit, and the table drops the port's
+cached heads at the end of that cycle, ahead of any head write. The pick of ``C + 2`` is the last on old values, and
+the head that it writes is dropped. A reply scaled before the write took effect is written by the end of ``C + 2`` and
+dropped with the cached heads, and a later one is scaled at the new values. Every pick from ``C + 3`` on therefore uses
+the new terms and heads scaled with them. ``LEAD``, ``HOLD_DELAY`` and the terms derived from them are read at every
+turn, so their writes drop no head.
+
+A preemptable frame on the wire follows a write in two ways (Hold timing). Its hold point and room bit are formed at
+its take or release and keep the values of that moment, so a later write does not move them. Its whole time is formed
+at each turn from its length and the values two cycles before the lookahead cycle, and a turn that meets a change of
+``RATE``, ``OVERHEAD`` or ``LEAD`` in between takes it as unknown.
 
 Time step bound
 ~~~~~~~~~~~~~~~
@@ -227,9 +330,9 @@ Clocks and resets
 - The time domain's reset synchronizer has three stages, so its output lasts at least two ``time_clk`` periods, longer
   than one ``clk`` period. Its level crosses into ``clk`` through its own two-flop synchronizer. While it is seen, the
   core time is not valid and the core half of the handshake is held at zero.
-- In mode ``shift`` both clocks run at 25 MHz, ``test_mode`` bypasses both reset synchronizers and enables every clock
-  gate, and ``scan_en`` holds every SRAM's ``A_MEN`` low. Chains 0 to 18 hold the ``clk`` flops and chain 19 the
-  ``time_clk`` flops, at most 1,000 a chain.
+- In mode ``shift`` both clocks run at 25 MHz, ``test_mode`` bypasses both reset synchronizers and the calendar's edge
+  reset chain and enables every clock gate, and ``scan_en`` holds every SRAM's ``A_MEN`` low. Chains 0 to 18 hold the
+  ``clk`` flops and chain 19 the ``time_clk`` flops, at most 1,000 a chain.
 - Each clock gate of the RTL drives up to 176 registers. Placed that way, a gate heads three or four levels of tree and
   its clock arrives 1.6 to 2.0 ns before its registers' clock, which the enable path loses. The placement stage
   therefore copies every gate until no copy drives more than eight registers, splits the registers by position and
@@ -251,6 +354,22 @@ from a capture register to the walker gets a full cycle. Address, enables and wr
 wrapper too, beside the macro, because one register driving all eight SRAMs across the band missed the SRAM's input
 setup at placement.
 
+The SRAM clocks keep running through a core reset, and the calendar keeps its contents, so every register that drives
+a macro pin changes only at a ``clk`` edge. An asynchronous clear would move ``A_MEN``, ``A_WEN`` and ``A_ADDR``
+inside the macro's setup and hold window when ``rst_n`` falls near an edge during a write (the slow view gives about 0.3
+to 0.6 ns of setup and 0.2 to 0.4 ns of hold on the controls and 0.85 ns of hold on the address), and the write could
+land on another word, which may hold another port's list.
+
+- The read and write registers of each wrapper and the calendar's request valid take their reset from
+  ``tas_edge_reset``, a two-flop chain without asynchronous clear behind the core reset synchronizer. It asserts at
+  the second or third edge after the core reset asserts. It releases two edges after the synchronized core reset,
+  many cycles before the first command taken after the reset can reach the calendar.
+- The address and write data registers have no reset.
+- The configuration unit's command registers clear asynchronously, so the calendar takes address, write flag and data
+  one edge before the request, from command registers that have been stable since the decode. The data stage is
+  clock-gated to hold while the request passes. A request that the reset meets then writes only its own word, or
+  none. Request and read latency are unchanged.
+
 The inputs need hold time rather than setup. Hold reaches 1.0 ns on ``A_DIN`` and 0.9 ns on ``A_ADDR`` at the slow corner,
 so each of the 73 data, address and control inputs of each SRAM gets about two ``sg13g2_dlygate4sd3_1`` cells, roughly
 1,200 in the channels.
@@ -265,7 +384,7 @@ replacement. The floorplan script keeps it when the netlist changes and reports 
 
 The units' areas come from the synthesized netlist (``make unit-areas``). Each flop counts at its scan twin's area,
 each gate joins the unit of the first register that it drives, and synthesis buffers are left out, as the floorplan
-stage removes them. At commit 8b747f3, with the registered configuration read-back:
+stage removes them. At commit bdd2362:
 
 .. list-table::
    :header-rows: 1
@@ -275,52 +394,52 @@ stage removes them. At commit 8b747f3, with the registered configuration read-ba
      - Area (um2)
      - Share
    * - config_unit
-     - 13,685
-     - 423,994
-     - 26.3%
+     - 14,813
+     - 434,434
+     - 22.7%
    * - active_table
-     - 14,140
-     - 410,103
-     - 25.5%
+     - 14,151
+     - 432,745
+     - 22.6%
    * - pick
-     - 14,255
-     - 207,716
-     - 12.9%
+     - 26,556
+     - 362,588
+     - 18.9%
    * - gate_cycle (ten ports)
-     - 8,339
-     - 142,581
-     - 8.8%
+     - 13,366
+     - 188,542
+     - 9.8%
    * - swap_check
-     - 4,953
-     - 85,077
-     - 5.3%
+     - 6,646
+     - 108,579
+     - 5.7%
    * - walker
-     - 5,263
-     - 77,172
-     - 4.8%
-   * - calendar (SRAM wrappers)
-     - 1,876
-     - 64,380
-     - 4.0%
-   * - check
-     - 1,286
-     - 60,879
-     - 3.8%
-   * - time_sync
-     - 2,644
-     - 50,977
-     - 3.2%
+     - 6,702
+     - 102,944
+     - 5.4%
    * - fetch
-     - 2,447
-     - 49,395
-     - 3.1%
+     - 3,262
+     - 74,761
+     - 3.9%
+   * - calendar (SRAM wrappers)
+     - 1,933
+     - 65,952
+     - 3.4%
+   * - check
+     - 1,275
+     - 60,733
+     - 3.2%
+   * - time_sync
+     - 2,582
+     - 48,933
+     - 2.6%
    * - start_divider and others
-     - 1,736
-     - 39,017
-     - 2.4%
+     - 1,457
+     - 35,183
+     - 1.8%
    * - total
-     - 70,624
-     - 1,611,292
+     - 92,743
+     - 1,915,393
      -
 
 - The eight SRAMs stand as vertical strips (R90 and its mirror, 191 x 784 um) in a band along the south edge: three
@@ -391,8 +510,10 @@ pads take Metal2 to Metal4 tracks, so the rest went back to signal routing. Meta
 Timing budget
 -------------
 
-- Reply cycle: reply flop, ``length x RATE`` as an 14 x 8 product plus one addend. The architecture estimate leaves
-  about 0.9 ns of the period. A long preemptable frame selects the precomputed term instead of the sum.
+- Reply cycle: reply flop, ``length x RATE`` as a 14 x 8 product plus the precomputed ``OVERHEAD x RATE``, and the
+  long bit from a compare of the length. The port's terms are selected a cycle earlier. The architecture estimate
+  leaves about 0.9 ns of the period. The count of a long frame is applied later, in front of the pick's turn
+  registers.
 - Check and pick: the turn's port is known two cycles ahead, from the third stage of the tag pipeline, which never
   stalls. The active table registers it as an early one-hot select, and at t+4 it selects the port's entry and head
   data across the table into the pick's turn registers. Each entry's present and staged window are registered side
@@ -404,61 +525,37 @@ Timing budget
   bits, whether a preemptable frame is on the wire and the pending bits depend on the end of t+5, so they are
   selected in t+5 with the late select from the fourth tag stage. They are few bits. The wire bit chooses between two
   finished slacks rather than steering the subtraction. Cycle t+6 then holds one comparison of the offset with each
-  slack (the fresh reply's slack is a three-operand sum), the pick over ``ENTRIES`` candidates by the order matrix,
-  and the wire to the grant registers at the east edge. The offset that t+6 compares is a pick register too. At t+5
+  slack (the fresh reply's slack is a three-operand sum, and a long fresh head has a second slack against its long
+  count), the pick over ``ENTRIES`` candidates by the order matrix, and the wire to the grant registers at the east
+  edge. The offset that t+6 compares is a pick register too. At t+5
   the late select takes each gate cycle unit's next offset, which is its offset register's input, so the register
-  holds at t+6 exactly the port's offset register. Both are zero after a core reset. Before this split the selection across the table and the
-  slack subtraction shared t+5, and that path was the worst of the placed design.
+  holds at t+6 exactly the port's offset register. Both are zero after a core reset. The selection across the table
+  and the slack subtraction do not fit in one cycle together, so they are split between t+4 and t+5.
 - Load bit of the turn view: the load decision runs from each entry's close register through its close compare, the
-  retire and load terms and the OR across ports. While it also chose the window in front of the turn registers, it
-  drove about 65 multiplexer selects per entry through a buffer chain, and on the clock tree database of closure run
-  H (placement parasitics) these were the worst paths, at -2.60 ns on 120 endpoints. It now ends in one register per
-  entry. Open, stream, priority and generation have over 5 ns to spare after the turn registers and are chosen
-  there. The close feeds subtractions that had 0.22 ns to spare, so every close term of t+5 is formed from both
-  windows and the load bit chooses the results. These are each entry's slack and resumed slack and the fresh
-  entry's close less ``LEAD``, less ``LEAD`` and the unpreemptible time, and less ``LEAD`` and the suspended frame.
-  The order matrix compares each pair for the present and the staged window of both entries, and the two load bits
-  choose the result, because after the placement of closure run O the load bits failed into it at -0.828 ns through
-  the chosen close. The choice is an AND-OR, because synthesis shares two subtractions
-  that feed one multiplexer and moves the multiplexer in front of them. In the flow's synthesis the change adds 270
-  flip-flops, about 2,660 logic gates and 3,470 buffers, 90,800 um2 in all or 2.7% of the synthesized area.
+  retire and load terms and the OR across ports. It ends in one register per entry, because in front of the turn
+  registers it would drive about 65 multiplexer selects per entry. Open, stream, priority and generation have time to
+  spare after the turn registers and are chosen there. The close feeds subtractions with little to spare, so every
+  close term of t+5 is formed from both windows and the load bit chooses the results. These are each entry's slack
+  and release slack, and the fresh entry's close less ``LEAD``, less ``LEAD`` and the unpreemptible time, and less
+  ``LEAD`` and the long count. The order matrix compares each pair for the present and the staged window of both
+  entries, and the two load bits choose the result, so they do not reach it through the chosen close. The choice is
+  an AND-OR, because synthesis shares two subtractions that feed one multiplexer and moves the multiplexer in front of
+  them.
 - Pick cycle: the reply is matched to its entry one cycle early. The match takes the turn, entry and generation at
   the end of the tag pipeline, ``tag_reply`` (the tag's request with its registered reply) and the turn view's valid,
   moved, generation and pending bits. These are the inputs of the check and view registers of the pick cycle, so the
   match registered as a one-hot fresh entry equals the match over those registers in every cycle. All are zero after a
   core reset. The pick cycle then starts from that register, and two late terms select finished results just ahead of
-  the grant registers instead of steering the choice. The fresh entry's fit is the sign of the three-operand sum, so
-  the choice is formed for both values of it. The hold ahead follows from the choice with both readies high, so the
-  grant data (stream, express flag, counted time, close and stream mask) are formed for both values of the hold. In
-  synthesis with unplaced timing (commit 4acefeb against e558de5) the worst path into the grant stream registers went
-  from 27 logic cells to 21 and its slack from 0.04 to 1.17 ns, for 756 more cells and 11,300 um2 more area.
-- Close hold of the turn: the hold ahead needs the close hold that the turn's port will load at the end of the pick
-  cycle, and its compare of the offset with the hold point ran through the ten-way select in front of the final grant
-  select. It is now formed a cycle early for the port of the late select and registered. The terms are the port's next
-  offset, its hold point as it will load at that edge (after a take or a release, and at every edge in test mode,
-  where the hold clock gate is open), its next running term, the wire bit as it will load with the pready input, and
-  the close hold as it will load. A take needs pready high, which already clears the hold, so it has no term of its
-  own. Two terms are applied after the registers. The reached term also needs the time valid bit of the pick cycle,
-  as running does. A release loads in the pick cycle from a turn one cycle earlier, so a register holds whether that
-  turn's port is the late select's port. The fetch unit never issues such turns, and the term keeps the unit exact
-  without relying on that. After a core reset all three registers are zero, as is the check select. An equivalence
-  proof of the pick unit against the previous one closes by induction, with the new registers matched to the old
-  hold terms. In synthesis with unplaced timing (commit 8c13ce3 against eb65e85) the change adds 3 flip-flops, 2,351
-  cells and 54,500 um2 (1.6%). The new register's own path, from the core time through a gate cycle unit's next offset,
-  the select and the compare, has 29 logic cells and 0.21 ns of slack, against 1.56 ns for the offset register of the
-  pick, so it must be watched after placement.
-
-  After the placement of closure run O the path from the late select into this register was the worst of the
-  design, at -1.054 ns. The compare is now made for every port, of its next offset with its hold point as it will
-  load, and a register of it stands beside the port's running bit in the port's own close hold, in place of the
-  compare of the offset register. The turn's reached term takes that one bit through the late select with the next
-  running term, so the select no longer steers 25 bits of offset and 26 of hold point into a compare. The register
-  resets as reached, as the compare of the zero offset with a zero hold point is. This change, the pending streams,
-  the order matrix and the counted time below were proved equivalent together, on the fetch unit, check, table and
-  pick against the previous units with each offset registered from its next offset. In synthesis with unplaced
-  timing (commit 79330a9 against e4f66a6) the late select has 5.58 ns into this register (2.22 ns before) and 4.24 ns
-  into the fresh entry (2.10 ns), for 100 more flip-flops and 1,910 more cells at the same area (run record, RTL
-  change after freeze: hold compare, pending streams, order matrix and counted time of the pick).
+  the grant registers instead of steering the choice. The fresh entry's fit is the sign of the three-operand sum, or
+  for a long head also the sign of its long slack, so the choice is formed for both values of it. The hold ahead
+  follows from the choice with both readies high, so the grant data (stream, express flag, counted time, close, entry
+  and stream mask) are formed for both values of the hold.
+- Close hold: the choice reads the port's ``gnt_hold`` register and no close hold term (Hold timing), so
+  ``gnt_pready`` reaches only its pin register. Each port compares its next offset with its hold point as it will load
+  after the edge and registers the result beside its close hold, so the hold starts from a register and no select
+  steers 25 bits of offset and 26 of hold point into a compare. The register resets as reached, as the compare of the
+  zero offset with a zero hold point is. The release reads the turn's close hold as one bit through the pick cycle's
+  select.
 - Close term of the pick cycle: an entry takes part in the pick while its window belongs to the current cycle, the
   port runs and the offset is below the window's close. The table compared each close with the gate cycle unit's
   offset register beside it, and the answer reached the pick's choice through the ten-way select. On the clock tree
@@ -493,25 +590,18 @@ Timing budget
   close compare through its port select, with 1.38 ns of slack into the request stream (1.15 ns before). After the
   tree of run L two of its endpoints failed, ``qm_req_stream[11]`` at -0.110 ns and ``fetch.request_generation[0]`` at
   -0.070 ns, and none in run M, so the fetch path is left as it is.
-- Port terms of the turn: at t+4 the lookahead port selects the port's lead, unpreemptible time, hold advance and
-  suspended frame across the ten ports into the pick's turn registers. The sums of ``LEAD`` with the unpreemptible
-  time and with the suspended frame were formed in front of those registers, so a ten-way select and a 24-bit add
-  shared t+4. After the tree of closure run N (placement parasitics) that path was the worst family, at -1.786 ns on
-  15 endpoints. The turn registers now hold the selected terms alone, and both sums are formed at t+5 beside the close
-  terms that subtract them. The suspended frame could be selected a cycle earlier with the early port, but
-  configuration can write ``LEAD`` at any edge, so the sums cannot move ahead of the select.
+- Port terms of the turn: at t+4 the lookahead port selects the port's ``LEAD``, its sum with the unpreemptible time
+  and the hold advance into the pick's turn registers. Every port forms that sum from its own configuration registers,
+  so no add follows the ten-way select. The long count (Unpreemptible remainder) is also applied at t+4, in front of
+  the turn registers: each cached head's counted time is the lesser of its full time and the port's long term, which a
+  compare of the hold advance with the lead sum chooses from ``U + H + 1 - LEAD`` and ``U``. The close terms of t+5
+  then keep one subtraction each. The fresh reply's long slack is formed at t+5 as its close less ``LEAD`` and the long
+  count, and its sign is ORed with the fit in the pick cycle, in place of a counted-time select there.
 
-  The sum of ``LEAD`` and the unpreemptible time then ran in series with the close terms' subtraction into the slack
-  (-0.630 ns on 19 endpoints from the unpreemptible time register after the last clock tree, -0.187 ns into the fresh
-  entry's express base). Both terms are configuration, so every port now forms its own sum and the lookahead port
-  selects it at t+4 into a turn register, loaded at the same edge as the lead. The sum with the suspended frame stays
-  at t+5.
-
-  The close terms then ran the counted time's select and two subtractions in series, and after the placement of
-  closure run O they failed into the resumed slack and the slack, from the cached head's time (-0.767 ns), its long
-  bit and the lead register (-0.623 ns). The counted time (the full time, or the unpreemptible time of a long frame)
-  is now chosen at t+4 in front of the turn registers, from the same edge's terms as the unpreemptible time register,
-  so its select is off those paths. Both subtractions stay at t+5, and the lead's path through them is left open.
+  The held frame is kept as its length, so ``LEAD + T`` needs a product. It is formed from terms selected two cycles
+  ahead of the lookahead cycle (Hold timing), and at t+4 the lesser of it and ``U + H + 1`` is registered as the
+  release term. At t+5 each entry's release slack is its close less that term, beside the other close terms, so the
+  pick cycle still makes one comparison per entry.
 - Pending bits of the turn: a grant taken at the end of t+5 starts its class's head delay, and the turn's pending
   bits include it. The fetch unit formed each port's next pending bit from the take and the late select chose among
   them, so the taken grant's port register reached the fresh entry through the take, a port compare and the ten-way
@@ -587,9 +677,9 @@ Timing budget
   flag waits for a 65-bit carry. In synthesis with unplaced timing (commit 274ba34 against e4f66a6) the compares'
   worst slack went from 0.70 to 1.97 ns. Together with the shared swap check above and the three items below, the
   change adds 67 flip-flops and 3.3% of the synthesized area.
-- Gate cycle start and bound: the sums of the bound and the cycle time, of the start and the cycle time and of the
-  start and the divider's result are all formed, and the wrap and apply terms choose one. The state and the port's
-  operating enable then no longer steer the adder.
+- Gate cycle start and bound: the sums of the bound and the cycle time and of the start and the cycle time are
+  formed, and the divider's result register holds the new list's first start itself. The wrap and result terms choose
+  one of the three through an AND-OR, so the state and the port's operating enable do not steer an adder.
 - Swap boundary register: its clock gate opens on the port's check valid register, which every load needs, and the
   load term selects the register's input, so the gate's enable is a register.
 - Walker list select: each port's choice of the administrative list is a walker register, loaded from the gate cycle
@@ -611,13 +701,6 @@ Timing budget
   change between the decode and the response in functional mode, so the strobes equal the commit-cycle decode of status,
   state and port that they replace. Before the change that decode fanned out after the status compare to about 150
   enables across the ten ports.
-- Cost of the two configuration changes: in the flow's synthesis (commit bb48ebf against 8c726f7) they add 61 flip-flops
-  (50 index copies and 11 strobes). The configuration unit goes from 13,555 to 14,418 cells and from 420,547 to 431,827
-  um2 (``make unit-areas``). The whole design's synthesized area moved from 3,482,792 to 3,480,624 um2, because the
-  mapping of the flat netlist moved in other units too (the swap check lost 9,900 um2 and the divider gained 8,300 um2).
-  With unplaced timing the worst path from ``status_q`` went from 5.21 ns of slack, into a port's error count, to 5.98
-  ns, into the response data. The strobes have 6.49 ns and the index copies 5.03 ns, where the single index register had
-  4.90 ns. The wires that caused the failures are not in these figures.
 - Port enables: each gate cycle unit asks whether its port's operating and administrative cycle times are zero, in its
   start, bound and state logic. The 24-bit compares sat at the far end of the wires from the configuration area, and
   on the clock tree database of closure run J (placement parasitics) the paths from ``config_unit.oper_list`` into the
