@@ -370,8 +370,10 @@ Registers
 
 Per-port registers are addressed with ``port`` 0 to 9, global ones with ``port`` 15. Reserved bits read as zero and
 ignore writes. A register write has taken effect, with the terms derived from it, before its response header is sent.
-A write of ``RATE``, ``OVERHEAD`` or ``ADD_FRAG_SIZE`` drops the port's cached heads and the replies still in flight for
-it, so each head is asked about again and counted at the new values.
+A write of ``RATE``, ``OVERHEAD`` or ``ADD_FRAG_SIZE`` drops the port's cached heads and the replies in flight that were
+scaled at the old values, so each such head is asked about again and counted at the new values. The hold point and
+the room of a preemptable frame already on the wire or held are set at its grant or release, and a later write does
+not move them (Hold).
 Nothing else bounds the time from a command's last word to its effect, so software that must meet a deadline, such as a
 swap's decision point, waits for the response. A register that is read in the cycle a hardware event changes it may
 return the value before or after the change.
