@@ -2168,7 +2168,8 @@ module rebun_tas_tb;
   endtask
 
   // FIRST START AFTER A SWAP
-  // Each port swaps between lists A and B every two cycles, with the change time 12 us ahead. The new base time lies
+  // Each port swaps between lists A and B every two to three cycles. The change time lies L + 12 us ahead, so that the
+  // 72 register writes of the nine ports are answered well before the earliest decision point. The new base time lies
   // on the boundary or 8 to 48 ns after it, or whole cycles back so that the first start is 0 to 72 ns after the
   // boundary. Every stream has frames queued, so the head of the window at offset 0 is cached before it opens, and
   // its first offer must come within 12 cycles plus the core time's error of the first start.
@@ -2208,9 +2209,11 @@ module rebun_tas_tb;
       longint starts[PORTS];
       longint change;
       longint latest;
+      longint decision;
       int stream;
-      change = network_now() + 12000;
+      change = network_now() + SWAP_LEAD + 12000;
       latest = 0;
+      decision = change + ct;
       stream = k % 2 == 0 ? 62 : 60;
       foreach (ports[i]) begin
         tas_schedule r;
@@ -2229,12 +2232,14 @@ module rebun_tas_tb;
         end
         if (starts[ports[i]] > latest)
           latest = starts[ports[i]];
+        if (boundary - SWAP_LEAD < decision)
+          decision = boundary - SWAP_LEAD;
         set_admin(ports[i], 0, k % 2 == 0 ? 1944 : 1940, 2, ct, base);
         arm(ports[i], change);
       end
       cfg.drain();
-      if (network_now() > change - 1000)
-        model.fail("swap arms answered too close to their change time");
+      if (network_now() > decision - 1000)
+        model.fail($sformatf("swap arms answered with %0d ns left to the earliest decision point, under 1000 ns", decision - network_now()));
       wait_network(latest + ct + 1000);
       foreach (ports[i]) begin
         real swapped;
