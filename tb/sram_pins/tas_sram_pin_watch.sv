@@ -14,6 +14,8 @@ module tas_sram_pin_watch;
   for (genvar s = 0; s < 8; s++) begin : sram
     logic [PINS-1:0] held;
     bit known = 0;
+    longint edges = 0;
+    longint sampled = 0;
 
     function automatic logic [PINS-1:0] pins();
       return {rebun_tas_tb.dut.calendar.gen_sram[s].sram.memory.A_MEN,
@@ -27,6 +29,11 @@ module tas_sram_pin_watch;
     function automatic void compare(string where);
       if (!known || !rebun_tas_tb.model.checking)
         return;
+
+      // A compare in the same time step as a clk edge's sample may run first and see that edge's change, so it is
+      // left out until the sample is taken.
+      if (sampled != edges)
+        return;
       samples++;
       if (pins() !== held)
         rebun_tas_tb.model.fail($sformatf("SRAM %0d pins changed between rising edges of clk, seen %0.3f ns after the last one at %s",
@@ -35,8 +42,10 @@ module tas_sram_pin_watch;
     endfunction
 
     always @(posedge rebun_tas_tb.clk) begin
+      edges++;
       #0.001;
       held = pins();
+      sampled = edges;
       known = 1;
       last_edge = $realtime - 0.001;
     end
