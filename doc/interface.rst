@@ -50,11 +50,11 @@ Clocks, resets and test
      - Bypasses both reset synchronizers and enables every clock gate. Low in functional operation
    * - ``scan_in``
      - in
-     - 20
-     - Scan chain inputs. Chains 0 to 18 are clocked by ``clk``, chain 19 by ``time_clk``
+     - 22
+     - Scan chain inputs. Chains 0 to 20 are clocked by ``clk``, chain 21 by ``time_clk``
    * - ``scan_out``
      - out
-     - 20
+     - 22
      - Scan chain outputs
 
 Time
