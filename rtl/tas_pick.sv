@@ -149,27 +149,32 @@ module tas_pick
   // its window's hold point, and its whole time from there on. Both rules together are one
   // count, the lesser of the whole time and the larger of the unpreemptible time and the
   // hold advance plus one less the lead.
+  // Formed for every port from its own registers, so the lookahead port only selects the
+  // result and the compares stay off the path from the turn's port.
+  logic [18:0] port_long_count [PORTS];
+  logic [19:0] port_long_lead [PORTS];
   logic [18:0] lookahead_hold_advance;
   logic [15:0] lookahead_lead;
-  logic [18:0] lookahead_lead_unpreemptible;
-  logic        lookahead_point_later;     // the hold point comes after the lead's limit
   logic [18:0] lookahead_long_count;
   logic [19:0] lookahead_long_lead;
   logic [19:0] turn_long_lead;
 
   always_comb begin
-    lookahead_hold_advance = param[lookahead_port].hold_advance;
-    lookahead_lead = param[lookahead_port].lead;
-    lookahead_lead_unpreemptible = port_lead_unpreemptible[lookahead_port];
-    lookahead_point_later = lookahead_hold_advance >= lookahead_lead_unpreemptible;
-    if (lookahead_point_later) begin
-      lookahead_long_count = lookahead_hold_advance + 19'd1 - {3'd0, lookahead_lead};
-      lookahead_long_lead = {1'b0, lookahead_hold_advance} + 20'd1;
-    end else begin
-      lookahead_long_count = {1'b0, param[lookahead_port].unpreemptible_time};
-      lookahead_long_lead = {1'b0, lookahead_lead_unpreemptible};
+    for (int p = 0; p < PORTS; p++) begin
+      if (param[p].hold_advance >= port_lead_unpreemptible[p]) begin
+        port_long_count[p] = param[p].hold_advance + 19'd1 - {3'd0, param[p].lead};
+        port_long_lead[p] = {1'b0, param[p].hold_advance} + 20'd1;
+      end else begin
+        port_long_count[p] = {1'b0, param[p].unpreemptible_time};
+        port_long_lead[p] = {1'b0, port_lead_unpreemptible[p]};
+      end
     end
   end
+
+  assign lookahead_hold_advance = param[lookahead_port].hold_advance;
+  assign lookahead_lead = param[lookahead_port].lead;
+  assign lookahead_long_count = port_long_count[lookahead_port];
+  assign lookahead_long_lead = port_long_lead[lookahead_port];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
