@@ -551,6 +551,7 @@ module rebun_tas_tb;
     head_delay_steps();
     head_delay_changes();
     case_pending_takes();
+    case_take_records();
   endtask
 
   // Every port takes preemptable and express heads under ten head delays in turn, one for each half gate cycle, so
@@ -2314,10 +2315,74 @@ module rebun_tas_tb;
     $display("%0d core resets during calendar writes", resets);
   endtask
 
+  // TAKE RECORDS
+  // Three windows of a port cover the whole cycle, with one 64-octet frame always queued on each stream, so takes come
+  // about one frame time apart, well within one head delay. Two preemptable streams around an express one keep a
+  // preemptable take in the earlier record, and every take must be asked about again soon after its head delay. Three
+  // streams of one class make the third take drop a record that is still pending, so the port must ask about no
+  // stream for 257 to 384 cycles and then ask again. The first half runs the mixed set on even ports and three
+  // preemptable streams on odd ones. The second runs three express streams on even ports and the mixed set on odd
+  // ones, so every port takes a second preemptable stream while its first is pending.
+  task automatic case_take_records();
+    int_q ports;
+    int delays[PORTS];
+    delays = '{200, 220, 63, 63, 255, 255, 230, 210, 200, 240};
+    for (int p = 0; p < PORTS; p++)
+      ports.push_back(p);
+    for (int half = 0; half < 2; half++) begin
+      longint first;
+      int s;
+      s = 80 + 4 * half;
+      disable_ports(ports);
+      load_list(0, 1960 + 4 * half, '{w(0, 20000, s, 7), w(0, 20000, s + 1, 5), w(0, 20000, s + 2, 3)});
+      foreach (ports[i]) begin
+        int p;
+        bit mixed;
+        bit express;
+        p = ports[i];
+        mixed = (p % 2) == half;
+        express = half == 1 && !mixed;
+        reset_parameters(p);
+        write_register(p, R_HEAD_DELAY, delays[p]);
+        if (p == 2 || p == 3)
+          write_register(p, R_RATE, 1);
+        qm.stream(p, s, ints(64), flags(!express), 1);
+        qm.stream(p, s + 1, ints(64), flags(!express && !mixed), 1);
+        qm.stream(p, s + 2, ints(64), flags(!express), 1);
+        model.clear_records(p);
+        model.record_checks[p] = 1;
+        model.exact_asks[p] = mixed;
+      end
+      start_ports(ports, 0, 1960 + 4 * half, 3, 20000, 0, first);
+      wait_network(first + 3 * 20000);
+      foreach (ports[i]) begin
+        int p;
+        bit mixed;
+        p = ports[i];
+        mixed = (p % 2) == half;
+        $display("take records, port %0d %s: %0d pauses judged (%0d to %0d cycles to the next request), %0d preemptable takes with another pending, %0d re-asks judged, %0d takes unsure",
+                 p, mixed ? "mixed" : half == 0 ? "three preemptable" : "three express", model.pauses_judged[p],
+                 model.pause_shortest[p], model.pause_longest[p], model.preemptable_pairs[p], model.asks_judged[p],
+                 model.unsure_takes[p]);
+        if (!mixed && model.pauses_judged[p] < 4)
+          model.fail($sformatf("port %0d: only %0d pauses judged in the take record case", p, model.pauses_judged[p]));
+        if (mixed && model.pauses_judged[p] != 0)
+          model.fail($sformatf("port %0d: %0d pauses judged with the mixed streams", p, model.pauses_judged[p]));
+        if ((mixed || half == 0) && model.preemptable_pairs[p] < 4)
+          model.fail($sformatf("port %0d: only %0d preemptable takes while another was pending", p,
+                               model.preemptable_pairs[p]));
+        if (mixed && model.asks_judged[p] < 12)
+          model.fail($sformatf("port %0d: only %0d re-asks judged", p, model.asks_judged[p]));
+        model.end_records(p, clocks.cycle);
+      end
+    end
+  endtask
+
   task automatic run_case(string name);
     bring_up();
     case (name)
       "pending_takes": case_pending_takes();
+      "take_records": case_take_records();
       "suspended_resume": case_suspended_resume();
       "hold_past_close": case_hold_past_close();
       "parameter_write": case_parameter_write();
@@ -2341,7 +2406,8 @@ module rebun_tas_tb;
       "backpressure": run_backpressure();
       "core_reset": run_core_reset();
       "config": run_config();
-      "pending_takes", "suspended_resume", "hold_past_close", "parameter_write", "swap_first_start", "calendar_reset":
+      "pending_takes", "take_records", "suspended_resume", "hold_past_close", "parameter_write", "swap_first_start",
+      "calendar_reset":
         run_case(test);
       default: begin
         model.fail($sformatf("unknown test %s", test));

@@ -154,6 +154,33 @@ module tas_model
   real frame_close[int];
   longint taken_instances[longint];
 
+  // TAKE RECORDS
+  // Kept on every port, judged only where a case turns them on. Class 1 is express, class 0 preemptable.
+  bit record_checks[PORTS];
+  bit exact_asks[PORTS];                       // every take is asked about again soon after its head delay
+  longint class_last[PORTS][2];                // last take of each class, cycle, or -1
+  int class_last_low[PORTS][2];
+  int class_last_high[PORTS][2];
+  longint class_before[PORTS][2];              // the take of that class before it
+  int class_before_low[PORTS][2];
+  int class_before_high[PORTS][2];
+  longint pause_from[PORTS];                   // take that must start a pause, or -1
+  longint unsure_until[PORTS];                 // a take near the end of a head delay may or may not pause
+  longint pause_live_until[PORTS];             // no liveness while a pause may run
+  int pauses_judged[PORTS];
+  longint pause_shortest[PORTS];               // take to first request after it
+  longint pause_longest[PORTS];
+  int preemptable_pairs[PORTS];                // preemptable takes while another was surely pending
+  int unsure_takes[PORTS];
+  int asks_judged[PORTS];
+  typedef struct {
+    int port;
+    int stream;
+    longint from;
+    longint due;
+  } ask_t;
+  ask_t asks[$];
+
   // OFFER LOG
   // Kept for outcomes that are decided after the fact.
   typedef struct {
@@ -282,6 +309,9 @@ module tas_model
       mac_express_busy[p] = 0;
       wire_segments[p] = 0;
       preemptions[p] = 0;
+      clear_records(p);
+      record_checks[p] = 0;
+      exact_asks[p] = 0;
     end
     for (int i = 0; i < RING; i++) begin
       ring_network[i] = 0;
@@ -603,6 +633,7 @@ module tas_model
       close_schedules(p, now_sim);
       exempt_until[p] = now_sim + 100.0;
       resume_unjudged[p] = 1;
+      clear_records(p);
     end
     reset_registers();
     valid_from_sim = 1.0e30;
@@ -696,13 +727,23 @@ module tas_model
     return best;
   endfunction
 
+  // Cycle of a response header, or -1 before it is sent. The driver keeps the last 64 headers, and one that it no
+  // longer keeps was sent long ago.
+  function automatic longint header_of(longint number);
+    longint header;
+    header = rebun_tas_tb.cfg.header_cycle(number);
+    if (header < 0 && number < rebun_tas_tb.cfg.headers_seen)
+      return 0;
+    return header;
+  endfunction
+
   // A write takes effect at some point from its last word to its response header, so a take within one cycle of that
   // time may load either value.
   function automatic bit delay_unsettled(int p, longint cycle);
     longint header;
     if (head_delay_response[p] < 0 || cycle + 1 < head_delay_written[p])
       return 0;
-    header = rebun_tas_tb.cfg.header_cycle(head_delay_response[p]);
+    header = header_of(head_delay_response[p]);
     return header < 0 || cycle <= header + 1;
   endfunction
 
@@ -711,7 +752,7 @@ module tas_model
     longint header;
     if (parameter_response[p] < 0 || cycle + 1 < parameter_written[p])
       return 0;
-    header = rebun_tas_tb.cfg.header_cycle(parameter_response[p]);
+    header = header_of(parameter_response[p]);
     return header < 0 || cycle <= header + 1;
   endfunction
 
@@ -776,6 +817,118 @@ module tas_model
     if (f.preempt && !before_hold_point(p, closes, offset))
       return whole_time(p, f);
     return counted_head(p, f, preemptable_on_wire);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // TAKE RECORDS
+  // A port that takes a grant of one class while the take of that class before its last one is still pending asks
+  // about no stream for the next 257 to 384 cycles. The first request after such a take is judged against that range,
+  // with four cycles for the take to reach the fetch unit and the port's turn. Elsewhere, where exact_asks is set, a
+  // taken stream is pending only until the port's first turn at least HEAD_DELAY + 3 cycles after the take, and must be
+  // asked about again within one turn for each current and next cycle entry after that.
+  function automatic void clear_records(int p);
+    for (int c = 0; c < 2; c++) begin
+      class_last[p][c] = -1;
+      class_before[p][c] = -1;
+      class_last_low[p][c] = 0;
+      class_last_high[p][c] = 0;
+      class_before_low[p][c] = 0;
+      class_before_high[p][c] = 0;
+    end
+    pause_from[p] = -1;
+    unsure_until[p] = -1;
+    pause_live_until[p] = -1;
+    pauses_judged[p] = 0;
+    pause_shortest[p] = 1000000;
+    pause_longest[p] = 0;
+    preemptable_pairs[p] = 0;
+    unsure_takes[p] = 0;
+    asks_judged[p] = 0;
+    for (int i = asks.size() - 1; i >= 0; i--)
+      if (asks[i].port == p)
+        asks.delete(i);
+  endfunction
+
+  function automatic longint ask_slack();
+    return 3 + 10 * longint'(2 * entries + 1);
+  endfunction
+
+  function automatic void note_take(int p, bit express, int s, longint g, int low, int high);
+    int c;
+    longint earlier;
+    c = express ? 1 : 0;
+    earlier = class_before[p][c];
+    if (!express && class_last[p][0] >= 0 && g < class_last[p][0] + class_last_low[p][0])
+      preemptable_pairs[p]++;
+    if (earlier >= 0 && class_before_low[p][c] > 0 && g < earlier + class_before_low[p][c]) begin
+      pause_from[p] = g;
+      pause_live_until[p] = g + 400;
+      foreach (asks[i])
+        if (asks[i].port == p && asks[i].due < g + 400 + ask_slack())
+          asks[i].due = g + 400 + ask_slack();
+    end else if (earlier >= 0 && class_before_high[p][c] > 0 && g < earlier + class_before_high[p][c] + 13) begin
+      unsure_takes[p]++;
+      pause_from[p] = -1;
+      unsure_until[p] = g + 400;
+      pause_live_until[p] = g + 400;
+      foreach (asks[i])
+        if (asks[i].port == p && asks[i].due < g + 400 + ask_slack())
+          asks[i].due = g + 400 + ask_slack();
+    end
+    class_before[p][c] = class_last[p][c];
+    class_before_low[p][c] = class_last_low[p][c];
+    class_before_high[p][c] = class_last_high[p][c];
+    class_last[p][c] = g;
+    class_last_low[p][c] = low;
+    class_last_high[p][c] = high;
+    if (exact_asks[p] && low > 0)
+      asks.push_back('{p, s, g + low, g + high + ask_slack()});
+  endfunction
+
+  function automatic void note_request(int p, int s, longint t);
+    if (pause_from[p] >= 0 && t >= pause_from[p] + 4 && record_checks[p]) begin
+      longint length;
+      length = t - pause_from[p];
+      if (length < 255)
+        fail($sformatf("port %0d: request for stream %0d %0d cycles after a take that drops a pending record, within the pause of 257 to 384 cycles",
+                       p, s, length));
+      else if (length > 400)
+        fail($sformatf("port %0d: first request %0d cycles after a take that drops a pending record, after the pause of 257 to 384 cycles and a turn",
+                       p, length));
+      else
+        pauses_judged[p]++;
+      if (length < pause_shortest[p])
+        pause_shortest[p] = length;
+      if (length > pause_longest[p])
+        pause_longest[p] = length;
+    end
+    if (pause_from[p] >= 0 && t >= pause_from[p] + 4)
+      pause_from[p] = -1;
+    for (int i = asks.size() - 1; i >= 0; i--)
+      if (asks[i].port == p && asks[i].stream == s && t >= asks[i].from) begin
+        if (t > asks[i].due && t >= unsure_until[p])
+          fail($sformatf("port %0d: stream %0d asked about again %0d cycles after its head delay, over %0d", p, s,
+                         t - asks[i].from, asks[i].due - asks[i].from));
+        else
+          asks_judged[p]++;
+        asks.delete(i);
+      end
+  endfunction
+
+  // A pause or a request still owed at the end of a case.
+  function automatic void end_records(int p, longint now);
+    if (pause_from[p] >= 0 && now > pause_from[p] + 400)
+      fail($sformatf("port %0d: no request in %0d cycles after a take that drops a pending record", p, now - pause_from[p]));
+    foreach (asks[i])
+      if (asks[i].port == p && now > asks[i].due && now >= unsure_until[p])
+        fail($sformatf("port %0d: stream %0d not asked about again %0d cycles after its head delay", p, asks[i].stream,
+                       now - asks[i].from));
+    record_checks[p] = 0;
+    exact_asks[p] = 0;
+    for (int i = asks.size() - 1; i >= 0; i--)
+      if (asks[i].port == p)
+        asks.delete(i);
+    pause_from[p] = -1;
   endfunction
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1026,6 +1179,7 @@ module tas_model
     if (t < state.released(t, 0))
       fail($sformatf("request for port %0d stream %0d %0d cycles after its take, head delay %0d", p, s, t - taken,
                      state.delay_before(t, 0)));
+    note_request(p, s, t);
     state.add_request(t, have, head);
     if (p == trace_port)
       $display("%0d request stream %0d: %s %0d octets", t, s, have ? "head" : "empty", head.length);
@@ -1047,6 +1201,7 @@ module tas_model
       $display("%0d take stream %0d frame %0d", g, s, f.id);
     take_delay(p, g, low, high);
     stream_state(p, s).add_take(g, low, high);
+    note_take(p, express, s, g, low, high);
     rebun_tas_tb.qm.take(p, s, f.id, g, low);
     if (sim_of(g) >= exempt_until[p] &&
         legal_now(p, s, g, f, history_pframe[p][4:0] == 5'b11111, counted, open_at, close_at, prio, key)) begin
@@ -1134,7 +1289,8 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // LIVENESS
-  // A head that stays eligible must be offered within the stated latency.
+  // A head that stays eligible must be offered within the stated latency, except while a port may pause after a take
+  // that drops a pending record.
   function automatic void check_liveness(int p, longint g);
     real t;
     real s_now;
@@ -1142,7 +1298,7 @@ module tas_model
     t = network_of(g);
     s_now = sim_of(g);
     eligible = 0;
-    if (live_on[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim) begin
+    if (live_on[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim && g >= pause_live_until[p]) begin
       for (int k = 0; k < schedules[p].items.size(); k++) begin
         tas_schedule r;
         real start;
@@ -1379,10 +1535,11 @@ module tas_model
     return 1;
   endfunction
 
-  // gnt_hold must be high while that express head waits on a low gnt_ready, once the port has had its turns.
+  // gnt_hold must be high while that express head waits on a low gnt_ready, once the port has had its turns, and not
+  // while the port may pause after a take that drops a pending record.
   function automatic void check_express_hold(int p, longint g);
     bit waiting;
-    waiting = live_on[p] && sim_of(g) >= exempt_until[p] && sim_of(g) >= valid_from_sim &&
+    waiting = live_on[p] && sim_of(g) >= exempt_until[p] && sim_of(g) >= valid_from_sim && g >= pause_live_until[p] &&
               history_ready[p][3:0] == 0 && express_wins(p, g, network_of(g), sim_of(g));
     if (!waiting) begin
       wait_since[p] = g;
