@@ -135,8 +135,8 @@ module gate_cycle_wrap (
     if (!clk && rst_n && (gate_cycle.state == 3'd0) && gate_cycle.decided && time_valid) begin
       assume (to_start <= 26'd8351 || -to_start < 26'd1024);
     end
-    // The divider answers only a request of the unit.
-    if (!clk && divide_done) begin
+    // The divider answers only a request of the unit while the time stays valid.
+    if (!clk && divide_done && time_valid && gate_cycle.valid_q) begin
       assume (gate_cycle.request_q);
     end
     if (!clk && gate_cycle.decided && gate_cycle.result_ready && gate_cycle.result_soon

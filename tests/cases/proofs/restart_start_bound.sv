@@ -227,6 +227,32 @@ module restart_start_bound
     end
   end
 
+  // The configuration unit refuses administrative writes while the port's swap is armed,
+  // and the arm clears only at the take. No proof covers the unit for this, so both stay
+  // assumed here.
+  list_t last_admin;
+  logic  last_armed;
+  logic  last_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_admin <= '0;
+      last_armed <= 1'b0;
+      last_take <= 1'b0;
+    end else begin
+      last_admin <= admin_list[0];
+      last_armed <= swap_armed;
+      last_take <= swap_take;
+    end
+  end
+
+  always_comb begin
+    if (!clk && rst_n && last_armed) begin
+      assume (admin_list[0] == last_admin);
+      assume (swap_armed || last_take);
+    end
+  end
+
   // FULL START, BOUND AND RESULT
   // The unit's start, bound and result registers as 64-bit times, loaded as the unit loads them.
   logic        [63:0] start_time;
@@ -315,6 +341,7 @@ module restart_start_bound
       end
       if (gate_cycle.state == 3'd3) begin
         assert (start_ahead <= 66'sd0);
+        assert (start_ahead >= -66'sd16779264);
         if (gate_cycle.moved) begin
           assert (bound_time == result_time);
         end else begin
@@ -339,10 +366,82 @@ module restart_start_bound
   end
 
   // DIVIDER ANSWERS
-  // The gate cycle proof assumes that the divider answers only a request of the unit.
+  // The gate cycle proof assumes that the divider answers only a request of the unit while
+  // the time stays valid. An answer to a dividend loaded just before the time fell comes in
+  // a cycle that clears the result.
   always_comb begin
-    if (!clk && rst_n && divide_done[0]) begin
+    if (!clk && rst_n && divide_done[0] && time_valid && gate_cycle.valid_q) begin
       assert (gate_cycle.request_q);
+    end
+  end
+
+  // DIVIDE PATH
+  // A divide of the port, from its slot to the divider's answer, belongs to the request
+  // that the unit still holds. Its answer comes a fixed number of cycles after the slot,
+  // which is never the port's own slot, so the request ends before it can be sent again.
+  always_comb begin
+    if (!clk && rst_n) begin
+      // unit state
+      assert (swap_check.slot <= 4'd9);
+      assert (gate_cycle.state <= 3'd4);
+      assert (oper_q.cycle_time == '0 || oper_q.cycle_time >= 24'd16384);
+      if ((gate_cycle.state == 3'd1) || (gate_cycle.state == 3'd2) || (gate_cycle.state == 3'd3)) begin
+        assert (oper_enabled_q);
+      end
+      assert (!(gate_cycle.request_q && gate_cycle.result_ready));
+      if ((gate_cycle.state == 3'd1) || (gate_cycle.state == 3'd2)) begin
+        assert (!gate_cycle.decided);
+      end
+      if (gate_cycle.decided || gate_cycle.decision_armed) begin
+        assert (swap_armed);
+      end
+      if (gate_cycle.decision_armed || gate_cycle.decision_passed) begin
+        assert (gate_cycle.state == 3'd3);
+        assert (gate_cycle.decision_passed);
+      end
+      if (gate_cycle.decided && !admin_enabled) begin
+        assert (!gate_cycle.request_q && !gate_cycle.result_ready);
+      end
+      if (gate_cycle.boundary_ready) begin
+        assert (gate_cycle.decided && ((gate_cycle.state == 3'd3) || (gate_cycle.state == 3'd4)));
+      end
+      if (gate_cycle.moved) begin
+        assert (gate_cycle.decided && gate_cycle.result_ready && gate_cycle.result_soon);
+        assert ((gate_cycle.state == 3'd0) || (gate_cycle.state == 3'd3));
+      end
+      if (gate_cycle.take_running) begin
+        assert (gate_cycle.state == 3'd4);
+      end
+      if (((gate_cycle.state == 3'd0) && !gate_cycle.decided) || (gate_cycle.state == 3'd2)
+          || ((gate_cycle.state == 3'd3) && !(gate_cycle.decided && gate_cycle.boundary_ready))) begin
+        assert (!gate_cycle.request_q && !gate_cycle.result_ready);
+      end
+      // divider stages against the slot
+      if (divide_load) begin
+        assert (32'(swap_check.slot) == (32'(divide_port) + 32'd2) % 32'd10);
+      end
+      if (start_divider.early) begin
+        assert (32'(swap_check.slot) == (32'(start_divider.port) + 32'd3) % 32'd10);
+      end
+      if (start_divider.busy) begin
+        assert (32'(swap_check.slot) == (32'(start_divider.port) + 32'd3 + 32'(start_divider.step)) % 32'd10);
+      end
+      // request held through the divide
+      if ((swap_check.op == OP_DIVIDE) && (swap_check.slot == 4'd0) && time_valid) begin
+        assert (gate_cycle.request_q);
+      end
+      if ((swap_check.op_q == OP_DIVIDE) && (swap_check.port_q == 4'd0)) begin
+        assert (gate_cycle.request_q || !time_valid);
+      end
+      if (divide_load && (divide_port == 4'd0)) begin
+        assert (gate_cycle.request_q);
+      end
+      if (start_divider.early && (start_divider.port == 4'd0)) begin
+        assert (gate_cycle.request_q);
+      end
+      if (start_divider.busy && (start_divider.port == 4'd0)) begin
+        assert (gate_cycle.request_q);
+      end
     end
   end
 
@@ -356,7 +455,7 @@ module restart_start_bound
     end
     if (!clk && rst_n && gate_cycle.decided && ((gate_cycle.state == 3'd3) || (gate_cycle.state == 3'd0))) begin
       assert (swap_boundary_0 == ((gate_cycle.state == 3'd3) ? start_time + 64'(gate_cycle.cycle_time) : start_time)
-              || gate_cycle.moved || ((gate_cycle.state == 3'd3) && !gate_cycle.boundary_ready));
+              || ((gate_cycle.state == 3'd0) && gate_cycle.moved) || ((gate_cycle.state == 3'd3) && !gate_cycle.boundary_ready));
     end
   end
 

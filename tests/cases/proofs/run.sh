@@ -71,8 +71,9 @@ prove restart_start_ahead_control restart_start_ahead.sby PASS
 # START BOUND
 # The start bound that gate_cycle_wrap assumes, for port 0 with the real swap check and divider and the other ports
 # free. The start is proved at most 2^24 + 8,192 ns ahead of the core time. That it is never more than 2^24 ns behind
-# stays assumed, because it depends on how long the divider keeps a port waiting. The control lets a disabled port take
-# its boundary before the core time reaches it.
+# stays assumed, because it depends on how long the divider keeps a port waiting. The configuration unit's hold of the
+# administrative list while a swap is armed, and the arm's end at the take, are assumed too. The control lets a disabled
+# port take its boundary before the core time reaches it.
 prove restart_start_bound restart_start_bound.sby PASS
 change restart_start_bound_control rtl/tas_gate_cycle.sv tas_gate_cycle.sv \
   "off_reached <= (state == OFF) && decided && start_reached;" \
