@@ -487,7 +487,8 @@ module tas_gate_cycle
   // The walker registers its list select from these, and the shared check the terms of its
   // coming slot, so they follow the control above for the coming edge exactly. The divide
   // request waits while the offset is not yet from a start loaded at the edge before,
-  // because the shared check forms the start from the offset.
+  // because the shared check forms the start from the offset. It also waits in TAKE,
+  // because the shared check would register the old list's base and cycle time there.
   logic request_next;
 
   always_comb begin
@@ -505,7 +506,7 @@ module tas_gate_cycle
     end
   end
 
-  assign next_request = request_next && !(start_load && !wrap_now);
+  assign next_request = request_next && !(start_load && !wrap_now) && (state != TAKE);
   assign next_take = time_valid && !time_rise && decided
                   && (((state == OFF) && off_reached) || ((state == RUNNING) && wrap_q));
   assign next_decided = time_valid && !time_rise
