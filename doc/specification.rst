@@ -234,6 +234,12 @@ find the new list's first start and the walker must stage its first windows.
 The swap check and the divider work on one port at a time, and the walker stages a port's windows as soon as its start
 is known, so the two overlap. The last port is staged about 900 cycles after the decision point, against 983. The minimum cycle time of 16,384 ns keeps the decision point inside the cycle.
 
+These figures hold at the nominal time increment. With an increment far above the clock period a swap can reach its
+take before its divide is done. The request then stays open, but it is not sent from the ``TAKE`` cycle, where the
+shared check would register the old list's base time and cycle time. It goes out at the port's next slot, against
+the new operating list, and the port waits in ``APPLY`` until the result is in. A divide already on its way at the take
+was formed on the administrative list, which the operating list copies at the take, so its result stands.
+
 First start after a swap
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
