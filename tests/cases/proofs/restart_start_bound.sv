@@ -302,13 +302,18 @@ module restart_start_bound
     end
   end
 
-  // REMAINING ASSUMPTION
+  // REMAINING ASSUMPTIONS
   // The core time passes a waiting start only after the port has waited in APPLY for the
-  // shared divider, and this proof does not bound that wait. A restarting port would have to
-  // wait more than 2^24 + 8,192 ns to break it.
+  // shared divider, and this proof does not bound that wait, since the other ports here may
+  // keep the divider busy for ever. A restarting port would have to wait more than
+  // 2^24 + 8,192 ns to break the first. The second keeps the start in APPLY within the
+  // signed 25-bit offset that the shared check counts a divide from.
   always_comb begin
     if (!clk && rst_n && (gate_cycle.state == 3'd2) && gate_cycle.near_seen) begin
       assume (start_ahead >= -66'sd16777216);
+    end
+    if (!clk && rst_n && (gate_cycle.state == 3'd1)) begin
+      assume (start_ahead > -66'sd16777216);
     end
   end
 
@@ -441,6 +446,37 @@ module restart_start_bound
       end
       if (start_divider.busy && (start_divider.port == 4'd0)) begin
         assert (gate_cycle.request_q);
+      end
+    end
+  end
+
+  // RESULT IN HAND
+  // A kept result lies at or after the start or bound that its divide counted from, which the
+  // unit holds until the result is used. A result from the divider's remainder is less than a
+  // cycle time after it. A base time result is the base time of the list that the port will
+  // run, and keeps the check's flags of the same dividend, so near and soon still bound its
+  // distance from that point.
+  logic signed [65:0] result_after;  // result time less the unit's start or bound
+
+  assign result_after = $signed({2'b00, result_time}) - $signed({2'b00, anchor_time});
+
+  always_comb begin
+    if (!clk && rst_n && gate_cycle.result_ready) begin
+      assert (result_after >= 66'sd0);
+      if (gate_cycle.result_base) begin
+        assert (result_time == (gate_cycle.decided ? admin_list[0].base_time : oper_base));
+        assert (gate_cycle.result_soon == gate_cycle.divide_soon);
+        if (gate_cycle.divide_near) begin
+          assert (result_after <= 66'sd16777216);
+        end
+        if (gate_cycle.divide_soon) begin
+          assert (result_after <= 66'sd31);
+        end
+      end else begin
+        assert (result_after < 66'sd16777216);
+        if (gate_cycle.result_soon) begin
+          assert (result_after <= 66'sd31);
+        end
       end
     end
   end

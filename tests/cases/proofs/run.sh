@@ -71,14 +71,20 @@ prove restart_start_ahead_control restart_start_ahead.sby PASS
 # START BOUND
 # The start bound that gate_cycle_wrap assumes, for port 0 with the real swap check and divider and the other ports
 # free. The start is proved at most 2^24 + 8,192 ns ahead of the core time. That it is never more than 2^24 ns behind
-# stays assumed, because it depends on how long the divider keeps a port waiting. The configuration unit's hold of the
-# administrative list while a swap is armed, and the arm's end at the take, are assumed too. The control lets a disabled
-# port take its boundary before the core time reaches it.
+# in PENDING, and less than that in APPLY, stays assumed, because it depends on how long the divider keeps a port
+# waiting. The configuration unit's hold of the administrative list while a swap is armed, and the arm's end at the
+# take, are assumed too. The first control lets a disabled port take its boundary before the core time reaches it. The
+# second marks every base time result near, which the kept result's bound must catch. Its first failure lies 26
+# cycles after reset, past the induction depth, so it runs as a bounded check of that length.
 prove restart_start_bound restart_start_bound.sby PASS
 change restart_start_bound_control rtl/tas_gate_cycle.sv tas_gate_cycle.sv \
   "off_reached <= (state == OFF) && decided && start_reached;" \
   "off_reached <= (state == OFF) && decided;"
 prove restart_start_bound_control restart_start_bound.sby FAIL
+change restart_start_bound_near_control rtl/tas_gate_cycle.sv tas_gate_cycle.sv \
+  "divide_near <= start_near;" \
+  "divide_near <= 1'b1;"
+prove restart_start_bound_near_control restart_start_bound_bmc.sby FAIL
 
 # GATE CYCLE STATE IN THE WRAP
 # state[0] stuck at 1 in the wrap's 'state == RUNNING', against the unit as written
