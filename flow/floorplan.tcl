@@ -169,6 +169,30 @@ foreach row [$block getRows] {
 }
 puts "$removed_rows row segments removed from the band outside the channels"
 
+# WEST CORNER
+# Beside the band the west corner keeps rows only in the west channel. Logic placed further west reached the rest of
+# the block only over the first two strips or through the rows north of them, which then filled on Metal3 and Metal5.
+# On the same netlist the global route of the placed database ended with 119 overflow this way and 1,131 with the
+# corner open, most of those over and north of the first two strips.
+set channel_west [expr {round(($band_start - $sram_channel) * $dbu)}]
+set corner_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($band_top * $dbu) || [$box xMax] > round($band_start * $dbu)} continue
+  if {[$box xMin] >= $channel_west} continue
+  set step [$row getSpacing]
+  set start [expr {[$box xMin] + (($channel_west - [$box xMin] + $step - 1) / $step) * $step}]
+  set sites [expr {([$box xMax] - $start) / $step}]
+  set name [$row getName]
+  set row_site_db [$row getSite]
+  set orient [$row getOrient]
+  set y0 [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_channel $row_site_db $start $y0 $orient HORIZONTAL $sites $step
+  incr corner_rows
+}
+puts "$corner_rows west corner rows cut back to the west channel"
+
 # PINS
 # West and east pins stay north of the SRAM band, the test pins go to the south edge east of it.
 lassign $die_size die_x die_y

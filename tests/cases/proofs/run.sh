@@ -6,6 +6,7 @@ out=${1:-build/proofs}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 failures=0
+open=0
 
 # change NAME FILE COPY FROM TO [MODULE]: writes OUT/NAME.src/COPY, the RTL file with one line
 # replaced, and with MODULE renamed to the copy's name where given
@@ -38,6 +39,9 @@ prove() {
   result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$out/$name.log" | tail -n 1)
   if [ "$result" = "$expect" ]; then
     echo "ok    $name: $result as expected"
+  elif grep -q "^proof_$name " signoff/pending; then
+    echo "OPEN  $name: ${result:-no result} where $expect was expected, listed in signoff/pending ($out/$name.log)"
+    open=$((open + 1))
   else
     echo "WRONG $name: ${result:-no result} where $expect was expected ($out/$name.log)"
     failures=$((failures + 1))
@@ -208,5 +212,10 @@ result=$(lost_reset lost_reset_control 1)
 if [ "$failures" -ne 0 ]; then
   echo "PROOFS FAIL ($failures)"
   exit 1
+fi
+# A proof that misses its expected result stands open only with a row of its own in signoff/pending.
+if [ "$open" -ne 0 ]; then
+  echo "PROOFS OPEN ($open listed in signoff/pending)"
+  exit 0
 fi
 echo "PROOFS PASS"

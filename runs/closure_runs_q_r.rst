@@ -1,0 +1,88 @@
+Closure runs Q and R: the present netlist through placement, and the west corner beside the band
+================================================================================================
+
+The build cache of the earlier runs was lost between sessions, so every figure here comes from a new build. Run Q is
+commit a28bc66 (the RTL before the six scheduler mends, runs/rtl_scheduler_mends.rst) through placement at 6
+threads. Runs R, R2 and R3 carry the mends: R and R3 on the present floorplan, R2 with the west corner beside the SRAM
+band closed to placement. Global route probes ran the flow's route settings (layer adjustments 0.65, 0.5, 0.15, 0.15,
+TopMetal1 with no capacity, 100 extra passes) on a copy of a database, by a scratch script outside the repository.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS / TNS (ns)
+     - Failing endpoints
+     - Legalised wire (um)
+     - Design area
+   * - Q
+     - a28bc66
+     - -0.991 / -1,161
+     - 2,592
+     - 12,605,319
+     - 3,422,100 um2 (64%)
+   * - R
+     - acee04c
+     - -3.652 / -8,251
+     - 8,717
+     - 12,971,427
+     - 3,511,721 um2 (65%)
+   * - R2 (west corner closed)
+     - acee04c + corner rows
+     - -2.975 / -9,477
+     - not grouped
+     - 12,321,268
+     - 3,497,860 um2 (65%)
+   * - R3
+     - @R3COMMIT@
+     - -2.899 / -14,226
+     - 17,899
+     - 14,027,426
+     - 3,581,684 um2 (67%)
+
+Placement repair works on the worst endpoint, so a path that it cannot mend leaves every other path at its unrepaired
+slack. In run Q the worst families end at -0.9 ns (the turn's lead from the turn port, the hold reach, the time valid
+bit into the gate cycle starts). In run R the mended pick's long frame count ran the lookahead port's select, two
+compares and a subtraction into ``turn_counted``, -18.3 ns before repair and -3.652 ns after it on 69 endpoints:
+
+::
+
+    Startpoint: active_table.turn_port[0]$_DFF_PN0_
+    Endpoint: pick.turn_counted[49]$_DFF_PN0_
+              -3.65   slack (VIOLATED)
+
+Commit d97e613 forms that count for every port from its own registers, so the lookahead port only selects it
+(exact, proved outside the repository). Run R3 carries it, and its worst families are now the mended gate cycle's
+first start (``divide_delta`` and the gate cycle state into ``result_start``, -2.76 ns), the table offset into the
+pick's fresh entry (-2.90 ns, one endpoint), the check's parameters into ``turn_counted`` (-2.72 ns, 54 endpoints),
+and the staged close into the view slack. Families that ended at -0.9 ns in run Q stay at about -2.6 ns behind them,
+for example the time valid bit into the gate cycle starts (-2.641 ns, 247 endpoints), since repair did not reach them.
+Run R3's wire is 8% longer than run R's for a change of a few hundred cells, which was not looked into.
+
+Global route over the band
+--------------------------
+
+Run Q's placed database: 518 overflow after 82 extra passes (Metal3 9, Metal4 300, Metal5 209), 18,558,921 um of wire.
+Of the overflow, 480 lies at x 400 to 1,000 um and y 0 to 1,000 um, over and north of the first two strips. Tiles
+north of those strips (x 465 to 860 um, y 806 to 980 um) hold Metal3 at 98 to 99%, Metal5 at 85 to 96%, Metal2 at
+92 to 96% and Metal4 at 71 to 90% of their tracks. The west corner beside the band held 170,470 um2 of cells there,
+among them the check (32,216 um2), the configuration unit (32,086 um2), the calendar (16,056 um2) and the walker
+(12,708 um2), whose wires to the rest of the block cross the rows north of the first strips or the strips themselves.
+
+Run R2 keeps rows in that corner only in the west channel of the first strip (commit on branch run-r2, not merged).
+On the globally placed databases the route needed 13,691,203 um against 14,325,516 um for run R (both without
+overflow), and the legalised wire after placement is 5% shorter.
+
+@GRT_TABLE@
+
+Not done
+--------
+
+- No clock tree or later stage of the mended RTL. Run R's clock tree stage was stopped after the placement figures
+  showed the long frame count family.
+- The families of run R3 are the next RTL work. No detailed route probe was run, since no placed database routed
+  globally without overflow.
