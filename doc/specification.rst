@@ -458,15 +458,13 @@ stage removes them. At commit bdd2362:
 - Strips stand back to back, 10 um apart, between the pairs and the outer strips, and the band (1,931 um) is centred
   on the south edge. Between two strips' backs there are no rows, because a cell there reaches the rest of the block
   only over Metal5 or through a channel.
-- The corners beside the band (455 x 784 um each, 0.71 mm2 together) are ordinary placement area: with them the rows
-  cover 4.10 mm2 instead of 3.47 mm2 (run record, Closure runs L and M). In the first arrangement, four face-to-face pairs, each corner faced the back of an outer strip, so
-  its cells reached their pair's channel only across that strip on Metal5: all the overflow that the global routes
-  kept after their congestion passes lay over the first strip while the west corner had rows, and over the last strip
-  once only the east corner had them (run record, Closure run E). The corners' rows were then removed, and the rest of
-  the logic was packed into the rows north of the band: after the clock tree the cells took 70% of the rows (61%
-  with the corners), and the first pass of detailed routing left 353,993 violations, most of them shorts on Metal2 and Metal3 (run
-  record, Closure runs H to K). With the outer strips turned to face the corners, a corner's cells reach their strip's
-  pins and the rows north of the band directly, and no strip stands between a cell and the channel that it serves.
+- The east corner beside the band (455 x 784 um) is ordinary placement area. The west corner keeps rows only in the
+  west channel of the first strip. Logic placed further west reached the rest of the block only over the first two
+  strips or through the rows north of them, and on the same netlist the global route of the placed database ended
+  with 1,131 overflow with that corner open and 119 with it closed (run record, Closure runs Q and R). The east
+  corner's logic (the table and the pick, whose grants leave on the east edge) showed no such overflow. With the
+  outer strips turned to face the corners, a corner's cells reach their strip's pins and the rows north of the band
+  directly, and no strip stands between a cell and the channel that it serves.
 - During global placement each channel is a fence for the wrappers of the SRAMs whose pins open into it and the tie
   cells at their pins. Without it the placer put the walker's read multiplexer into one channel, and the other pairs'
   read buses crossed the strips on Metal5. The fences are removed after global placement, so that repair and the clock
