@@ -32,13 +32,13 @@ Placement
      - 12,971,427
      - 3,511,721 um2 (65%)
    * - R2 (west corner closed)
-     - acee04c + corner rows
+     - 0c449a1 (acee04c with the corner's rows cut)
      - -2.975 / -9,477
      - not grouped
      - 12,321,268
      - 3,497,860 um2 (65%)
    * - R3
-     - @R3COMMIT@
+     - 9941212
      - -2.899 / -14,226
      - 17,899
      - 14,027,426
@@ -73,11 +73,32 @@ north of those strips (x 465 to 860 um, y 806 to 980 um) hold Metal3 at 98 to 99
 among them the check (32,216 um2), the configuration unit (32,086 um2), the calendar (16,056 um2) and the walker
 (12,708 um2), whose wires to the rest of the block cross the rows north of the first strips or the strips themselves.
 
-Run R2 keeps rows in that corner only in the west channel of the first strip (commit on branch run-r2, not merged).
-On the globally placed databases the route needed 13,691,203 um against 14,325,516 um for run R (both without
-overflow), and the legalised wire after placement is 5% shorter.
+Run R2 keeps rows in that corner only in the west channel of the first strip. On the globally placed databases the
+route needed 13,691,203 um against 14,325,516 um for run R (both without overflow), and the legalised wire after
+placement is 5% shorter. The placed databases of the same netlist give:
 
-@GRT_TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database
+     - Overflow
+     - Extra passes
+     - Wire (um)
+     - Overflow at x < 1,000 um, y < 1,000 um
+   * - R, west corner open
+     - 1,131 (Metal2 35, Metal3 48, Metal4 548, Metal5 500)
+     - 88, stopped by the router (GRT-0230)
+     - 19,488,808
+     - 937
+   * - R2, west corner closed
+     - 119 (Metal2 1, Metal3 11, Metal4 24, Metal5 83)
+     - stopped by the router (GRT-0230)
+     - 18,584,582
+     - 10 on one vertical edge at x 1,000 um; the rest lies north-west, over the configuration unit (x 400 to 800
+       um, y 1,000 to 1,800 um), mostly on Metal5
+
+The floorplan now closes the west corner (commit 9339ec8). Run R2's placement timing is no guide, as it carries the
+long frame count family of run R.
 
 Not done
 --------

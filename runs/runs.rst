@@ -614,3 +614,47 @@ routing exists.
      - not routed
      - synthesized 3,661,307 (main 3,545,931)
      - RTL change after freeze: swap check and gate cycle terms
+   * - closure Q, RTL before the scheduler mends (6 threads)
+     - a28bc66
+     - 3
+     - place
+     - -0.991 (place)
+     - -1,161.4 (place)
+     - -0.300 (place, ideal clocks)
+     - 518 (global route probe of the placed database, 82 extra passes)
+     - not routed
+     - design 3,422,100 (64%, place)
+     - Closure runs Q and R
+   * - closure R, scheduler mends (6 threads)
+     - acee04c
+     - 3
+     - place (clock tree stage stopped)
+     - -3.652 (place)
+     - -8,251.2 (place)
+     - -0.399 (place, ideal clocks)
+     - 1,131 (probe, 88 extra passes)
+     - not routed
+     - design 3,511,721 (65%, place)
+     - Closure runs Q and R
+   * - closure R2, run R with the west corner closed (4 threads)
+     - 0c449a1
+     - 3
+     - place
+     - -2.975 (place)
+     - -9,477.1 (place)
+     - -0.207 (place, ideal clocks)
+     - 119 (probe)
+     - not routed
+     - design 3,497,860 (65%, place)
+     - Closure runs Q and R
+   * - closure R3, long frame count per port (5 threads)
+     - 9941212
+     - 3
+     - place
+     - -2.899 (place)
+     - -14,226.1 (place)
+     - -0.311 (place, ideal clocks)
+     - not run
+     - not routed
+     - design 3,581,684 (67%, place)
+     - Closure runs Q and R
