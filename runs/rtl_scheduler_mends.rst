@@ -76,24 +76,36 @@ The cases now arm a decision lead plus 12 us ahead and check the arms against th
 Results on the merged tree
 --------------------------
 
-- ``tb/run_bench.sh``: 18 of 18 runs pass. ``make sram-pins``: 2 of 2 pass; with the calendar and SRAM wrapper of
-  a28bc66 both fail (6 and 22 reports).
-- ``signoff run --only lock,design,bench,coverage,mutants``: all pass, bench 16 of 16 items. Mutant survivors 3 (the
-  preemptable term of the fetch unit's earlier record move), 7, 21 and 24 of the full draw and 102 (the fetch unit's
-  cycle count never reset) of the control draw. Survivors 7, 21 and 24 are the old places that ``make proofs`` covers.
+- ``tb/run_bench.sh``: 19 of 19 runs pass, with the take records case (two preemptable takes pending at once, the pause
+  reached on every port; survivor 3 below fails it). ``make sram-pins``: 2 of 2 pass; with the calendar and SRAM
+  wrapper of a28bc66 both fail (6 and 22 reports).
+- ``signoff run --only lock,design,bench,coverage,mutants`` on 9941212: all pass, bench 16 of 16 items, lines 99.49%
+  (2,139 of 2,150), branches 98.18% (701 of 714), mutants 27 of 30 and 19 of 20. Survivors 7, 21 and 24 are the old
+  places that ``make proofs`` covers. Survivor 102 of the control draw (the fetch unit's cycle count never reset) moves
+  the end of a take pause within the 257 to 384 cycles that the interface note allows, so no check written from the
+  documents can see it. The first draw on the merged tree also left survivor 3 (the preemptable term of the earlier
+  record move), which the take records case now fails:
+  ``request for port 4 stream 80 173 cycles after its take, head delay 255``.
 - ``make proofs``: the new proof ``hold_offer`` (a preemptable grant is offered only while ``gnt_hold`` is low) passes
-  and its control fails. ``restart_start_bound`` ended UNKNOWN after the first start change, since its induction
-  started from divider states that the captured near flag does not match.
+  and its control fails. ``restart_start_bound`` ended UNKNOWN after the first start change. Its induction trace showed
+  a fault: a swap could reach its take with the port's divide request still open, and the divide then ran on the old
+  list's base and cycle time (reachable with ``TIME_INCREMENT`` well above the clock period). The take no longer sends
+  an open divide (commit d3b5ed9). With invariants over the divide's path the proof's base case passes and its controls
+  fail, but its induction gave no answer within 50 minutes; ``make proofs`` stops it at 600 s and reports it open,
+  with its row in signoff/pending.
 - Synthesis (``make unit-areas``, commit bdd2362): 92,743 logic cells, 19,628 flip-flops, 1,915,393 um2 of units,
   against 89,300 cells and 18,665 flip-flops at a28bc66. The clk flip-flops no longer fit 19 chains of 1,000, so the
   block now has 22 scan chains (commit acee04c).
+- Placement of the mended RTL showed the pick's new long frame count as the worst family (-3.652 ns); commit d97e613
+  forms it for every port ahead of the select, exactly (run record, Closure runs Q and R).
 
 Left open
 ---------
 
-- The fetch unit's pause is exact only while no more than three takes are pending at once, at most two of one class.
-  No bench run reaches the pause yet, and survivor 3 needs a case with two preemptable takes pending at once.
+- The fetch unit's records are exact only while no more than three takes are pending at once, at most two of one
+  class; the bench's pause and re-ask limits are its own allowances.
 - The hold point and room of a frame already on the wire or held keep the values of its grant or release after a
   parameter write (interface note, Registers).
 - The ``ADD_FRAG_SIZE`` part of the parameter write case passes on a28bc66 as well, so it does not show the fault.
-- No layout run of the mended RTL had reached the clock tree at this writing.
+- No bench run reaches the stale divide at a swap's take; only the proof trace shows it.
+- No layout run of the mended RTL has reached the clock tree.
