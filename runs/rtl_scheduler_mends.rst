@@ -109,3 +109,8 @@ Left open
 - The ``ADD_FRAG_SIZE`` part of the parameter write case passes on a28bc66 as well, so it does not show the fault.
 - No bench run reaches the stale divide at a swap's take; only the proof trace shows it.
 - No layout run of the mended RTL has reached the clock tree.
+- Found while the documents were checked against the RTL, not mended: the swap check sets ``SWAP_LATE`` whenever the
+  change time is at or before the present cycle's start, so a change time between ``B`` and a list's first start,
+  armed before the decision point, still raises it, against the interface note's ``SWAP_LATE`` rule. A disabled port
+  can also set it for an arm up to one check period (about 100 ns) before ``change time - L``, since it decides at its
+  next shared check.
