@@ -100,6 +100,32 @@ placement is 5% shorter. The placed databases of the same netlist give:
 The floorplan now closes the west corner (commit 9339ec8). Run R2's placement timing is no guide, as it carries the
 long frame count family of run R.
 
+Run S
+-----
+
+Run S is the landing tree (commit bccee2b: the mends, the per-port long frame count, the take fix and the closed west
+corner) through placement at 4 threads: -2.925 ns, TNS -11,060 ns on 15,274 endpoints, legalised wire 13,011,592 um,
+design area 3,545,512 um2 (66%), hold -0.244 ns with ideal clocks. Its worst families:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Endpoints, worst (ns)
+   * - ``pick.port_offset`` to the grant registers (``express_q``, ``gnt_stream``, ``offer_*``)
+     - 111, -2.925
+   * - ``check.param`` to ``pick.turn_counted``
+     - 69, -2.913
+   * - ``walker.word`` to ``active_table.write_valid``
+     - 1, -2.852
+   * - ``start_divider.busy`` to ``swap_check.subtrahend_q``
+     - 62, -2.819
+   * - ``fetch.take_express`` and ``config_unit.core_time`` to ``pick.point_reached``
+     - 7, -2.796
+
+The pick cycle from the port offset into the grant registers, which ended at -0.9 ns before the mends, is worst again,
+and the check's parameters reach the turn's counted time through the long frame count.
+
 Not done
 --------
 

@@ -658,3 +658,14 @@ routing exists.
      - not routed
      - design 3,581,684 (67%, place)
      - Closure runs Q and R
+   * - closure S, landing tree with the west corner closed (4 threads)
+     - bccee2b
+     - 3
+     - place
+     - -2.925 (place)
+     - -11,059.9 (place)
+     - -0.244 (place, ideal clocks)
+     - probe running when recorded
+     - not routed
+     - design 3,545,512 (66%, place)
+     - Closure runs Q and R

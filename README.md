@@ -20,7 +20,7 @@ figure is in runs/runs.rst and the run records.
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Best clock tree stage since: -0.928 ns, TNS -18.6 ns, 70 endpoints (run O). Present RTL after placement: -2.899 ns, TNS -14,226 ns on 17,899 endpoints (run R3), the mended gate cycle's first start and the check's parameters into the turn's counted time worst | 7e16aa3; 82c3bb6; 9941212 | runs/routed_pass_first.rst; runs/closure_run_o.rst; runs/closure_runs_q_r.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Best clock tree stage since: -0.928 ns, TNS -18.6 ns, 70 endpoints (run O). Present RTL and floorplan after placement: -2.925 ns, TNS -11,060 ns on 15,274 endpoints (run S), the pick cycle from the port offset into the grant registers and the check's parameters into the turn's counted time worst | 7e16aa3; 82c3bb6; bccee2b | runs/routed_pass_first.rst; runs/closure_run_o.rst; runs/closure_runs_q_r.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -61,7 +61,7 @@ Closed:
   (fenced channels during global placement).
 
 Open:
-- Setup at 120 MHz. Placement of the mended RTL (run R3) misses by 2.9 ns. Placement repair works on the worst endpoint, so the families it cannot mend, the gate cycle's kept first start (`divide_delta` and the state into `result_start`), the table offset into the fresh entry and the check's parameters into `turn_counted`, leave about 18,000 endpoints near -2.6 ns that ended at -0.9 ns before the mends (run Q). These families are the next RTL work (runs/closure_runs_q_r.rst). No clock tree stage of the mended RTL has run.
+- Setup at 120 MHz. Placement of the mended RTL misses by 2.9 ns (runs R3 and S). Placement repair works on the worst endpoint, so the families it cannot mend, in run S the pick cycle from the port offset into the grant registers, the check's parameters into `turn_counted` and the divider's busy bit into the swap check, leave about 15,000 endpoints near -2.6 ns that ended at -0.9 ns before the mends (run Q). These families are the next RTL work (runs/closure_runs_q_r.rst). No clock tree stage of the mended RTL has run.
 - Global route over the SRAM band. With the west corner beside the band closed to placement, the global route of the placed database ends with 119 overflow, most of it on Metal5 over the configuration unit north-west of the keep-out, against 1,131 with the corner open (runs/closure_runs_q_r.rst). No route of a clock tree database of the present floorplan has run.
 - Detailed routing and every routed figure: routing, antenna, drc, lvs, hold, electrical limits, clock skew, IR drop
   on the present grid, runs/signoff.csv, the ECO stage, `make margin-check`, `make rc-correlation` and the margin
