@@ -92,7 +92,7 @@ Results on the merged tree
   list's base and cycle time (reachable with ``TIME_INCREMENT`` well above the clock period). The take no longer sends
   an open divide (commit d3b5ed9). With invariants over the divide's path the proof's base case passes and its controls
   fail, but its induction gave no answer within 50 minutes; ``make proofs`` stops it at 600 s and reports it open,
-  with its row in signoff/pending.
+  with its row in signoff/pending. A clone of the landing tree without that row ends ``PROOFS FAIL (1)``, as it must.
 - Synthesis (``make unit-areas``, commit bdd2362): 92,743 logic cells, 19,628 flip-flops, 1,915,393 um2 of units,
   against 89,300 cells and 18,665 flip-flops at a28bc66. The clk flip-flops no longer fit 19 chains of 1,000, so the
   block now has 22 scan chains (commit acee04c).
