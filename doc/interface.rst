@@ -428,7 +428,7 @@ Per-port registers
      - ``SWAP_CONTROL``
      - RW
      - 0
-     - Write 1 to bit 0 to arm the swap. Reads [0] armed, [1] decided for the coming boundary
+     - Write 1 to bit 0 to arm the swap. Reads [0] armed, [1] decided for the coming boundary, set within 16 cycles after ``B - L``
    * - 0x08
      - ``OPER_BASE``
      - RO
