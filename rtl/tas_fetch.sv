@@ -45,39 +45,45 @@ module tas_fetch
 );
 
   // PENDING STREAMS
-  // A port keeps its last take of each class and one earlier take, each with the cycle count
-  // of its last pending cycle, so that two takes of one class within one head delay both stay
-  // pending. A take moves its class's last take, while that is still pending, into the
-  // earlier record. A take with a head delay of zero is not kept. Whether a record is in its
-  // last cycle is compared a cycle ahead, so the takes, the pick and the pause read registers.
-  logic [7:0]       cycle_count;
-  logic [7:0]       cycle_next;
-  logic [7:0]       take_delay;
-  logic [7:0]       take_expiry;
-  logic             pause_tick;
-  logic [11:0]      express_stream [PORTS];
-  logic [11:0]      preempt_stream [PORTS];
-  logic [11:0]      earlier_stream [PORTS];
-  logic [7:0]       express_expiry [PORTS];
-  logic [7:0]       preempt_expiry [PORTS];
-  logic [7:0]       earlier_expiry [PORTS];
-  logic [PORTS-1:0] express_active;
-  logic [PORTS-1:0] preempt_active;
-  logic [PORTS-1:0] earlier_active;
-  logic [PORTS-1:0] express_ending;   // last pending cycle
-  logic [PORTS-1:0] preempt_ending;
-  logic [PORTS-1:0] earlier_ending;
-  logic [PORTS-1:0] express_reaches;  // the next cycle is the last
-  logic [PORTS-1:0] preempt_reaches;
-  logic [PORTS-1:0] earlier_reaches;
-  logic [PORTS-1:0] express_stay;     // active and not ending in this cycle
-  logic [PORTS-1:0] preempt_stay;
-  logic [PORTS-1:0] earlier_stay;
-  logic [PORTS-1:0] express_take;
-  logic [PORTS-1:0] preempt_take;
-  logic [PORTS-1:0] move_earlier;     // a take moves its class's last take back
-  logic [1:0]       pause [PORTS];
-  logic [PORTS-1:0] paused;
+  // A port keeps its last take of each class and three earlier takes, each with the cycle
+  // count of its last pending cycle. A take moves its class's last take, while that is still
+  // pending, into the lowest free earlier record. Five records cover every take that the
+  // readies let be pending at once. A take with a head delay of zero is not kept. Whether a
+  // record is in its last cycle is compared a cycle ahead, so the takes, the pick and the
+  // request choice read registers.
+  localparam int EARLIER = 3;
+
+  logic [7:0]         cycle_count;
+  logic [7:0]         cycle_next;
+  logic [7:0]         take_delay;
+  logic [7:0]         take_expiry;
+  logic [11:0]        express_stream [PORTS];
+  logic [11:0]        preempt_stream [PORTS];
+  logic [11:0]        earlier_stream [PORTS][EARLIER];
+  logic [7:0]         express_expiry [PORTS];
+  logic [7:0]         preempt_expiry [PORTS];
+  logic [7:0]         earlier_expiry [PORTS][EARLIER];
+  logic [PORTS-1:0]   express_active;
+  logic [PORTS-1:0]   preempt_active;
+  logic [EARLIER-1:0] earlier_active [PORTS];
+  logic [PORTS-1:0]   express_ending;       // last pending cycle
+  logic [PORTS-1:0]   preempt_ending;
+  logic [EARLIER-1:0] earlier_ending [PORTS];
+  logic [PORTS-1:0]   express_reaches;      // the next cycle is the last
+  logic [PORTS-1:0]   preempt_reaches;
+  logic [EARLIER-1:0] earlier_reaches [PORTS];
+  logic [PORTS-1:0]   express_stay;         // active and not ending in this cycle
+  logic [PORTS-1:0]   preempt_stay;
+  logic [EARLIER-1:0] earlier_stay [PORTS];
+  logic [PORTS-1:0]   express_take;
+  logic [PORTS-1:0]   preempt_take;
+  logic [PORTS-1:0]   move_earlier;         // a take moves its class's last take back
+  logic [PORTS-1:0]   overflow;             // and finds every earlier record pending
+  logic [EARLIER-1:0] earlier_load [PORTS];
+  logic               every_stream [PORTS]; // the last earlier record matches every stream
+  logic [11:0]        moved_stream [PORTS];
+  logic [7:0]         moved_expiry [PORTS];
+  logic [PORTS-1:0]   moved_reaches;
 
   always_comb begin
     take_delay = '0;
@@ -90,54 +96,62 @@ module tas_fetch
 
   assign cycle_next = cycle_count + 8'd1;
   assign take_expiry = cycle_count + take_delay;
-  assign pause_tick = (cycle_count[6:0] == 7'h7F);
 
+  // A take that finds every earlier record pending is outside the readies' rules. It
+  // overwrites the last earlier record, which then holds every stream of the port pending
+  // for 255 cycles, the longest head delay, so no dropped stream is asked about early.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      logic below_free;
       express_take[p] = take_valid && (take_port == p[3:0]) && take_express && (param[p].head_delay != '0);
       preempt_take[p] = take_valid && (take_port == p[3:0]) && !take_express && (param[p].head_delay != '0);
       express_reaches[p] = (cycle_next == express_expiry[p]);
       preempt_reaches[p] = (cycle_next == preempt_expiry[p]);
-      earlier_reaches[p] = (cycle_next == earlier_expiry[p]);
       express_stay[p] = express_active[p] && !express_ending[p];
       preempt_stay[p] = preempt_active[p] && !preempt_ending[p];
-      earlier_stay[p] = earlier_active[p] && !earlier_ending[p];
       move_earlier[p] = (express_take[p] && express_stay[p]) || (preempt_take[p] && preempt_stay[p]);
-      paused[p] = (pause[p] != 2'd0);
+
+      below_free = 1'b0;
+      for (int k = 0; k < EARLIER; k++) begin
+        earlier_reaches[p][k] = (cycle_next == earlier_expiry[p][k]);
+        earlier_stay[p][k] = earlier_active[p][k] && !earlier_ending[p][k];
+        earlier_load[p][k] = move_earlier[p] && !earlier_stay[p][k] && !below_free;
+        below_free = below_free || !earlier_stay[p][k];
+      end
+      overflow[p] = move_earlier[p] && !below_free;
+      earlier_load[p][EARLIER-1] = earlier_load[p][EARLIER-1] || overflow[p];
+
+      moved_stream[p] = take_express ? express_stream[p] : preempt_stream[p];
+      moved_expiry[p] = take_express ? express_expiry[p] : preempt_expiry[p];
+      moved_reaches[p] = take_express ? express_reaches[p] : preempt_reaches[p];
     end
   end
 
-  // A take that drops an earlier take still pending makes the port ask about nothing for
-  // 257 to 384 cycles, three ticks of 128 cycles, which outlasts any head delay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
       express_active <= '0;
       preempt_active <= '0;
-      earlier_active <= '0;
       express_ending <= '0;
       preempt_ending <= '0;
-      earlier_ending <= '0;
       for (int p = 0; p < PORTS; p++) begin
-        pause[p] <= '0;
+        earlier_active[p] <= '0;
+        earlier_ending[p] <= '0;
       end
     end else begin
       cycle_count <= cycle_next;
       express_active <= express_take | express_stay;
       preempt_active <= preempt_take | preempt_stay;
-      earlier_active <= move_earlier | earlier_stay;
       for (int p = 0; p < PORTS; p++) begin
         express_ending[p] <= express_take[p] ? (take_delay == 8'd1) : express_reaches[p];
         preempt_ending[p] <= preempt_take[p] ? (take_delay == 8'd1) : preempt_reaches[p];
-        if (move_earlier[p]) begin
-          earlier_ending[p] <= take_express ? express_reaches[p] : preempt_reaches[p];
-        end else begin
-          earlier_ending[p] <= earlier_reaches[p];
-        end
-        if (move_earlier[p] && earlier_stay[p]) begin
-          pause[p] <= 2'd3;
-        end else if (pause_tick && paused[p]) begin
-          pause[p] <= pause[p] - 2'd1;
+        earlier_active[p] <= earlier_load[p] | earlier_stay[p];
+        for (int k = 0; k < EARLIER; k++) begin
+          if (earlier_load[p][k]) begin
+            earlier_ending[p][k] <= moved_reaches[p] && !overflow[p];
+          end else begin
+            earlier_ending[p][k] <= earlier_reaches[p][k];
+          end
         end
       end
     end
@@ -147,7 +161,6 @@ module tas_fetch
   for (genvar p = 0; p < PORTS; p++) begin : gen_pending
     logic express_clk;
     logic preempt_clk;
-    logic earlier_clk;
 
     tas_clock_gate express_gate (
       .clk       (clk),
@@ -161,13 +174,6 @@ module tas_fetch
       .enable    (preempt_take[p]),
       .test_en   (test_mode),
       .gated_clk (preempt_clk)
-    );
-
-    tas_clock_gate earlier_gate (
-      .clk       (clk),
-      .enable    (move_earlier[p]),
-      .test_en   (test_mode),
-      .gated_clk (earlier_clk)
     );
 
     always_ff @(posedge express_clk or negedge rst_n) begin
@@ -190,16 +196,38 @@ module tas_fetch
       end
     end
 
-    always_ff @(posedge earlier_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        earlier_stream[p] <= '0;
-        earlier_expiry[p] <= '0;
-      end else if (take_express) begin
-        earlier_stream[p] <= express_stream[p];
-        earlier_expiry[p] <= express_expiry[p];
-      end else begin
-        earlier_stream[p] <= preempt_stream[p];
-        earlier_expiry[p] <= preempt_expiry[p];
+    for (genvar k = 0; k < EARLIER; k++) begin : gen_earlier
+      logic earlier_clk;
+
+      tas_clock_gate earlier_gate (
+        .clk       (clk),
+        .enable    (earlier_load[p][k]),
+        .test_en   (test_mode),
+        .gated_clk (earlier_clk)
+      );
+
+      always_ff @(posedge earlier_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          earlier_stream[p][k] <= '0;
+          earlier_expiry[p][k] <= '0;
+        end else begin
+          earlier_stream[p][k] <= moved_stream[p];
+          if ((k == EARLIER - 1) && overflow[p]) begin
+            earlier_expiry[p][k] <= cycle_count + 8'd255;
+          end else begin
+            earlier_expiry[p][k] <= moved_expiry[p];
+          end
+        end
+      end
+
+      if (k == EARLIER - 1) begin : gen_every
+        always_ff @(posedge earlier_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            every_stream[p] <= 1'b0;
+          end else begin
+            every_stream[p] <= overflow[p];
+          end
+        end
       end
     end
   end
@@ -227,10 +255,12 @@ module tas_fetch
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic pending;
-      pending = paused[slot]
-             || (express_active[slot] && (fetch_stream[e] == express_stream[slot]))
+      pending = (express_active[slot] && (fetch_stream[e] == express_stream[slot]))
              || (preempt_active[slot] && (fetch_stream[e] == preempt_stream[slot]))
-             || (earlier_active[slot] && (fetch_stream[e] == earlier_stream[slot]));
+             || (earlier_active[slot][EARLIER-1] && every_stream[slot]);
+      for (int k = 0; k < EARLIER; k++) begin
+        pending = pending || (earlier_active[slot][k] && (fetch_stream[e] == earlier_stream[slot][k]));
+      end
       candidate[e] = (fetch_live[e] || fetch_next[e]) && !pending;
       uncached[e] = candidate[e] && fetch_live[e] && !fetch_cached[e];
       uncached_next[e] = candidate[e] && fetch_next[e] && !fetch_cached[e];

@@ -2317,12 +2317,11 @@ module rebun_tas_tb;
 
   // TAKE RECORDS
   // Three windows of a port cover the whole cycle, with one 64-octet frame always queued on each stream, so takes come
-  // about one frame time apart, well within one head delay. Two preemptable streams around an express one keep a
-  // preemptable take in the earlier record, and every take must be asked about again soon after its head delay. Three
-  // streams of one class make the third take drop a record that is still pending, so the port must ask about no
-  // stream for 257 to 384 cycles and then ask again. The first half runs the mixed set on even ports and three
-  // preemptable streams on odd ones. The second runs three express streams on even ports and the mixed set on odd
-  // ones, so every port takes a second preemptable stream while its first is pending.
+  // about one frame time apart, well within one head delay. Two preemptable streams around an express one, or three
+  // streams of one class, keep two or three takes pending at once, and every take must be asked about again soon after
+  // its head delay. The first half runs the mixed set on even ports and three preemptable streams on odd ones. The
+  // second runs three express streams on even ports and the mixed set on odd ones, so every port takes a second
+  // preemptable stream while its first is pending.
   task automatic case_take_records();
     int_q ports;
     int delays[PORTS];
@@ -2351,7 +2350,7 @@ module rebun_tas_tb;
         qm.stream(p, s + 2, ints(64), flags(!express), 1);
         model.clear_records(p);
         model.record_checks[p] = 1;
-        model.exact_asks[p] = mixed;
+        model.exact_asks[p] = 1;
       end
       start_ports(ports, 0, 1960 + 4 * half, 3, 20000, 0, first);
       wait_network(first + 3 * 20000);
@@ -2360,18 +2359,13 @@ module rebun_tas_tb;
         bit mixed;
         p = ports[i];
         mixed = (p % 2) == half;
-        $display("take records, port %0d %s: %0d pauses judged (%0d to %0d cycles to the next request), %0d preemptable takes with another pending, %0d re-asks judged, %0d takes unsure",
-                 p, mixed ? "mixed" : half == 0 ? "three preemptable" : "three express", model.pauses_judged[p],
-                 model.pause_shortest[p], model.pause_longest[p], model.preemptable_pairs[p], model.asks_judged[p],
-                 model.unsure_takes[p]);
-        if (!mixed && model.pauses_judged[p] < 4)
-          model.fail($sformatf("port %0d: only %0d pauses judged in the take record case", p, model.pauses_judged[p]));
-        if (mixed && model.pauses_judged[p] != 0)
-          model.fail($sformatf("port %0d: %0d pauses judged with the mixed streams", p, model.pauses_judged[p]));
+        $display("take records, port %0d %s: %0d preemptable takes with another pending, %0d re-asks judged",
+                 p, mixed ? "mixed" : half == 0 ? "three preemptable" : "three express", model.preemptable_pairs[p],
+                 model.asks_judged[p]);
         if ((mixed || half == 0) && model.preemptable_pairs[p] < 4)
           model.fail($sformatf("port %0d: only %0d preemptable takes while another was pending", p,
                                model.preemptable_pairs[p]));
-        if (mixed && model.asks_judged[p] < 12)
+        if (model.asks_judged[p] < 12)
           model.fail($sformatf("port %0d: only %0d re-asks judged", p, model.asks_judged[p]));
         model.end_records(p, clocks.cycle);
       end

@@ -160,18 +160,7 @@ module tas_model
   bit exact_asks[PORTS];                       // every take is asked about again soon after its head delay
   longint class_last[PORTS][2];                // last take of each class, cycle, or -1
   int class_last_low[PORTS][2];
-  int class_last_high[PORTS][2];
-  longint class_before[PORTS][2];              // the take of that class before it
-  int class_before_low[PORTS][2];
-  int class_before_high[PORTS][2];
-  longint pause_from[PORTS];                   // take that must start a pause, or -1
-  longint unsure_until[PORTS];                 // a take near the end of a head delay may or may not pause
-  longint pause_live_until[PORTS];             // no liveness while a pause may run
-  int pauses_judged[PORTS];
-  longint pause_shortest[PORTS];               // take to first request after it
-  longint pause_longest[PORTS];
   int preemptable_pairs[PORTS];                // preemptable takes while another was surely pending
-  int unsure_takes[PORTS];
   int asks_judged[PORTS];
   typedef struct {
     int port;
@@ -821,28 +810,14 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // TAKE RECORDS
-  // A port that takes a grant of one class while the take of that class before its last one is still pending asks
-  // about no stream for the next 257 to 384 cycles. The first request after such a take is judged against that range,
-  // with four cycles for the take to reach the fetch unit and the port's turn. Elsewhere, where exact_asks is set, a
-  // taken stream is pending only until the port's first turn at least HEAD_DELAY + 3 cycles after the take, and must be
-  // asked about again within one turn for each current and next cycle entry after that.
+  // Where exact_asks is set, a taken stream is pending only until the port's first turn at least HEAD_DELAY + 3 cycles
+  // after the take, and must be asked about again within one turn for each current and next cycle entry after that.
   function automatic void clear_records(int p);
     for (int c = 0; c < 2; c++) begin
       class_last[p][c] = -1;
-      class_before[p][c] = -1;
       class_last_low[p][c] = 0;
-      class_last_high[p][c] = 0;
-      class_before_low[p][c] = 0;
-      class_before_high[p][c] = 0;
     end
-    pause_from[p] = -1;
-    unsure_until[p] = -1;
-    pause_live_until[p] = -1;
-    pauses_judged[p] = 0;
-    pause_shortest[p] = 1000000;
-    pause_longest[p] = 0;
     preemptable_pairs[p] = 0;
-    unsure_takes[p] = 0;
     asks_judged[p] = 0;
     for (int i = asks.size() - 1; i >= 0; i--)
       if (asks[i].port == p)
@@ -855,58 +830,19 @@ module tas_model
 
   function automatic void note_take(int p, bit express, int s, longint g, int low, int high);
     int c;
-    longint earlier;
     c = express ? 1 : 0;
-    earlier = class_before[p][c];
     if (!express && class_last[p][0] >= 0 && g < class_last[p][0] + class_last_low[p][0])
       preemptable_pairs[p]++;
-    if (earlier >= 0 && class_before_low[p][c] > 0 && g < earlier + class_before_low[p][c]) begin
-      pause_from[p] = g;
-      pause_live_until[p] = g + 400;
-      foreach (asks[i])
-        if (asks[i].port == p && asks[i].due < g + 400 + ask_slack())
-          asks[i].due = g + 400 + ask_slack();
-    end else if (earlier >= 0 && class_before_high[p][c] > 0 && g < earlier + class_before_high[p][c] + 13) begin
-      unsure_takes[p]++;
-      pause_from[p] = -1;
-      unsure_until[p] = g + 400;
-      pause_live_until[p] = g + 400;
-      foreach (asks[i])
-        if (asks[i].port == p && asks[i].due < g + 400 + ask_slack())
-          asks[i].due = g + 400 + ask_slack();
-    end
-    class_before[p][c] = class_last[p][c];
-    class_before_low[p][c] = class_last_low[p][c];
-    class_before_high[p][c] = class_last_high[p][c];
     class_last[p][c] = g;
     class_last_low[p][c] = low;
-    class_last_high[p][c] = high;
     if (exact_asks[p] && low > 0)
       asks.push_back('{p, s, g + low, g + high + ask_slack()});
   endfunction
 
   function automatic void note_request(int p, int s, longint t);
-    if (pause_from[p] >= 0 && t >= pause_from[p] + 4 && record_checks[p]) begin
-      longint length;
-      length = t - pause_from[p];
-      if (length < 255)
-        fail($sformatf("port %0d: request for stream %0d %0d cycles after a take that drops a pending record, within the pause of 257 to 384 cycles",
-                       p, s, length));
-      else if (length > 400)
-        fail($sformatf("port %0d: first request %0d cycles after a take that drops a pending record, after the pause of 257 to 384 cycles and a turn",
-                       p, length));
-      else
-        pauses_judged[p]++;
-      if (length < pause_shortest[p])
-        pause_shortest[p] = length;
-      if (length > pause_longest[p])
-        pause_longest[p] = length;
-    end
-    if (pause_from[p] >= 0 && t >= pause_from[p] + 4)
-      pause_from[p] = -1;
     for (int i = asks.size() - 1; i >= 0; i--)
       if (asks[i].port == p && asks[i].stream == s && t >= asks[i].from) begin
-        if (t > asks[i].due && t >= unsure_until[p])
+        if (t > asks[i].due)
           fail($sformatf("port %0d: stream %0d asked about again %0d cycles after its head delay, over %0d", p, s,
                          t - asks[i].from, asks[i].due - asks[i].from));
         else
@@ -915,12 +851,10 @@ module tas_model
       end
   endfunction
 
-  // A pause or a request still owed at the end of a case.
+  // A request still owed at the end of a case.
   function automatic void end_records(int p, longint now);
-    if (pause_from[p] >= 0 && now > pause_from[p] + 400)
-      fail($sformatf("port %0d: no request in %0d cycles after a take that drops a pending record", p, now - pause_from[p]));
     foreach (asks[i])
-      if (asks[i].port == p && now > asks[i].due && now >= unsure_until[p])
+      if (asks[i].port == p && now > asks[i].due)
         fail($sformatf("port %0d: stream %0d not asked about again %0d cycles after its head delay", p, asks[i].stream,
                        now - asks[i].from));
     record_checks[p] = 0;
@@ -928,7 +862,6 @@ module tas_model
     for (int i = asks.size() - 1; i >= 0; i--)
       if (asks[i].port == p)
         asks.delete(i);
-    pause_from[p] = -1;
   endfunction
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1289,8 +1222,7 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // LIVENESS
-  // A head that stays eligible must be offered within the stated latency, except while a port may pause after a take
-  // that drops a pending record.
+  // A head that stays eligible must be offered within the stated latency.
   function automatic void check_liveness(int p, longint g);
     real t;
     real s_now;
@@ -1298,7 +1230,7 @@ module tas_model
     t = network_of(g);
     s_now = sim_of(g);
     eligible = 0;
-    if (live_on[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim && g >= pause_live_until[p]) begin
+    if (live_on[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim) begin
       for (int k = 0; k < schedules[p].items.size(); k++) begin
         tas_schedule r;
         real start;
@@ -1535,11 +1467,10 @@ module tas_model
     return 1;
   endfunction
 
-  // gnt_hold must be high while that express head waits on a low gnt_ready, once the port has had its turns, and not
-  // while the port may pause after a take that drops a pending record.
+  // gnt_hold must be high while that express head waits on a low gnt_ready, once the port has had its turns.
   function automatic void check_express_hold(int p, longint g);
     bit waiting;
-    waiting = live_on[p] && sim_of(g) >= exempt_until[p] && sim_of(g) >= valid_from_sim && g >= pause_live_until[p] &&
+    waiting = live_on[p] && sim_of(g) >= exempt_until[p] && sim_of(g) >= valid_from_sim &&
               history_ready[p][3:0] == 0 && express_wins(p, g, network_of(g), sim_of(g));
     if (!waiting) begin
       wait_since[p] = g;
