@@ -269,16 +269,34 @@ Head delay
 ~~~~~~~~~~
 
 After a taken grant the queue manager needs some cycles to dequeue the frame. ``HEAD_DELAY`` (24 cycles, 200 ns, at
-reset) is the queue manager's promise in the interface note. The fetch unit keeps three take records a port, each a
-stream and the cycle its pending ends: the last take of each class and one earlier take. Entries of a recorded stream,
-including those loaded later, are not asked about until the record ends. A take also clears the cached heads of the
-taken stream, and the fetch unit drops replies to requests for that stream that were in flight when the grant was taken.
+reset) is the queue manager's promise in the interface note. The fetch unit keeps five take records a port, each a
+stream and the cycle its pending ends: the last take of each class and three earlier takes. A take moves its class's
+last record, while that is still pending, into the lowest free earlier record. A take with a ``HEAD_DELAY`` of zero is
+not recorded. Entries of a recorded stream, including those loaded later, are not asked about until the record ends.
+A take also clears the cached heads of the taken stream, and the fetch unit drops replies to requests for that stream
+that were in flight when the grant was taken.
 
-Takes of one class are at least one shortest frame apart (81 cycles at ``RATE`` 8), since the MAC's ready of that class
-stays low while the frame is sent. The records are therefore exact while ``HEAD_DELAY`` is at most 81 cycles at
-``RATE`` 8, and at any ``HEAD_DELAY`` while no more than three takes are pending at once and at most two of them are of
-one class. A take that would drop a record that is still pending makes the port ask about no stream for 257 to 384
-cycles instead, because the dropped stream is no longer known. Cached heads of other streams are still offered.
+We size the records from the readies of the interface note (Grants). A record is pending for at most 255 cycles, so a
+take that is pending together with an earlier one comes at most 254 cycles after it. Within such a span:
+
+- Offers of a port are at least ten cycles apart and the MAC starts a taken frame within two cycles, so every frame
+  taken before the last take of the span has started by then.
+- ``gnt_ready`` is low while an express frame is sent. ``gnt_pready`` is low from the cycle after a preemptable take
+  until that frame and its fragments have ended, and while an express frame is sent. At the last take every earlier
+  frame has therefore ended, except one preemptable frame on the wire or suspended where the last take is express.
+- The shortest frame with its preamble holds the wire for 72 octets, 576 ns or 69.1 cycles, and the wire carries one
+  frame at a time. At most three ended frames fit in 254 cycles (207.4 cycles).
+
+A span therefore holds at most five takes: three ended frames, one preemptable frame that has not ended and the last
+take. With one class alone, takes are one frame apart, so at most four fit (0, 69.1, 138.2 and 207.4 cycles). Every
+pending take that is not the last recorded take of its class needs an earlier record. The last recorded take of each
+class in the span is one of the five, or of the four, so three earlier records cover every case. We keep no spare
+record, because a sixth take in the span would need frames of 58 octets or less.
+
+A take that finds every earlier record pending breaks the readies' rules. It overwrites the last earlier record, which
+then holds every stream of the port pending for 255 cycles, the longest head delay. Every stream that the overwrite
+drops ends its own head delay within that time, so none is asked about early, and the port asks about no stream
+until the record ends.
 
 Register writes
 ~~~~~~~~~~~~~~~
