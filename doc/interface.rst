@@ -645,10 +645,10 @@ it at most ``10 x k + 12`` cycles later. The bench sizes frames against these la
 
 After the MAC takes a grant for stream ``s``, every entry of that port with stream ``s``, including entries loaded later,
 is pending until the port's first turn at least ``HEAD_DELAY + 3`` cycles after the take. A pending entry is not asked
-about and not offered. The block relies on the readies' rules (Grants) and on frames of at least 64 octets, under which
-at most five takes of a port are pending at once, and keeps every one of them. A take outside these rules may find
-no place to be kept. Every stream of that port is then pending as if it had been taken in that cycle with a
-``HEAD_DELAY`` of 255, so no taken stream is asked about early.
+about and not offered. The block relies on the readies' rules (Grants) and on frames of at least 64 octets sent at 1 Gb/s,
+under which at most five takes of a port are pending at once, and keeps every one of them. Outside these rules, or
+with a faster MAC, a take may find no place to be kept. Every stream of that port is then pending as if it had been
+taken in that cycle with a ``HEAD_DELAY`` of 255, so no taken stream is asked about early.
 
 A reply whose entry has retired or taken a new window since the request is dropped, and the new window waits for a
 request of its own. A reply for an entry of the stream whose grant was taken while the request was in flight is dropped

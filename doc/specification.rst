@@ -284,8 +284,8 @@ take that is pending together with an earlier one comes at most 254 cycles after
 - ``gnt_ready`` is low while an express frame is sent. ``gnt_pready`` is low from the cycle after a preemptable take
   until that frame and its fragments have ended, and while an express frame is sent. At the last take every earlier
   frame has therefore ended, except one preemptable frame on the wire or suspended where the last take is express.
-- The shortest frame with its preamble holds the wire for 72 octets, 576 ns or 69.1 cycles, and the wire carries one
-  frame at a time. At most three ended frames fit in 254 cycles (207.4 cycles).
+- The shortest frame with its preamble holds a 1 Gb/s wire for 72 octets, 576 ns or 69.1 cycles, and the wire carries
+  one frame at a time. At most three ended frames fit in 254 cycles (207.4 cycles).
 
 A span therefore holds at most five takes: three ended frames, one preemptable frame that has not ended and the last
 take. With one class alone, takes are one frame apart, so at most four fit (0, 69.1, 138.2 and 207.4 cycles). Every
@@ -293,10 +293,14 @@ pending take that is not the last recorded take of its class needs an earlier re
 class in the span is one of the five, or of the four, so three earlier records cover every case. We keep no spare
 record, because a sixth take in the span would need frames of 58 octets or less.
 
-A take that finds every earlier record pending breaks the readies' rules. It overwrites the last earlier record, which
-then holds every stream of the port pending for 255 cycles, the longest head delay. Every stream that the overwrite
-drops ends its own head delay within that time, so none is asked about early, and the port asks about no stream
-until the record ends.
+A MAC that sends faster than 1 Gb/s (``RATE`` below 8) brings takes closer together. The records then stay exact
+while ``HEAD_DELAY`` is at most four shortest frames, ``4 x 72 x RATE`` ns and never less than 40 cycles, since a
+sixth take of both classes, or a fifth of one class, needs four frame times or four offers in between.
+
+A take that finds every earlier record pending breaks the readies' rules or comes from a faster MAC. It overwrites the
+last earlier record, which then holds every stream of the port pending for 255 cycles, the longest head delay. Every
+stream that the overwrite drops ends its own head delay within that time, so none is asked about early, and the port
+asks about no stream until the record ends.
 
 Register writes
 ~~~~~~~~~~~~~~~
