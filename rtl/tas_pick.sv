@@ -112,6 +112,9 @@ module tas_pick
   logic [PORTS-1:0] close_hold;
   logic [PORTS-1:0] express_wait;
   logic [PORTS-1:0] room;           // the frame had room for its whole time in its window
+  logic [PORTS-1:0] express_on_wire;        // an express frame of this port may be on the wire
+  logic [PORTS-1:0] express_on_wire_next;
+  logic [PORTS-1:0] express_taken_last;     // its take was in the last cycle
   logic [25:0]      hold_point [PORTS];    // signed offset at which the close hold rises
   logic [13:0]      suspended_length [PORTS];
   logic [PORTS-1:0] close_hold_next;
@@ -984,35 +987,44 @@ module tas_pick
     end
   end
 
+  // EXPRESS FRAME ON THE WIRE
+  // From the express take until the ready register shows gnt_ready high. The MAC may start
+  // the frame two cycles after it takes it and keep gnt_ready high until then, so the ready
+  // register ends it only from the second cycle after the take.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      express_on_wire_next[p] = (take_valid && (take_port == p[3:0]) && take_express)
+                             || (express_on_wire[p] && (express_taken_last[p] || !ready_q[p]));
+    end
+  end
+
   // HOLD
   // A release drops the hold at the edge that loads the turn's grant, and its hold point
   // and room load at the next. A frame with room for its whole time is not held in its
-  // window. An express frame taken while it is on the wire can delay it past that room, so
-  // the express take clears it. A disabled port has no window to hold for, so it drops the
-  // hold.
+  // window. An express frame on the wire delays the rest of the frame past that room, so
+  // a grant or release gives no room while one may be on the wire, and an express take
+  // clears it. A disabled port has no window to hold for, so it drops the hold.
   logic [PORTS-1:0] room_next;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic take_here;
-      logic express_here;
       logic release_now;
       logic release_here;
+      logic room_given;
       take_here = take_valid && (take_port == p[3:0]) && !take_express;
-      express_here = take_valid && (take_port == p[3:0]) && take_express;
       release_now = check_turn && check_select[p] && release_found;
       release_here = release_valid && (release_port == p[3:0]);
       close_hold_next[p] = !take_here && !release_now && !release_here && oper_enabled[p] && on_wire[p] && !pready_q[p]
                         && (close_hold[p] || (running[p] && point_reached[p] && !room[p]));
       if (take_here) begin
-        room_next[p] = offer_room;
-      end else if (express_here) begin
-        room_next[p] = 1'b0;
+        room_given = offer_room;
       end else if (release_here) begin
-        room_next[p] = release_room;
+        room_given = release_room;
       end else begin
-        room_next[p] = room[p];
+        room_given = room[p];
       end
+      room_next[p] = room_given && !express_on_wire_next[p];
     end
   end
 
@@ -1041,6 +1053,8 @@ module tas_pick
       on_wire <= '0;
       close_hold <= '0;
       room <= '0;
+      express_on_wire <= '0;
+      express_taken_last <= '0;
       express_wait <= '0;
       gnt_hold <= '0;
     end else begin
@@ -1048,6 +1062,8 @@ module tas_pick
         express_wait[p] <= express_wait_next[p];
 
         room[p] <= room_next[p];
+        express_on_wire[p] <= express_on_wire_next[p];
+        express_taken_last[p] <= take_valid && (take_port == p[3:0]) && take_express;
 
         on_wire[p] <= on_wire_next[p];
 
