@@ -669,9 +669,11 @@ The block keeps the frame's length, so its whole time ``T = (length + OVERHEAD) 
   a head is queued, is before its own hold point or has room for the whole frame (``close - (offset + LEAD) >= T``). The
   frame then counts against that window. Where several windows qualify, it counts against one of them.
 - The hold falls at the same edge as a grant of that turn would be offered.
-- A frame is not held in a window that had room for ``T`` at its grant or at its release. Otherwise, or once an express
-  frame of the port is taken while it is on the wire, the hold rises at that window's hold point, at once where the
-  point has passed.
+- A frame is not held in a window that had room for ``T`` at its grant or at its release, unless an express frame of
+  the port may still be on the wire then. An express frame counts as on the wire from its take until ``gnt_ready`` is
+  high in the second or a later cycle after the take, and the block judges a grant in the cycle it is taken and a
+  release in the last cycle before the hold falls. Otherwise, or once an express frame of the port is taken while the
+  preemptable frame is on the wire, the hold rises at that window's hold point, at once where the point has passed.
 - While the time is not valid no window is open, so the hold stays, and the frame is released by the rule above once
   the time is valid again. A port whose operating cycle time is zero drops the hold, so its suspended frame finishes. A
   core reset clears the hold.

@@ -179,11 +179,11 @@ Hold timing
 ~~~~~~~~~~~
 
 The close hold keeps a preemptable frame inside the window that it counts against. For each port the pick keeps whether
-such a frame may be on the wire (from its take until ``gnt_pready`` is seen high again), the frame's 14-bit length, its
-hold point and a room bit. The hold point, a window's close less the hold advance, is formed at the take for the
-granting window or at a release for the releasing window, and keeps the values of that moment. The close hold rises
-when the port runs, the offset has reached the hold point, the frame may be on the wire and the room bit is clear. It
-stays high after the window closes while the frame is suspended.
+such a frame may be on the wire (from its take until ``gnt_pready`` is seen high again), whether an express frame may
+be on the wire, the frame's 14-bit length, its hold point and a room bit. The hold point, a window's close less the
+hold advance, is formed at the take for the granting window or at a release for the releasing window, and keeps the
+values of that moment. The close hold rises when the port runs, the offset has reached the hold point, the frame may
+be on the wire and the room bit is clear. It stays high after the window closes while the frame is suspended.
 
 - Release. A suspended frame keeps ``gnt_pready`` low, so no preemptable head of its port can be eligible, and a
   release that waited for one would never come. At each turn the pick therefore releases a held frame into any open
@@ -195,8 +195,14 @@ stays high after the window closes while the frame is suspended.
   not fit there, and finishes.
 - Room. A frame granted with room for ``T`` (``close >= offset + LEAD + T`` at the pick) or released with room for it
   is not held in that window. Otherwise a release past the window's hold point would raise the hold at once and cut a
-  frame that the window has room for. An express frame taken on the port while the preemptable frame is on the wire
-  delays it, so that take clears the room bit, and the hold then rises at the hold point, at once where it has passed.
+  frame that the window has room for. That room does not count an express frame on the wire, which delays the rest of
+  the preemptable frame by up to its own time. The pick therefore takes an express frame as on the wire from its take
+  until the ready register shows ``gnt_ready`` high. The MAC may start the frame two cycles after it takes it and keep
+  ``gnt_ready`` high until then, so the ready register ends it only from the second cycle after the take. A grant or
+  a release sets the room bit only while no express frame is on the wire, judged with the ready register at the take
+  and in the cycle after the release's turn, and an express take clears the bit. The hold then rises at the hold
+  point, at once where it has passed. A release into a window past its hold point while an express frame is on the
+  wire therefore drops the hold for two cycles only, and every such turn does so again until that frame is seen to end.
 - Whole time of the held frame. ``LEAD + T`` needs a product, which does not fit in the pick cycle beside the slack
   subtraction. The port's length, ``RATE``, ``OVERHEAD x RATE`` and ``LEAD`` are selected two cycles ahead of the
   lookahead cycle, with the port of the request register, and the product is registered by the lookahead cycle. The
