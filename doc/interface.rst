@@ -677,8 +677,9 @@ The block keeps the frame's length, so its whole time ``T = (length + OVERHEAD) 
 - While the time is not valid no window is open, so the hold stays, and the frame is released by the rule above once
   the time is valid again. A port whose operating cycle time is zero drops the hold, so its suspended frame finishes. A
   core reset clears the hold.
-- A turn decided three or four cycles after the edge at which a write of ``RATE``, ``OVERHEAD`` or ``LEAD`` takes effect
-  releases a held frame only into a window before its hold point, and never with room for ``T``.
+- A turn decided while an express frame of the port may be on the wire, or three or four cycles after the edge at which
+  a write of ``RATE``, ``OVERHEAD`` or ``LEAD`` takes effect, releases a held frame only into a window before its hold
+  point, and never with room for ``T``.
 
 The close hold rises in the second cycle after the first cycle whose core time, less the start of the gate cycle and
 in whole nanoseconds, is at least the hold point. Against the network time the rise therefore lies two to three ``clk``

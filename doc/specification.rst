@@ -201,8 +201,8 @@ be on the wire and the room bit is clear. It stays high after the window closes 
   ``gnt_ready`` high until then, so the ready register ends it only from the second cycle after the take. A grant or
   a release sets the room bit only while no express frame is on the wire, judged with the ready register at the take
   and in the cycle after the release's turn, and an express take clears the bit. The hold then rises at the hold
-  point, at once where it has passed. A release into a window past its hold point while an express frame is on the
-  wire therefore drops the hold for two cycles only, and every such turn does so again until that frame is seen to end.
+  point, at once where it has passed. A turn whose lookahead cycle finds an express frame on the wire releases only
+  before the hold point, as a stale turn does, so the hold does not fall and rise again at each turn.
 - Whole time of the held frame. ``LEAD + T`` needs a product, which does not fit in the pick cycle beside the slack
   subtraction. The port's length, ``RATE``, ``OVERHEAD x RATE`` and ``LEAD`` are selected two cycles ahead of the
   lookahead cycle, with the port of the request register, and the product is registered by the lookahead cycle. The

@@ -196,7 +196,8 @@ module tas_pick
   // the lookahead cycle. The suspended length changes only at its port's take, two cycles
   // after that port's pick and at least eight before its next selection. Where the rate,
   // overhead or lead has changed since the selection, the time is unknown, so that turn
-  // releases only before the hold point and gives no room.
+  // releases only before the hold point and gives no room. So does a turn while an express
+  // frame of the port may be on the wire, since that frame delays the rest of the held one.
   logic [3:0]  request_port_last;
   logic [3:0]  far_port;
   logic [13:0] far_length;
@@ -250,7 +251,7 @@ module tas_pick
       end else begin
         turn_whole <= lookahead_whole;
       end
-      if (!whole_stale && (lookahead_whole <= {4'd0, lookahead_hold_advance})) begin
+      if (!whole_stale && !express_on_wire[lookahead_port] && (lookahead_whole <= {4'd0, lookahead_hold_advance})) begin
         turn_release <= lookahead_whole;
       end else begin
         turn_release <= {4'd0, lookahead_hold_advance} + 23'd1;
