@@ -671,14 +671,17 @@ The block keeps the frame's length, so its whole time ``T = (length + OVERHEAD) 
   a head is queued, is before its own hold point or has room for the whole frame (``close - (offset + LEAD) >= T``). The
   frame then counts against that window. Where several windows qualify, it counts against one of them.
 - The hold falls at the same edge as a grant of that turn would be offered.
-- A frame is not held in a window that had room for ``T`` at its grant or at its release. Otherwise, or once an express
-  frame of the port is taken while it is on the wire, the hold rises at that window's hold point, at once where the
-  point has passed.
+- A frame is not held in a window that had room for ``T`` at its grant or at its release, unless an express frame of
+  the port may still be on the wire then. An express frame counts as on the wire from its take until ``gnt_ready`` is
+  high in the second or a later cycle after the take, and the block judges a grant in the cycle it is taken and a
+  release in the last cycle before the hold falls. Otherwise, or once an express frame of the port is taken while the
+  preemptable frame is on the wire, the hold rises at that window's hold point, at once where the point has passed.
 - While the time is not valid no window is open, so the hold stays, and the frame is released by the rule above once
   the time is valid again. A port whose operating cycle time is zero drops the hold, so its suspended frame finishes. A
   core reset clears the hold.
-- A turn decided three or four cycles after the edge at which a write of ``RATE``, ``OVERHEAD`` or ``LEAD`` takes effect
-  releases a held frame only into a window before its hold point, and never with room for ``T``.
+- A turn decided while an express frame of the port may be on the wire, or three or four cycles after the edge at which
+  a write of ``RATE``, ``OVERHEAD`` or ``LEAD`` takes effect, releases a held frame only into a window before its hold
+  point, and never with room for ``T``.
 
 The close hold rises in the second cycle after the first cycle whose core time, less the start of the gate cycle and
 in whole nanoseconds, is at least the hold point. Against the network time the rise therefore lies two to three ``clk``
