@@ -88,6 +88,7 @@ module rebun_tas
   logic [PORTS-1:0]      oper_enabled;
   logic [63:0]           change_time [PORTS];
   logic [PORTS-1:0]      swap_armed;
+  logic [PORTS-1:0]      arm_late;
   port_param_t           param [PORTS];
   logic [PORTS-1:0]      rate_written;
   logic [PORTS-1:0]      swap_take;
@@ -131,6 +132,7 @@ module rebun_tas
     .oper_enabled   (oper_enabled),
     .change_time    (change_time),
     .swap_armed     (swap_armed),
+    .arm_late       (arm_late),
     .param          (param),
     .rate_written   (rate_written),
     .time_param     (time_param),
@@ -176,7 +178,6 @@ module rebun_tas
   logic [2:0]       need [PORTS];
   logic [PORTS-1:0] check_valid;
   logic [2:0]       check_op;
-  logic             change_before;
   logic             change_not_after;
   logic             change_in_cycle;
   logic             change_due;
@@ -216,10 +217,10 @@ module rebun_tas
       .base_low         (oper_list[p].base_time[25:0]),
       .admin_base_low   (admin_list[p].base_time[25:0]),
       .swap_armed       (swap_armed[p]),
+      .arm_late         (arm_late[p]),
       .need             (need[p]),
       .check_valid      (check_valid[p]),
       .check_op         (check_op),
-      .change_before    (change_before),
       .change_not_after (change_not_after),
       .change_in_cycle  (change_in_cycle),
       .change_due       (change_due),
@@ -273,7 +274,6 @@ module rebun_tas
     .next_request     (next_request),
     .check_valid      (check_valid),
     .check_op         (check_op),
-    .change_before    (change_before),
     .change_not_after (change_not_after),
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),

@@ -19,6 +19,7 @@ module tas_config #(
   output logic [tas_pkg::PORTS-1:0]   oper_enabled,    // operating cycle time not zero
   output logic [63:0]                 change_time   [tas_pkg::PORTS],
   output logic [tas_pkg::PORTS-1:0]   swap_armed,
+  output logic [tas_pkg::PORTS-1:0]   arm_late,        // lateness of the arm, judged in its first cycles
   output tas_pkg::port_param_t        param         [tas_pkg::PORTS],
   output logic [tas_pkg::PORTS-1:0]   rate_written,    // second cycle after a rate, overhead or fragment size write
   output tas_pkg::time_param_t        time_param,
@@ -1404,6 +1405,96 @@ module tas_config #(
   end
 
   assign swap_armed = armed_q;
+
+  // LATENESS OF AN ARM
+  // Operands are registered during the read sequence and the core time of the arm's first
+  // cycle is registered plainly, so the compare in the next cycle reads registers only. The
+  // flag is ready two cycles after the arm, a cycle ahead of the port's earliest decision.
+  logic [63:0]      change_select;
+  logic [63:0]      boundary_select;
+  logic [63:0]      arm_change_q;     // change time of the armed port
+  logic [63:0]      arm_boundary_q;   // its SWAP_BOUNDARY
+  logic             arm_disabled_q;   // operating cycle time zero
+  logic [63:0]      arm_time_q;       // core time in the first cycle of the arm
+  logic [PORTS-1:0] arm_first_q;      // first cycle of the arm
+  logic [PORTS-1:0] arm_second_q;
+  logic [PORTS-1:0] arm_late_q;
+  logic [64:0]      arm_margin;       // change time less the core time of the arm
+  logic             arm_result;
+  logic             arm_sequence_clk;
+  logic             arm_time_clk;
+
+  always_comb begin
+    change_select = '0;
+    boundary_select = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      change_select = change_select | ({64{read_port_select_q[p]}} & change_time[p]);
+      boundary_select = boundary_select | ({64{read_port_select_q[p]}} & view[p].boundary);
+    end
+  end
+
+  tas_clock_gate arm_sequence_gate (
+    .clk       (clk),
+    .enable    (state_q == S_SEQUENCE && sequence_q == SEQ_ARM),
+    .test_en   (gate_open),
+    .gated_clk (arm_sequence_clk)
+  );
+
+  tas_clock_gate arm_time_gate (
+    .clk       (clk),
+    .enable    (|arm_first_q),
+    .test_en   (gate_open),
+    .gated_clk (arm_time_clk)
+  );
+
+  always_ff @(posedge arm_sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_change_q <= '0;
+      arm_boundary_q <= '0;
+      arm_disabled_q <= 1'b0;
+    end else begin
+      arm_change_q <= change_select;
+      arm_boundary_q <= boundary_select;
+      arm_disabled_q <= |(read_port_select_q & ~oper_enabled);
+    end
+  end
+
+  always_ff @(posedge arm_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_time_q <= '0;
+    end else begin
+      arm_time_q <= core_time;
+    end
+  end
+
+  assign arm_margin = {1'b0, arm_change_q} - {1'b0, arm_time_q};
+
+  always_comb begin
+    if (arm_disabled_q) begin
+      arm_result = arm_margin[64] || (arm_margin[63:0] < 64'(tas_pkg::SWAP_LEAD_NS));
+    end else begin
+      // read only in a list's first cycle
+      arm_result = arm_change_q <= arm_boundary_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_first_q <= '0;
+      arm_second_q <= '0;
+      arm_late_q <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        arm_first_q[p] <= port_write_q[p] && arm_q;
+        if (arm_second_q[p]) begin
+          arm_late_q[p] <= arm_result;
+        end
+      end
+      arm_second_q <= arm_first_q;
+    end
+  end
+
+  assign arm_late = arm_late_q;
 
   // GLOBAL REGISTERS
   logic global_write;

@@ -18,12 +18,12 @@ module tas_gate_cycle
   input  logic [25:0] base_low,      // operating base time, low bits
   input  logic [25:0] admin_base_low,
   input  logic        swap_armed,
+  input  logic        arm_late,      // lateness judged at the arm
 
   // SHARED CHECK
   output logic [2:0]  need,
   input  logic        check_valid,
   input  logic [2:0]  check_op,
-  input  logic        change_before,
   input  logic        change_not_after,
   input  logic        change_in_cycle,
   input  logic        change_due,
@@ -310,7 +310,10 @@ module tas_gate_cycle
   end
 
   // CYCLE AND SWAP CONTROL
+  // A list's first start, also after a restart, is not a boundary, so a swap decided in the
+  // first cycle takes the lateness judged at its arm instead of the change time against the start.
   logic late_q;
+  logic first_cycle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -326,6 +329,7 @@ module tas_gate_cycle
       result_ready <= 1'b0;
       near_seen <= 1'b0;
       late_q <= 1'b0;
+      first_cycle <= 1'b1;
       moved <= 1'b0;
       early_wrap <= 1'b0;
       take_running <= 1'b0;
@@ -335,6 +339,12 @@ module tas_gate_cycle
       moved <= moved_next;
       early_wrap <= moved;
       take_running <= next_take && early_wrap && admin_enabled;
+
+      if (!time_valid || (state != RUNNING)) begin
+        first_cycle <= 1'b1;
+      end else if (wrap_q) begin
+        first_cycle <= decided;
+      end
 
       if (divide_done) begin
         request_q <= 1'b0;
@@ -374,7 +384,7 @@ module tas_gate_cycle
               end
             end else if (off_decision) begin
               decided <= 1'b1;
-              late_q <= change_before;
+              late_q <= arm_late;
               request_q <= admin_enabled;
             end
           end
@@ -416,7 +426,7 @@ module tas_gate_cycle
                 decision_checked <= 1'b1;
                 if (change_in_cycle) begin
                   decided <= 1'b1;
-                  late_q <= change_not_after;
+                  late_q <= first_cycle ? arm_late : change_not_after;
                 end
               end
               if (decided && !boundary_ready && boundary_result) begin

@@ -20,7 +20,6 @@ module tas_swap_check
   // RESULT
   output logic [PORTS-1:0] check_valid,
   output logic [2:0]       check_op,
-  output logic             change_before,     // difference below zero
   output logic             change_not_after,  // difference at most zero
   output logic             change_in_cycle,   // difference at most the cycle time
   output logic             change_due,        // difference at most DUE_NS
@@ -329,7 +328,6 @@ module tas_swap_check
     if (!rst_n) begin
       check_valid <= '0;
       check_op <= OP_NONE;
-      change_before <= 1'b0;
       change_not_after <= 1'b0;
       change_in_cycle <= 1'b0;
       change_due <= 1'b0;
@@ -341,7 +339,6 @@ module tas_swap_check
       check_valid <= '0;
       check_valid[port_q] <= time_valid && (op_q != OP_NONE);
       check_op <= op_q;
-      change_before <= negative;
       change_not_after <= negative || zero;
       change_in_cycle <= negative || (narrow && (low_sum[23:0] <= cycle_q));
       change_due <= negative || (sum_rest_zero && (low_sum[26:0] <= 27'(DUE_NS)));

@@ -63,7 +63,6 @@ module restart_start_ahead
   logic [PORTS-1:0] next_request;
   logic [PORTS-1:0] check_valid;
   logic [2:0]       check_op;
-  logic             change_before;
   logic             change_not_after;
   logic             change_in_cycle;
   logic             change_due;
@@ -113,10 +112,10 @@ module restart_start_ahead
     .base_low         (oper_list[0].base_time[25:0]),
     .admin_base_low   (admin_list[0].base_time[25:0]),
     .swap_armed       (1'b0),
+    .arm_late         (1'b0),
     .need             (need_0),
     .check_valid      (check_valid[0]),
     .check_op         (check_op),
-    .change_before    (change_before),
     .change_not_after (change_not_after),
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),
@@ -175,7 +174,6 @@ module restart_start_ahead
     .next_request     (next_request),
     .check_valid      (check_valid),
     .check_op         (check_op),
-    .change_before    (change_before),
     .change_not_after (change_not_after),
     .change_in_cycle  (change_in_cycle),
     .change_due       (change_due),

@@ -43,7 +43,6 @@ module swap_check_offset
   typedef struct packed {
     logic [PORTS-1:0] check_valid;
     logic [2:0]       check_op;
-    logic             change_before;
     logic             change_not_after;
     logic             change_in_cycle;
     logic             change_due;
@@ -62,7 +61,7 @@ module swap_check_offset
   swap_check_reference reference (
     .clk, .rst_n, .core_time, .time_valid, .change_time, .admin_list, .oper_list, .need, .offset, .add_cycle,
     .use_admin, .divide_request, .divide_idle,
-    .check_valid (expected.check_valid), .check_op (expected.check_op), .change_before (expected.change_before),
+    .check_valid (expected.check_valid), .check_op (expected.check_op),
     .change_not_after (expected.change_not_after), .change_in_cycle (expected.change_in_cycle),
     .change_due (expected.change_due), .start_near (expected.start_near), .start_soon (expected.start_soon),
     .value (expected.value),
@@ -73,7 +72,7 @@ module swap_check_offset
   tas_swap_check unit (
     .clk, .rst_n, .core_time, .time_valid, .change_time, .admin_list, .oper_list, .need, .next_offset,
     .next_running, .next_decided, .next_request, .divide_idle,
-    .check_valid (actual.check_valid), .check_op (actual.check_op), .change_before (actual.change_before),
+    .check_valid (actual.check_valid), .check_op (actual.check_op),
     .change_not_after (actual.change_not_after), .change_in_cycle (actual.change_in_cycle),
     .change_due (actual.change_due), .start_near (actual.start_near), .start_soon (actual.start_soon),
     .value (actual.value),
