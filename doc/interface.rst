@@ -576,8 +576,7 @@ A port whose operating cycle time is not zero runs gate cycles that start at ``b
 
 A swap is armed by writing ``SWAP_CONTROL``. It is decided at ``B - L`` for the first boundary ``B`` of the operating
 schedule at or after the change time, where ``L`` is 8,192 ns. A swap armed after that point, or whose change time is
-later than ``B``, takes the following boundary. When it is armed later than the decision point of the first boundary at or
-after its change time, the port sets ``SWAP_LATE``. At ``B`` the administrative base, length, cycle time and base time
+later than ``B``, takes the following boundary. At ``B`` the administrative base, length, cycle time and base time
 become operating, ``SWAP_BOUNDARY`` records ``B``, and the arm clears. The new list's first cycle starts at the first
 ``new base time + N x new cycle time`` at or after ``B``. Between ``B`` and that start no window of the port is open.
 The new list's windows open at its first start as at any other cycle start. Where that start lies less than 32 ns after
@@ -586,8 +585,23 @@ up to 32 ns after ``B``. The first start of a list is not a boundary, so a swap 
 of that list's first cycle at the earliest.
 
 A disabled port decides an armed swap as soon as the core time is valid and at least ``change time - L``. Its boundary
-``B`` is the change time, or the decision time plus ``L`` where that is later. A disabled port sets ``SWAP_LATE`` when
-it is armed after ``change time - L``. An armed swap to cycle time zero disables the port at ``B``.
+``B`` is the change time, or the decision time plus ``L`` where that is later. An armed swap to cycle time zero disables
+the port at ``B``.
+
+When a swap is armed later than the decision point of the first boundary at or after its change time, the port sets
+``SWAP_LATE``. The boundaries of a port are the ends of its gate cycles and the boundary of its last swap, which
+``SWAP_BOUNDARY`` holds. A swap armed after ``B`` and before the decision point at the end of the new list's first cycle
+therefore sets ``SWAP_LATE`` only when its change time is at or before ``SWAP_BOUNDARY``. The start at which a port
+begins again after a restart is not a boundary either, and the ends of its cycles before the restart no longer count,
+so a swap decided in the first cycle after a restart is judged against ``SWAP_BOUNDARY`` in the same way. A running port
+counts an arm as before the decision point when the port is armed by the cycle after the first one whose core time
+reaches ``B - L``.
+
+A disabled port sets ``SWAP_LATE`` when it is armed after ``change time - L``. The time of the arm is the core time in
+the first cycle in which the port is armed, three cycles before the response header appears on ``cfg_out_tdata``. The
+decision itself waits for the port's next turn in the shared swap check, which comes every ten cycles. An arm less
+than nine cycles before ``change time - L`` can therefore take a boundary up to nine cycles after the change time
+without setting ``SWAP_LATE``.
 
 Administrative registers keep their values after a swap. The list that has just become operating can no longer be
 written, so software places the next administrative list elsewhere.

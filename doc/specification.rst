@@ -240,6 +240,29 @@ shared check would register the old list's base time and cycle time. It goes out
 the new operating list, and the port waits in ``APPLY`` until the result is in. A divide already on its way at the take
 was formed on the administrative list, which the operating list copies at the take, so its result stands.
 
+Swap lateness
+~~~~~~~~~~~~~
+
+``SWAP_LATE`` is judged from the arm's own time, never from a later check.
+
+- A running port samples the arm at its decision point. A swap armed before it is late when its change time is at or
+  before the cycle start, which is the boundary whose decision point came last. The shared check gives this with the
+  decision (``change_not_after``).
+- The start of a list's first cycle, after a swap or a restart, is not a boundary. The gate cycle unit marks that cycle
+  (``first_cycle``), and a swap decided in it takes the configuration unit's arm flag, which holds ``change time <=
+  SWAP_BOUNDARY``.
+- A disabled port is late when the core time of the arm's first cycle is after ``change time - L``. This is the arm
+  flag of a disabled port.
+
+Register writes come one at a time, so one compare in the configuration unit serves every arm. The port's change
+time, ``SWAP_BOUNDARY`` and disabled bit are selected during the arm's read sequence by the one-hot read port register.
+The core time of the arm's first cycle goes straight into a register, and the next cycle compares it, so the flag is
+ready two cycles after the arm and no compare hangs on the core time. A disabled port's earliest decision comes three
+cycles after the arm, since its need, its slot operands and the check result are registered. The decision keeps its
+timing at the port's next slot, up to ten cycles after the arm, so the boundary of an arm just before ``change time -
+L`` can lie up to nine cycles after the change time with ``SWAP_LATE`` clear. The cycle ends before a restart are not
+kept, so a swap armed late against one of them and decided only after the restart does not set ``SWAP_LATE``.
+
 First start after a swap
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
