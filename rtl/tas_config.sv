@@ -1089,6 +1089,11 @@ module tas_config #(
   assign cal_wdata = {word2_q, word1_q};
 
   // PER-PORT REGISTERS
+  logic             arm_sequence_next;          // arm operands selected from the coming cycle
+  logic [63:0]      arm_change_part [PORTS];     // change time where the port is selected
+  logic [63:0]      arm_boundary_part [PORTS];   // SWAP_BOUNDARY likewise
+  logic [PORTS-1:0] arm_disabled_part;
+
   for (genvar p = 0; p < PORTS; p++) begin : port_registers
     logic [11:0]    admin_base_q;     // bank and first word
     logic [11:0]    admin_length_q;
@@ -1380,6 +1385,24 @@ module tas_config #(
     assign port_param.lead = lead_q;
     assign port_param.head_delay = head_delay_q;
 
+    // arm operands
+    // The select is high only through an arm's read sequence, so it is a register of its own
+    // beside the port's registers. As a copy of the read port select it was merged with that
+    // register, whose buffer tree then reached the 129 gates here from across the die.
+    logic arm_select_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        arm_select_q <= 1'b0;
+      end else begin
+        arm_select_q <= arm_sequence_next && (command_port == 4'(p));
+      end
+    end
+
+    assign arm_change_part[p] = {64{arm_select_q}} & {change_hi_q, change_lo_q};
+    assign arm_boundary_part[p] = {64{arm_select_q}} & boundary_q;
+    assign arm_disabled_part[p] = arm_select_q && !oper_enabled_q;
+
     assign port_view.admin_base = admin_base_q;
     assign port_view.admin_length = admin_length_q;
     assign port_view.admin_cycle = admin_cycle_q;
@@ -1424,12 +1447,14 @@ module tas_config #(
   logic             arm_sequence_clk;
   logic             arm_time_clk;
 
+  assign arm_sequence_next = (state_q == S_DECODE || state_q == S_SEQUENCE) && arm_request;
+
   always_comb begin
     change_select = '0;
     boundary_select = '0;
     for (int p = 0; p < PORTS; p++) begin
-      change_select = change_select | ({64{read_port_select_q[p]}} & change_time[p]);
-      boundary_select = boundary_select | ({64{read_port_select_q[p]}} & view[p].boundary);
+      change_select = change_select | arm_change_part[p];
+      boundary_select = boundary_select | arm_boundary_part[p];
     end
   end
 
@@ -1455,7 +1480,7 @@ module tas_config #(
     end else begin
       arm_change_q <= change_select;
       arm_boundary_q <= boundary_select;
-      arm_disabled_q <= |(read_port_select_q & ~oper_enabled);
+      arm_disabled_q <= |arm_disabled_part;
     end
   end
 
