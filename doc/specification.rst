@@ -255,8 +255,8 @@ Swap lateness
   flag of a disabled port.
 
 Register writes come one at a time, so one compare in the configuration unit serves every arm. The port's change
-time, ``SWAP_BOUNDARY`` and disabled bit are selected during the arm's read sequence by the one-hot read port register.
-The core time of the arm's first cycle goes straight into a register, and the next cycle compares it, so the flag is
+time, ``SWAP_BOUNDARY`` and disabled bit are registered during the arm's read sequence, selected by a register beside
+each port that is high only through that sequence. The core time of the arm's first cycle goes straight into a register, and the next cycle compares it, so the flag is
 ready two cycles after the arm and no compare hangs on the core time. A disabled port's earliest decision comes three
 cycles after the arm, since its need, its slot operands and the check result are registered. The decision keeps its
 timing at the port's next slot, up to ten cycles after the arm, so the boundary of an arm just before ``change time -

@@ -109,8 +109,88 @@ Left open
 - The ``ADD_FRAG_SIZE`` part of the parameter write case passes on a28bc66 as well, so it does not show the fault.
 - No bench run reaches the stale divide at a swap's take; only the proof trace shows it.
 - No layout run of the mended RTL has reached the clock tree.
-- Found while the documents were checked against the RTL, not mended: the swap check sets ``SWAP_LATE`` whenever the
-  change time is at or before the present cycle's start, so a change time between ``B`` and a list's first start,
-  armed before the decision point, still raises it, against the interface note's ``SWAP_LATE`` rule. A disabled port
-  can also set it for an arm up to one check period (about 100 ns) before ``change time - L``, since it decides at its
-  next shared check.
+
+SWAP_LATE at the arm
+--------------------
+
+Two differences from the interface note's ``SWAP_LATE`` rule were found while the documents were checked against the
+RTL of 1db957b. The swap check set ``SWAP_LATE`` whenever the change time was at or before the present cycle's start,
+and the start of a list's first cycle is not a boundary. A swap armed between a taken swap's boundary ``B`` and the new
+list's first start, with its change time in that gap, therefore raised it although it was armed long before the
+decision point of its boundary. A disabled port judged lateness at its next slot of the shared check, up to about
+100 ns after the arm, against the core time of that slot.
+
+Every arm is now judged once, from its own time, in the configuration unit, since register writes come one at a time.
+A disabled port is late when the core time of the arm's first cycle is after ``change time - L``. For an enabled port
+the unit registers ``change time <= SWAP_BOUNDARY``, and the gate cycle unit uses it for a swap decided in a list's
+first cycle (``first_cycle``, set after a swap or a restart). Other cycles keep the decision's ``change_not_after``. The
+rule and its timing are in the interface note (Gate cycle and swap) and the specification (Swap lateness). The
+decision timing, ``SWAP_BOUNDARY`` and the latencies are unchanged.
+
+The cases were run as directed runs on the bench's drivers, outside the repository, reading ``STATUS`` and
+``SWAP_BOUNDARY`` and printing the core time in the first armed cycle. The testbench itself has no case for them in
+this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 1db957b
+     - Now
+   * - Port 0, 20,000 ns cycle, swap taken at ``B1`` to a list whose first start is ``B1 + 100,000``, armed at
+       ``B1 + 2,000`` with change time ``B1 + 10,000``
+     - boundary ``B1 + 120,000``, ``SWAP_LATE`` 1
+     - boundary ``B1 + 120,000``, ``SWAP_LATE`` 0
+   * - Port 5 disabled, swaps to cycle time zero, arms from 12 ns after to 126 ns before ``change time - L`` (16
+       arms on 1db957b, 20 arms from 28 ns after to 143 ns before now)
+     - set by the 1 arm after it and by 4 arms before it (6, 7, 26 and 42 ns)
+     - set by the 4 arms after it (9 to 28 ns) only
+   * - Time step of 3 ms, port 0 armed as soon as the time is valid with a change time 1,000 ns later, before the
+       restarted list's first start
+     - ``SWAP_LATE`` 1
+     - ``SWAP_LATE`` 0, boundary at the end of the first cycle in both
+   * - Port 0 armed 500 ns after a decision point with a change time 100 ns before that boundary, then a time step
+       of 3 ms before the boundary
+     - ``SWAP_LATE`` 1
+     - ``SWAP_LATE`` 0 (cycle ends before a restart no longer count)
+   * - First cycle of a list that starts at its boundary: change time before ``SWAP_BOUNDARY``, after it, armed
+       after the first cycle's decision point, and an ordinary cycle armed late
+     - 1, 0, 1, 1
+     - 1, 0, 1, 1
+
+In the disabled port's runs an arm 9 ns before ``change time - L`` now reads ``SWAP_LATE`` 0 with its boundary 49 ns
+after the change time, because the decision still comes at the port's next slot. The interface note states this
+(up to nine cycles).
+
+The first placement of the change (``make place``, 3 threads, slow corner) showed the arm's operand registers among
+the worst paths, because synthesis had merged their select with the readback select of port 1:
+
+.. code-block:: text
+
+   fanout88780/X (sg13g2_buf_1)                      7.98 ^
+   config_unit.arm_change_q[53]$_DFF_PN0_/D          9.60 v
+   slack (VIOLATED)                                 -2.17
+
+The worst endpoints were ``arm_change_q`` -2.17 ns and ``arm_boundary_q`` -2.22 ns, the select reaching the gating
+cells through eight buffers. The other new registers met timing (``arm_time_q`` +4.38 ns, ``first_cycle`` +3.90 ns,
+``arm_disabled_q`` +3.60 ns). The block stood at -3.137 ns, TNS -9,508 ns, its worst path a recovery check. Each port
+now has a select register of its own, high only through an arm's read sequence. The placement of that form had not
+finished when this record was written.
+
+Results on the final form:
+
+- ``tb/run_bench.sh``: 19 of 19 runs pass. The directed runs above give the same readings.
+- ``make proofs``: 24 results as expected and ``restart_start_bound`` open, listed in signoff/pending, as before. The
+  proof harnesses lost the removed ``change_before`` and tie the new ``arm_late`` input to zero or leave it free.
+- ``read_slang`` of the design's files: 0 errors, 0 warnings, and ``check`` reports 0 problems, as on 1db957b.
+- Synthesis (``make unit-areas``): 98,132 cells, 1,978,309 um2 and 19,869 flip-flops, against 95,388 cells,
+  1,942,012 um2 and 19,627 flip-flops for 1db957b synthesized the same way (+1.9% area). The configuration unit holds
+  the change time, ``SWAP_BOUNDARY`` and core time of the arm (192 flip-flops) and a 129-bit select over the ports.
+  Utilization after scan replacement is 59.41% on the fixed die, against 58.74% in closure run S.
+
+Left open:
+
+- After a restart a swap armed late against a cycle end before the restart, and decided only after it, reads
+  ``SWAP_LATE`` 0. The cycle ends before a restart are not kept, and the interface note says so.
+- No testbench case covers these rules yet, and the bench's model still takes a list's first start as a boundary when
+  it predicts the boundary of a swap armed before that start.
