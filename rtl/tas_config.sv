@@ -1386,9 +1386,8 @@ module tas_config #(
     assign port_param.head_delay = head_delay_q;
 
     // arm operands
-    // The select is high only through an arm's read sequence, so it is a register of its own
-    // beside the port's registers. As a copy of the read port select it was merged with that
-    // register, whose buffer tree then reached the 129 gates here from across the die.
+    // The select is high only through an arm's read sequence, so synthesis keeps it apart from
+    // the read port select and its 129 loads stay beside the port.
     logic arm_select_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
