@@ -552,6 +552,7 @@ module rebun_tas_tb;
     head_delay_changes();
     case_pending_takes();
     case_take_records();
+    case_requests_after_takes();
   endtask
 
   // Every port takes preemptable and express heads under ten head delays in turn, one for each half gate cycle, so
@@ -1365,6 +1366,7 @@ module rebun_tas_tb;
     end
     case_suspended_resume();
     case_hold_past_close();
+    case_release_under_express();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1929,6 +1931,7 @@ module rebun_tas_tb;
       error_counts_kept(p, R_LEAD, 64);
       error_counts_kept(p, R_ADD_FRAG_SIZE, 0);
     end
+    case_swap_late();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -2318,9 +2321,9 @@ module rebun_tas_tb;
   // TAKE RECORDS
   // Three windows of a port cover the whole cycle, with one 64-octet frame always queued on each stream, so takes come
   // about one frame time apart, well within one head delay. Two preemptable streams around an express one keep a
-  // preemptable take in the earlier record, and every take must be asked about again soon after its head delay. Three
-  // streams of one class make the third take drop a record that is still pending, so the port must ask about no
-  // stream for 257 to 384 cycles and then ask again. The first half runs the mixed set on even ports and three
+  // preemptable take in the earlier record. Three streams of one class take a third stream while the first two are
+  // still pending. Every take must be asked about again soon after its head delay, and the port must keep asking
+  // about the streams that are no longer pending. The first half runs the mixed set on even ports and three
   // preemptable streams on odd ones. The second runs three express streams on even ports and the mixed set on odd
   // ones, so every port takes a second preemptable stream while its first is pending.
   task automatic case_take_records();
@@ -2351,7 +2354,7 @@ module rebun_tas_tb;
         qm.stream(p, s + 2, ints(64), flags(!express), 1);
         model.clear_records(p);
         model.record_checks[p] = 1;
-        model.exact_asks[p] = mixed;
+        model.exact_asks[p] = 1;
       end
       start_ports(ports, 0, 1960 + 4 * half, 3, 20000, 0, first);
       wait_network(first + 3 * 20000);
@@ -2360,22 +2363,296 @@ module rebun_tas_tb;
         bit mixed;
         p = ports[i];
         mixed = (p % 2) == half;
-        $display("take records, port %0d %s: %0d pauses judged (%0d to %0d cycles to the next request), %0d preemptable takes with another pending, %0d re-asks judged, %0d takes unsure",
-                 p, mixed ? "mixed" : half == 0 ? "three preemptable" : "three express", model.pauses_judged[p],
-                 model.pause_shortest[p], model.pause_longest[p], model.preemptable_pairs[p], model.asks_judged[p],
-                 model.unsure_takes[p]);
-        if (!mixed && model.pauses_judged[p] < 4)
-          model.fail($sformatf("port %0d: only %0d pauses judged in the take record case", p, model.pauses_judged[p]));
-        if (mixed && model.pauses_judged[p] != 0)
-          model.fail($sformatf("port %0d: %0d pauses judged with the mixed streams", p, model.pauses_judged[p]));
+        $display("take records, port %0d %s: %0d preemptable takes with another pending, %0d re-asks judged, %0d cycles with a free open window",
+                 p, mixed ? "mixed" : half == 0 ? "three preemptable" : "three express", model.preemptable_pairs[p],
+                 model.asks_judged[p], model.free_windows_judged[p]);
         if ((mixed || half == 0) && model.preemptable_pairs[p] < 4)
           model.fail($sformatf("port %0d: only %0d preemptable takes while another was pending", p,
                                model.preemptable_pairs[p]));
-        if (mixed && model.asks_judged[p] < 12)
+        if (model.asks_judged[p] < 12)
           model.fail($sformatf("port %0d: only %0d re-asks judged", p, model.asks_judged[p]));
+        if (model.free_windows_judged[p] < 1000)
+          model.fail($sformatf("port %0d: only %0d cycles judged with a free open window", p, model.free_windows_judged[p]));
         model.end_records(p, clocks.cycle);
       end
     end
+  endtask
+
+  // REQUESTS AFTER TAKES
+  // Port 0 takes streams 10, 11 and 12 one frame time apart under HEAD_DELAY 255, so the third take finds the other
+  // two pending. Stream 12's window closes at 2,400 ns, and stream 13's window, staged behind it, enters its entry
+  // at its open offset. Stream 13 was never taken, so its first offer must come within 10 + 12 cycles of 2,400 ns
+  // plus the core time's error. One 64-octet frame per stream is queued 900 ns ahead of each cycle. Where the table
+  // holds more than three entries, windows of streams without frames fill them, as on a larger table.
+  // Ports 1 to 3 take three streams of one class with frames of 64 to 90 octets, HEAD_DELAY 200 at RATE 8 (express
+  // on port 1, preemptable on port 2) and 100 at RATE 4 on port 3. The model checks that each port keeps asking
+  // while an open window's stream is not pending, and that each such stream is asked about.
+  task automatic case_requests_after_takes();
+    int_q ports;
+    window_q q;
+    longint first;
+    real bound;
+    real worst;
+    ports = '{0, 1, 2, 3};
+    bound = real'(10 * 1 + 12) * clocks.period + TIME_ERROR;
+    worst = 0.0;
+    disable_ports(ports);
+    q = '{w(0, 19000, 10, 7), w(0, 19000, 11, 6), w(0, 2400, 12, 5)};
+    for (int k = 3; k < entries; k++)
+      q.push_back(w(0, 19000, 14 + k, 1));
+    q.push_back(w(2400, 19000, 13, 4));
+    load_list(0, 1970, q);
+    load_list(0, 1980, '{w(0, 20000, 90, 7), w(0, 20000, 91, 5), w(0, 20000, 92, 3)});
+    foreach (ports[i]) begin
+      reset_parameters(ports[i]);
+      model.clear_records(ports[i]);
+      model.record_checks[ports[i]] = 1;
+      model.exact_asks[ports[i]] = 1;
+    end
+    write_register(0, R_HEAD_DELAY, 255);
+    write_register(1, R_HEAD_DELAY, 200);
+    write_register(2, R_HEAD_DELAY, 200);
+    write_register(3, R_HEAD_DELAY, 100);
+    write_register(3, R_RATE, 4);
+    for (int p = 1; p <= 3; p++) begin
+      qm.stream(p, 90, '{64, 90, 77, 64}, flags(p == 2), 1);
+      qm.stream(p, 91, '{90, 64, 71, 83}, flags(p == 2), 1);
+      qm.stream(p, 92, '{77, 83, 64, 90}, flags(p == 2), 1);
+    end
+    set_admin(0, 0, 1970, q.size(), 20000, 0);
+    start_ports('{1, 2, 3}, 0, 1980, 3, 20000, 0, first);
+    arm(0, first - 1000);
+    cfg.drain();
+
+    for (int n = 0; n < 3; n++) begin
+      longint start;
+      longint queued;
+      longint taken[3];
+      real offered;
+      start = first + 20000 * n;
+      wait_network(start - 900);
+      queued = clocks.cycle;
+      for (int s = 10; s <= 13; s++)
+        qm.frames_once(0, s, ints(64), flags(0));
+      wait_network(start + 6000);
+
+      // three takes within one head delay
+      for (int s = 10; s <= 12; s++) begin
+        tas_stream_state state;
+        state = model.stream_state(0, s);
+        taken[s - 10] = -1;
+        foreach (state.takes[i])
+          if (state.takes[i] >= queued)
+            taken[s - 10] = state.takes[i];
+      end
+      if (taken[0] < 0 || taken[1] < 0 || taken[2] < 0)
+        model.fail($sformatf("port 0: streams 10, 11 and 12 not all taken in cycle %0d of the requests case", n));
+      else if (taken[2] - taken[0] >= 255)
+        model.fail($sformatf("port 0: third take %0d cycles after the first, not within the head delay", taken[2] - taken[0]));
+      offered = first_offer(0, 13, start + 2400);
+      $display("requests after takes, cycle %0d: takes of streams 10 to 12 in cycles %0d, %0d, %0d, first offer of stream 13 %0.1f ns after 2,400",
+               n, taken[0], taken[1], taken[2], offered);
+      if (offered > worst)
+        worst = offered;
+      if (offered > bound)
+        model.fail($sformatf("port 0: first offer of stream 13 %0.1f ns after its window entered at 2,400 ns, over %0.1f ns",
+                             offered, bound));
+    end
+    wait_network(first + 3 * 20000);
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      $display("requests after takes, port %0d: %0d takes, %0d re-asks judged, %0d cycles with a free open window", p,
+               model.takes[p], model.asks_judged[p], model.free_windows_judged[p]);
+      if (p > 0 && model.asks_judged[p] < 30)
+        model.fail($sformatf("port %0d: only %0d re-asks judged in the requests case", p, model.asks_judged[p]));
+      if (model.free_windows_judged[p] < 1000)
+        model.fail($sformatf("port %0d: only %0d cycles judged with a free open window", p, model.free_windows_judged[p]));
+      model.end_records(p, clocks.cycle);
+      reset_parameters(p);
+    end
+    $display("requests after takes: first offers of stream 13 within %0.1f ns of 2,400 ns, bound %0.1f ns", worst, bound);
+  endtask
+
+  // RELEASE UNDER AN EXPRESS FRAME
+  // Port 0: window A [1,000, 5,000) for stream 30 (priority 6) and window B [1,000, 5,800) for stream 31 (priority
+  // 5). A 200-octet preemptable frame on stream 30 is granted with room for its whole time in A, and a 367-octet
+  // express frame on stream 31, which fits only B, preempts it after its first fragment and runs from about 1,730 to
+  // 4,826 ns, past A's hold point. At the first turn after the hold rises, B is before its own hold point and has room
+  // for the whole preemptable frame, so the frame may be released into B, but the express frame still delays its rest
+  // until 4,826 ns, and the rest would end about 313 ns past B's close. Port 1 does the same with a 400-octet
+  // preemptable frame, a 700-octet express frame, A [1,000, 7,000) and B [1,000, 9,500), where the rest would end
+  // about 880 ns past B's close. One frame per stream is queued 900 ns ahead of every other cycle, so each suspended
+  // frame can finish in the cycle between. The model checks each fragment's end against the close of the window it
+  // counts against, and the hold at that window's hold point.
+  task automatic case_release_under_express();
+    int_q ports;
+    longint first;
+    longint preemptions[2];
+    longint releases[2];
+    frame_t left;
+    ports = '{0, 1};
+    disable_ports(ports);
+    load_list(0, 1990, '{w(1000, 5000, 30, 6), w(1000, 5800, 31, 5)});
+    load_list(0, 1994, '{w(1000, 7000, 32, 6), w(1000, 9500, 33, 5)});
+    foreach (ports[i]) begin
+      reset_parameters(ports[i]);
+      model.hold_checks[ports[i]] = 1;
+      preemptions[i] = model.preemptions[ports[i]];
+      releases[i] = model.releases_under_express[ports[i]];
+    end
+    set_admin(0, 0, 1990, 2, 20000, 0);
+    start_ports('{1}, 0, 1994, 2, 20000, 0, first);
+    arm(0, first - 1000);
+    cfg.drain();
+    for (int n = 0; n < 6; n += 2) begin
+      wait_network(first + 20000 * n - 900);
+      qm.frames_once(0, 30, ints(200), flags(1));
+      qm.frames_once(0, 31, ints(367), flags(0));
+      qm.frames_once(1, 32, ints(400), flags(1));
+      qm.frames_once(1, 33, ints(700), flags(0));
+      wait_network(first + 20000 * n + 1500);
+      foreach (ports[i])
+        for (int s = 30 + 2 * i; s <= 31 + 2 * i; s++)
+          if (qm.head(ports[i], s, left))
+            model.fail($sformatf("port %0d: stream %0d not taken by offset 1,500 in the release case", ports[i], s));
+    end
+    wait_network(first + 6 * 20000);
+    foreach (ports[i]) begin
+      $display("release under an express frame, port %0d: %0d preemptions, %0d releases with an express frame on the wire",
+               ports[i], model.preemptions[ports[i]] - preemptions[i], model.releases_under_express[ports[i]] - releases[i]);
+      if (model.preemptions[ports[i]] - preemptions[i] < 3)
+        model.fail($sformatf("port %0d: only %0d preemptions in the release case", ports[i],
+                             model.preemptions[ports[i]] - preemptions[i]));
+      if (model.releases_under_express[ports[i]] - releases[i] < 3)
+        model.fail($sformatf("port %0d: only %0d releases with an express frame on the wire", ports[i],
+                             model.releases_under_express[ports[i]] - releases[i]));
+    end
+  endtask
+
+  // SWAP_LATE
+  // Port 0 swaps at boundary B1 to a list whose first start lies 100,000 ns after B1. 2,000 ns after B1, in the gap
+  // before that first start, a swap is armed with change time B1 + 10,000. The first start is not a boundary, so the
+  // swap takes the end of the new list's first cycle, about 110 us after the arm, and SWAP_LATE must stay clear.
+  // Port 5, disabled, is armed 16 times for a swap to cycle time zero, with the response header 20 to 160 ns before
+  // change time - L, more of them near 20 ns. A write takes effect before its response header, so each arm lies at
+  // least a cycle more than that ahead, beyond the core time's error, and SWAP_LATE must stay clear. A last arm whose header comes 600 ns after
+  // change time - L must set it.
+  task automatic case_swap_late();
+    longint ct;
+    longint first;
+    longint change;
+    longint boundary;
+    longint start;
+    longint swapped;
+    longint latency;
+    real leads[$];
+    int judged;
+    ct = 20000;
+    disable_ports('{0, 5});
+    reset_parameters(0);
+    load_list(0, 1984, '{w(1000, 5000, 93, 3)});
+    load_list(0, 1986, '{w(1000, 5000, 94, 3)});
+    load_list(0, 1988, '{w(1000, 5000, 95, 3)});
+    for (int s = 93; s <= 95; s++)
+      qm.stream(0, s, ints(64), flags(0), 1);
+    write_register(0, R_STATUS, 32'hF);
+    write_register(5, R_STATUS, 32'hF);
+    start_ports('{0}, 0, 1984, 1, ct, 0, first);
+    wait_network(first + 200);
+
+    // to the list with a distant first start
+    change = network_now() + SWAP_LEAD + 3000;
+    boundary = grid_after(first, ct, change);
+    start = boundary + 100000;
+    set_admin(0, 0, 1986, 1, ct, start);
+    arm(0, change);
+    cfg.drain();
+    if (network_now() > boundary - SWAP_LEAD - 500)
+      model.fail("port 0 was armed too late for the boundary before the distant first start");
+    wait_network(boundary + 300);
+    read_wide(0, R_SWAP_BOUNDARY_LO, swapped);
+    if (swapped != boundary)
+      model.fail($sformatf("port 0 swapped to the list with the distant first start at %0d, not %0d", swapped, boundary));
+
+    // armed in the gap
+    set_admin(0, 0, 1988, 1, ct, 0);
+    write_wide(0, R_CHANGE_TIME_LO, boundary + 10000);
+    wait_network(boundary + 2000);
+    write_register(0, R_SWAP_CONTROL, 1);
+    cfg.drain();
+    $display("port 0 armed %0d ns after the boundary, %0d ns before the first start", network_now() - boundary,
+             start - network_now());
+    wait_network(start + ct - SWAP_LEAD + 500);
+    check_register(0, R_STATUS, 0, F_SWAP_LATE, "port 0 SWAP_LATE once a swap armed before a first start is decided");
+    wait_network(start + ct + 1000);
+    read_wide(0, R_SWAP_BOUNDARY_LO, swapped);
+    if (swapped != start + ct)
+      model.fail($sformatf("port 0: swap armed before a first start took effect at %0d, not at the first start + %0d (%0d)",
+                           swapped, ct, start + ct));
+    check_register(0, R_STATUS, 0, F_SWAP_LATE, "port 0 SWAP_LATE after a swap armed before a first start");
+    cfg.drain();
+
+    // disabled port
+    // The latency from the bench's call to the response header is measured on a write that does nothing, and then
+    // follows each arm.
+    set_admin(5, 0, 0, 0, 0, 0);
+    begin
+      int number;
+      longint sent_at;
+      cfg.drain();
+      sent_at = network_now() + 200;
+      wait_network(sent_at);
+      number = commands.queued;
+      write_register(5, R_SWAP_CONTROL, 0);
+      cfg.drain();
+      latency = longint'(model.network_of(cfg.header_cycle(number))) - sent_at;
+    end
+    judged = 0;
+    for (int attempt = 0; attempt < 24 && judged <= 16; attempt++) begin
+      longint target;
+      longint sent_at;
+      int number;
+      real header;
+      real lead;
+      bit control;
+      control = judged == 16;
+      target = control ? -600 : 24 + (136 * judged * judged + 112) / 225;
+      change = network_now() + SWAP_LEAD + 2000 + 13 * attempt;
+      write_wide(5, R_CHANGE_TIME_LO, change);
+      cfg.drain();
+      sent_at = change - SWAP_LEAD - target - latency;
+      wait_network(sent_at);
+      number = commands.queued;
+      write_register(5, R_SWAP_CONTROL, 1);
+      cfg.drain();
+      header = model.network_of(cfg.header_cycle(number));
+      lead = real'(change - SWAP_LEAD) - header;
+      latency = latency + longint'(real'(target) - lead);
+      wait_network(change + 1500);
+      if (control) begin
+        $display("port 5: control arm with its response header %0.1f ns after change time - L", -lead);
+        check_register(5, R_STATUS, F_SWAP_LATE, F_SWAP_LATE,
+                       $sformatf("port 5 SWAP_LATE after an arm whose response header came %0.1f ns after change time - L", -lead));
+        judged++;
+      end else if (lead >= 20.0 && lead <= 170.0) begin
+        leads.push_back(lead);
+        judged++;
+        check_register(5, R_STATUS, 0, F_SWAP_LATE,
+                       $sformatf("port 5 SWAP_LATE after an arm whose response header came %0.1f ns before change time - L", lead));
+      end else begin
+        $display("port 5: arm %0d has its response header %0.1f ns before change time - L, outside 20 to 170 ns, not judged",
+                 attempt, lead);
+        read_register(5, R_STATUS);
+      end
+      write_register(5, R_STATUS, F_SWAP_LATE);
+      cfg.drain();
+    end
+    $display("port 5: %0d arms judged, response headers %0.1f to %0.1f ns before change time - L", leads.size(),
+             leads.min()[0], leads.max()[0]);
+    if (judged < 17)
+      model.fail($sformatf("port 5: only %0d of 16 arms landed 20 to 170 ns before change time - L, or no control arm",
+                           leads.size()));
   endtask
 
   task automatic run_case(string name);
@@ -2383,10 +2660,13 @@ module rebun_tas_tb;
     case (name)
       "pending_takes": case_pending_takes();
       "take_records": case_take_records();
+      "requests_after_takes": case_requests_after_takes();
       "suspended_resume": case_suspended_resume();
       "hold_past_close": case_hold_past_close();
       "parameter_write": case_parameter_write();
       "swap_first_start": case_swap_first_start();
+      "release_under_express": case_release_under_express();
+      "swap_late": case_swap_late();
       default: case_calendar_reset();
     endcase
   endtask
@@ -2406,8 +2686,8 @@ module rebun_tas_tb;
       "backpressure": run_backpressure();
       "core_reset": run_core_reset();
       "config": run_config();
-      "pending_takes", "take_records", "suspended_resume", "hold_past_close", "parameter_write", "swap_first_start",
-      "calendar_reset":
+      "pending_takes", "take_records", "requests_after_takes", "suspended_resume", "hold_past_close", "parameter_write",
+      "swap_first_start", "release_under_express", "swap_late", "calendar_reset":
         run_case(test);
       default: begin
         model.fail($sformatf("unknown test %s", test));

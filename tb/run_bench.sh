@@ -6,7 +6,8 @@ build=${BENCH_BUILD:-build/bench}
 threads=${THREADS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tests="workload wheel head_delay abutting swap time_reset time_jump preempt fit backpressure core_reset config
-  pending_takes take_records suspended_resume hold_past_close parameter_write swap_first_start calendar_reset"
+  pending_takes take_records requests_after_takes suspended_resume hold_past_close parameter_write swap_first_start
+  release_under_express swap_late calendar_reset"
 [ $# -gt 0 ] && tests="$*"
 
 mkdir -p $build

@@ -142,6 +142,11 @@ module tas_model
   logic [15:0] history_pframe[PORTS];
   longint hold_high_cycles[PORTS];
   longint moved_releases[PORTS];               // holds released into a window with another close offset
+  longint releases[PORTS];                     // falls of gnt_hold past a hold point with a frame on the wire
+  longint releases_under_express[PORTS];       // of them, with an express frame surely on the wire
+  longint hold_followed[PORTS];                // last cycle whose gnt_hold the release check has seen
+  real hold_reported[PORTS];                   // close of the last window reported for a missing hold
+  bit hold_before[PORTS];
   longint release_since[PORTS];                // cycle from which a release is surely due
   longint wait_since[PORTS];                   // cycle from which an express head surely waits on gnt_ready
   longint wait_since_stalls[PORTS];
@@ -160,19 +165,14 @@ module tas_model
   bit exact_asks[PORTS];                       // every take is asked about again soon after its head delay
   longint class_last[PORTS][2];                // last take of each class, cycle, or -1
   int class_last_low[PORTS][2];
-  int class_last_high[PORTS][2];
-  longint class_before[PORTS][2];              // the take of that class before it
-  int class_before_low[PORTS][2];
-  int class_before_high[PORTS][2];
-  longint pause_from[PORTS];                   // take that must start a pause, or -1
-  longint unsure_until[PORTS];                 // a take near the end of a head delay may or may not pause
-  longint pause_live_until[PORTS];             // no liveness while a pause may run
-  int pauses_judged[PORTS];
-  longint pause_shortest[PORTS];               // take to first request after it
-  longint pause_longest[PORTS];
   int preemptable_pairs[PORTS];                // preemptable takes while another was surely pending
-  int unsure_takes[PORTS];
   int asks_judged[PORTS];
+  longint port_request[PORTS];                 // cycle of the port's last request
+  longint free_since[PORTS];                   // first cycle of the present run with a free open window, or -1
+  longint free_stalls[PORTS];
+  longint free_reported[PORTS];                // cycle of the last report of a missing request
+  longint free_windows_judged[PORTS];          // cycles in which a free open window was seen
+  longint unasked[int];                        // port x 4096 + stream: start of a wait already reported
   typedef struct {
     int port;
     int stream;
@@ -300,6 +300,11 @@ module tas_model
       history_pframe[p] = 0;
       hold_high_cycles[p] = 0;
       moved_releases[p] = 0;
+      releases[p] = 0;
+      releases_under_express[p] = 0;
+      hold_followed[p] = -1;
+      hold_reported[p] = -1.0;
+      hold_before[p] = 0;
       release_since[p] = -1;
       wait_since[p] = 0;
       wait_since_stalls[p] = 0;
@@ -439,8 +444,9 @@ module tas_model
       real first;
       real ct;
       real b;
+      // the first start of a list is not a boundary
       ct = real'(r.cycle_time);
-      first = r.first_start;
+      first = r.first_start + ct;
       if (real'(change_time[p]) > first)
         first = r.first_start + $ceil((real'(change_time[p]) - r.first_start) / ct) * ct;
       swap_disabled_port[p] = 0;
@@ -706,27 +712,6 @@ module tas_model
     return 0;
   endfunction
 
-  // Latest close among the windows of port p open at network time t.
-  function automatic real open_close(int p, real t, real sim_time);
-    real best;
-    best = -1.0;
-    for (int k = 0; k < schedules[p].items.size(); k++) begin
-      tas_schedule r;
-      real start;
-      r = schedules[p].items[k];
-      if (!r.covers(sim_time))
-        continue;
-      start = r.cycle_start(t);
-      if (start < 0)
-        continue;
-      for (int i = 0; i < r.windows.size(); i++)
-        if (t >= start + real'(r.windows[i].open) - TIME_ERROR - PICK_LAG && t < start + real'(r.windows[i].close) + TIME_ERROR)
-          if (start + real'(r.windows[i].close) > best)
-            best = start + real'(r.windows[i].close);
-    end
-    return best;
-  endfunction
-
   // Cycle of a response header, or -1 before it is sent. The driver keeps the last 64 headers, and one that it no
   // longer keeps was sent long ago.
   function automatic longint header_of(longint number);
@@ -821,29 +806,23 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // TAKE RECORDS
-  // A port that takes a grant of one class while the take of that class before its last one is still pending asks
-  // about no stream for the next 257 to 384 cycles. The first request after such a take is judged against that range,
-  // with four cycles for the take to reach the fetch unit and the port's turn. Elsewhere, where exact_asks is set, a
-  // taken stream is pending only until the port's first turn at least HEAD_DELAY + 3 cycles after the take, and must be
-  // asked about again within one turn for each current and next cycle entry after that.
+  // Where a case turns them on, every taken stream is pending only until the port's first turn at least
+  // HEAD_DELAY + 3 cycles after its take, and must then be asked about again within one turn for each current and next
+  // cycle entry (exact_asks). A port whose table holds an open window of a stream that is surely not pending must make
+  // a request at every turn, and each such stream with a frame queued must be asked about within the same allowance,
+  // however many takes of the port are still pending.
   function automatic void clear_records(int p);
     for (int c = 0; c < 2; c++) begin
       class_last[p][c] = -1;
-      class_before[p][c] = -1;
       class_last_low[p][c] = 0;
-      class_last_high[p][c] = 0;
-      class_before_low[p][c] = 0;
-      class_before_high[p][c] = 0;
     end
-    pause_from[p] = -1;
-    unsure_until[p] = -1;
-    pause_live_until[p] = -1;
-    pauses_judged[p] = 0;
-    pause_shortest[p] = 1000000;
-    pause_longest[p] = 0;
     preemptable_pairs[p] = 0;
-    unsure_takes[p] = 0;
     asks_judged[p] = 0;
+    port_request[p] = -1;
+    free_since[p] = -1;
+    free_stalls[p] = 0;
+    free_reported[p] = -1;
+    free_windows_judged[p] = 0;
     for (int i = asks.size() - 1; i >= 0; i--)
       if (asks[i].port == p)
         asks.delete(i);
@@ -855,58 +834,22 @@ module tas_model
 
   function automatic void note_take(int p, bit express, int s, longint g, int low, int high);
     int c;
-    longint earlier;
     c = express ? 1 : 0;
-    earlier = class_before[p][c];
     if (!express && class_last[p][0] >= 0 && g < class_last[p][0] + class_last_low[p][0])
       preemptable_pairs[p]++;
-    if (earlier >= 0 && class_before_low[p][c] > 0 && g < earlier + class_before_low[p][c]) begin
-      pause_from[p] = g;
-      pause_live_until[p] = g + 400;
-      foreach (asks[i])
-        if (asks[i].port == p && asks[i].due < g + 400 + ask_slack())
-          asks[i].due = g + 400 + ask_slack();
-    end else if (earlier >= 0 && class_before_high[p][c] > 0 && g < earlier + class_before_high[p][c] + 13) begin
-      unsure_takes[p]++;
-      pause_from[p] = -1;
-      unsure_until[p] = g + 400;
-      pause_live_until[p] = g + 400;
-      foreach (asks[i])
-        if (asks[i].port == p && asks[i].due < g + 400 + ask_slack())
-          asks[i].due = g + 400 + ask_slack();
-    end
-    class_before[p][c] = class_last[p][c];
-    class_before_low[p][c] = class_last_low[p][c];
-    class_before_high[p][c] = class_last_high[p][c];
     class_last[p][c] = g;
     class_last_low[p][c] = low;
-    class_last_high[p][c] = high;
     if (exact_asks[p] && low > 0)
       asks.push_back('{p, s, g + low, g + high + ask_slack()});
   endfunction
 
   function automatic void note_request(int p, int s, longint t);
-    if (pause_from[p] >= 0 && t >= pause_from[p] + 4 && record_checks[p]) begin
-      longint length;
-      length = t - pause_from[p];
-      if (length < 255)
-        fail($sformatf("port %0d: request for stream %0d %0d cycles after a take that drops a pending record, within the pause of 257 to 384 cycles",
-                       p, s, length));
-      else if (length > 400)
-        fail($sformatf("port %0d: first request %0d cycles after a take that drops a pending record, after the pause of 257 to 384 cycles and a turn",
-                       p, length));
-      else
-        pauses_judged[p]++;
-      if (length < pause_shortest[p])
-        pause_shortest[p] = length;
-      if (length > pause_longest[p])
-        pause_longest[p] = length;
-    end
-    if (pause_from[p] >= 0 && t >= pause_from[p] + 4)
-      pause_from[p] = -1;
+    port_request[p] = t;
+    if (unasked.exists(p * 4096 + s))
+      unasked.delete(p * 4096 + s);
     for (int i = asks.size() - 1; i >= 0; i--)
       if (asks[i].port == p && asks[i].stream == s && t >= asks[i].from) begin
-        if (t > asks[i].due && t >= unsure_until[p])
+        if (t > asks[i].due)
           fail($sformatf("port %0d: stream %0d asked about again %0d cycles after its head delay, over %0d", p, s,
                          t - asks[i].from, asks[i].due - asks[i].from));
         else
@@ -915,12 +858,10 @@ module tas_model
       end
   endfunction
 
-  // A pause or a request still owed at the end of a case.
+  // A request still owed at the end of a case.
   function automatic void end_records(int p, longint now);
-    if (pause_from[p] >= 0 && now > pause_from[p] + 400)
-      fail($sformatf("port %0d: no request in %0d cycles after a take that drops a pending record", p, now - pause_from[p]));
     foreach (asks[i])
-      if (asks[i].port == p && now > asks[i].due && now >= unsure_until[p])
+      if (asks[i].port == p && now > asks[i].due)
         fail($sformatf("port %0d: stream %0d not asked about again %0d cycles after its head delay", p, asks[i].stream,
                        now - asks[i].from));
     record_checks[p] = 0;
@@ -928,7 +869,87 @@ module tas_model
     for (int i = asks.size() - 1; i >= 0; i--)
       if (asks[i].port == p)
         asks.delete(i);
-    pause_from[p] = -1;
+    free_since[p] = -1;
+  endfunction
+
+  // First cycle from which stream s of port p is surely no longer pending: the first turn of the port at least
+  // HEAD_DELAY + 3 cycles after its last take, with two cycles for the take to reach the block.
+  function automatic longint free_from(int p, int s, longint g);
+    return stream_state(p, s).released(g + 1, 1) + 3 + 10 + 2;
+  endfunction
+
+  // Open windows of streams that are surely not pending. The window must have been in its entry for a few cycles, so
+  // a staged window that moved in at its open offset counts from then on.
+  function automatic void check_requests(int p, longint g);
+    real t;
+    real s_now;
+    int first_stream;
+    bit found;
+    t = network_of(g);
+    s_now = sim_of(g);
+    found = 0;
+    first_stream = -1;
+    if (record_checks[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim) begin
+      for (int k = 0; k < schedules[p].items.size(); k++) begin
+        tas_schedule r;
+        real start;
+        r = schedules[p].items[k];
+        if (!r.covers(s_now - 4.0 * period()) || !r.covers(s_now) || r.alternative)
+          continue;
+        start = r.cycle_start(t);
+        if (start < 0 || start < r.sure_start || start != r.cycle_start(t - PICK_LAG - TIME_ERROR))
+          continue;
+        for (int i = 0; i < r.windows.size(); i++) begin
+          window_t w;
+          frame_t f;
+          longint from;
+          longint opened;
+          tas_stream_state state;
+          w = r.windows[i];
+          if (r.late[i] || t < start + real'(w.open) + TIME_ERROR + PICK_LAG ||
+              t + TIME_ERROR + PICK_LAG >= start + real'(w.close))
+            continue;
+          from = free_from(p, w.stream, g);
+          if (g < from)
+            continue;
+          if (!found)
+            first_stream = w.stream;
+          found = 1;
+
+          // this stream must be asked about
+          if (!rebun_tas_tb.qm.head(p, w.stream, f))
+            continue;
+          opened = g - longint'($floor((t - (start + real'(w.open) + TIME_ERROR + PICK_LAG)) / period()));
+          if (opened > from)
+            from = opened;
+          state = stream_state(p, w.stream);
+          if (g - from > ask_slack() && state.request_in(from, g) < 0 && !unasked.exists(p * 4096 + w.stream)) begin
+            fail($sformatf("port %0d: stream %0d not asked about for %0d cycles while its window is open and it is not pending, over %0d",
+                           p, w.stream, g - from, ask_slack()));
+            unasked[p * 4096 + w.stream] = from;
+          end
+        end
+      end
+    end
+    if (!found) begin
+      free_since[p] = -1;
+      return;
+    end
+    free_windows_judged[p]++;
+    if (free_since[p] < 0) begin
+      free_since[p] = g;
+      free_stalls[p] = rebun_tas_tb.qm.stalls;
+    end
+    if (port_request[p] > free_since[p]) begin
+      free_since[p] = port_request[p];
+      free_stalls[p] = rebun_tas_tb.qm.stalls;
+    end
+    // one report until the port asks again
+    if (g - free_since[p] - (rebun_tas_tb.qm.stalls - free_stalls[p]) > 15 && port_request[p] >= free_reported[p]) begin
+      fail($sformatf("port %0d: no request for %0d cycles while the window of stream %0d is open and the stream is not pending",
+                     p, g - free_since[p], first_stream));
+      free_reported[p] = g;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1223,6 +1244,10 @@ module tas_model
       p_length[p] = f.length;
       p_room[p] = 0;
     end
+
+    // an express take while a preemptable frame is on the wire owes the hold at that frame's window
+    if (!f.preempt && mac_preemptable[p])
+      p_room[p] = 0;
     return 1;
   endfunction
 
@@ -1240,28 +1265,70 @@ module tas_model
     return offset == 0.0 ? ct : offset;
   endfunction
 
-  // The hold of a suspended frame fell, so the MAC resumes it. The frame then counts against the open window that
-  // released it, which the bench takes as the one closing last.
+  // The MAC resumes a suspended frame, after its hold fell or after an express frame ended. The frame counts
+  // against the window of its grant or of its last release.
   function automatic void on_resume(int p);
-    real close_at;
-    bit room;
-    bit possible;
-    close_at = open_close(p, network_now(), $realtime);
-    if (close_at >= 0 && p_close[p] < 1.0e29 && close_offset(p, close_at) != close_offset(p, p_close[p]))
-      moved_releases[p]++;
+    follow_hold(p, rebun_tas_tb.clocks.cycle - 1);
     p_close_cycle[p] = rebun_tas_tb.clocks.cycle;
-    possible = release_possible(p, network_now(), $realtime, room);
-    if (!possible && $realtime >= exempt_until[p] && !resume_unjudged[p])
-      fail($sformatf("port %0d: gnt_hold fell for a suspended frame with no open window before its hold point or with room for it",
+    resume_close[p] = p_close[p];
+  endfunction
+
+  // RELEASE
+  // A fall of gnt_hold at or past the hold point of the window that a preemptable frame on the wire counts against
+  // may be a release at the port's turn: the frame then counts against an open window before its own hold point or
+  // with room for the whole frame. Where several qualify the block may choose any, so the model keeps the latest
+  // close. A fall ahead of the hold point can only end an express wait, and the frame keeps its window. Following the
+  // hold here and from the MAC's resume makes the outcome independent of the order of the two at one edge.
+  function automatic void follow_hold(int p, longint g);
+    bit hold;
+    if (hold_followed[p] == g)
+      return;
+    hold_followed[p] = g;
+    hold = gnt_hold[p];
+    if (hold_before[p] && !hold && mac_preemptable[p])
+      note_release(p, g);
+    hold_before[p] = hold;
+  endfunction
+
+  function automatic void note_release(int p, longint g);
+    real t;
+    real edge_time;
+    real latest;
+    bit room;
+    bit disabled;
+    bit possible;
+    bit sure;
+    bit express_on_wire;
+    t = network_of(g);
+    edge_time = p_close[p] - real'(unpreemptible(p) + hold_delay[p]);
+    if (p_close[p] < 1.0e29 && t < edge_time - TIME_ERROR - PICK_LAG)
+      return;
+    possible = release_possible(p, t, sim_of(g), room, latest, disabled);
+    sure = p_close[p] < 1.0e29 && !p_room[p] && t >= edge_time + TIME_ERROR + 3.0 * period() &&
+           g - p_close_cycle[p] > 5 && history_pframe[p][5:0] == 6'b111111;
+    if (!possible && sure && sim_of(g) >= exempt_until[p] && !resume_unjudged[p])
+      fail($sformatf("port %0d: gnt_hold fell for a held frame with no open window before its hold point or with room for it",
                      p));
-    p_room[p] = room;
-    if (close_at < 0) begin
-      resume_close[p] = 1.0e30;
+    releases[p]++;
+    if (disabled) begin
       p_close[p] = 1.0e30;
-    end else begin
-      resume_close[p] = close_at;
-      p_close[p] = close_at;
+      p_room[p] = 1;
+      return;
     end
+    if (latest < 0.0)
+      return;
+    if (p_close[p] < 1.0e29 && close_offset(p, latest) != close_offset(p, p_close[p]))
+      moved_releases[p]++;
+    if (p_close[p] > 1.0e29 || latest > p_close[p])
+      p_close[p] = latest;
+    p_close_cycle[p] = g;
+
+    // No room while an express frame may be on the wire. The model takes it away only where gnt_ready has been low
+    // for the whole pick, so an express frame is surely on the wire.
+    express_on_wire = history_ready[p][7:0] == 0 && mac_express_busy[p];
+    p_room[p] = room && !express_on_wire;
+    if (express_on_wire)
+      releases_under_express[p]++;
   endfunction
 
   function automatic void on_segment(int p, int s, int id, int kind, bit last, real start_sim, real end_sim);
@@ -1289,8 +1356,7 @@ module tas_model
 
   // ---------------------------------------------------------------------------------------------------------------
   // LIVENESS
-  // A head that stays eligible must be offered within the stated latency, except while a port may pause after a take
-  // that drops a pending record.
+  // A head that stays eligible must be offered within the stated latency.
   function automatic void check_liveness(int p, longint g);
     real t;
     real s_now;
@@ -1298,7 +1364,7 @@ module tas_model
     t = network_of(g);
     s_now = sim_of(g);
     eligible = 0;
-    if (live_on[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim && g >= pause_live_until[p]) begin
+    if (live_on[p] && s_now >= exempt_until[p] && s_now >= valid_from_sim) begin
       for (int k = 0; k < schedules[p].items.size(); k++) begin
         tas_schedule r;
         real start;
@@ -1354,22 +1420,30 @@ module tas_model
   endfunction
 
   // The hold of a suspended frame may fall: some window may be open before its hold point or with room for the
-  // whole frame, or the port may be disabled. Room tells whether such a window had room for the whole frame.
-  function automatic bit release_possible(int p, real t, real s_now, output bit room);
+  // whole frame, or the port may be disabled. Room tells whether such a window had room for the whole frame, latest
+  // gives the latest close among those windows (-1 for none), and disabled that the port may have no list.
+  function automatic bit release_possible(int p, real t, real s_now, output bit room, output real latest,
+                                          output bit disabled);
     bit possible;
     tas_schedule ruling;
     possible = 0;
     room = 0;
+    latest = -1.0;
+    disabled = 0;
     ruling = current_schedule(p);
-    if (ruling == null)
+    if (ruling == null) begin
+      disabled = 1;
       return 1;
+    end
     for (int k = 0; k < schedules[p].items.size(); k++) begin
       tas_schedule r;
       r = schedules[p].items[k];
       if (!r.covers(s_now) && !r.covers(s_now - PICK_LAG - TIME_ERROR))
         continue;
-      if (r.cycle_time == 0)
+      if (r.cycle_time == 0) begin
         possible = 1;
+        disabled = 1;
+      end
       for (int view = 0; view < 2; view++) begin
         real start;
         start = r.cycle_start(view == 0 ? t : t - PICK_LAG - TIME_ERROR);
@@ -1378,15 +1452,22 @@ module tas_model
         for (int i = 0; i < r.windows.size(); i++) begin
           real closes;
           real early;
+          bit qualifies;
           closes = start + real'(r.windows[i].close);
           early = t - PICK_LAG - TIME_ERROR;
           if (t < start + real'(r.windows[i].open) - TIME_ERROR || early >= closes)
             continue;
+          qualifies = 0;
           if (before_hold_point(p, closes, early))
-            possible = 1;
+            qualifies = 1;
           if (room_for_whole(p, closes, early, 0.0)) begin
-            possible = 1;
+            qualifies = 1;
             room = 1;
+          end
+          if (qualifies) begin
+            possible = 1;
+            if (closes > latest)
+              latest = closes;
           end
         end
       end
@@ -1426,6 +1507,8 @@ module tas_model
     real t;
     real edge_time;
     bit room;
+    real latest;
+    bit disabled;
     t = network_of(g);
     if (sim_of(g) >= exempt_until[p] && history_hold[p][0] && mac_suspended[p] && !mac_express_busy[p] &&
         history_ready[p][3:0] == 4'b1111 && p_close[p] < 1.0e29 && release_due(p, g, t, sim_of(g))) begin
@@ -1450,11 +1533,14 @@ module tas_model
     // core time is within TIME_ERROR of the network time, so the rise lies 2 to 3 periods after the
     // hold point in network time, widened by TIME_ERROR either way.
     edge_time = p_close[p] - real'(unpreemptible(p) + hold_delay[p]);
+    // one report for each window
     if (history_pframe[p][5:0] == 6'b111111 && g - p_close_cycle[p] > 5 &&
         t >= edge_time + TIME_ERROR + 3.0 * period() && !history_hold[p][0] && !p_room[p] &&
-        !release_possible(p, t, sim_of(g), room))
-      fail($sformatf("port %0d: gnt_hold low %0.1f ns after the hold point of a window closing at %0.1f", p, t - edge_time,
-                     p_close[p]));
+        !release_possible(p, t, sim_of(g), room, latest, disabled) && hold_reported[p] != p_close[p]) begin
+      fail($sformatf("port %0d: gnt_hold low %0.1f ns after the hold point of a window closing at %0.1f (offset %0.0f)", p,
+                     t - edge_time, p_close[p], close_offset(p, p_close[p])));
+      hold_reported[p] = p_close[p];
+    end
     if (history_pframe[p][5:0] == 6'b111111 && g - p_close_cycle[p] > 5 && history_ready[p][3:1] == 3'b111 &&
         t + TIME_ERROR < edge_time + 2.0 * period() && history_hold[p][0])
       fail($sformatf("port %0d: gnt_hold high %0.1f ns before the hold point of a window closing at %0.1f", p, edge_time - t,
@@ -1535,11 +1621,10 @@ module tas_model
     return 1;
   endfunction
 
-  // gnt_hold must be high while that express head waits on a low gnt_ready, once the port has had its turns, and not
-  // while the port may pause after a take that drops a pending record.
+  // gnt_hold must be high while that express head waits on a low gnt_ready, once the port has had its turns.
   function automatic void check_express_hold(int p, longint g);
     bit waiting;
-    waiting = live_on[p] && sim_of(g) >= exempt_until[p] && sim_of(g) >= valid_from_sim && g >= pause_live_until[p] &&
+    waiting = live_on[p] && sim_of(g) >= exempt_until[p] && sim_of(g) >= valid_from_sim &&
               history_ready[p][3:0] == 0 && express_wins(p, g, network_of(g), sim_of(g));
     if (!waiting) begin
       wait_since[p] = g;
@@ -1600,6 +1685,8 @@ module tas_model
         if (gnt_valid[p])
           check_offer(p, g);
         check_liveness(p, g);
+        check_requests(p, g);
+        follow_hold(p, g);
         check_hold(p, g);
         check_express_hold(p, g);
       end

@@ -114,6 +114,18 @@ module tas_queue_manager
     top_up(s);
   endtask
 
+  // Frames queued once, with no refill. Frames left from earlier use of the stream are dropped, so no dequeue may
+  // still be due on it.
+  task automatic frames_once(int port, int stream_id, int lengths[$], bit preempts[$]);
+    int s;
+    s = slot(port, stream_id);
+    refill[s] = 0;
+    pattern_size[s] = 0;
+    frames[s].delete();
+    foreach (lengths[i])
+      push_frame(s, lengths[i], preempts[i % preempts.size()]);
+  endtask
+
   function automatic void push_frame(int s, int length, bit preempt);
     frame_t f;
     f.id = next_id;
