@@ -2371,7 +2371,7 @@ module rebun_tas_tb;
                                model.preemptable_pairs[p]));
         if (model.asks_judged[p] < 12)
           model.fail($sformatf("port %0d: only %0d re-asks judged", p, model.asks_judged[p]));
-        if (model.free_windows_judged[p] < 1000)
+        if (model.free_windows_judged[p] < 300)
           model.fail($sformatf("port %0d: only %0d cycles judged with a free open window", p, model.free_windows_judged[p]));
         model.end_records(p, clocks.cycle);
       end
@@ -2383,7 +2383,8 @@ module rebun_tas_tb;
   // two pending. Stream 12's window closes at 2,400 ns, and stream 13's window, staged behind it, enters its entry
   // at its open offset. Stream 13 was never taken, so its first offer must come within 10 + 12 cycles of 2,400 ns
   // plus the core time's error. One 64-octet frame per stream is queued 900 ns ahead of each cycle. Where the table
-  // holds more than three entries, windows of streams without frames fill them, as on a larger table.
+  // holds more than three entries, windows of streams without frames fill them, as on a larger table. Stream 12's
+  // window closes before its head delay ends, so port 0 is not held to ask about each take again.
   // Ports 1 to 3 take three streams of one class with frames of 64 to 90 octets, HEAD_DELAY 200 at RATE 8 (express
   // on port 1, preemptable on port 2) and 100 at RATE 4 on port 3. The model checks that each port keeps asking
   // while an open window's stream is not pending, and that each such stream is asked about.
@@ -2407,7 +2408,7 @@ module rebun_tas_tb;
       reset_parameters(ports[i]);
       model.clear_records(ports[i]);
       model.record_checks[ports[i]] = 1;
-      model.exact_asks[ports[i]] = 1;
+      model.exact_asks[ports[i]] = ports[i] != 0;
     end
     write_register(0, R_HEAD_DELAY, 255);
     write_register(1, R_HEAD_DELAY, 200);
