@@ -2534,7 +2534,8 @@ module rebun_tas_tb;
   // SWAP_LATE
   // Port 0 swaps at boundary B1 to a list whose first start lies 100,000 ns after B1. 2,000 ns after B1, in the gap
   // before that first start, a swap is armed with change time B1 + 10,000. The first start is not a boundary, so the
-  // swap takes the end of the new list's first cycle, about 110 us after the arm, and SWAP_LATE must stay clear.
+  // swap takes the end of the new list's first cycle, about 110 us after the arm, and SWAP_LATE must stay clear. In the
+  // same gap of the next list, an arm whose change time lies before the boundary just taken is late and must set it.
   // Port 5, disabled, is armed 16 times for a swap to cycle time zero, with the response header 20 to 160 ns before
   // change time - L, more of them near 20 ns. A write takes effect before its response header, so each arm lies at
   // least a cycle more than that ahead, beyond the core time's error, and SWAP_LATE must stay clear. A last arm whose header comes 600 ns after
@@ -2577,7 +2578,7 @@ module rebun_tas_tb;
       model.fail($sformatf("port 0 swapped to the list with the distant first start at %0d, not %0d", swapped, boundary));
 
     // armed in the gap
-    set_admin(0, 0, 1988, 1, ct, 0);
+    set_admin(0, 0, 1988, 1, ct, start + ct + 60000);
     write_wide(0, R_CHANGE_TIME_LO, boundary + 10000);
     wait_network(boundary + 2000);
     write_register(0, R_SWAP_CONTROL, 1);
@@ -2592,6 +2593,24 @@ module rebun_tas_tb;
       model.fail($sformatf("port 0: swap armed before a first start took effect at %0d, not at the first start + %0d (%0d)",
                            swapped, ct, start + ct));
     check_register(0, R_STATUS, 0, F_SWAP_LATE, "port 0 SWAP_LATE after a swap armed before a first start");
+    cfg.drain();
+
+    // control: armed in the next gap with a change time before the boundary just taken, which is late
+    boundary = start + ct;
+    start = boundary + 60000;
+    set_admin(0, 0, 1984, 1, ct, 0);
+    write_wide(0, R_CHANGE_TIME_LO, boundary - 5000);
+    wait_network(boundary + 2000);
+    write_register(0, R_SWAP_CONTROL, 1);
+    wait_network(start + ct - SWAP_LEAD + 500);
+    check_register(0, R_STATUS, F_SWAP_LATE, F_SWAP_LATE,
+                   "port 0 SWAP_LATE after a swap armed before a first start with its change time before its boundary");
+    wait_network(start + ct + 1000);
+    read_wide(0, R_SWAP_BOUNDARY_LO, swapped);
+    if (swapped != start + ct)
+      model.fail($sformatf("port 0: late swap armed before a first start took effect at %0d, not at %0d", swapped,
+                           start + ct));
+    write_register(0, R_STATUS, F_SWAP_LATE);
     cfg.drain();
 
     // disabled port

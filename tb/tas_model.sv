@@ -444,15 +444,27 @@ module tas_model
       real first;
       real ct;
       real b;
-      // the first start of a list is not a boundary
+      real swapped;
+      real ends;
+
+      // The boundaries are the ends of the list's cycles and the boundary of the last swap, which SWAP_BOUNDARY
+      // holds. The first start of a list is not a boundary.
       ct = real'(r.cycle_time);
-      first = r.first_start + ct;
-      if (real'(change_time[p]) > first)
-        first = r.first_start + $ceil((real'(change_time[p]) - r.first_start) / ct) * ct;
+      swapped = (boundary_low[p] == boundary_high[p] && boundary_low[p] > 0.0) ? boundary_low[p] : -1.0;
+      ends = $ceil((real'(change_time[p]) - r.first_start) / ct);
+      if (ends < 1.0)
+        ends = 1.0;
+      first = r.first_start + ends * ct;
+      if (swapped >= 0.0 && real'(change_time[p]) <= swapped && swapped < first)
+        first = swapped;
       swap_disabled_port[p] = 0;
       b = first;
-      while (b - real'(SWAP_LEAD) < now - tolerance)
-        b = b + ct;
+      while (b - real'(SWAP_LEAD) < now - tolerance) begin
+        ends = $floor((b - r.first_start) / ct) + 1.0;
+        if (ends < 1.0)
+          ends = 1.0;
+        b = r.first_start + ends * ct;
+      end
       swap_at[p] = b;
       swap_at_high[p] = b;
       if (b - real'(SWAP_LEAD) <= now + tolerance) begin
