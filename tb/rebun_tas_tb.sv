@@ -2483,8 +2483,9 @@ module rebun_tas_tb;
   // for the whole preemptable frame, so the frame may be released into B, but the express frame still delays its rest
   // until 4,826 ns, and the rest would end about 313 ns past B's close. Port 1 does the same with a 400-octet
   // preemptable frame, a 700-octet express frame, A [1,000, 7,000) and B [1,000, 9,500), where the rest would end
-  // about 880 ns past B's close. One frame per stream is queued 900 ns ahead of every other cycle, so each suspended
-  // frame can finish in the cycle between. The model checks each fragment's end against the close of the window it
+  // about 880 ns past B's close. Port 1's MAC keeps gnt_ready high in the cycle after an express take, as the readies
+  // allow. One frame per stream is queued 900 ns ahead of every other cycle, so each suspended frame can finish in the
+  // cycle between. The model checks each fragment's end against the close of the window it
   // counts against, and the hold at that window's hold point.
   task automatic case_release_under_express();
     int_q ports;
@@ -2502,6 +2503,7 @@ module rebun_tas_tb;
       preemptions[i] = model.preemptions[ports[i]];
       releases[i] = model.releases_under_express[ports[i]];
     end
+    port[1].mac.ready_lag = 1;
     set_admin(0, 0, 1990, 2, 20000, 0);
     start_ports('{1}, 0, 1994, 2, 20000, 0, first);
     arm(0, first - 1000);
@@ -2529,6 +2531,7 @@ module rebun_tas_tb;
         model.fail($sformatf("port %0d: only %0d releases with an express frame on the wire", ports[i],
                              model.releases_under_express[ports[i]] - releases[i]));
     end
+    port[1].mac.ready_lag = 0;
   endtask
 
   // SWAP_LATE

@@ -43,6 +43,10 @@ module tas_mac
   bit fragment_cut = 0;
   int cut_octets = 0;
 
+  // A MAC may keep gnt_ready high in the cycle after it takes an express frame, ahead of the frame's start.
+  bit ready_lag = 0;
+  longint express_taken = -1000;
+
   longint frames_sent = 0;
   longint fragments_sent = 0;
   longint preemptions = 0;
@@ -134,6 +138,7 @@ module tas_mac
       ok = rebun_tas_tb.model.on_take(PORT, int'(gnt_stream), gnt_express, c - 1, f);
       if (ok && gnt_express) begin
         express_busy = 1;
+        express_taken = c - 1;
         express_stream = int'(gnt_stream);
         express_id = f.id;
         express_start = cycle_start + 2.0 * period();
@@ -176,7 +181,7 @@ module tas_mac
       pready_mask = !pready_mask;
     else
       pready_mask = 1;
-    gnt_ready <= !express_busy && ready_mask;
+    gnt_ready <= (!express_busy || (ready_lag && express_taken == c - 1)) && ready_mask;
     gnt_pready <= state == IDLE && !express_busy && pready_mask;
   end
 
