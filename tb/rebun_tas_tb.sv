@@ -2540,8 +2540,9 @@ module rebun_tas_tb;
   // swap takes the end of the new list's first cycle, about 110 us after the arm, and SWAP_LATE must stay clear. In the
   // same gap of the next list, an arm whose change time lies before the boundary just taken is late and must set it.
   // Port 5, disabled, is armed 16 times for a swap to cycle time zero, with the response header 20 to 160 ns before
-  // change time - L, more of them near 20 ns. A write takes effect before its response header, so each arm lies at
-  // least a cycle more than that ahead, beyond the core time's error, and SWAP_LATE must stay clear. A last arm whose header comes 600 ns after
+  // change time - L. Ten arms lie about 27 ns ahead, one in each phase of a ten-cycle turn, and six 60 to 160 ns ahead.
+  // A write takes effect before its response header, so each arm lies at least a cycle more than that ahead, beyond
+  // the core time's error, and SWAP_LATE must stay clear. A last arm whose header comes 600 ns after
   // change time - L must set it.
   task automatic case_swap_late();
     longint ct;
@@ -2581,7 +2582,7 @@ module rebun_tas_tb;
       model.fail($sformatf("port 0 swapped to the list with the distant first start at %0d, not %0d", swapped, boundary));
 
     // armed in the gap
-    set_admin(0, 0, 1988, 1, ct, start + ct + 60000);
+    set_admin(0, 0, 1988, 1, ct, start + ct + 20000);
     write_wide(0, R_CHANGE_TIME_LO, boundary + 10000);
     wait_network(boundary + 2000);
     write_register(0, R_SWAP_CONTROL, 1);
@@ -2600,7 +2601,7 @@ module rebun_tas_tb;
 
     // control: armed in the next gap with a change time before the boundary just taken, which is late
     boundary = start + ct;
-    start = boundary + 60000;
+    start = boundary + 20000;
     set_admin(0, 0, 1984, 1, ct, 0);
     write_wide(0, R_CHANGE_TIME_LO, boundary - 5000);
     wait_network(boundary + 2000);
@@ -2632,16 +2633,26 @@ module rebun_tas_tb;
       latency = longint'(model.network_of(cfg.header_cycle(number))) - sent_at;
     end
     judged = 0;
-    for (int attempt = 0; attempt < 24 && judged <= 16; attempt++) begin
+    for (int attempt = 0; attempt < 30 && judged <= 16; attempt++) begin
       longint target;
       longint sent_at;
       int number;
       real header;
       real lead;
       bit control;
+      longint send_cycle;
       control = judged == 16;
-      target = control ? -600 : 24 + (136 * judged * judged + 112) / 225;
-      change = network_now() + SWAP_LEAD + 2000 + 13 * attempt;
+      if (control)
+        target = -600;
+      else if (judged < 10)
+        target = 27;
+      else
+        target = 60 + 20 * (judged - 10);
+
+      // the arm's cycle steps through the ten phases of the shared check's turn
+      change = network_now() + SWAP_LEAD + 1000;
+      send_cycle = clocks.cycle + longint'(real'(change - SWAP_LEAD - target - latency - network_now()) / clocks.period);
+      change = change + longint'(real'((judged % 10 - send_cycle % 10 + 10) % 10) * clocks.period);
       write_wide(5, R_CHANGE_TIME_LO, change);
       cfg.drain();
       sent_at = change - SWAP_LEAD - target - latency;
@@ -2652,7 +2663,7 @@ module rebun_tas_tb;
       header = model.network_of(cfg.header_cycle(number));
       lead = real'(change - SWAP_LEAD) - header;
       latency = latency + longint'(real'(target) - lead);
-      wait_network(change + 1500);
+      wait_network(change + 500);
       if (control) begin
         $display("port 5: control arm with its response header %0.1f ns after change time - L", -lead);
         check_register(5, R_STATUS, F_SWAP_LATE, F_SWAP_LATE,
