@@ -2485,8 +2485,8 @@ module rebun_tas_tb;
   // preemptable frame, a 700-octet express frame, A [1,000, 7,000) and B [1,000, 9,500), where the rest would end
   // about 880 ns past B's close. Port 1's MAC keeps gnt_ready high in the cycle after an express take, as the readies
   // allow. One frame per stream is queued 900 ns ahead of every other cycle, so each suspended frame can finish in the
-  // cycle between. The model checks each fragment's end against the close of the window it
-  // counts against, and the hold at that window's hold point.
+  // cycle between. The model checks each fragment's end against the close of the window it counts against, and the
+  // hold at that window's hold point.
   task automatic case_release_under_express();
     int_q ports;
     longint first;
@@ -2539,11 +2539,11 @@ module rebun_tas_tb;
   // before that first start, a swap is armed with change time B1 + 10,000. The first start is not a boundary, so the
   // swap takes the end of the new list's first cycle, about 110 us after the arm, and SWAP_LATE must stay clear. In the
   // same gap of the next list, an arm whose change time lies before the boundary just taken is late and must set it.
-  // Port 5, disabled, is armed 16 times for a swap to cycle time zero, with the response header 20 to 160 ns before
+  // Port 5, disabled, is armed 16 times for a swap to cycle time zero, with the response header 20 to 170 ns before
   // change time - L. Ten arms lie about 27 ns ahead, one in each phase of a ten-cycle turn, and six 60 to 160 ns ahead.
-  // A write takes effect before its response header, so each arm lies at least a cycle more than that ahead, beyond
-  // the core time's error, and SWAP_LATE must stay clear. A last arm whose header comes 600 ns after
-  // change time - L must set it.
+  // An arm that lands outside 20 to 170 ns is not judged and is repeated. A write takes effect before its response
+  // header, so each arm lies at least a cycle more than that ahead, beyond the core time's error, and SWAP_LATE must
+  // stay clear. A last arm whose header comes 600 ns after change time - L must set it.
   task automatic case_swap_late();
     longint ct;
     longint first;
