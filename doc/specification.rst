@@ -169,7 +169,8 @@ and is compared once like any other head. At reset (``H`` = ``LEAD`` = 64 ns) a 
 hold point. Where ``H`` is below ``LEAD`` the count is ``U``, since every offset at which ``U`` fits is then before the
 hold point.
 
-Configuration precomputes ``OVERHEAD x RATE``, ``UNPREEMPTIBLE_TIME`` and the hold advance ``U + H`` for each port.
+Configuration precomputes ``OVERHEAD x RATE``, ``UNPREEMPTIBLE_TIME``, the hold advance ``U + H`` and the long count
+with its sums (Timing budget, Port terms of the turn) for each port.
 The reply cycle forms ``length x RATE`` plus ``OVERHEAD x RATE`` and sets the long bit from a compare of the length with
 ``123 + 64 x ADD_FRAG_SIZE``. The table caches that time and the long bit. The lesser with the long count is taken at
 the lookahead cycle from the port's present ``LEAD``, ``U`` and ``H`` (Timing budget, Port terms of the turn), so a
@@ -568,7 +569,8 @@ Timing budget
   cycle early they stayed worst at -1.173 ns (run record, Closure runs L and M). The table now sends the pick only the
   current cycle and running terms, and the pick compares its own offset register with a register of each entry's
   close. The table keeps its own close compares, because every entry must retire at its close and the fetch unit
-  reads them.
+  reads them. The pick's offset register is kept in three equal copies, one for the open and close compares, one for
+  the fits and one for the release and hold terms, so that each is placed beside its own compares.
 
   The view registers cannot be used for this close. They hold each window as it stood in the cycle before the pick,
   and a staged window moves in at the end of that cycle whenever the window ahead of it closes or its entry is empty.
@@ -594,13 +596,20 @@ Timing budget
   close compare through its port select, with 1.38 ns of slack into the request stream (1.15 ns before). After the
   tree of run L two of its endpoints failed, ``qm_req_stream[11]`` at -0.110 ns and ``fetch.request_generation[0]`` at
   -0.070 ns, and none in run M, so the fetch path is left as it is.
-- Port terms of the turn: at t+4 the lookahead port selects the port's ``LEAD``, its sum with the unpreemptible time
-  and the hold advance into the pick's turn registers. Every port forms that sum from its own configuration registers,
-  so no add follows the ten-way select. The long count (Unpreemptible remainder) is also applied at t+4, in front of
-  the turn registers: each cached head's counted time is the lesser of its full time and the port's long term, which a
-  compare of the hold advance with the lead sum chooses from ``U + H + 1 - LEAD`` and ``U``. The close terms of t+5
-  then keep one subtraction each. The fresh reply's long slack is formed at t+5 as its close less ``LEAD`` and the long
-  count, and its sign is ORed with the fit in the pick cycle, in place of a counted-time select there.
+- Port terms of the turn: configuration keeps four terms for each port in registers, ``LEAD + U``, the long count
+  (Unpreemptible remainder), the long count plus ``LEAD``, and the long count plus ``LEAD + U``. They load at the
+  same edge as ``LEAD`` and the rate terms, from the values that those registers take at that edge, so they always
+  agree with them and a write's timing is unchanged. A write forms them over two cycles, because every operand holds
+  from ``S_JUDGE`` to the commit: the sums of the written value or the multiplier's result with the port's other
+  registers are registered at the end of ``S_JUDGE``, and the compare and the choice follow in ``S_COMMIT``. The proof
+  ``long_terms`` shows that the terms agree with the registers in every cycle outside test mode. At t+4 the lookahead
+  port selects the port's ``LEAD``, ``LEAD + U``, the hold advance and the long terms, so no add follows the ten-way
+  select. The long count is applied at t+4, in front of the turn registers: each cached head counts the lesser of its full time and the long count. Because the
+  close terms subtract the counted time together with ``LEAD`` or with ``LEAD + U``, the turn registers take those
+  two sums. For a long head whose full time exceeds the long count they are the port's long sums, and otherwise the
+  full time plus ``LEAD`` and plus ``LEAD + U``, which are added beside the compare. The close terms of t+5 then keep
+  one subtraction each. The fresh reply's long slack is formed at t+5 as its close less the long count plus ``LEAD``,
+  and its sign is ORed with the fit in the pick cycle, in place of a counted-time select there.
 
   The held frame is kept as its length, so ``LEAD + T`` needs a product. It is formed from terms selected two cycles
   ahead of the lookahead cycle (Hold timing), and at t+4 the lesser of it and ``U + H + 1`` is registered as the
@@ -683,7 +692,13 @@ Timing budget
   change adds 67 flip-flops and 3.3% of the synthesized area.
 - Gate cycle start and bound: the sums of the bound and the cycle time and of the start and the cycle time are
   formed, and the divider's result register holds the new list's first start itself. The wrap and result terms choose
-  one of the three through an AND-OR, so the state and the port's operating enable do not steer an adder.
+  one of the three through an AND-OR, so the state and the port's operating enable do not steer an adder. The result
+  register's input is formed the same way, from the bound plus the remainder and the start plus the remainder.
+- Core time and time valid: the low 26 bits of the core time and time valid reach every unit. Each gate cycle unit
+  reads its own copy of both, loaded from the same next values as the core time and time valid, so that its offset
+  subtractions and its state start from a register beside it instead of a buffer tree across the die. The copies
+  carry a ``keep`` attribute. Synthesis merges one set with the original registers, so the copies add 243
+  flip-flops.
 - Swap boundary register: its clock gate opens on the port's check valid register, which every load needs, and the
   load term selects the register's input, so the gate's enable is a register.
 - Walker list select: each port's choice of the administrative list is a walker register, loaded from the gate cycle

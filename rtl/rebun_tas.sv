@@ -68,6 +68,8 @@ module rebun_tas
   time_param_t time_param;
   logic [63:0] core_time;
   logic        time_valid;
+  logic [25:0] port_core_low [PORTS];
+  logic [PORTS-1:0] port_time_valid;
 
   tas_time_sync time_sync (
     .time_clk   (time_clk),
@@ -77,8 +79,10 @@ module rebun_tas
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .time_param (time_param),
-    .core_time  (core_time),
-    .time_valid (time_valid)
+    .core_time       (core_time),
+    .time_valid      (time_valid),
+    .port_core_low   (port_core_low),
+    .port_time_valid (port_time_valid)
   );
 
   // CONFIGURATION
@@ -207,8 +211,8 @@ module rebun_tas
       .clk              (clk),
       .rst_n            (core_rst_n),
       .test_mode        (test_mode),
-      .core_low         (core_time[25:0]),
-      .time_valid       (time_valid),
+      .core_low         (port_core_low[p]),
+      .time_valid       (port_time_valid[p]),
       .oper_cycle       (oper_list[p].cycle_time),
       .oper_enabled     (oper_enabled[p]),
       .admin_cycle      (admin_list[p].cycle_time),

@@ -108,6 +108,31 @@ module tas_config #(
   localparam logic [15:0] SAMPLE_DELAY_RESET = 16'd40;
   localparam logic [31:0] CAPABILITY = {20'd0, 4'(PORTS), 4'd0, 4'(ENTRIES)};
 
+  // LONG FRAME TERMS
+  // LEAD plus the unpreemptible time, the long frame count, the count plus LEAD and the
+  // count plus both, in that order. A long preemptable frame counts the lesser of its whole
+  // time and the larger of the unpreemptible time and the hold advance plus one less LEAD.
+  function automatic logic [77:0] long_terms(input logic [15:0] lead, input logic [17:0] unpreemptible,
+                                             input logic [17:0] hold_advance);
+    logic [18:0] lead_unpreemptible;
+    logic [18:0] count;
+    logic [19:0] count_lead;
+    logic [19:0] count_wire;
+    lead_unpreemptible = {3'd0, lead} + {1'b0, unpreemptible};
+    if ({1'b0, hold_advance} >= lead_unpreemptible) begin
+      count = {1'b0, hold_advance} + 19'd1 - {3'd0, lead};
+      count_lead = {2'd0, hold_advance} + 20'd1;
+      count_wire = {2'd0, hold_advance} + 20'd1 + {2'd0, unpreemptible};
+    end else begin
+      count = {1'b0, unpreemptible};
+      count_lead = {1'b0, lead_unpreemptible};
+      count_wire = {1'b0, lead_unpreemptible} + {2'd0, unpreemptible};
+    end
+    return {lead_unpreemptible, count, count_lead, count_wire};
+  endfunction
+
+  localparam logic [77:0] LONG_TERMS_RESET = long_terms(LEAD_RESET, UNPREEMPTIBLE_TIME_RESET, HOLD_ADVANCE_RESET);
+
   typedef enum logic [3:0] {
     S_RECEIVE,
     S_DECODE,
@@ -858,6 +883,71 @@ module tas_config #(
     end
   end
 
+  // LONG FRAME TERMS OF A WRITE
+  // A write of LEAD or of the rate terms changes the port's long frame terms (Port terms of
+  // the turn) at the same edge as the written registers. Every operand holds from the
+  // judgement cycle to the commit, so the sums are registered at the end of the judgement and
+  // the compare and the choice follow in the commit cycle. The command port's present values
+  // stand in for the registers that the write leaves.
+  logic [15:0] terms_lead;
+  logic [17:0] terms_unpreemptible;
+  logic [17:0] terms_hold_advance;
+  logic        judged_clk;
+  logic [18:0] judged_lead_unpreemptible_q;
+  logic [17:0] judged_unpreemptible_q;
+  logic [17:0] judged_hold_advance_q;
+  logic [18:0] judged_count_q;           // hold advance plus one less LEAD
+  logic        judged_long;
+  logic [77:0] written_terms;
+
+  always_comb begin
+    terms_lead = '0;
+    terms_unpreemptible = '0;
+    terms_hold_advance = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (command_port == 4'(p)) begin
+        terms_lead = param[p].lead;
+        terms_unpreemptible = param[p].unpreemptible_time;
+        terms_hold_advance = param[p].hold_advance[17:0];
+      end
+    end
+    if (index == R_LEAD) begin
+      terms_lead = word1_q[15:0];
+    end
+    if (parameter_write_q) begin
+      terms_unpreemptible = product_q;
+      terms_hold_advance = product_q + 18'(operand_hold_q);
+    end
+  end
+
+  tas_clock_gate judged_gate (
+    .clk       (clk),
+    .enable    (state_q == S_JUDGE),
+    .test_en   (gate_open),
+    .gated_clk (judged_clk)
+  );
+
+  always_ff @(posedge judged_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judged_lead_unpreemptible_q <= '0;
+      judged_unpreemptible_q <= '0;
+      judged_hold_advance_q <= '0;
+      judged_count_q <= '0;
+    end else begin
+      judged_lead_unpreemptible_q <= {3'd0, terms_lead} + {1'b0, terms_unpreemptible};
+      judged_unpreemptible_q <= terms_unpreemptible;
+      judged_hold_advance_q <= terms_hold_advance;
+      judged_count_q <= {1'b0, terms_hold_advance} + 19'd1 - {3'd0, terms_lead};
+    end
+  end
+
+  assign judged_long = {1'b0, judged_hold_advance_q} >= judged_lead_unpreemptible_q;
+  assign written_terms[77:59] = judged_lead_unpreemptible_q;
+  assign written_terms[58:40] = judged_long ? judged_count_q : {1'b0, judged_unpreemptible_q};
+  assign written_terms[39:20] = judged_long ? {2'd0, judged_hold_advance_q} + 20'd1 : {1'b0, judged_lead_unpreemptible_q};
+  assign written_terms[19:0] = judged_long ? {2'd0, judged_hold_advance_q} + 20'd1 + {2'd0, judged_unpreemptible_q}
+                                           : {1'b0, judged_lead_unpreemptible_q} + {2'd0, judged_unpreemptible_q};
+
   // JUDGEMENT
   logic [3:0] status_q;
   logic [3:0] judged_status;
@@ -1365,6 +1455,25 @@ module tas_config #(
       end
     end
 
+    // long frame terms
+    logic        long_terms_clk;
+    logic [77:0] long_terms_q;
+
+    tas_clock_gate long_terms_gate (
+      .clk       (clk),
+      .enable    (write && (index == R_LEAD || parameter_write_q)),
+      .test_en   (gate_open),
+      .gated_clk (long_terms_clk)
+    );
+
+    always_ff @(posedge long_terms_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        long_terms_q <= LONG_TERMS_RESET;
+      end else begin
+        long_terms_q <= written_terms;
+      end
+    end
+
     // outputs and read view
     assign admin_list[p] = {admin_base_q, admin_length_q, admin_cycle_q, admin_time_hi_q, admin_time_lo_q};
     assign oper_list[p] = oper_q;
@@ -1378,6 +1487,7 @@ module tas_config #(
     assign port_param.hold_advance = {1'b0, hold_advance_q};
     assign port_param.lead = lead_q;
     assign port_param.head_delay = head_delay_q;
+    assign {port_param.lead_unpreemptible, port_param.long_count, port_param.long_lead, port_param.long_wire} = long_terms_q;
 
     assign port_view.admin_base = admin_base_q;
     assign port_view.admin_length = admin_length_q;

@@ -270,12 +270,22 @@ module tas_gate_cycle
   // DIVIDER RESULT
   // The result is kept as the first start itself. A running port counts from its bound,
   // any other from its start, and a swap takes the administrative base time.
+  // Both sums are formed and the state chooses between them through an AND-OR, so that
+  // synthesis does not share the adder and steer its input with the state.
   logic        result_clk;
-  logic [25:0] anchor_low;
+  logic        result_bound;
+  logic [25:0] bound_delta;
+  logic [25:0] start_delta;
   logic [25:0] result_base_low;
+  logic [25:0] result_next;
 
-  assign anchor_low = (state == RUNNING) ? bound_low : start_low;
+  assign result_bound = (state == RUNNING);
+  assign bound_delta = bound_low + {2'b00, divide_delta};
+  assign start_delta = start_low + {2'b00, divide_delta};
   assign result_base_low = decided ? admin_base_low : base_low;
+  assign result_next = ({26{divide_use_base}} & result_base_low)
+                     | ({26{!divide_use_base && result_bound}} & bound_delta)
+                     | ({26{!divide_use_base && !result_bound}} & start_delta);
 
   tas_clock_gate result_gate (
     .clk       (clk),
@@ -291,7 +301,7 @@ module tas_gate_cycle
       result_soon <= 1'b0;
     end else begin
       result_base <= divide_use_base;
-      result_start <= divide_use_base ? result_base_low : anchor_low + {2'b00, divide_delta};
+      result_start <= result_next;
       result_soon <= divide_use_base ? divide_soon : (divide_delta[23:5] == '0);
     end
   end

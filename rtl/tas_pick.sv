@@ -118,19 +118,11 @@ module tas_pick
   logic             take_turn_port;     // the take of this cycle is on the next turn's port
 
   // PORT TERMS OF THE NEXT TURN
-  // Selected with the lookahead port. The sum with the unpreemptible time reads
-  // configuration alone, so every port forms it from its own registers and the lookahead
-  // port selects the result.
-  logic [18:0] port_lead_unpreemptible [PORTS];
+  // Selected with the lookahead port. Configuration forms the sums with the unpreemptible
+  // time and the long frame count for every port, so they are only selected here.
   logic [15:0] turn_lead;
   logic [18:0] turn_lead_unpreemptible;
   logic [18:0] turn_hold_advance;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      port_lead_unpreemptible[p] = {3'd0, param[p].lead} + {1'b0, param[p].unpreemptible_time};
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,7 +131,7 @@ module tas_pick
       turn_hold_advance <= '0;
     end else begin
       turn_lead <= param[lookahead_port].lead;
-      turn_lead_unpreemptible <= port_lead_unpreemptible[lookahead_port];
+      turn_lead_unpreemptible <= param[lookahead_port].lead_unpreemptible;
       turn_hold_advance <= param[lookahead_port].hold_advance;
     end
   end
@@ -149,32 +141,20 @@ module tas_pick
   // its window's hold point, and its whole time from there on. Both rules together are one
   // count, the lesser of the whole time and the larger of the unpreemptible time and the
   // hold advance plus one less the lead.
-  // Formed for every port from its own registers, so the lookahead port only selects the
-  // result and the compares stay off the path from the turn's port.
-  logic [18:0] port_long_count [PORTS];
-  logic [19:0] port_long_lead [PORTS];
   logic [18:0] lookahead_hold_advance;
   logic [15:0] lookahead_lead;
+  logic [18:0] lookahead_lead_unpreemptible;
   logic [18:0] lookahead_long_count;
   logic [19:0] lookahead_long_lead;
+  logic [19:0] lookahead_long_wire;
   logic [19:0] turn_long_lead;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (param[p].hold_advance >= port_lead_unpreemptible[p]) begin
-        port_long_count[p] = param[p].hold_advance + 19'd1 - {3'd0, param[p].lead};
-        port_long_lead[p] = {1'b0, param[p].hold_advance} + 20'd1;
-      end else begin
-        port_long_count[p] = {1'b0, param[p].unpreemptible_time};
-        port_long_lead[p] = {1'b0, port_lead_unpreemptible[p]};
-      end
-    end
-  end
 
   assign lookahead_hold_advance = param[lookahead_port].hold_advance;
   assign lookahead_lead = param[lookahead_port].lead;
-  assign lookahead_long_count = port_long_count[lookahead_port];
-  assign lookahead_long_lead = port_long_lead[lookahead_port];
+  assign lookahead_lead_unpreemptible = param[lookahead_port].lead_unpreemptible;
+  assign lookahead_long_count = param[lookahead_port].long_count;
+  assign lookahead_long_lead = param[lookahead_port].long_lead;
+  assign lookahead_long_wire = param[lookahead_port].long_wire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,8 +273,10 @@ module tas_pick
   logic [ENTRIES-1:0] turn_empty;
   logic [ENTRIES-1:0] turn_preempt;
   logic [22:0]        turn_full [ENTRIES];
-  logic [22:0]        turn_counted [ENTRIES];   // full time, or the long frame count
-  logic [22:0]        lookahead_counted [ENTRIES];
+  logic [23:0]        turn_counted_lead [ENTRIES];   // counted time and LEAD
+  logic [23:0]        turn_counted_wire [ENTRIES];   // counted time, LEAD and unpreemptible time
+  logic [23:0]        lookahead_counted_lead [ENTRIES];
+  logic [23:0]        lookahead_counted_wire [ENTRIES];
   logic [ENTRIES-1:0] turn_load;
   logic [11:0]        turn_window_stream [ENTRIES];
   logic [2:0]         turn_window_prio [ENTRIES];
@@ -306,11 +288,19 @@ module tas_pick
   logic [23:0]        turn_staged_open [ENTRIES];
   logic [23:0]        turn_staged_close [ENTRIES];
 
+  // The counted time is either the full time or the long frame count, so its sums with
+  // the lead terms are the full time's sums or the port's long terms. The compare and the
+  // sums are formed side by side, and the slack of the next cycle subtracts one term.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      lookahead_counted[e] = early_full[e];
-      if (early_long[e] && (early_full[e] > {4'd0, lookahead_long_count})) begin
-        lookahead_counted[e] = {4'd0, lookahead_long_count};
+      logic long_counted;
+      long_counted = early_long[e] && (early_full[e] > {4'd0, lookahead_long_count});
+      if (long_counted) begin
+        lookahead_counted_lead[e] = {4'd0, lookahead_long_lead};
+        lookahead_counted_wire[e] = {4'd0, lookahead_long_wire};
+      end else begin
+        lookahead_counted_lead[e] = {1'b0, early_full[e]} + {8'd0, lookahead_lead};
+        lookahead_counted_wire[e] = {1'b0, early_full[e]} + {5'd0, lookahead_lead_unpreemptible};
       end
     end
   end
@@ -322,7 +312,8 @@ module tas_pick
       turn_load <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         turn_full[e] <= '0;
-        turn_counted[e] <= '0;
+        turn_counted_lead[e] <= '0;
+        turn_counted_wire[e] <= '0;
         turn_window_stream[e] <= '0;
         turn_window_prio[e] <= '0;
         turn_window_open[e] <= '0;
@@ -339,7 +330,8 @@ module tas_pick
       turn_load <= early_load;
       for (int e = 0; e < ENTRIES; e++) begin
         turn_full[e] <= early_full[e];
-        turn_counted[e] <= lookahead_counted[e];
+        turn_counted_lead[e] <= lookahead_counted_lead[e];
+        turn_counted_wire[e] <= lookahead_counted_wire[e];
         turn_window_stream[e] <= early_window_stream[e];
         turn_window_prio[e] <= early_window_prio[e];
         turn_window_open[e] <= early_window_open[e];
@@ -424,15 +416,12 @@ module tas_pick
       logic        pending_kept;
       logic        pending_express;
       logic        pending_preempt;
-      logic [26:0] window_remaining;
-      logic [26:0] staged_remaining;
       logic [26:0] slack_lead;
       logic [26:0] slack_wire;
-      window_remaining = {3'd0, turn_window_close[e]} - {4'd0, turn_counted[e]};
-      staged_remaining = {3'd0, turn_staged_close[e]} - {4'd0, turn_counted[e]};
-      slack_lead = choose(turn_load[e], staged_remaining - {11'd0, turn_lead}, window_remaining - {11'd0, turn_lead});
-      slack_wire = choose(turn_load[e], staged_remaining - {8'd0, turn_lead_unpreemptible},
-                          window_remaining - {8'd0, turn_lead_unpreemptible});
+      slack_lead = choose(turn_load[e], {3'd0, turn_staged_close[e]} - {3'd0, turn_counted_lead[e]},
+                          {3'd0, turn_window_close[e]} - {3'd0, turn_counted_lead[e]});
+      slack_wire = choose(turn_load[e], {3'd0, turn_staged_close[e]} - {3'd0, turn_counted_wire[e]},
+                          {3'd0, turn_window_close[e]} - {3'd0, turn_counted_wire[e]});
       // An express frame also waits for the unpreemptible part of a frame on the wire. The
       // wire bit is late, so it chooses between finished slacks.
       wire_wait = !turn_preempt[e] && turn_wire;
@@ -585,7 +574,9 @@ module tas_pick
 
   // PORT OF THIS TURN
   logic [3:0]  port;
-  logic [24:0] port_offset;
+  logic [24:0] port_offset;        // for the open and close compares
+  logic [24:0] slack_offset;       // for the fits
+  logic [24:0] hold_offset;        // for the release and the hold terms
   logic        port_ready;
   logic        port_pready;
   logic        port_hold;
@@ -606,11 +597,18 @@ module tas_pick
     end
   end
 
+  // Three equal copies, each placed beside its own compares. The keep holds them apart in
+  // synthesis.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_offset <= '0;
+      slack_offset <= '0;
+      hold_offset <= '0;
     end else begin
       port_offset <= turn_offset;
+      slack_offset <= turn_offset;
+      hold_offset <= turn_offset;
     end
   end
 
@@ -664,8 +662,8 @@ module tas_pick
 
   assign fresh = |fresh_entry;
   assign fresh_slack = (check_preempt ? fresh_base : fresh_base_express)
-                     - {2'd0, port_offset} - {4'd0, check_full};
-  assign fresh_slack_long = fresh_base_long - {2'd0, port_offset};
+                     - {2'd0, slack_offset} - {4'd0, check_full};
+  assign fresh_slack_long = fresh_base_long - {2'd0, slack_offset};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -710,8 +708,8 @@ module tas_pick
       here = fresh_entry[e];
       before_close = live_moved[e] ? (port_offset < {1'b0, live_staged_close[e]}) : (port_offset < {1'b0, live_close[e]});
       open = check_live[e] && ({1'b0, view_open[e]} <= port_offset) && before_close;
-      slack = view_slack[e] - {2'd0, port_offset};
-      slack_resumed = view_resumed[e] - {2'd0, port_offset};
+      slack = view_slack[e] - {2'd0, slack_offset};
+      slack_resumed = view_resumed[e] - {2'd0, hold_offset};
       candidate[e] = check_turn && open && cached[e] && !empty[e] && !view_pending[e];
       cached_fits[e] = !slack[26];
       fits[0][e] = !here && cached_fits[e];
@@ -910,7 +908,7 @@ module tas_pick
       offer_close <= grant_close;
       offer_mask[7] <= same_stream;
       offer_entry[7] <= grant_entry;
-      offer_start <= {1'b0, port_offset} + {10'd0, view_lead};
+      offer_start <= {1'b0, hold_offset} + {10'd0, view_lead};
       offer_valid[8] <= offer_valid[7];
       offer_port[8] <= offer_port[7];
       offer_express[8] <= offer_express[7];
@@ -923,7 +921,7 @@ module tas_pick
       release_valid <= check_turn && port_holding && release_found;
       release_port <= port;
       release_window_close <= release_close;
-      release_base <= {1'b0, port_offset} + {3'd0, view_whole};
+      release_base <= {1'b0, hold_offset} + {3'd0, view_whole};
       turn_advance <= hold_advance;
     end
   end

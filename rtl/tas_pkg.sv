@@ -31,6 +31,10 @@ package tas_pkg;
     logic [18:0] hold_advance;       // unpreemptible_time + HOLD_DELAY
     logic [15:0] lead;
     logic [7:0]  head_delay;
+    logic [18:0] lead_unpreemptible; // LEAD + unpreemptible_time
+    logic [18:0] long_count;         // count of a long preemptable frame
+    logic [19:0] long_lead;          // long_count + LEAD
+    logic [19:0] long_wire;          // long_count + lead_unpreemptible
   } port_param_t;
 
   // TIME PARAMETERS

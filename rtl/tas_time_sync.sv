@@ -8,7 +8,9 @@ module tas_time_sync (
   input  logic                 test_mode,
   input  tas_pkg::time_param_t time_param,
   output logic [63:0]          core_time,
-  output logic                 time_valid
+  output logic                 time_valid,
+  output logic [25:0]          port_core_low [tas_pkg::PORTS],   // copies for the gate cycle units
+  output logic [tas_pkg::PORTS-1:0] port_time_valid
 );
 
   localparam int FRACTION = 24;
@@ -319,23 +321,54 @@ module tas_time_sync (
     end
   end
 
+  logic [TIME_W-1:0] time_next;
+
+  assign time_next = time_q + addend_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_q <= '0;
     end else begin
-      time_q <= time_q + addend_q;
+      time_q <= time_next;
     end
   end
 
   assign core_time = time_q[TIME_W-1:FRACTION];
 
   // TIME VALID
+  logic time_valid_next;
+
+  assign time_valid_next = time_running && synced_q && !step_now && !step_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_valid <= 1'b0;
     end else begin
-      time_valid <= time_running && synced_q && !step_now && !step_q;
+      time_valid <= time_valid_next;
     end
+  end
+
+  // COPIES FOR THE GATE CYCLE UNITS
+  // The low core time bits and time valid reach every unit of the block. Each gate cycle
+  // unit gets its own copy, placed beside it, so that its offset subtractions start without
+  // a buffer tree across the die. The keep holds the copies apart in synthesis.
+  for (genvar p = 0; p < tas_pkg::PORTS; p++) begin : gen_copy
+    logic [25:0] core_low_q;
+    logic        time_valid_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        core_low_q <= '0;
+        time_valid_q <= 1'b0;
+      end else begin
+        core_low_q <= time_next[FRACTION+25:FRACTION];
+        time_valid_q <= time_valid_next;
+      end
+    end
+
+    assign port_core_low[p] = core_low_q;
+    assign port_time_valid[p] = time_valid_q;
   end
 
 endmodule

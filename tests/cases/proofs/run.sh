@@ -160,6 +160,16 @@ change swap_check_partial_control rtl/tas_swap_check.sv tas_swap_check.sv \
   "assign admin_less = {1'b0, restart_time} - {1'b0, slot_oper_base};"
 prove swap_check_partial_control swap_check_offset.sby FAIL
 
+# LONG FRAME TERMS
+# Configuration's long frame terms of the first and the last port against the count that the specification gives,
+# formed from the port's present LEAD, unpreemptible time and hold advance. The control forms the terms of a LEAD
+# write from the inverted value, which a write reaches within the bounded depth.
+prove long_terms long_terms.sby PASS
+change long_terms_control rtl/tas_config.sv tas_config.sv \
+  "      terms_lead = word1_q[15:0];" \
+  "      terms_lead = ~word1_q[15:0];"
+prove long_terms_control long_terms.sby FAIL
+
 # LOST RESETS
 # The gate cycle offset of port 9 and the table's entry_valid bits, all without their reset at once. In a core
 # reset cycle they reach no output, only registers cleared by the same reset and storage whose input is then
