@@ -49,10 +49,10 @@ set_input_delay {*}$time_clock -max 3.6 [get_ports time_ns*]
 set_input_delay {*}$time_clock -min 0.0 [get_ports time_ns*]
 
 # Test
-# Chain 21 shifts on time_clk, every other chain on clk.
+# Chain 22 shifts on time_clk, every other chain on clk.
 set scan_core_in [get_ports {scan_en test_mode}]
 set scan_core_out {}
-for {set chain 0} {$chain < 21} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
   lappend scan_core_in {*}[get_ports scan_in[$chain]]
   lappend scan_core_out {*}[get_ports scan_out[$chain]]
 }
@@ -60,10 +60,10 @@ set_input_delay {*}$core_clock -max 2.0 $scan_core_in
 set_input_delay {*}$core_clock -min 0.0 $scan_core_in
 set_output_delay {*}$core_clock -max 2.0 $scan_core_out
 set_output_delay {*}$core_clock -min 0.0 $scan_core_out
-set_input_delay {*}$time_clock -max 2.0 [get_ports {scan_in[21]}]
-set_input_delay {*}$time_clock -min 0.0 [get_ports {scan_in[21]}]
-set_output_delay {*}$time_clock -max 2.0 [get_ports {scan_out[21]}]
-set_output_delay {*}$time_clock -min 0.0 [get_ports {scan_out[21]}]
+set_input_delay {*}$time_clock -max 2.0 [get_ports {scan_in[22]}]
+set_input_delay {*}$time_clock -min 0.0 [get_ports {scan_in[22]}]
+set_output_delay {*}$time_clock -max 2.0 [get_ports {scan_out[22]}]
+set_output_delay {*}$time_clock -min 0.0 [get_ports {scan_out[22]}]
 
 # TIME CROSSING
 # The time sample crosses as held data behind a synchronized toggle, so it is bounded by the capturing period rather than timed as a synchronous path.

@@ -103,8 +103,8 @@ of the edge above the SRAM band on the west and east edges.
      - 10% to 90%
    * - South
      - Scan and test
-     - ``scan_en``, ``test_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
-     - 46
+     - ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
+     - 48
      - Metal2
      - East of the SRAM band, x = 2,455.6 to 2,845.7 um
 
@@ -154,7 +154,7 @@ Clocks
      - ``time_clk``
      - 8.0 ns (125 MHz)
      - 40 ns (25 MHz)
-     - The time domain, and scan chain 21
+     - The time domain, and scan chain 22
 
 The two clocks are asynchronous. Every crossing between them is synchronized inside the block, so the chip may take
 them from unrelated sources. The block builds its own clock tree from each clock pin. Timing uses 0.25 ns of setup and
@@ -228,12 +228,12 @@ level.
      - 3.6
      -
    * - Scan and test
-     - ``scan_en``, ``test_mode``, chains 0 to 20
+     - ``scan_en``, ``test_mode``, chains 0 to 21
      - ``clk``
      - 2.0
      - 2.0
-   * - Scan chain 21
-     - ``scan_in[21]``, ``scan_out[21]``
+   * - Scan chain 22
+     - ``scan_in[22]``, ``scan_out[22]``
      - ``time_clk``
      - 2.0
      - 2.0
@@ -245,7 +245,7 @@ with an ``sg13g2_buf_2`` driving every input and 15 fF on every output. The func
 Test pins
 ---------
 
-There are 22 scan chains of at most 1,000 flip-flops each. Chains 0 to 20 hold the ``clk`` flip-flops and chain 21
+There are 23 scan chains of at most 1,000 flip-flops each. Chains 0 to 21 hold the ``clk`` flip-flops and chain 22
 the ``time_clk`` flip-flops. In shift mode both clocks run at 40 ns with ``test_mode`` and ``scan_en`` high.
 
 In functional use the chip must hold ``test_mode`` and ``scan_en`` low.

@@ -50,11 +50,11 @@ Clocks, resets and test
      - Bypasses both reset synchronizers and enables every clock gate. Low in functional operation
    * - ``scan_in``
      - in
-     - 22
-     - Scan chain inputs. Chains 0 to 20 are clocked by ``clk``, chain 21 by ``time_clk``
+     - 23
+     - Scan chain inputs. Chains 0 to 21 are clocked by ``clk``, chain 22 by ``time_clk``
    * - ``scan_out``
      - out
-     - 22
+     - 23
      - Scan chain outputs
 
 Time

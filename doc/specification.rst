@@ -389,8 +389,8 @@ Clocks and resets
   than one ``clk`` period. Its level crosses into ``clk`` through its own two-flop synchronizer. While it is seen, the
   core time is not valid and the core half of the handshake is held at zero.
 - In mode ``shift`` both clocks run at 25 MHz, ``test_mode`` bypasses both reset synchronizers and the calendar's edge
-  reset chain and enables every clock gate, and ``scan_en`` holds every SRAM's ``A_MEN`` low. Chains 0 to 20 hold the
-  ``clk`` flops and chain 21 the ``time_clk`` flops, at most 1,000 a chain.
+  reset chain and enables every clock gate, and ``scan_en`` holds every SRAM's ``A_MEN`` low. Chains 0 to 21 hold the
+  ``clk`` flops and chain 22 the ``time_clk`` flops, at most 1,000 a chain.
 - Each clock gate of the RTL drives up to 176 registers. Placed that way, a gate heads three or four levels of tree and
   its clock arrives 1.6 to 2.0 ns before its registers' clock, which the enable path loses. The placement stage
   therefore copies every gate until no copy drives more than eight registers, splits the registers by position and

@@ -65,8 +65,8 @@ set pin_layer_vertical Metal2
 
 # SCAN
 set scan_max_length 1000
-set scan_chains {clk 21 time_clk 1}
-set scan_time_chain 21
+set scan_chains {clk 22 time_clk 1}
+set scan_time_chain 22
 set synchronizer_first_stage {*_sync.stage1_q* {*_reset_sync.stage_q*\[0*}}
 
 # POWER GRID

@@ -43,8 +43,8 @@ module rebun_tas
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [21:0]  scan_in,
-  output logic [21:0]  scan_out
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out
 );
 
   localparam int ENTRY_W = $clog2(ENTRIES);

@@ -9,9 +9,9 @@ file mkdir $work_dir
 set start_time [clock seconds]
 
 # SPECIFICATION
-set chain_count 22
+set chain_count 23
 set max_length 1000
-set time_chain 21                       ;# chains 0 to 20 are clocked by clk
+set time_chain 22                       ;# chains 0 to 21 are clocked by clk
 set margin 64                           ;# shift cycles beyond the longest chain
 
 set failures {}

@@ -38,7 +38,7 @@ module rebun_tas_tb;
   logic         cfg_out_tvalid;
   logic         cfg_out_tlast;
   logic         cfg_out_tready;
-  logic [21:0]  scan_out;
+  logic [22:0]  scan_out;
 
   rebun_tas dut (
     .clk            (clk),
@@ -47,7 +47,7 @@ module rebun_tas_tb;
     .time_rst_n     (time_rst_n),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (22'd0),
+    .scan_in        (23'd0),
     .scan_out       (scan_out),
     .time_ns        (time_ns),
     .qm_req_valid   (qm_req_valid),

@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 22;
+  localparam int CHAINS = 23;
 
   logic              clk = 1'b0;
   logic              time_clk = 1'b0;

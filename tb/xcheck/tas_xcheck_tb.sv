@@ -36,7 +36,7 @@ module tas_xcheck_tb;
   wire  [31:0]  cfg_out_tdata;
   wire          cfg_out_tvalid;
   wire          cfg_out_tlast;
-  wire  [21:0]  scan_out;
+  wire  [22:0]  scan_out;
 
   rebun_tas dut (
     .clk            (clk),
@@ -68,7 +68,7 @@ module tas_xcheck_tb;
     .time_ns        (time_ns),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (22'd0),
+    .scan_in        (23'd0),
     .scan_out       (scan_out)
   );
 
