@@ -526,7 +526,7 @@ Timing budget
   load bit chooses the window and adds one to the generation, so the pick works on the table as it stands at t+5.
   The cached heads are taken as they stand, because a port's heads are written only at its own turns, ten cycles
   apart. The turn spacing proof shows that no head write meets the early select. At t+5 each cached head's slack
-  ``close - LEAD - counted`` and the order matrix are formed from those local registers. The valid, moved and cached
+  ``close - (counted + LEAD)`` and the order matrix are formed from those local registers. The valid, moved and cached
   bits, whether a preemptable frame is on the wire and the pending bits depend on the end of t+5, so they are
   selected in t+5 with the late select from the fourth tag stage. They are few bits. The wire bit chooses between two
   finished slacks rather than steering the subtraction. Cycle t+6 then holds one comparison of the offset with each
