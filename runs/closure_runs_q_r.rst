@@ -126,6 +126,37 @@ design area 3,545,512 um2 (66%), hold -0.244 ns with ideal clocks. Its worst fam
 The pick cycle from the port offset into the grant registers, which ended at -0.9 ns before the mends, is worst again,
 and the check's parameters reach the turn's counted time through the long frame count.
 
+Run S clock tree and global route
+--------------------------------
+
+The clock tree and global route stages ran on run S's placed database (``make cts grt``, 6 threads, commit 1db957b,
+the same RTL and flow as bccee2b). It is the first clock tree database of the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run S
+   * - Clock tree stage, setup at slow, propagated clocks
+     - -4.183 ns, TNS -14,985 ns (setup repair of every endpoint, 22,621 failing at its start)
+   * - Hold at the clock tree stage
+     - +0.035 ns after 1,256 hold buffers
+   * - Clock network
+     - 9,580 clock buffers, latency 2.59 to 3.14 ns, skew 0.555 ns
+   * - Area after the clock tree
+     - 3,861,033 um2, 72% (66% after placement)
+   * - Stage times
+     - clock tree 59.6 min, global route 96.7 min
+   * - Global route of the clock tree database
+     - overflow 25,307 after 64 congestion iterations, when the router stopped since the overflow no longer fell
+
+The global route stage stops on any overflow, as the flow intends, and writes no routed database. Usage was 78.9% on
+Metal2, 81.5% on Metal3, 71.2% on Metal4 and 65.9% on Metal5. By 400 um squares of its congestion report, 5,644 of
+the overflow lies at x 400 to 800 um, y 1,200 to 1,600 um, and the west half above the SRAM band (x below 1,600 um, y
+800 to 2,000 um) holds about 21,000 of the 25,307. The global route probe of the placed database of run R2 had ended
+at 119 with its overflow in the same region. The clock tree adds 9,580 buffers and the repair another 1,500 cells, and
+the placed-database probe routes the clock nets without their tree, so that probe does not foresee this stage.
+
 Not done
 --------
 
