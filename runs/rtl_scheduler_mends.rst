@@ -127,9 +127,9 @@ first cycle (``first_cycle``, set after a swap or a restart). Other cycles keep 
 rule and its timing are in the interface note (Gate cycle and swap) and the specification (Swap lateness). The
 decision timing, ``SWAP_BOUNDARY`` and the latencies are unchanged.
 
-The cases were run as directed runs on the bench's drivers, outside the repository, reading ``STATUS`` and
-``SWAP_BOUNDARY`` and printing the core time in the first armed cycle. The testbench itself has no case for them in
-this change.
+The cases below were first run as directed runs on the bench's drivers, outside the repository, reading ``STATUS``
+and ``SWAP_BOUNDARY`` and printing the core time in the first armed cycle. The bench case ``swap_late`` (below) now
+covers the gap arm and the disabled port's arms.
 
 .. list-table::
    :header-rows: 1
@@ -192,5 +192,60 @@ Left open:
 
 - After a restart a swap armed late against a cycle end before the restart, and decided only after it, reads
   ``SWAP_LATE`` 0. The cycle ends before a restart are not kept, and the interface note says so.
-- No testbench case covers these rules yet, and the bench's model still takes a list's first start as a boundary when
-  it predicts the boundary of a swap armed before that start.
+- The bench case covers the gap arm and the disabled port's arms. The restart cases of the table above stay directed
+  runs outside the repository.
+
+Take records, release room and the bench cases
+----------------------------------------------
+
+Two mends of the six faults brought faults of their own, found by directed tests on 1db957b.
+
+- Take records. The fetch unit kept three take records a port, and a take that would drop a pending record stopped
+  every request of the port for 257 to 384 cycles. With ``HEAD_DELAY`` 255 and three takes one frame apart, a window
+  entering its entry at its open offset got its first offer 2,042 ns later, against ``10 x k + 12`` cycles. The unit
+  now keeps the last take of each class and three earlier takes a port, five records, and has no pause. The
+  specification (Head delay) derives the count from the readies and 64-octet frames on a 1 Gb/s wire. A take that finds
+  every record pending, possible only outside those rules, holds every stream of the port pending for 255 cycles, so
+  no stream is asked about early. 430 flip-flops.
+- Release room. A release loaded the room bit from ``close >= offset + LEAD + T`` while an express frame of the port,
+  taken earlier, was still on the wire and delayed the rest of the preemptable frame, so the hold never rose and the
+  frame ran past the close. The pick now keeps whether an express frame may be on the wire, from its take until the
+  ready register shows ``gnt_ready`` high from the second cycle after the take, gives no room while it may be, and a
+  turn that finds one on the wire releases only before the hold point, as a stale turn does.
+
+Each fault has a bench case, appended to an existing sign-off run, that fails on 1db957b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (run)
+     - Failing lines on 1db957b
+   * - ``requests_after_takes`` (``head_delay``)
+     - ``port 0: first offer of stream 13 2041.7 ns after its window entered at 2,400 ns, over 207.3 ns``;
+       ``port 0: no request for 16 cycles while the window of stream 10 is open and the stream is not pending``;
+       ``port 1: no request for 16 cycles while the window of stream 91 is open and the stream is not pending``
+   * - ``take_records`` (own run), now held to the re-ask rule on every port
+     - ``port 3: no request for 16 cycles while the window of stream 80 is open and the stream is not pending``
+   * - ``release_under_express`` (``preempt``)
+     - ``port 0: resumed fragment of stream 30 frame 1 ends at ..., 305.0 ns after its window closes``;
+       ``port 1: resumed fragment of stream 32 frame 3 ends at ..., 871.9 ns after its window closes``
+   * - ``swap_late`` (``config``)
+     - ``port 0 SWAP_LATE once a swap armed before a first start is decided: reads 00000008, expected 00000000``;
+       ``port 5 SWAP_LATE after an arm whose response header came 25.2 ns before change time - L: reads 00000008,
+       expected 00000000``
+
+On the merged tree (commit 2d4ae16) ``tb/run_bench.sh`` passes 22 of 22 runs, and stream 13's first offer comes 125 to
+128 ns after its window entered. Each mend alone fixes its own case and leaves the others failing.
+
+Left open:
+
+- A MAC faster than 1 Gb/s (the bench's MAC sends at ``RATE``, so ``RATE`` below 8) can bring more takes into one head
+  delay than five records hold. A probe at ``RATE`` 1, ``HEAD_DELAY`` 200 and five express takes about 20 cycles apart
+  reached the overflow rule, and the port asked about no stream for up to 255 cycles. The interface note states the
+  reliance on 1 Gb/s frames.
+- No bench run uses the third earlier record or the overflow rule, so mutants there can survive.
+- The ``swap_late`` case exposes the old disabled-port fault only at some phases of the shared check (one or two arms
+  of sixteen on 1db957b). The request gap and ask allowance checks run only in ``take_records`` and
+  ``requests_after_takes``, and the 73-cycle ask allowance is the bench's own figure.
+- The model does not check that a turn with an express frame on the wire releases only before the hold point, and the
+  release case runs with ``ADD_FRAG_SIZE`` 0 and ``HOLD_DELAY`` 64 only.

@@ -665,7 +665,29 @@ routing exists.
      - -2.925 (place)
      - -11,059.9 (place)
      - -0.244 (place, ideal clocks)
-     - probe running when recorded
+     - not run on the placed database
      - not routed
      - design 3,545,512 (66%, place)
      - Closure runs Q and R
+   * - closure S back end, clock tree and global route of run S (6 threads)
+     - 1db957b
+     - 3
+     - cts, grt
+     - -4.183 (cts)
+     - -14,985.2 (cts)
+     - +0.035 (cts)
+     - 25,307 (grt stage, stopped on overflow)
+     - not routed
+     - design 3,861,033 (72%, cts)
+     - Closure runs Q and R
+   * - closure T, take records, release room, SWAP_LATE at the arm, retimed terms, 23 chains (4 threads)
+     - 2d4ae16
+     - 3
+     - place
+     - -0.974 (place)
+     - -745.5 (place)
+     - -0.179 (place, ideal clocks)
+     - not run
+     - not routed
+     - design 3,703,666 (69%, place)
+     - Closure run T
