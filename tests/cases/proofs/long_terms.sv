@@ -32,6 +32,7 @@ module long_terms
   logic [PORTS-1:0] oper_enabled;
   logic [63:0]      change_time [PORTS];
   logic [PORTS-1:0] swap_armed;
+  logic [PORTS-1:0] arm_late;
   port_param_t      param [PORTS];
   logic [PORTS-1:0] rate_written;
   time_param_t      time_param;

@@ -5,9 +5,9 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Placed database of closure run R2: three SRAM pairs and two outer strips along the south edge, the west corner beside them without rows, keep-out left of centre](runs/images/placed_run_r2.png)
+![Placed database of closure run T: three SRAM pairs and two outer strips along the south edge, the west corner beside them without rows, keep-out left of centre](runs/images/placed_run_t.png)
 
-The picture shows the placed database of closure run R2 (commit 0c449a1, runs/closure_runs_q_r.rst), drawn by the
+The picture shows the placed database of closure run T (commit 2d4ae16, runs/closure_run_t.rst), drawn by the
 placement stage: the eight SRAMs stand as three face-to-face pairs in the middle of the south edge with one outer
 strip at each end facing into its corner, their wrappers sit in the 120 um channels between the strips of each pair
 and beside the outer strips' pin edges, the west corner beside the band keeps rows only in its channel, and the empty
@@ -20,21 +20,21 @@ figure is in runs/runs.rst and the run records.
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Best clock tree stage since: -0.928 ns, TNS -18.6 ns, 70 endpoints (run O). Present RTL and floorplan after placement: -2.925 ns, TNS -11,060 ns on 15,274 endpoints (run S), the pick cycle from the port offset into the grant registers and the check's parameters into the turn's counted time worst | 7e16aa3; 82c3bb6; bccee2b | runs/routed_pass_first.rst; runs/closure_run_o.rst; runs/closure_runs_q_r.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and floorplan after placement: -0.974 ns, TNS -745.5 ns on 1,957 endpoints (run T), against -0.991 ns, TNS -1,161 ns, 2,592 endpoints before the scheduler mends (run Q). Clock tree stage of the mended RTL before the retiming: -4.183 ns, TNS -14,985 ns (run S) | 7e16aa3; 2d4ae16; 1db957b | runs/routed_pass_first.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
-| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 92,743 logic cells and 19,628 flip-flops at ENTRIES = 3 (every cell but the synthesis buffers and the SRAMs); sign-off's size check, which counts its own way, passed on the last whole run | bdd2362 | runs/rtl_scheduler_mends.rst |
+| about 71,500 logic cells planned at ENTRIES = 3 (31,000 in the statement of work), 62,000 locked ceiling | 103,105 logic cells and 21,537 flip-flops at ENTRIES = 3 (every cell but the synthesis buffers and the SRAMs); sign-off's size check, which counts its own way, passed on the last whole run (7e16aa3) | 2d4ae16 | runs/closure_run_t.rst |
 | ENTRIES 3 to 6, nearest 31,000 cells | 3 | 101017c | runs/synthesis_entries.rst |
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist); the floorplan check reports the present netlist's figure as waived on the freeze die | d5394c1 | make check-floorplan (CI) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check passes | d5394c1 | make check-floorplan (CI) |
-| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check on the globally placed database: 26 items, 0 failed, 1 waived; 22 chains, longest 929 flops | 9941212 | make check-floorplan |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Global route of the present placement: 1,131 overflow with the west corner open (run R) and 119 with it closed (run R2, the present floorplan) on the placed database | 7e16aa3; 9941212 | runs/routed_pass_first.rst; runs/closure_runs_q_r.rst |
+| pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check on the globally placed database: 26 items, 0 failed, 1 waived; 23 chains, longest 973 flops | 2d4ae16 | make check-floorplan |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Global route of the present floorplan: 119 overflow on the placed database of run R2, and 25,307 on the clock tree database of run S (72% utilization), most of it in the west half above the SRAM band | 7e16aa3; 9941212; 1db957b | runs/routed_pass_first.rst; runs/closure_runs_q_r.rst |
 | static IR drop within 36 mV per rail, of which the block keeps 12 mV (1%), the share that sign-off holds it to | 0.755 mV on each rail at 103.0 mW on the grid of that run (straps every 34.2 um); the present grid (85.52 um) is estimated at about 0.13 mV and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
-| head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | 9941212 | signoff --only bench |
-| bench | sign-off's twelve runs pass (16 of 16 bench items); `tb/run_bench.sh` 19 of 19 runs; `make sram-pins` 2 of 2 | 9941212 | signoff --only lock,design,bench |
+| head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | 2d4ae16 | signoff --only lock,design,bench,coverage,mutants |
+| bench | sign-off's twelve runs pass (16 of 16 bench items, 30.9 s of simulation together); `tb/run_bench.sh` 22 of 22 runs; `make sram-pins` 2 of 2 | 2d4ae16 | signoff --only lock,design,bench |
 | mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20. Survivors 7, 21 and 24 of the full draw are proved to change no output (`make proofs`, runs/bench_weaknesses.rst). Survivor 102 of the control draw (the fetch unit's cycle count never reset) moves the end of a take pause within the 257 to 384 cycles the interface note allows, so no check can see it | 9941212 | signoff --only lock,design,bench,coverage,mutants |
-| coverage 90% of lines and branches | 99.49% lines (2,139 of 2,150), 98.18% branches (701 of 714) | 9941212 | signoff --only lock,design,bench,coverage,mutants |
+| coverage 90% of lines and branches | 99.33% lines, 97.99% branches | 2d4ae16 | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns | 7e16aa3 | runs/routed_pass_first.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints. `make rc-correlation` and `make margin-check` are steps of `make signoff`; no routed run of the present flow has had them, and the margin table is not derived (both stand in signoff/pending) | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -47,12 +47,19 @@ signoff/pending with its figure. No layout since then has reached detailed routi
 Closed:
 - Specification, interface note, integration notes and design review table (doc/), brought to the present RTL.
 - Full-size RTL of every unit, frozen at commit a305d95. Every later change has a reason from a report, a review or a
-  failing test, and its record in runs/ (runs/rtl_*.rst). The retimings are exact and proved equivalent outside the
-  repository.
+  failing test, and its record in runs/ (runs/rtl_*.rst). The retimings are exact. Their equivalence checks are
+  listed in the run records, and one of the last retiming's, the whole pick unit against its earlier form, ended
+  without an answer, so the pick rests on the checks of its parts and the bench (runs/closure_run_t.rst).
 - Six scheduler faults found by directed tests are mended, each with a bench case that fails on the RTL of commit
   a28bc66: pending over every take, release of a held preemptable frame, the whole frame counted past a window's hold
   point, cached heads after a rate term write, the first windows after a swap, and calendar writes during a core reset
   (runs/rtl_scheduler_mends.rst).
+- Three later faults are mended, each with a bench case that fails on the RTL of commit 1db957b: the fetch unit keeps
+  five take records a port and no longer stops a port's requests, a preemptable frame gets no room while an express
+  frame of its port may be on the wire, and `SWAP_LATE` is judged from the arm's own time (runs/rtl_scheduler_mends.rst).
+- The timing lost by the mends is regained at placement by exact retiming: run T places at -0.974 ns, TNS -745.5 ns on
+  1,957 endpoints, against run Q's -0.991 ns, TNS -1,161 ns on 2,592 before the mends (runs/closure_run_t.rst). The
+  block has 23 scan chains.
 - The reference model and self-checking bench, the mutant and coverage bars, the proofs of logic that no bench run
   reaches (`make proofs`) and the SRAM pin watch run in CI.
 - The flow to GDS and the hand-off views: `make signoff` runs every stage, the whole sign-off and the project's own
@@ -61,18 +68,26 @@ Closed:
   (fenced channels during global placement).
 
 Open:
-- Setup at 120 MHz. Placement of the mended RTL misses by 2.9 ns (runs R3 and S). Placement repair works on the worst endpoint, so the families it cannot mend, in run S the pick cycle from the port offset into the grant registers, the check's parameters into `turn_counted` and the divider's busy bit into the swap check, leave about 15,000 endpoints near -2.6 ns that ended at -0.9 ns before the mends (run Q). These families are the next RTL work (runs/closure_runs_q_r.rst). No clock tree stage of the mended RTL has run.
-- Global route over the SRAM band. With the west corner beside the band closed to placement, the global route of the placed database ends with 119 overflow, most of it on Metal5 over the configuration unit north-west of the keep-out, against 1,131 with the corner open (runs/closure_runs_q_r.rst). No route of a clock tree database of the present floorplan has run.
+- Setup at 120 MHz. Run T misses by 0.97 ns at placement, its worst families the table offset into the pick's fresh
+  entry, the walker's slot into the calendar address and `time_valid` into the grant registers
+  (runs/closure_run_t.rst). CLOCK_TREE_T
+- Global route. The clock tree database of run S (the mended RTL before the retiming, 72% utilization) routes globally
+  with 25,307 overflow, about 21,000 of it in the west half above the SRAM band, where the placed database's probe had
+  foreseen 119 (runs/closure_runs_q_r.rst). The clock tree's 9,580 buffers and the repair's cells fill that region. No
+  layout of the present RTL has been routed, so no sign-off of it has run.
 - Detailed routing and every routed figure: routing, antenna, drc, lvs, hold, electrical limits, clock skew, IR drop
   on the present grid, runs/signoff.csv, the ECO stage, `make margin-check`, `make rc-correlation` and the margin
   table. The last probes of one router pass gave 353,993 and 449,963 violations on older placements
   (runs/closure_runs_h_k.rst, runs/closure_run_n.rst).
 - The proof of a waiting port's start bound after a restart, which the gate cycle wrap proof assumes, is undecided since the first start change: its induction gave no answer in 50 minutes, and `make proofs` stops it at 600 s and reports it open (signoff/pending). Its base case passes and its controls fail as they must. A divide still open at a swap's take is no longer sent from TAKE, a fault that the proof's induction trace showed and no bench run reaches.
 - Bench weaknesses (runs/bench_weaknesses.rst, runs/rtl_scheduler_mends.rst): the hold point is checked within the
-  core time's error; the lower bound of a waiting port's start stays assumed in the proofs; the fetch unit's pause
-  and re-ask limits are the bench's own allowances; the `ADD_FRAG_SIZE` part of the parameter write case does not
-  fail on the old RTL; the hold point and room of a frame already on the wire keep the values of its grant or release
-  after a parameter write.
+  core time's error; the lower bound of a waiting port's start stays assumed in the proofs; the fetch unit's re-ask
+  limit is the bench's own allowance; the `ADD_FRAG_SIZE` part of the parameter write case does not fail on the old
+  RTL; the hold point and room of a frame already on the wire keep the values of its grant or release after a
+  parameter write; no bench run reaches the fetch unit's third earlier record or its overflow rule.
+- The five take records rely on frames sent at 1 Gb/s (interface note, Check and pick). A MAC that sends faster, as
+  the bench's MAC does at `RATE` below 8, can bring more takes into one head delay, and the port then asks about no
+  stream for up to 255 cycles (runs/rtl_scheduler_mends.rst).
 - The LEF view keeps Metal4 to TopMetal1 covered over the keep-out, so the monitor's own connections need a decision
   at chip level (doc/integration.rst). The kit's extra DRC rules are left out of every run (`extra_rules = false`).
 
