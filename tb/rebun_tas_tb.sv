@@ -504,6 +504,7 @@ module rebun_tas_tb;
     wait_network(latest + 2 * longest + 500);
     for (int p = 0; p < PORTS; p++)
       expect_taken(p, ints(0, 1, 2, 3), 0, 1);
+    case_swap_late_every_port();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -2326,6 +2327,8 @@ module rebun_tas_tb;
   // about the streams that are no longer pending. The first half runs the mixed set on even ports and three
   // preemptable streams on odd ones. The second runs three express streams on even ports and the mixed set on odd
   // ones, so every port takes a second preemptable stream while its first is pending.
+  // The first half's highest priority stream is stream 0, the value that every take record holds after a core reset,
+  // so a record that never ends would keep that stream pending and unasked.
   task automatic case_take_records();
     int_q ports;
     int delays[PORTS];
@@ -2335,9 +2338,11 @@ module rebun_tas_tb;
     for (int half = 0; half < 2; half++) begin
       longint first;
       int s;
+      int top;
       s = 80 + 4 * half;
+      top = half == 0 ? 0 : s;
       disable_ports(ports);
-      load_list(0, 1960 + 4 * half, '{w(0, 20000, s, 7), w(0, 20000, s + 1, 5), w(0, 20000, s + 2, 3)});
+      load_list(0, 1960 + 4 * half, '{w(0, 20000, top, 7), w(0, 20000, s + 1, 5), w(0, 20000, s + 2, 3)});
       foreach (ports[i]) begin
         int p;
         bit mixed;
@@ -2349,7 +2354,7 @@ module rebun_tas_tb;
         write_register(p, R_HEAD_DELAY, delays[p]);
         if (p == 2 || p == 3)
           write_register(p, R_RATE, 1);
-        qm.stream(p, s, ints(64), flags(!express), 1);
+        qm.stream(p, top, ints(64), flags(!express), 1);
         qm.stream(p, s + 1, ints(64), flags(!express && !mixed), 1);
         qm.stream(p, s + 2, ints(64), flags(!express), 1);
         model.clear_records(p);
@@ -2689,6 +2694,49 @@ module rebun_tas_tb;
                            leads.size()));
   endtask
 
+  // SWAP_LATE ON EVERY PORT
+  // With every port disabled, one half is armed 20 us ahead of change time - L and then the other half after its
+  // change time. Each port must keep the lateness of its own arm, whatever other ports are armed between its arm and
+  // its decision. The halves then change roles. Every port must be free of arms and on a short cycle first, so the
+  // case follows the wheel run.
+  task automatic case_swap_late_every_port();
+    longint change;
+    disable_ports('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9});
+    for (int p = 0; p < PORTS; p++) begin
+      set_admin(p, 0, 0, 0, 0, 0);
+      write_register(p, R_STATUS, F_SWAP_LATE);
+    end
+    cfg.drain();
+    for (int round = 0; round < 2; round++) begin
+      int_q ahead;
+      int_q behind;
+      for (int p = 0; p < PORTS; p++)
+        if ((p < PORTS / 2) == (round == 0))
+          ahead.push_back(p);
+        else
+          behind.push_back(p);
+      change = network_now() + SWAP_LEAD + 20000;
+      foreach (ahead[i])
+        arm(ahead[i], change);
+      foreach (behind[i])
+        arm(behind[i], network_now() - 1000);
+      cfg.drain();
+      if (network_now() > change - SWAP_LEAD - 2000)
+        model.fail($sformatf("round %0d of the arms on every port ended %0d ns before change time - L, not 2,000", round,
+                             change - SWAP_LEAD - network_now()));
+      wait_network(change + 1000);
+      foreach (ahead[i])
+        check_register(ahead[i], R_STATUS, 0, F_SWAP_LATE,
+                       $sformatf("port %0d SWAP_LATE after an arm 20 us before change time - L", ahead[i]));
+      foreach (behind[i])
+        check_register(behind[i], R_STATUS, F_SWAP_LATE, F_SWAP_LATE,
+                       $sformatf("port %0d SWAP_LATE after an arm past its change time", behind[i]));
+      for (int p = 0; p < PORTS; p++)
+        write_register(p, R_STATUS, F_SWAP_LATE);
+      cfg.drain();
+    end
+  endtask
+
   task automatic run_case(string name);
     bring_up();
     case (name)
@@ -2700,7 +2748,10 @@ module rebun_tas_tb;
       "parameter_write": case_parameter_write();
       "swap_first_start": case_swap_first_start();
       "release_under_express": case_release_under_express();
-      "swap_late": case_swap_late();
+      "swap_late": begin
+        case_swap_late();
+        case_swap_late_every_port();
+      end
       default: case_calendar_reset();
     endcase
   endtask
