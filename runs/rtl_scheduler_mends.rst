@@ -249,3 +249,26 @@ Left open:
   ``requests_after_takes``, and the 73-cycle ask allowance is the bench's own figure.
 - The model does not check that a turn with an express frame on the wire releases only before the hold point, and the
   release case runs with ``ADD_FRAG_SIZE`` 0 and ``HOLD_DELAY`` 64 only.
+
+Mutants after the merge
+-----------------------
+
+Sign-off's mutant check on the merged tree first caught 24 of 30 in the full draw, under the bar of 26. Its survivors
+4 (the fetch unit's first earlier record of port 7 never ends), 23 and 27 (ports 9 and 7 lose the arm's lateness), and
+107 in the control draw showed bench gaps, which two checks now close: ``SWAP_LATE`` judged on every port both ways at
+the end of the ``wheel`` run, and stream 0, the reset value of every take record, as the first stream of the
+``take_records`` case. Each of the four fails with its mutant:
+
+.. code-block:: text
+
+   23   port 9 SWAP_LATE after an arm past its change time: reads 00000000, expected 00000008
+   107  port 7 SWAP_LATE after an arm past its change time: reads 00000000, expected 00000008
+   27   port 7 SWAP_LATE after an arm 20 us before change time - L: reads 00000008, expected 00000000
+   4    port 7: stream 0 not asked about for 74 cycles while its window is open and it is not pending, over 73
+
+With them (commit 08d3fcc) the check catches 27 of 30 and 19 of 20, with the twelve runs at 26.5 s together. The
+survivors 8 (``entry_valid`` never reset), 22 (port 9's ``offset`` never reset), 28 (a pending port's state taken as
+running in ``wrap_now``) and 101 (the fetch unit's cycle count never reset) are reasoned, not proved, to change no
+output. The core reset lasts at least two ``clk`` edges with the time not valid, which flushes the entries and loads a
+zero offset. ``wrap_q`` is set only by a running port and ``PENDING`` is entered only from ``APPLY``. Every take
+record is reset, and its end is compared with the count, so the count's own start does not matter.

@@ -31,10 +31,10 @@ figure is in runs/runs.rst and the run records.
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check on the globally placed database: 26 items, 0 failed, 1 waived; 23 chains, longest 973 flops | 2d4ae16 | make check-floorplan |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Global route of the present floorplan: 119 overflow on the placed database of run R2, and 25,307 on the clock tree database of run S (72% utilization), most of it in the west half above the SRAM band | 7e16aa3; 9941212; 1db957b | runs/routed_pass_first.rst; runs/closure_runs_q_r.rst |
 | static IR drop within 36 mV per rail, of which the block keeps 12 mV (1%), the share that sign-off holds it to | 0.755 mV on each rail at 103.0 mW on the grid of that run (straps every 34.2 um); the present grid (85.52 um) is estimated at about 0.13 mV and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
-| head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | 2d4ae16 | signoff --only lock,design,bench,coverage,mutants |
-| bench | sign-off's twelve runs pass (16 of 16 bench items, 30.9 s of simulation together); `tb/run_bench.sh` 22 of 22 runs; `make sram-pins` 2 of 2 | 2d4ae16 | signoff --only lock,design,bench |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20. Survivors 7, 21 and 24 of the full draw are proved to change no output (`make proofs`, runs/bench_weaknesses.rst). Survivor 102 of the control draw (the fetch unit's cycle count never reset) moves the end of a take pause within the 257 to 384 cycles the interface note allows, so no check can see it | 9941212 | signoff --only lock,design,bench,coverage,mutants |
-| coverage 90% of lines and branches | 99.33% lines, 97.99% branches | 2d4ae16 | signoff --only lock,design,bench,coverage,mutants |
+| head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | 08d3fcc | signoff --only lock,design,bench,coverage,mutants |
+| bench | sign-off's twelve runs pass (16 of 16 bench items, 26.5 s of simulation together); `tb/run_bench.sh` 22 of 22 runs; `make sram-pins` 2 of 2 | 08d3fcc; sram-pins 340fde2 | signoff --only lock,design,bench |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20. Survivors 8 and 22 of the full draw (a table entry's valid bit and port 9's offset never reset) and 101 of the control draw (the fetch unit's cycle count never reset) are reasoned to change no output, since the core reset lasts at least two edges with the time not valid and every take record is reset; survivor 28 (a pending port's state taken as running for a wrap) needs a wrap flag that only a running port sets. None of the four is proved yet | 08d3fcc | signoff --only lock,design,bench,coverage,mutants |
+| coverage 90% of lines and branches | 99.33% lines, 97.99% branches | 08d3fcc | signoff --only lock,design,bench,coverage,mutants |
 | clock skew at the registers | sign-off: skew 0.439 ns, latency 2.82 ns at slow, clock slew 289 ps at typical against 150 ps at 96 pins; port skew 0.219 ns | 7e16aa3 | runs/routed_pass_first.rst |
 | RC and margin correlation | global-route estimate 19.6% under the nominal extraction in total wire capacitance, arrival 10.8% early on the 200 worst setup endpoints. `make rc-correlation` and `make margin-check` are steps of `make signoff`; no routed run of the present flow has had them, and the margin table is not derived (both stand in signoff/pending) | 7e16aa3 | runs/routed_pass_first.rst |
 
@@ -70,7 +70,7 @@ Closed:
 Open:
 - Setup at 120 MHz. Run T misses by 0.97 ns at placement, its worst families the table offset into the pick's fresh
   entry, the walker's slot into the calendar address and `time_valid` into the grant registers
-  (runs/closure_run_t.rst). CLOCK_TREE_T
+  (runs/closure_run_t.rst). The clock tree stage of run T had not ended when this was written.
 - Global route. The clock tree database of run S (the mended RTL before the retiming, 72% utilization) routes globally
   with 25,307 overflow, about 21,000 of it in the west half above the SRAM band, where the placed database's probe had
   foreseen 119 (runs/closure_runs_q_r.rst). The clock tree's 9,580 buffers and the repair's cells fill that region. No
