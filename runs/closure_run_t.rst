@@ -80,3 +80,11 @@ The arm's operand registers of the ``SWAP_LATE`` mend, -2.2 ns at the first plac
 most -0.76 ns (``config_unit.arm_time_q`` into a gate cycle unit's ``arm_late``). The globally placed database passes
 the floorplan check: 26 items, 0 failed, 1 waived, 23 chains, the longest 973 flops.
 
+Not done
+--------
+
+- The clock tree stage of run T (6 threads) was running when this record was written. Its first setup repair pass
+  ended with the second pass starting at -2.015 ns, TNS -189.9 ns on 913 endpoints, with propagated clocks.
+- No global route, detailed route or sign-off of run T. The clock tree database of run S routed globally with 25,307
+  overflow (Closure runs Q and R), and run T's area after placement is 4% larger than run S's.
+- The whole-unit equivalence of the retimed pick ended undecided.

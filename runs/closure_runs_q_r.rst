@@ -160,7 +160,7 @@ the placed-database probe routes the clock nets without their tree, so that prob
 Not done
 --------
 
-- No clock tree or later stage of the mended RTL. Run R's clock tree stage was stopped after the placement figures
-  showed the long frame count family.
+- Run R's clock tree stage was stopped after the placement figures showed the long frame count family. Run S's clock
+  tree and global route are above; no detailed route of the mended RTL has run.
 - The families of run R3 are the next RTL work. No detailed route probe was run, since no placed database routed
   globally without overflow.
