@@ -80,11 +80,30 @@ The arm's operand registers of the ``SWAP_LATE`` mend, -2.2 ns at the first plac
 most -0.76 ns (``config_unit.arm_time_q`` into a gate cycle unit's ``arm_late``). The globally placed database passes
 the floorplan check: 26 items, 0 failed, 1 waived, 23 chains, the longest 973 flops.
 
+Clock tree stage
+----------------
+
+The clock tree stage of run T (``make cts``, 6 threads, 53 min) ended at -2.682 ns, TNS -339.4 ns, against run S's
+-4.183 ns, TNS -14,985 ns. Hold is +0.024 ns after 1,541 hold buffers, the clock network has 9,677 buffers with
+latency 2.88 to 3.47 ns and skew 0.589 ns, and the area is 4,027,876 um2 (75%).
+
+.. code-block:: text
+
+   pass                   start WNS  end WNS   end TNS    failing  worst endpoint
+   setup, first              -3.235   -0.609      -71.1      518   gen_port[2].gate_cycle.arm_late
+   setup, after hold         -2.015   -1.143      -82.5      453   qm_req_stream[3]
+   setup, last               -2.286   -2.183     -548.4      327   qm_req_stream[3]
+
+The first pass comes within 0.61 ns, and the hold buffers and the electrical repair between the passes bring the
+fetch unit's request path back. Its worst path runs from ``active_table.fetch_port`` through the table view, the five
+take records' stream compares and the entry choice into ``qm_req_stream``, 10.3 ns of data path against 8.3 ns. At
+placement the same family stood at -0.895 ns. The request choice compares each entry with five records of the slot
+since the take record mend, so precomputing the pending mask a cycle ahead, when the next slot is known, is the next
+RTL work. The report's -2.682 ns lies below the last pass's -2.183 ns and was not explained.
+
 Not done
 --------
 
-- The clock tree stage of run T (6 threads) was running when this record was written. Its first setup repair pass
-  ended with the second pass starting at -2.015 ns, TNS -189.9 ns on 913 endpoints, with propagated clocks.
 - No global route, detailed route or sign-off of run T. The clock tree database of run S routed globally with 25,307
   overflow (Closure runs Q and R), and run T's area after placement is 4% larger than run S's.
 - The whole-unit equivalence of the retimed pick ended undecided.

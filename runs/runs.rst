@@ -691,3 +691,14 @@ routing exists.
      - not routed
      - design 3,703,666 (69%, place)
      - Closure run T
+   * - closure T clock tree (6 threads)
+     - 2d4ae16
+     - 3
+     - cts
+     - -2.682 (cts)
+     - -339.4 (cts)
+     - +0.024 (cts)
+     - not run
+     - not routed
+     - design 4,027,876 (75%, cts)
+     - Closure run T

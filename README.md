@@ -20,7 +20,7 @@ figure is in runs/runs.rst and the run records.
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and floorplan after placement: -0.974 ns, TNS -745.5 ns on 1,957 endpoints (run T), against -0.991 ns, TNS -1,161 ns, 2,592 endpoints before the scheduler mends (run Q). Clock tree stage of the mended RTL before the retiming: -4.183 ns, TNS -14,985 ns (run S) | 7e16aa3; 2d4ae16; 1db957b | runs/routed_pass_first.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and floorplan after placement: -0.974 ns, TNS -745.5 ns on 1,957 endpoints (run T), against -0.991 ns, TNS -1,161 ns, 2,592 endpoints before the scheduler mends (run Q). Clock tree stage: -2.682 ns, TNS -339.4 ns (run T), -4.183 ns, TNS -14,985 ns before the retiming (run S) | 7e16aa3; 2d4ae16; 1db957b | runs/routed_pass_first.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -70,7 +70,8 @@ Closed:
 Open:
 - Setup at 120 MHz. Run T misses by 0.97 ns at placement, its worst families the table offset into the pick's fresh
   entry, the walker's slot into the calendar address and `time_valid` into the grant registers
-  (runs/closure_run_t.rst). The clock tree stage of run T had not ended when this was written.
+  (runs/closure_run_t.rst). Its clock tree stage ends at -2.682 ns, TNS -339.4 ns, on the fetch unit's request path
+  from the table view through the five take records' compares into `qm_req_stream`, the next RTL work.
 - Global route. The clock tree database of run S (the mended RTL before the retiming, 72% utilization) routes globally
   with 25,307 overflow, about 21,000 of it in the west half above the SRAM band, where the placed database's probe had
   foreseen 119 (runs/closure_runs_q_r.rst). The clock tree's 9,580 buffers and the repair's cells fill that region. No
