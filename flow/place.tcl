@@ -10,14 +10,9 @@ source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set block [ord::get_db_block]
 
-# CHANNEL FENCES
-# The fences kept other logic out of the SRAM channels during global placement. Repair and the clock tree may
-# buffer inside them, so they go now.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+set placed_cells {}
+foreach inst [$block getInsts] {
+  dict set placed_cells [$inst getName] 1
 }
 
 # CLOCK GATE CLONES
@@ -93,6 +88,50 @@ buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
 repair_design
+
+# CHANNEL FENCES
+# The fences kept other logic out of the SRAM channels during global placement. Repair and the clock tree may
+# buffer inside them, so they go now. Until the spreading below, their cells stay in place and the channels are
+# blocked, since incremental placement with fences left every cell where it stood.
+set channel_cells {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend channel_cells $inst
+    }
+  }
+  odb::dbGroup_destroy $group
+}
+set channel_blockages {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  odb::dbRegion_destroy $region
+}
+
+# SPREADING
+# Clock gate copies and electrical repair added 17 to 20% of the row area around the configuration unit on run T's
+# placement, against 4 to 8% elsewhere, and those rows were 95% full after the clock tree. An incremental global
+# placement places the added cells and then spreads every cell. It does nothing when all cells are placed, so the
+# added ones are taken up first.
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_cells [$inst getName]]} {
+    $inst setPlacementStatus UNPLACED
+  }
+}
+global_placement -incremental -density $place_density -timing_driven -routability_driven \
+  -routability_target_rc_metric $routability_target -pad_left $place_pad -pad_right $place_pad \
+  -keep_resize_below_overflow $keep_resize_overflow -overflow $spread_overflow
+foreach inst $channel_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+repair_design
+
 set_placement_padding -global -left $legalize_pad -right $legalize_pad
 detailed_placement -max_displacement $legalize_displacement
 

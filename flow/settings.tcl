@@ -83,6 +83,9 @@ set topmetal1_straps_per_sram_pair 6
 # PLACEMENT
 set place_density 0.62
 set place_pad 1                         ;# sites each side in global placement
+# With the padding the rows are 93% full, so the incremental placement's target density is raised to that and its
+# first overflow estimate (0.098) already ended it at the default target of 0.1.
+set spread_overflow 0.04
 
 # Buffer trees that timing-driven placement keeps are built before its last iterations and not rebuilt after them.
 # The reset tree of run L came out that way with leaf nets of 450 um for five loads, against 77 um for the scan
