@@ -61,7 +61,9 @@ set repair_tns_percent_cts 100
 # 449,963 violations after the first pass on runs I and L. Once repair buffered every net on the final placement, the
 # initial route of the placed database needed 28% less (commit 8d5e09d), and at 0.65, 0.5, 0.15 and 0.15 it ended
 # with no overflow within 40 extra passes, for 7% more wire than at the old settings.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# With the cells that placement adds spread (run U), the clock tree database still overflowed by 14,269 at those
+# settings after 30 passes, around the configuration unit, and by 222 at the lighter ones below.
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10}
 set route_ceiling_layer TopMetal1      ;# in the initial global route only, with no capacity
 set route_bottom_layer Metal1
 set route_top_layer Metal5
