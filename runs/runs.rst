@@ -702,3 +702,47 @@ routing exists.
      - not routed
      - design 4,027,876 (75%, cts)
      - Closure run T
+   * - closure T clock tree database, global route probes (30 passes, 6 and 5 threads)
+     - 2d4ae16
+     - 3
+     - grt probe
+     - -2.682 (cts)
+     - -339.4 (cts)
+     - +0.024 (cts)
+     - 103,334 at adjustments 0.65/0.50/0.15/0.15; 28,787 at 0.45/0.35/0.10/0.10
+     - not routed
+     - design 4,027,876 (75%, cts)
+     - Closure run U
+   * - closure U, added cells spread before legalisation (6 threads)
+     - 6ad839f
+     - 3
+     - place
+     - -1.040 (place)
+     - -1,079.8 (place)
+     - -0.260 (place, ideal clocks)
+     - not run
+     - not routed
+     - design 3,738,390 (69%, place)
+     - Closure run U
+   * - closure U clock tree (5 threads) and global route probe (30 passes, 5 threads)
+     - 6ad839f
+     - 3
+     - cts, grt probe
+     - -1.651 (cts)
+     - -125.4 (cts)
+     - +0.045 (cts)
+     - 222 at adjustments 0.45/0.35/0.10/0.10
+     - not routed
+     - design 4,054,148 (75%, cts)
+     - Closure run U
+   * - closure U2, east corner rows in its upper half only (5 threads, not kept)
+     - 6ad839f with the east corner change
+     - 3
+     - cts
+     - -8.316 (cts); -0.669 (place)
+     - -3,083.0 (cts); -345.5 (place)
+     - +0.008 (cts)
+     - not run
+     - not routed
+     - design 4,049,356 (75%, cts)
+     - Closure run U

@@ -5,9 +5,9 @@ Rebun-TAS is the per-stream time-aware transmit scheduler of a ten-port 1 Gb/s T
 open window's stream, checks that the frame fits in what is left of the window, and grants the best one to the port's
 MAC, with IEEE 802.3br hold for preemptable traffic. The block is one flat level, `rebun_tas`.
 
-![Placed database of closure run T: three SRAM pairs and two outer strips along the south edge, the west corner beside them without rows, keep-out left of centre](runs/images/placed_run_t.png)
+![Placed database of closure run U: three SRAM pairs and two outer strips along the south edge, the west corner beside them without rows, keep-out left of centre](runs/images/placed_run_u.png)
 
-The picture shows the placed database of closure run T (commit 2d4ae16, runs/closure_run_t.rst), drawn by the
+The picture shows the placed database of closure run U (commit 6ad839f, runs/closure_run_u.rst), drawn by the
 placement stage: the eight SRAMs stand as three face-to-face pairs in the middle of the south edge with one outer
 strip at each end facing into its corner, their wrappers sit in the 120 um channels between the strips of each pair
 and beside the outer strips' pin edges, the west corner beside the band keeps rows only in its channel, and the empty
@@ -20,7 +20,7 @@ figure is in runs/runs.rst and the run records.
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and floorplan after placement: -0.974 ns, TNS -745.5 ns on 1,957 endpoints (run T), against -0.991 ns, TNS -1,161 ns, 2,592 endpoints before the scheduler mends (run Q). Clock tree stage: -2.682 ns, TNS -339.4 ns (run T), -4.183 ns, TNS -14,985 ns before the retiming (run S) | 7e16aa3; 2d4ae16; 1db957b | runs/routed_pass_first.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and flow: placement -1.040 ns, TNS -1,079.8 ns, clock tree stage -1.651 ns, TNS -125.4 ns (run U). Before the spreading of the added cells: placement -0.974 ns, TNS -745.5 ns on 1,957 endpoints, clock tree stage -2.682 ns, TNS -339.4 ns (run T); before the scheduler mends, placement -0.991 ns, TNS -1,161 ns on 2,592 endpoints (run Q) | 7e16aa3; 6ad839f; 2d4ae16; a28bc66 | runs/routed_pass_first.rst; runs/closure_run_u.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1 | 7e16aa3 | runs/routed_pass_first.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -29,7 +29,7 @@ figure is in runs/runs.rst and the run records.
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist); the floorplan check reports the present netlist's figure as waived on the freeze die | d5394c1 | make check-floorplan (CI) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check passes | d5394c1 | make check-floorplan (CI) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check on the globally placed database: 26 items, 0 failed, 1 waived; 23 chains, longest 973 flops | 2d4ae16 | make check-floorplan |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Global route of the present floorplan: 119 overflow on the placed database of run R2, and 25,307 on the clock tree database of run S (72% utilization), most of it in the west half above the SRAM band | 7e16aa3; 9941212; 1db957b | runs/routed_pass_first.rst; runs/closure_runs_q_r.rst |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Present RTL and flow: global route probe of the clock tree database, 30 passes, 222 overflow at layer adjustments 0.45, 0.35, 0.10, 0.10 and 14,269 at the former 0.65, 0.50, 0.15, 0.15 (run U); 103,334 at the former adjustments before the added cells were spread (run T) | 7e16aa3; 6ad839f; 2d4ae16 | runs/routed_pass_first.rst; runs/closure_run_u.rst |
 | static IR drop within 36 mV per rail, of which the block keeps 12 mV (1%), the share that sign-off holds it to | 0.755 mV on each rail at 103.0 mW on the grid of that run (straps every 34.2 um); the present grid (85.52 um) is estimated at about 0.13 mV and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | 08d3fcc | signoff --only lock,design,bench,coverage,mutants |
 | bench | sign-off's twelve runs pass (16 of 16 bench items, 26.5 s of simulation together); `tb/run_bench.sh` 22 of 22 runs; `make sram-pins` 2 of 2 | 08d3fcc; sram-pins 340fde2 | signoff --only lock,design,bench |
@@ -59,7 +59,9 @@ Closed:
   frame of its port may be on the wire, and `SWAP_LATE` is judged from the arm's own time (runs/rtl_scheduler_mends.rst).
 - The timing lost by the mends is regained at placement by exact retiming: run T places at -0.974 ns, TNS -745.5 ns on
   1,957 endpoints, against run Q's -0.991 ns, TNS -1,161 ns on 2,592 before the mends (runs/closure_run_t.rst). The
-  block has 23 scan chains.
+  block has 23 scan chains. The present flow, which spreads the cells added at placement, places the same RTL at
+  -1.040 ns, TNS -1,079.8 ns (run U), 0.049 ns short of run Q, and gains 1.03 ns at the clock tree stage
+  (runs/closure_run_u.rst); the loss stands in signoff/pending.
 - The reference model and self-checking bench, the mutant and coverage bars, the proofs of logic that no bench run
   reaches (`make proofs`) and the SRAM pin watch run in CI.
 - The flow to GDS and the hand-off views: `make signoff` runs every stage, the whole sign-off and the project's own
@@ -68,14 +70,13 @@ Closed:
   (fenced channels during global placement).
 
 Open:
-- Setup at 120 MHz. Run T misses by 0.97 ns at placement, its worst families the table offset into the pick's fresh
-  entry, the walker's slot into the calendar address and `time_valid` into the grant registers
-  (runs/closure_run_t.rst). Its clock tree stage ends at -2.682 ns, TNS -339.4 ns, on the fetch unit's request path
-  from the table view through the five take records' compares into `qm_req_stream`, the next RTL work.
-- Global route. The clock tree database of run S (the mended RTL before the retiming, 72% utilization) routes globally
-  with 25,307 overflow, about 21,000 of it in the west half above the SRAM band, where the placed database's probe had
-  foreseen 119 (runs/closure_runs_q_r.rst). The clock tree's 9,580 buffers and the repair's cells fill that region. No
-  layout of the present RTL has been routed, so no sign-off of it has run.
+- Setup at 120 MHz. With the present flow, placement misses by 1.04 ns and the clock tree stage by 1.65 ns, TNS
+  -125.4 ns, worst on `time_valid` into the grant registers (run U, runs/closure_run_u.rst). Run T's clock tree stage
+  had ended at -2.682 ns on the fetch unit's request path from the table view through the five take records' compares
+  into `qm_req_stream` (runs/closure_run_t.rst).
+- Global route. Spreading the cells that placement adds took the global route probe of the clock tree database from
+  103,334 overflow (run T) to 14,269 at the former layer adjustments and to 222 at the present ones, after 30 passes
+  each (runs/closure_run_u.rst). No layout of the present RTL has been routed in full, so no sign-off of it has run.
 - Detailed routing and every routed figure: routing, antenna, drc, lvs, hold, electrical limits, clock skew, IR drop
   on the present grid, runs/signoff.csv, the ECO stage, `make margin-check`, `make rc-correlation` and the margin
   table. The last probes of one router pass gave 353,993 and 449,963 violations on older placements
