@@ -131,8 +131,12 @@ floorplan change was not kept.
 Not done
 --------
 
-- The flow's global route stage on run U's clock tree database, with the lighter adjustments (commit 6db10f7), had
-  not ended when this record was written.
+- The flow's global route stage (commit 6db10f7, 6 threads) on run U's clock tree database ended its initial route
+  after 100 extra passes (36 minutes) with 57 overflow (Metal3 1, Metal4 25, Metal5 31), 53.2% of the adjusted tracks
+  in use and 19,044,388 um of wire, and stopped there, as the flow intends on any overflow. All 57 lie over the last
+  two strips south of y 400 um (x 2,000 to 2,400 um), where the router has 5 to 13 horizontal tracks a tile. The
+  nets it names there include read data of SRAMs 2 to 5 (``calendar.gen_sram[N].sram.rdata``), which cross the strips
+  eastwards to loads in the east corner. Its repair steps and antenna repair have not run.
 - No detailed route or sign-off of the present RTL. The lighter adjustments leave the detailed router fewer spare
   tracks for pin access; their cost in detailed routing is not measured.
 - Run U2's global route probe did not finish.

@@ -746,3 +746,14 @@ routing exists.
      - not routed
      - design 4,049,356 (75%, cts)
      - Closure run U
+   * - closure U global route stage (6 threads)
+     - 6db10f7
+     - 3
+     - grt, stopped on overflow
+     - -1.651 (cts)
+     - -125.4 (cts)
+     - +0.045 (cts)
+     - 57 after 100 passes (grt stage), all over the last two strips
+     - not routed
+     - design 4,054,148 (75%, cts)
+     - Closure run U

@@ -29,7 +29,7 @@ figure is in runs/runs.rst and the run records.
 | 3:2 outline at 52% starting utilization | 2,840.64 x 1,893.78 um core, fixed at RTL freeze (52.28% on the freeze netlist); the floorplan check reports the present netlist's figure as waived on the freeze die | d5394c1 | make check-floorplan (CI) |
 | keep-out 150 x 150 um at 35% / 60%, no cells, no Metal1-3 | placed, floorplan check passes | d5394c1 | make check-floorplan (CI) |
 | pin sides, SRAM orientation, chains of at most 1,000 flops | floorplan check on the globally placed database: 26 items, 0 failed, 1 waived; 23 chains, longest 973 flops | 2d4ae16 | make check-floorplan |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Present RTL and flow: global route probe of the clock tree database, 30 passes, 222 overflow at layer adjustments 0.45, 0.35, 0.10, 0.10 and 14,269 at the former 0.65, 0.50, 0.15, 0.15 (run U); 103,334 at the former adjustments before the added cells were spread (run T) | 7e16aa3; 6ad839f; 2d4ae16 | runs/routed_pass_first.rst; runs/closure_run_u.rst |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | last routed layout: 9,551 router violations after seven passes; sign-off routing 9,126 markers and 2,914 shorts, DRC 2,585 markers, LVS 364 shorts, 298 antenna nets. Present RTL and flow: global route stage on the clock tree database, 57 overflow after 100 passes, all over the last two strips; probe of 30 passes, 222 overflow at layer adjustments 0.45, 0.35, 0.10, 0.10 and 14,269 at the former 0.65, 0.50, 0.15, 0.15 (run U); 103,334 at the former adjustments before the added cells were spread (run T) | 7e16aa3; 6db10f7; 6ad839f; 2d4ae16 | runs/routed_pass_first.rst; runs/closure_run_u.rst |
 | static IR drop within 36 mV per rail, of which the block keeps 12 mV (1%), the share that sign-off holds it to | 0.755 mV on each rail at 103.0 mW on the grid of that run (straps every 34.2 um); the present grid (85.52 um) is estimated at about 0.13 mV and has not been signed off | 7e16aa3; 8b747f3 | runs/routed_pass_first.rst; doc/specification.rst, Power grid |
 | head checks per 1,000 cycles at least 990 | 1,000 (bench run workload) | 08d3fcc | signoff --only lock,design,bench,coverage,mutants |
 | bench | sign-off's twelve runs pass (16 of 16 bench items, 26.5 s of simulation together); `tb/run_bench.sh` 22 of 22 runs; `make sram-pins` 2 of 2 | 08d3fcc; sram-pins 340fde2 | signoff --only lock,design,bench |
@@ -76,7 +76,9 @@ Open:
   into `qm_req_stream` (runs/closure_run_t.rst).
 - Global route. Spreading the cells that placement adds took the global route probe of the clock tree database from
   103,334 overflow (run T) to 14,269 at the former layer adjustments and to 222 at the present ones, after 30 passes
-  each (runs/closure_run_u.rst). No layout of the present RTL has been routed in full, so no sign-off of it has run.
+  each, and the flow's global route stage ends its initial route after 100 passes with 57 overflow, all of it over the
+  last two strips, where SRAM read data cross them to loads in the east corner, so it stops before its repair steps
+  (runs/closure_run_u.rst). No layout of the present RTL has been routed in full, so no sign-off of it has run.
 - Detailed routing and every routed figure: routing, antenna, drc, lvs, hold, electrical limits, clock skew, IR drop
   on the present grid, runs/signoff.csv, the ECO stage, `make margin-check`, `make rc-correlation` and the margin
   table. The last probes of one router pass gave 353,993 and 449,963 violations on older placements
