@@ -136,7 +136,9 @@ Not done
   in use and 19,044,388 um of wire, and stopped there, as the flow intends on any overflow. All 57 lie over the last
   two strips south of y 400 um (x 2,000 to 2,400 um), where the router has 5 to 13 horizontal tracks a tile. The
   nets it names there include read data of SRAMs 2 to 5 (``calendar.gen_sram[N].sram.rdata``), which cross the strips
-  eastwards to loads in the east corner. Its repair steps and antenna repair have not run.
+  eastwards to loads in the east corner. In run U's clock tree database the read data registers of SRAMs 2 to 5
+  stand in their channels, and the wire buffers and gates that they drive stand at x 2,537 to 2,661 um, y 49 to
+  128 um, at the bottom of the east corner (four nets read). Its repair steps and antenna repair have not run.
 - No detailed route or sign-off of the present RTL. The lighter adjustments leave the detailed router fewer spare
   tracks for pin access; their cost in detailed routing is not measured.
 - Run U2's global route probe did not finish.
