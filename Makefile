@@ -56,7 +56,7 @@ $(STAMPS)/gpl.hash: $(BUILD)/pdn.odb FORCE
 	$(call stamp,flow/gpl.tcl flow/stitch.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS FLOORPLAN SCAN PLACEMENT)
 
 $(STAMPS)/place.hash: $(BUILD)/gpl.odb FORCE
-	$(call stamp,flow/place.tcl flow/repair.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT REPAIR CLOCK GATES)
+	$(call stamp,flow/place.tcl flow/repair.tcl flow/tech.tcl flow/rc.tcl $(SDC) $<,PARASITICS PLACEMENT SPREADING REPAIR CLOCK GATES)
 
 # STAGES
 $(BUILD)/synth.v: $(STAMPS)/synth.hash

@@ -131,6 +131,19 @@ puts "channels blocked during spreading: [llength $channel_blockages], open: $op
 if {[llength $channel_blockages] == 0} {
   error "no channel between two strips found"
 }
+# Partial blockages hold part of each box's sites empty during the spreading only, so that the cells that the clock
+# tree, the global route stage's repairs and its antenna diodes add later find room near their nets.
+foreach limit $spread_limit_boxes {
+  lassign $limit x1 y1 x2 y2 max_density
+  set x1 [expr {max(round($x1 * $dbu), [[$block getCoreArea] xMin])}]
+  set y1 [expr {max(round($y1 * $dbu), [[$block getCoreArea] yMin])}]
+  set x2 [expr {min(round($x2 * $dbu), [[$block getCoreArea] xMax])}]
+  set y2 [expr {min(round($y2 * $dbu), [[$block getCoreArea] yMax])}]
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setMaxDensity $max_density
+  lappend channel_blockages $blockage
+  puts "spreading limited to $max_density% of the sites in [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}] um"
+}
 
 # SPREADING
 # Clock gate copies and electrical repair added 17 to 20% of the row area around the configuration unit on run T's

@@ -114,6 +114,19 @@ set setup_margin_place 0.0
 # failing endpoint took three times as long on this block for the same WNS and a worse TNS.
 set repair_tns_percent 0
 
+# SPREADING
+# The spreading's target is the uniform density (0.89 with the padding), so a box whose nets pull cells in ends as
+# full as the rest or fuller. After the clock tree of closure run V3 the east corner beside the band and its outer
+# channel were the fullest part of the core: of the 100 um squares east of x = 2,400 um and south of y = 1,000 um,
+# 5 read 98% or more and 21 read 90% or more (15 um2 counted for each register), against a core mean of 75%, and on
+# closure run U's database the global route stage's legalisations moved cells there up to 314 um. Holding 15% of the
+# sites beside the band empty during the spreading took the corner's placed squares from up to 102% to at most 90%
+# (same count) and cost 0.72 ns of placed setup (closure run W2). The blockage goes before legalisation. Each box is
+# in um (x1 y1 x2 y2, clipped to the core), with the percentage of its sites that cells may take.
+set spread_limit_boxes {
+  {2396 0 2860 796 85}
+}
+
 # CLOCK GATES
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_fanout 8                 ;# registers behind one gate copy, the Liberty fanout limit
