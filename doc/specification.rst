@@ -520,7 +520,9 @@ stage removes them. At commit bdd2362:
   After the clock tree, though, the east corner's rows were 93 to 103% full while the outer channel beside them held
   3 to 20%, and the legalisations of the global route stage then moved cells there up to 314 um from their nets (run
   record, Closure run V). The placement stage therefore leaves the outer channels open while it spreads the cells
-  that it added, which lowers the corner's fill a little.
+  that it added, and holds 15% of the sites of the corner and its channel beside the band empty for that spreading,
+  which brought the corner's fullest placed square from 102% to 90% (15 um2 counted for each register, run record,
+  Closure run W).
 - During global placement each channel is a fence for the wrappers of the SRAMs whose pins open into it and the tie
   cells at their pins. Without it the placer put the walker's read multiplexer into one channel, and the other pairs'
   read buses crossed the strips on Metal5. The fences are removed after global placement, so that repair and the clock

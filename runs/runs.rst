@@ -812,3 +812,36 @@ routing exists.
      - not routed
      - design 4,060,112 (75%, cts)
      - Closure run V
+   * - closure V3 repeated after a rebuild of the front end (6 threads)
+     - 708a9c3
+     - 3
+     - place
+     - -1.144 (place)
+     - -1,261.1 (place)
+     - -0.219 (place, ideal clocks)
+     - not run
+     - not routed
+     - design 3,739,675 (70%, place)
+     - Closure run W
+   * - closure W, east corner and rows up to y = 1,000 um at 85% during the spreading (8 threads)
+     - 0b7ef8a with the box to y = 1,000 um
+     - 3
+     - place
+     - -2.134 (place)
+     - -1,660.3 (place)
+     - -0.299 (place, ideal clocks)
+     - not run
+     - not routed
+     - design 3,740,816 (70%, place)
+     - Closure run W
+   * - closure W2, east corner beside the band at 85% during the spreading (6 threads)
+     - 0b7ef8a
+     - 3
+     - place
+     - -1.863 (place)
+     - -1,545.3 (place)
+     - -0.317 (place, ideal clocks)
+     - not run
+     - not routed
+     - design 3,739,540 (70%, place)
+     - Closure run W
