@@ -89,8 +89,15 @@ pins (x < 100 um, y = 1,100 to 1,800 um, up to 107%), around the configuration u
 Clock tree
 ----------
 
-The clock tree stages of runs W and W2 (5 threads each) were running when this record was written; their figures
-are not in it.
+Run W's clock tree stage (flow of commit 0b7ef8a with run W's box, 5 threads, 8,073 s) ends at -1.561 ns, TNS
+-251.7 ns, hold +0.022 ns, with 4,059,713 um2 of design area (75%); run V3's ended at -1.175 ns, TNS -139.6 ns,
++0.044 ns. The worst path is again ``gen_port[*].gate_cycle.time_valid`` into the grant registers (``gnt_stream``,
+-1.56 and -1.51 ns). Counting the cells as placed after the tree (no allowance), the 50 squares east of x = 2,400 um
+and south of y = 1,000 um read at most 89.6%, none at 90% or more, mean 72.4%; after run V3's tree 5 of them read
+98% or more and 21 read 90% or more (with the allowance). Over the whole core 10 squares read 98% or more and 60 read
+90% or more, the fullest 107.1%, at x = 1,000 um, y = 1,100 um beside the keep-out.
+
+Run W2's clock tree stage (5 threads) was running when this record was written; its figures are not in it.
 
 Not done
 --------

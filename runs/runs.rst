@@ -845,3 +845,14 @@ routing exists.
      - not routed
      - design 3,739,540 (70%, place)
      - Closure run W
+   * - closure W clock tree (5 threads)
+     - 0b7ef8a with the box to y = 1,000 um
+     - 3
+     - cts
+     - -1.561 (cts)
+     - -251.7 (cts)
+     - +0.022 (cts)
+     - not run
+     - not routed
+     - design 4,059,713 (75%, cts)
+     - Closure run W

@@ -20,7 +20,7 @@ figure is in runs/runs.rst and the run records.
 
 | target (specification) | measured | commit | run |
 |---|---|---|---|
-| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and flow: placement -1.863 ns, TNS -1,545.3 ns (run W2); its clock tree stage has not finished. Without the east corner's partial blockage during spreading (run V3, repeated exactly at 708a9c3 in run W): placement -1.144 ns, TNS -1,261.1 ns, clock tree stage -1.175 ns, TNS -139.6 ns. On the former placement (run U: placement -1.040 ns, clock tree stage -1.651 ns): global route stage -1.793 ns after its setup repair and -8.965 ns, TNS -2,670.9 ns at its end, after its legalisations moved cells in the east corner up to 314 um; extraction of the detailed route stopped after three passes -6.492 ns, TNS -1,636.6 ns, 1,470 endpoints (probe; run V). Before the spreading of the added cells: placement -0.974 ns, TNS -745.5 ns on 1,957 endpoints, clock tree stage -2.682 ns, TNS -339.4 ns (run T); before the scheduler mends, placement -0.991 ns, TNS -1,161 ns on 2,592 endpoints (run Q) | 7e16aa3; 0b7ef8a; 59380fe; ced8709; 6ad839f; 2d4ae16; a28bc66 | runs/routed_pass_first.rst; runs/closure_run_w.rst; runs/closure_run_v.rst; runs/closure_run_u.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
+| core clock 120 MHz at slow, 1.08 V, 125 C | sign-off on the last routed layout (route stopped after seven passes): WNS -4.771 ns, TNS -2,525 ns, 2,682 of 37,479 endpoints. Present RTL and flow: placement -1.863 ns, TNS -1,545.3 ns (run W2); its clock tree stage has not finished; with the box up to y = 1,000 um, placement -2.134 ns and clock tree stage -1.561 ns, TNS -251.7 ns (run W). Without the east corner's partial blockage during spreading (run V3, repeated exactly at 708a9c3 in run W): placement -1.144 ns, TNS -1,261.1 ns, clock tree stage -1.175 ns, TNS -139.6 ns. On the former placement (run U: placement -1.040 ns, clock tree stage -1.651 ns): global route stage -1.793 ns after its setup repair and -8.965 ns, TNS -2,670.9 ns at its end, after its legalisations moved cells in the east corner up to 314 um; extraction of the detailed route stopped after three passes -6.492 ns, TNS -1,636.6 ns, 1,470 endpoints (probe; run V). Before the spreading of the added cells: placement -0.974 ns, TNS -745.5 ns on 1,957 endpoints, clock tree stage -2.682 ns, TNS -339.4 ns (run T); before the scheduler mends, placement -0.991 ns, TNS -1,161 ns on 2,592 endpoints (run Q) | 7e16aa3; 0b7ef8a; 59380fe; ced8709; 6ad839f; 2d4ae16; a28bc66 | runs/routed_pass_first.rst; runs/closure_run_w.rst; runs/closure_run_v.rst; runs/closure_run_u.rst; runs/closure_run_t.rst; runs/closure_runs_q_r.rst |
 | hold at fast, 50 ps uncertainty | sign-off: -0.029 ns at fast on 3 endpoints, -0.010 ns at typical on 1. Present RTL on run U's placement: -0.076 ns, TNS -0.301 ns on extraction of the stopped detailed route (probe, run V) | 7e16aa3; ced8709 | runs/routed_pass_first.rst; runs/closure_run_v.rst |
 | time clock 125 MHz, scan shift 25 MHz | sign-off: time_clk setup +1.770 ns at slow in mode func; mode shift +13.56 ns at slow | 7e16aa3 | runs/routed_pass_first.rst |
 | port budgets 3.3 / 4.2 / 4.6 / 3.6 ns | constrained; no port path among the failing ones at the first placement | RTL b9f5e94, flow 101017c | runs/placement_first.rst |
@@ -83,8 +83,10 @@ Open:
   the band was 93 to 103% full after the clock tree while the outer channel beside it held 3 to 20%, so every repair
   buffer and diode added there pushed cells up to 314 um from their nets. The present flow holds 15% of the corner's
   sites empty while it spreads the added cells: its placed squares there reach at most 89.7%, against up to 102.1%
-  without (run W2 against run V3 repeated), for 0.719 ns of placed setup. Whether that saves the global route stage's
-  setup is not measured, since no global route stage has run on it. Squares at 98% or more remain along the west
+  without (run W2 against run V3 repeated), for 0.719 ns of placed setup. With the box reaching y = 1,000 um (run
+  W) the clock tree stage ends at -1.561 ns, TNS -251.7 ns, hold +0.022 ns, with no square of the corner at 90% or
+  more after the tree, against -1.175 ns and 21 such squares for run V3. Whether that saves the global route stage's
+  setup is not measured, since no global route stage has run on either. Squares at 98% or more remain along the west
   edge, around the configuration unit and the keep-out, and north-east of the pick.
 - Detailed routing and every routed figure of the present RTL. Its detailed route, stopped after three passes,
   leaves 62,649 violations, densest in the east corner, around the configuration unit and, as Metal5 shorts, over
